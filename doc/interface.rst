@@ -1,0 +1,495 @@
+.. ==========================================================================
+.. interface.rst : ports, link format and registers of Bansko-FLK
+.. ==========================================================================
+
+=================================
+Bansko-FLK ports and registers
+=================================
+
+1 Block ports
+=============
+
+Bansko-FLK is one block, flk_top, with four instances of the hardened
+partition flk_stream (u_stream0 to u_stream3). The ports of flk_top are
+listed below by die edge. Input and output delays are given in the Bansko-FLK plan,
+section 6. Every output is driven from a register, except scan_out, which is
+driven by the last flop of a scan chain.
+
+1.1 Clocks, resets and test
+---------------------------
+
+These ports sit on the north edge. Every reset is active low, asserted
+asynchronously and released synchronously to its own clock.
+
+=============  ===  =====  ===========================================================
+Port           Dir  Width  Function
+=============  ===  =====  ===========================================================
+core_clk       in   1      130 MHz main clock
+aclk           in   1      65 MHz AXI4-Lite clock, core_clk divided by 2, edge aligned
+rx_ls_clk      in   1      67.5 MHz recovered link-symbol clock of the upstream port
+tx_ls_clk      in   1      67.5 MHz link-symbol clock of the downstream transmitters
+scan_clk       in   1      20 MHz scan shift clock, used only while scan_mode is high
+core_rst_n     in   1      Reset of the core_clk domain, top and all partitions
+aresetn        in   1      Reset of the aclk domain
+rx_rst_n       in   1      Reset of the rx_ls_clk domain
+tx_rst_n       in   1      Reset of the tx_ls_clk domain in every partition
+scan_mode      in   1      Selects scan_clk for every domain and bypasses the reset
+                           synchronizers; held at 0 in functional use
+scan_en        in   1      Scan shift enable; held at 0 in functional use
+scan_in        in   11     Scan chain inputs, one per chain (section 1.6)
+scan_out       out  11     Scan chain outputs
+=============  ===  =====  ===========================================================
+
+1.2 Upstream link (west)
+------------------------
+
+=============  ===  =====  ===========================================================
+Port           Dir  Width  Function
+=============  ===  =====  ===========================================================
+rx_symbols     in   144    Four lanes of four 9-bit symbols, sampled on rx_ls_clk.
+                           Lane l, symbol s occupies bits 36l+9s+8 down to 36l+9s.
+                           Bit 8 of each symbol is the K flag, bits 7:0 the byte
+=============  ===  =====  ===========================================================
+
+1.3 AXI4-Lite slave (north)
+---------------------------
+
+The slave follows AXI4-Lite on aclk with 12-bit byte addresses and 32-bit
+data. Protection signals are not implemented. Addresses are word aligned
+(bits 1:0 are ignored).
+
+===============  ===  =====  =========================================
+Port             Dir  Width  Function
+===============  ===  =====  =========================================
+s_axi_awaddr     in   12     Write address
+s_axi_awvalid    in   1      Write address valid
+s_axi_awready    out  1      Write address ready
+s_axi_wdata      in   32     Write data
+s_axi_wstrb      in   4      Write byte strobes
+s_axi_wvalid     in   1      Write data valid
+s_axi_wready     out  1      Write data ready
+s_axi_bresp      out  2      Write response, OKAY (00) or SLVERR (10)
+s_axi_bvalid     out  1      Write response valid
+s_axi_bready     in   1      Write response ready
+s_axi_araddr     in   12     Read address
+s_axi_arvalid    in   1      Read address valid
+s_axi_arready    out  1      Read address ready
+s_axi_rdata      out  32     Read data
+s_axi_rresp      out  2      Read response, OKAY (00) or SLVERR (10)
+s_axi_rvalid     out  1      Read data valid
+s_axi_rready     in   1      Read data ready
+master_vsync     in   1      Asynchronous master frame start, active high
+===============  ===  =====  =========================================
+
+1.4 Pixel and Mvid ports (east)
+-------------------------------
+
+Each of the four downstream ports n (0 to 3) has the ports below. Pixel port
+n is driven by u_stream{n}.
+
+=================  ===  =====  ==========  ==========================================
+Port               Dir  Width  Clock       Function
+=================  ===  =====  ==========  ==========================================
+pix{n}_data        out  60     core_clk    Bits 29:0 even pixel, bits 59:30 odd pixel,
+                                           each R[29:20], G[19:10], B[9:0]. Zero while
+                                           pix{n}_de is low
+pix{n}_de          out  1      core_clk    Active video
+pix{n}_hsync       out  1      core_clk    Horizontal sync, polarity from the MSA
+pix{n}_vsync       out  1      core_clk    Vertical sync, polarity from the MSA
+pix{n}_valid       out  1      core_clk    One pixel pair (one pixel time per pixel)
+                                           is presented in this cycle
+dptx{n}_mvid       out  24     tx_ls_clk   Measured Mvid against dptx{n}_nvid
+dptx{n}_nvid       out  24     tx_ls_clk   32,768 once a measurement is complete, else 0
+=================  ===  =====  ==========  ==========================================
+
+All pixel-port signals of one cycle belong to the same pixel pair, so the
+sync signals and the data leave together. A pixel time is one half of a
+pix{n}_valid cycle at PIXELS_PER_CYCLE = 2.
+
+1.5 Partition ports
+-------------------
+
+flk_stream has the ports below. Every core_clk signal across its boundary is
+registered on both sides. The partition has no scan_clk port: in the shift
+mode its core_clk and tx_ls_clk pins carry the top's scan_clk through the
+top's clock muxes.
+
+=================  ===  =====  ==================================================
+Port               Dir  Width  Function
+=================  ===  =====  ==================================================
+core_clk           in   1      Core clock
+core_rst_n         in   1      Core reset, already synchronized in the top; one more
+                               flop inside, cleared asynchronously, bypassed by scan_mode
+tx_ls_clk          in   1      Downstream link-symbol clock
+tx_rst_n           in   1      Raw tx_ls_clk reset, synchronized inside
+in_valid           in   1      A word of this partition's stream is offered
+in_tag             in   5      Word kind [4:3], MSA first-word flag [2], slot count
+                               minus one [1:0] (section 2.3)
+in_data            in   128    Word data, first byte in bits 127:120
+ref_strobe         in   1      Reference frame start, one cycle
+ref_count          in   24     Core cycles since the last reference frame start
+cfg_enable         in   1      Stream enable
+cfg_lock_enable    in   1      Framelock controller enable
+cfg_loop_open      in   1      Clock recovery loop open, increment from cfg_nco_inc
+cfg_nco_inc        in   40     Open-loop NCO increment
+cfg_depth_target   in   10     Nominal line-buffer depth target in pixels
+cfg_kp             in   4      Proportional gain shift
+cfg_ki             in   4      Integral gain shift
+sts_frame_start    out  1      The stream's output frame start, one cycle
+sts_msa_valid      out  1      A complete MSA has been captured
+sts_locked         out  1      Framelock reached
+sts_out_of_window  out  1      The source lies outside the lock window
+sts_events         out  4      One-cycle events: line-buffer overflow [0], underflow
+                               [1], input-queue overflow [2], line realignment [3]
+sts_fill           out  11     Line-buffer fill in pixels at the last output line start
+sts_phase_error    out  16     Last measured frame-start error in core cycles, signed
+sts_mvid           out  24     Mvid captured from the MSA
+sts_nvid           out  24     Nvid captured from the MSA
+scan_mode          in   1      Scan mode
+scan_en            in   1      Scan shift enable
+scan_in            in   2      Chain inputs: core_clk [0], tx_ls_clk [1]
+scan_out           out  2      Chain outputs
+pix_data           out  60     As pix{n}_data
+pix_de             out  1      As pix{n}_de
+pix_hsync          out  1      As pix{n}_hsync
+pix_vsync          out  1      As pix{n}_vsync
+pix_valid          out  1      As pix{n}_valid
+dptx_mvid          out  24     As dptx{n}_mvid
+dptx_nvid          out  24     As dptx{n}_nvid
+=================  ===  =====  ==================================================
+
+1.6 Scan chains
+---------------
+
+The chains are stitched after synthesis. The RTL ties the chain outputs of
+the top's own chains to 0 and joins each partition's chains to the top's
+ports directly. The chain numbers are given below.
+
+========  =============  =====================
+Chain     Domain         Cells
+========  =============  =====================
+0         core_clk       Top
+1         aclk           Top
+2         rx_ls_clk      Top
+3 + 2n    core_clk       u_stream{n}
+4 + 2n    tx_ls_clk      u_stream{n}
+========  =============  =====================
+
+2 Upstream link format
+======================
+
+2.1 Time slots and MTPs
+-----------------------
+
+One rx_symbols word carries four time slots. Symbol s of every lane belongs
+to time slot s of the word, and the four lanes of a slot carry its four
+bytes in lane order (lane 0 is the first byte). Sixteen words form one
+Multi-Stream Transport Packet (MTP) of 64 slots. Slot 0 of an MTP is the MTP
+header, so slot k of an MTP is symbol k mod 4 of word k div 4.
+
+The symbol codes below are used. A symbol with its K flag set is a control
+symbol. Any other control code in a stream slot is discarded.
+
+=======  ======  =============================================================
+Name     Code    Meaning
+=======  ======  =============================================================
+MTPH     K 1C    MTP header, on lane 0 of slot 0
+ACT      K 3C    On lane 1 of slot 0: this header belongs to an ACT sequence
+SF       K FE    Stuffing slot, discarded
+BS       K BC    Blanking start: the active part of a line has ended
+BE       K FB    Blanking end: the next data slot starts a line
+BF       K F7    Blanking end of the first line of a frame
+SS       K 5C    Secondary start: the next data slots carry the MSA
+SE       K FD    Secondary end: the MSA is complete
+=======  ======  =============================================================
+
+A header slot has the K flag set and code 1C on lane 0. Lanes 1 to 3 carry
+K 1C in a normal header, and lane 1 carries K 3C in a header of an ACT
+sequence. An ACT sequence is four consecutive MTPs whose headers carry ACT.
+
+In a stream's slot the control code is read from lane 0. A slot whose lane 0
+has the K flag clear is a data slot of four bytes, and the K flags of lanes
+1 to 3 are ignored.
+
+2.2 MTP lock
+------------
+
+The MTP header is always received on symbol 0 of a word. The framer is
+locked once it has seen headers in two words 16 cycles apart, and keeps the
+word phase of that header. It loses lock when three expected headers in a
+row are missing, and it then searches again. While it is not locked no word
+is passed to the FIFO. STATUS.MTP_LOCKED shows the state.
+
+2.3 Stream format and the VC payload table
+------------------------------------------
+
+The live VC payload table maps slot k (1 to 63) to stream 0 to 3, or to no
+stream. Each stream's slots, taken in slot order, carry a sequence of slots
+that the framer interprets as follows:
+
+- A data slot after BE or BF is pixel data. Data slots accumulate in order
+  into 128-bit words of four slots, first byte in bits 127:120.
+- The first word after BE has kind LINE and the first word after BF has kind
+  FRAME. Other pixel words have kind DATA.
+- BS ends the active part of a line. A partly filled word is sent with its
+  slot count. Data slots after BS and before the next BE, BF or SS are
+  discarded.
+- SS starts the MSA. Its six data slots form two words of kind MSA, the
+  first of four slots (first-word flag set) and the second of two, which is
+  sent at SE.
+- SF slots are discarded in every state.
+
+The tag of a word has the fields below. The stream number travels only in
+the top, and the partition receives the remaining five bits as in_tag.
+
+=========  ==========  ===================================================
+Bits       Field       Values
+=========  ==========  ===================================================
+6:5        stream      0 to 3 (top only)
+4:3        kind        0 DATA, 1 LINE, 2 MSA, 3 FRAME
+2          msa_first   1 on the first MSA word
+1:0        count       Data slots in the word minus one
+=========  ==========  ===================================================
+
+2.4 Main stream attribute (MSA)
+-------------------------------
+
+The MSA is 24 bytes, most significant byte first in each field.
+
+=======  ======  ============================================================
+Bytes    Field   Meaning
+=======  ======  ============================================================
+0-2      Mvid    Pixel clock numerator
+3-5      Nvid    Pixel clock denominator (link-symbol periods)
+6-7      htotal  Pixel times per line
+8-9      vtotal  Lines per frame
+10-11    hstart  Pixel times from the hsync leading edge to active video
+12-13    vstart  Lines from the vsync leading edge to active video
+14-15    hsw     Bit 15 hsync polarity (1 active high), bits 14:0 width
+16-17    vsw     Bit 15 vsync polarity (1 active high), bits 14:0 width in lines
+18-19    hwidth  Active pixels per line
+20-21    vheight Active lines per frame
+22       misc0   Bits 7:5 colour depth: 000 6 bpc, 001 8 bpc, 010 10 bpc
+23       misc1   Reserved, 0
+=======  ======  ============================================================
+
+htotal, hstart, hsw and hwidth must be even. An MSA with another colour depth
+code, an odd horizontal value, hstart + hwidth above htotal or vstart +
+vheight above vtotal is ignored, and the last valid MSA stays in use.
+
+2.5 Pixel packing
+-----------------
+
+Pixels are packed as a bit stream, most significant bit first, each pixel as
+R, G then B of bpc bits. Four pixels take 9 bytes at 6 bpc, 12 at 8 bpc and
+15 at 10 bpc. A line's bit stream starts at the first byte of its LINE or
+FRAME word and ends after hwidth pixels. The bits that follow, up to the
+next line start, are discarded. A component c of 6 or 8 bits is widened to
+10 bits by repeating its upper bits below it: at 6 bpc {c, c[5:2]}, at 8 bpc
+{c, c[7:6]}.
+
+3 Stream behaviour
+==================
+
+3.1 Pixel port timing
+---------------------
+
+A partition produces one pixel pair for each pixel enable of its clock
+recovery NCO. Its horizontal and vertical counters advance by two pixel
+times per enable. Line position h counts from the hsync leading edge and
+line v from the vsync leading edge. The signals of one pixel pair are:
+
+- pix_de is high for hstart <= h < hstart + hwidth and vstart <= v < vstart
+  + vheight.
+- pix_hsync is active for h < hsw and pix_vsync for v < vsw, from the first
+  pixel time of line 0 (the frame start).
+- pix_data carries the next two pixels of the line buffer while pix_de is
+  high, else 0.
+
+pix_valid is high in each cycle that presents a pair. Between pairs every
+port signal holds its value. The latency from the pixel enable to the port
+is fixed, at most 6 core cycles, and the same for every port signal.
+
+3.2 Start of output
+-------------------
+
+After cfg_enable is set and a valid MSA has been captured, the partition
+writes pixels from the next FRAME word on. Its regenerator starts at frame
+start (h = 0, v = 0) once the line buffer holds the first active pixel of
+that frame and the fill reaches the depth target. A change of the MSA timing
+while the stream runs restarts the output in this way.
+
+3.3 Clock recovery
+------------------
+
+The NCO has a 40-bit phase accumulator. Each core cycle it adds the
+increment, and a carry out of bit 39 is a pixel enable. With the loop
+closed, the increment is the nominal value from the MSA plus a PI
+correction:
+
+  inc_nominal = floor(Mvid / Nvid x 270 / (130 x PIXELS_PER_CYCLE) x 2^40)
+
+The correction is computed at each output line start from the fill error
+(sts_fill minus the depth target, in pixels): the proportional term is the
+error shifted left by 20 - cfg_kp, and the integral term accumulates the
+error shifted left by 12 - cfg_ki. The increment is clamped to inc_nominal
+plus or minus 1/64 of it. With cfg_loop_open set, the increment is
+cfg_nco_inc, and an increment of 2^40 - 1 gives an enable in every cycle.
+
+3.4 Framelock
+-------------
+
+At each output frame start the partition samples ref_count, which gives how
+many core cycles the frame start lags the reference. A lag L of more than
+half the reference period P (the ref_count value in the cycle before the
+last ref_strobe) is taken as a lead of P - L. The signed result is
+sts_phase_error, in core cycles.
+
+With cfg_lock_enable set, the controller moves the depth target each frame
+by the phase error, converted to pixels, and limited to 64 pixels per frame.
+An output frame start that lags the reference needs a shallower buffer. The clock recovery loop then
+follows the new target. The target stays within 128 to 896 pixels, which is
+the lock window: the source's frame start must precede the reference by 128
+to 896 pixel times, less the fixed latency of section 3.1, and the source
+must have the reference's frame rate. If the target would leave the window,
+the controller stops nudging, returns to cfg_depth_target, clears
+sts_locked and sets sts_out_of_window until a frame start is measured inside
+the window again.
+
+sts_locked is set after three consecutive frames whose phase error is at
+most four pixel times, and cleared by a frame outside that bound. With
+cfg_lock_enable clear, the target is cfg_depth_target and sts_locked is 0.
+
+3.5 Line buffer errors
+----------------------
+
+A pixel pair that arrives while the line buffer holds 1,024 pixels is
+dropped, as is every pixel up to the next line start, and an overflow event
+is reported. A pair that is read while the buffer is empty is sent as zero
+and an underflow event is reported. When the first pair of an output line
+is read and it does not carry the line-start flag, a realignment event is
+reported, and the output stops at the end of its frame and restarts as in
+section 3.2. The input queue of the unpacker drops a word that arrives when
+it is full, reports an input-queue overflow and then discards data up to the
+next line start.
+
+3.6 Mvid measurement
+--------------------
+
+The output stage counts pixel times on core_clk (PIXELS_PER_CYCLE per
+enable) in a 24-bit counter and passes the count to tx_ls_clk in Gray code.
+Every 8,192 tx_ls_clk cycles (32,768 link-symbol periods) the count is
+sampled. dptx_mvid is the difference between the newest sample and the one
+taken four samples earlier, divided by four and rounded, so that it is the
+pixel count in 32,768 link-symbol periods averaged over four windows. It is
+within 1 of Nvid x f_pixel / 270 MHz for a constant pixel rate.
+dptx_nvid is 32,768.
+
+Both ports read 0 from a reset of either core_clk or tx_ls_clk until five
+samples have been taken after it. A core reset is seen in the tx_ls_clk
+domain through a synchronized valid flag that travels with the Gray count,
+so no sample spans the reset.
+
+4 Top behaviour
+===============
+
+4.1 VC payload table
+--------------------
+
+The table exists in three copies. The pending copy and the active copy are
+registers on core_clk, and the live copy is the framer's, on rx_ls_clk.
+Software writes the pending copy and sets VCPT_CTRL.ARM. The framer takes the
+pending copy as its live copy at the MTP that follows the next complete ACT
+sequence, and the core domain then copies pending to active, clears ARM and
+toggles VCPT_CTRL.LIVE. While ARM is set, a write to the pending copy
+returns SLVERR and changes nothing.
+
+VCPT_CTRL.LOAD copies the pending copy into the live and active copies at
+the next MTP without an ACT sequence, for a source that is already sending.
+
+After a reset of rx_ls_clk alone, the framer reloads its live copy from the
+active copy as soon as it is out of reset, and an armed table stays armed.
+A reset of core_clk clears the pending and active copies and ARM, and
+leaves the framer's live copy unchanged.
+
+4.2 Reference frame timer
+-------------------------
+
+CTRL.MASTER_SEL selects the reference. With 0, the reference frame start is
+the rising edge of master_vsync after a two-flop synchronizer. With 1, it is
+the frame start of stream 0, whose framelock controller is then disabled;
+the timer measures stream 0's frame period and sends ref_strobe that many
+core cycles after stream 0's last frame start, less the fixed round trip of
+REF_LEAD = 4 core cycles, so that the strobe reaches the partitions with
+stream 0's own frame start.
+
+The timer measures the period between reference frame starts. When no frame
+start has come for 1.5 periods, it sets STATUS.VSYNC_LOST, goes on sending
+ref_strobe at the last measured period, and clears VSYNC_LOST at the next
+frame start.
+
+4.3 Resets
+----------
+
+A reset of one domain leaves the others running. Each reset must be held
+for at least 0.5 us, which covers the synchronizers and the FIFO flush in
+the slowest clock.
+
+==========  ============================================================
+Reset       Effect
+==========  ============================================================
+core_rst_n  Top core logic, all registers, FIFO read side and every
+            partition's core logic. Line buffers empty, framelock drops
+aresetn     AXI4-Lite slave. An access in flight is dropped
+rx_rst_n    Framer and FIFO write side; the FIFO is flushed on both sides
+tx_rst_n    Mvid measurement of every partition
+==========  ============================================================
+
+While core_clk is in reset the slave holds s_axi_awready, s_axi_wready and
+s_axi_arready low. Every access that the slave has accepted completes on
+aclk: when core_clk enters reset before the core side has answered it, the
+slave answers with SLVERR, and a write answered so has not been performed.
+
+4.4 Register access order
+-------------------------
+
+The slave handles one access at a time. When a write (address and data) and
+a read are offered in the same aclk cycle, the write is performed first, and
+the read returns the new value. A write to a read-only register or to an
+unmapped address is ignored and answered with OKAY. A read of an unmapped
+address returns 0. Event bits are sticky and cleared by writing 1; an event
+in the same cycle as the clearing write leaves the bit set.
+
+5 Registers
+===========
+
+All registers are 32 bits wide. Reserved bits read 0. The register file
+runs on core_clk.
+
+==========  ============  ====  ==============================================
+Address     Name          Type  Fields
+==========  ============  ====  ==============================================
+0x000       ID            RO    0x464C4B01
+0x004       CTRL          RW    [0] MASTER_SEL
+0x008       STATUS        RO    [0] MTP_LOCKED, [1] VSYNC_LOST
+0x00C       EVENTS        W1C   [0] framer queue overflow, [1] FIFO overflow
+0x010       VCPT_CTRL     RW    [0] ARM (write 1 to arm), [1] LOAD (write 1,
+                                reads 0), [2] LIVE (RO, toggles at each take)
+0x014       REF_PERIOD    RO    [23:0] measured reference period in core cycles
+0x100+4k    VCPT_PEND[k]  RW    Pending slot k: [2] valid, [1:0] stream
+0x200+4k    VCPT_ACT[k]   RO    Active slot k, same fields
+0x400+64n   S_CTRL        RW    [0] enable, [1] lock_enable, [2] loop_open
+0x404+64n   S_STATUS      RO    [0] msa_valid, [1] locked, [2] out_of_window
+0x408+64n   S_EVENTS      W1C   [0] overflow, [1] underflow, [2] queue
+                                overflow, [3] realignment
+0x40C+64n   S_NCO_INC_LO  RW    cfg_nco_inc[31:0]
+0x410+64n   S_NCO_INC_HI  RW    [7:0] cfg_nco_inc[39:32]
+0x414+64n   S_DEPTH       RW    [9:0] cfg_depth_target, reset 512
+0x418+64n   S_GAIN        RW    [3:0] cfg_kp, reset 4; [11:8] cfg_ki, reset 8
+0x41C+64n   S_PHASE       RO    [15:0] sts_phase_error
+0x420+64n   S_FILL        RO    [10:0] sts_fill
+0x424+64n   S_MVID        RO    [23:0] sts_mvid
+0x428+64n   S_NVID        RO    [23:0] sts_nvid
+==========  ============  ====  ==============================================
+
+Every other register resets to 0.
