@@ -1,0 +1,112 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the Bansko-FLK plan
+.. ==========================================================================
+
+==========================
+Bansko-FLK design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, in three
+passes by reading: ordinary operation, limits with errors and mode changes,
+and budgets. Each finding was shown with a concrete failing case, and the
+plan was then fixed. A second review of the specification worked five
+further cases through it by reading, listed as S1 to S5, and its fixes are
+in Bansko-FLK ports and registers at the sections named. Nothing was run
+for either review. A finding raised by more than one pass is listed once.
+The findings are given below, with the test or run that covers each. Later
+changes to the architecture are reviewed in the same way.
+
+====  ========  ============================================  ============================================  ==================================
+ID    Severity  Failing case                                  Fix or reason for none                        Covered by
+====  ========  ============================================  ============================================  ==================================
+R1    High      A new VC payload table went live at the       The handshake only arms the pending copy.     Run bpc_table_change, with the ACT
+                first MTP after the register handshake. The   The framer takes it at the MTP after the ACT  at least 50 MTPs after the
+                source switches only after its ACT sequence,  sequence in the MTP headers, and              register writes and both streams
+                hundreds of MTPs later, so stream 1 was fed   VCPT_CTRL.LIVE shows the take.                checked throughout.
+                stream 0's bytes and MSA in between and both
+                streams lost line and frame lock.
+
+R2    High      With stream 0 as master, its frame start      The timer free-runs on the period it          Run framelock_stream0, which
+                reached the timer and the strobe reached      measures from stream 0 and sends its strobe   measures the four vsync edges at
+                partitions 1 to 3 through 4 to 5 registers,   early by the fixed round trip, REF_LEAD = 4   the ports.
+                so they locked 8 to 9 pixel times behind      core cycles.
+                stream 0 against a limit of 4.
+
+R3    High      The core reset flops at the partition         The boundary flops are synchronizer stages.   Scan shift simulation through
+                boundary sat in the scan chains, so a 0       They are cleared asynchronously, kept out of  every chain of the top with the
+                shifted into one of them reset a whole        the chains and bypassed by scan_mode after    partitions in place.
+                partition during shift.                       the partition's flop.
+
+R4    Medium    The Mvid counter on tx_ls_clk counted pixel   Pixel times are counted on core_clk and the   Run mvid, with every dptx{n}_mvid
+                enables. Up to 1.8 enables come per           count crosses in Gray code. The window was    within 1 of Nvid x f_pixel / 270
+                tx_ls_clk cycle and each carries 2 pixels,    later fixed at 32,768 link-symbol periods     MHz (29,309 at 241.5 MHz).
+                so Mvid read 14% to 28% of its true value.    (S2).
+
+R5    Medium    The throughput figure fixed the slots and     The workload carries 6 bpc at 260 MHz within  Run workload and its FIGURE
+                bpc but not the pixel rate or the line        40 slots, an even active width of at least    pixel_rate_mpx_s line against the
+                width. With the loop open the data            2,560 and a total width of at most 2,720,     goal of 260.
+                overflowed the queue, a short line scored     counted after the fill settles. Overflow
+                260 on a half-rate datapath, and an odd       drops data up to the next line start.
+                width scored 259.8.
+
+R6    High      The sizing rule chose 1 pixel per cycle       Cells are counted as logic cells. If the      First synthesis of each level,
+                whenever the count at 2 exceeded about        parameter is set to 1, the goal is locked     with the count and the chosen
+                156,000 cells, and the locked goal of 260     again at 130 Mpx/s before RTL freeze.         parameter recorded in runs/.
+                Mpx/s was then out of reach.
+
+R7    Medium    A macro clock 0.7 ns early left the data      Every macro clock pin is scheduled 1.0 ns     Routed hold at every macro input
+                hold at the slow corner at about -0.08 ns     early at the slow corner, about 0.5 ns at     at both corners, and the offset
+                (hold 1.03 ns, launching flop 0.35 ns after   the fast, which leaves 0.27 ns.               schedule script within 100 ps.
+                derate).
+
+R8    Medium    The aclk and core_clk trees share no clock    The register file is on core_clk, and only    Hold-buffer area report of the top
+                path, so variation on two 5 ns trees cost     the AXI transfer crosses between aclk and     against 2%, and routed hold on the
+                0.5 ns of hold, and a few hundred shadowed    core_clk.                                     aclk and core_clk paths.
+                configuration and status bits needed about
+                two thirds of the top's 2% hold-buffer
+                budget.
+
+R9    High      In shift, one scan_clk drove trees of about   The shift constraints declare one clock       Sign-off timing in shift at both
+                1.9 ns (rx) and 5 ns (core), so each rx to    generated from scan_clk per mux output, the   corners at each level, and the
+                core crossing needed about 2.8 ns of hold     domains stay apart as in func, and the        hold-buffer report.
+                cells and the port-register window failed.    crossing exceptions are written on pins for
+                                                              both modes.
+
+R10   Medium    An input queue for a whole MTP is about 16    The queue holds only the excess of a slot     Run mvid at 63 slots, 6 bpc and
+                words of 132 bits, some 134,000 um2 of scan   run over 2 pixels per cycle at the worst      260 MHz with no input-queue
+                flops per partition, which breaks the 66%     valid allocation, 7 words (Bansko-FLK plan,   overflow, and the partition's
+                budget.                                       section 12).                                  utilization.
+
+R11   Low       The two 685 um line-buffer macros, 1,371 um   They lie in the east part, from about x =     Floorplan check script (macro
+                together, did not fit the 1,170 um east half  944 to 2,320 um.                              placement and orientation).
+                of the partition.
+
+S1    High      Framelock cannot converge unless the source   A lock window in Bansko-FLK ports and         Run framelock_pin, on both sides
+                is already aligned to within the 1,024-pixel  registers, section 3.4, with the source's     of the limit.
+                buffer, because the buffer moves the output   frame start 128 to 896 pixel times ahead of
+                phase only by its depth.                      the reference at the same frame rate.
+                                                              Outside it the controller stops nudging,
+                                                              tracks the source at the nominal depth and
+                                                              reports out_of_window.
+
+S2    Medium    Mvid is badly wrong with a small source       Mvid is measured over a fixed Nvid of 32,768  Run mvid.
+                Nvid. At 26/27 the window is 6.75 tx_ls_clk   whatever the source's Nvid, and 32,768 is
+                cycles.                                       driven on dptx_nvid (section 3.6).
+
+S3    High      An rx-only reset loses the live VC payload    The core domain keeps the active copy, and    Run reset_rx.
+                table, and nothing restores it.               the framer reloads it after an rx-only
+                                                              reset. A core reset clears the pending and
+                                                              active copies and leaves the live copy
+                                                              (section 4.1).
+
+S4    Medium    An AXI access accepted just before a          Every accepted access completes from the      Run reset_core.
+                core-only reset has no defined completion.    aclk side, with SLVERR if the core reset
+                                                              interrupted it (section 4.3).
+
+S5    Medium    A reset of core_clk or tx_ls_clk alone        A count-valid flag travels with the Gray      Runs reset_core and reset_tx_axi.
+                produces a false Mvid from a sample that      count, and both Mvid ports read 0 until five
+                spans the reset.                              samples after either reset (section 3.6).
+====  ========  ============================================  ============================================  ==================================

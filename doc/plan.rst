@@ -1,0 +1,892 @@
+.. ==========================================================================
+.. plan.rst : specification, floorplan and clocking of Bansko-FLK
+.. ==========================================================================
+
+=================
+Bansko-FLK plan
+=================
+
+1 Design
+========
+
+Bansko-FLK is the stream framelock unit of an automotive DisplayPort MST
+hub, built in IHP SG13G2 at a 130 MHz core clock. It receives one four-lane
+HBR link from the head unit, separates up to four streams and drives four
+cockpit displays whose frames start together. Each stream is rebuilt as a
+pixel port on core_clk, with a recovered pixel rate and a frame start that
+follows a common reference. What is seen at the ports and registers is
+specified in Bansko-FLK ports and registers.
+
+The block consists of one top level and four identical hardened partitions,
+as listed below.
+
+=========  ==========  ======================  ===============  =======================================
+Level      Module      Instances               Planned cells    SRAM macros
+=========  ==========  ======================  ===============  =======================================
+Top        flk_top     1                        18,000          4 x RM_IHPSG13_2P_256x32_c2_bm_bist
+Partition  flk_stream  u_stream0 to u_stream3   28,000 each     2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+Block                                          130,000          12
+=========  ==========  ======================  ===============  =======================================
+
+Planned cells are logic cells, buffers and ties aside, with
+PIXELS_PER_CYCLE at 2 (section 11). A partition moves 2 pixels per core
+cycle, which gives 260 Mpx/s per stream, enough for 2560 x 1440 at 60 Hz
+with reduced blanking (241.5 MHz). The top takes one 144-bit symbol word
+per rx_ls_clk cycle. The partition is verified where it stands, as
+u_stream0 in the top's testbench. The review findings cited as R1 to R11
+and S1 to S5 are listed in Bansko-FLK design review.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. Setup uncertainty is 3% of each period, and
+hold uncertainty is 0.050 ns on every clock.
+
+=========  =========  ===========  ===========  ===================  =============================
+Clock      Frequency  Period (ns)  Setup        Source               Relation
+                                   uncertainty
+                                   (ns)
+=========  =========  ===========  ===========  ===================  =============================
+core_clk   130 MHz          7.692        0.231  Hub PLL              Main clock
+aclk       65 MHz          15.384        0.462  Hub PLL, divided     core_clk / 2, edge aligned,
+                                                by 2                 paths to core_clk timed
+rx_ls_clk  67.5 MHz        14.814        0.445  Upstream PHY         Asynchronous
+tx_ls_clk  67.5 MHz        14.814        0.445  Downstream TX PLL    Asynchronous to all others
+scan_clk   20 MHz          50.000        1.500  Tester               Shift mode only
+=========  =========  ===========  ===========  ===================  =============================
+
+aclk is constrained as a clock generated from core_clk with a ratio of 2 on
+the aclk port, so that the AXI4-Lite transfer into the register file is a
+timed path. rx_ls_clk and tx_ls_clk meet the other domains only through
+synchronizers, the FIFO's Gray pointers and the Gray-coded Mvid count.
+
+2.2 Modes
+---------
+
+Two modes are signed off, with the settings below.
+
+=====  =========  =======  ====================================================
+Mode   scan_mode  scan_en  Clocks
+=====  =========  =======  ====================================================
+func   0          0        core_clk, aclk, rx_ls_clk, tx_ls_clk
+shift  1          1        scan_clk on every domain, through the clock muxes
+=====  =========  =======  ====================================================
+
+The top has one clock mux per domain (flk_clock_mux, instances u_cmux_core,
+u_cmux_aclk, u_cmux_rx and u_cmux_tx) at the root of each tree, which
+selects scan_clk while scan_mode is high. The partitions take core_clk and
+tx_ls_clk from the outputs of u_cmux_core and u_cmux_tx.
+
+The shift constraints declare one clock generated from scan_clk at each mux
+output (scan_clk_core, scan_clk_aclk, scan_clk_rx and scan_clk_tx). The rx
+and tx trees are not balanced to the core tree, so these clocks are kept
+apart in the shift mode as the domains are in func, and their crossings
+keep the same bounds. No chain crosses a domain, so no shift path is lost
+by this. Crossing exceptions are written on pins (each synchronizer's first
+stage and the FIFO's tag and data capture), so that the same lines serve
+both modes (review finding R9). The partition has no scan_clk port, and its
+shift constraints declare scan_clk_core on core_clk and scan_clk_tx on
+tx_ls_clk. scan_mode and scan_en are set by case analysis in each mode.
+
+2.3 Reset ports
+---------------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a reset synchronizer (flk_reset_sync, two stages) in its
+own domain. The synchronizers pass the port straight through while
+scan_mode is high. The release latency of each reset is given below.
+
+==========  =========  ===============  ================================================
+Port        Domain     Synchronized in  Release after the port rises
+==========  =========  ===============  ================================================
+core_rst_n  core_clk   Top              2 cycles in the top. 2 more cycles in the
+                                        partitions, through one rst_boundary_q flop on
+                                        each side of the boundary, so that all four
+                                        partitions leave reset in the same cycle
+aresetn     aclk       Top              2 cycles
+rx_rst_n    rx_ls_clk  Top              2 cycles
+tx_rst_n    tx_ls_clk  Each partition   2 cycles
+==========  =========  ===============  ================================================
+
+The two rst_boundary_q flops are treated as further synchronizer stages.
+They are cleared asynchronously, kept out of the scan chains, and bypassed
+by scan_mode after the partition's flop, so that shifting can never reset a
+partition (review finding R3).
+
+2.4 Reset of one domain
+-----------------------
+
+A reset of one domain leaves the others running, and no port accepts a
+transfer while the logic behind it is in reset. The effect on the registers
+and ports is specified in Bansko-FLK ports and registers, section 4.3, with
+the VC payload table in section 4.1 and the Mvid ports in section 3.6. The
+work that each reset causes in the other domains is listed below.
+
+==========  ==========  ===========================================================
+Reset       Far domain  Action
+==========  ==========  ===========================================================
+core_rst_n  rx_ls_clk   The FIFO write side is flushed while the synchronized core
+                        reset is seen. The framer keeps its live VC payload table
+core_rst_n  tx_ls_clk   The count-valid flag that travels with the Gray pixel count
+                        drops, so that no Mvid sample spans the reset
+core_rst_n  aclk        An access that the slave has accepted is answered with
+                        SLVERR, and the ready signals stay low until release
+rx_rst_n    core_clk    The FIFO read side is flushed. After release the framer
+                        reloads its live table from the active copy
+aresetn     core_clk    A captured transfer that has not reached the register file
+                        is dropped
+tx_rst_n    None        The Mvid ports read 0 until five samples after release
+==========  ==========  ===========================================================
+
+2.5 Minimum reset length
+------------------------
+
+Every reset must be held for at least 0.5 us while its clocks run
+(Bansko-FLK ports and registers, section 4.3). The assertion clears the
+local pipelines at once, so the length is set by the actions of section
+2.4, which must be complete before the near side leaves reset. A
+synchronized action takes three cycles of the far clock: two synchronizer
+stages and the register that applies it. The longest chain of each reset is
+derived below.
+
+==========  ========================================  ======  =========  =========
+Reset       Longest chain while held                  Cycles  Clock      Time (ns)
+==========  ========================================  ======  =========  =========
+core_rst_n  FIFO write side flushed                        3  rx_ls_clk       44.4
+core_rst_n  Count-valid flag seen low                      3  tx_ls_clk       44.4
+core_rst_n  SLVERR answer decided                          2  aclk            30.8
+rx_rst_n    FIFO read side flushed                         3  core_clk        23.1
+aresetn     Captured transfer dropped                      1  aclk            15.4
+tx_rst_n    Reset synchronizer and sample counters         2  tx_ls_clk       29.6
+==========  ========================================  ======  =========  =========
+
+The longest chain is 44.4 ns. The specified 0.5 us is about eleven times
+that, so it also holds for a clock that runs as slowly as 6 MHz, for
+example a recovered rx_ls_clk while the upstream PHY trains. No order of
+release is required. The testbench applies each reset at this length, alone
+and together (section 15).
+
+3 Top units
+===========
+
+The top holds the link input, the crossing into core_clk and the reference
+timing. Its units are listed below in data-flow order.
+
+=========================  ===============  ==========  ====================================================
+Unit                       Module           Clock       Function
+=========================  ===============  ==========  ====================================================
+MTP framer                 flk_mtp_framer   rx_ls_clk   MTP lock, live VC payload table, removal of
+                                                        stuffing, gathering of each stream's slots into
+                                                        128-bit words with a 7-bit tag
+Crossing FIFO              flk_xfifo        rx_ls_clk,  256 words of 128 bits, one 32-bit slice in each
+                                            core_clk    256x32 macro, tags in flops, Gray pointers
+Stream distributor         flk_stream_dist  core_clk    Reads one word per cycle whenever the FIFO holds
+                                                        one, drives each partition's in_valid,
+                                                        in_tag and in_data from registers
+Reference frame timer      flk_ref_timer    core_clk    Reference frame start from master_vsync or
+                                                        stream 0, period measurement, free run
+Registers                  flk_axi_regs     aclk,       AXI4-Lite slave on aclk, register file on core_clk
+                                            core_clk
+=========================  ===============  ==========  ====================================================
+
+An input word carries four time slots, so an MTP of 64 slots lasts 16
+rx_ls_clk cycles. In one cycle the four slots can complete words of up to
+four streams, while the FIFO takes one word per cycle, so completed words
+wait in a queue of FRAMER_QUEUE = 8 words. Each stream holds at most three
+slots of a partial word, so over any n cycles full words alone add at most
+n + 3 while n are written, and leave no more than four waiting. The rest of
+the depth covers the short words that BS and SE send with fewer slots. An
+overflow is reported in EVENTS.
+
+The VC payload table exists as a pending and an active copy on core_clk and
+the framer's live copy on rx_ls_clk. The register handshake only arms the
+pending copy, and the framer takes it at the MTP that follows the ACT
+sequence in the MTP headers, which the source sends long after the register
+writes (review finding R1). The exact rules, with LOAD and the reload after
+an rx-only reset, are in Bansko-FLK ports and registers, section 4.1.
+
+The aclk and core_clk trees share no clock path, so every timed bit between
+them costs hold margin. Only the AXI transfer itself crosses: the captured
+write address, data and strobes, and one read word (review finding R8). The
+register file with all configuration and status is on core_clk.
+
+The FIFO is read without back-pressure. A partition takes every word of its
+stream that is offered, and its input queue absorbs the part of a slot run
+that exceeds the line buffer's write rate (section 12). One stream
+therefore never stalls another.
+
+With CTRL.MASTER_SEL set, stream 0's frame start reaches the timer and the
+strobe reaches the partitions through registers. The timer free-runs on the
+frame period it measures from stream 0 and sends its strobe REF_LEAD cycles
+early, so that all four vsync edges leave the ports together (review
+finding R2, Bansko-FLK ports and registers, section 4.2).
+
+4 Partition units
+=================
+
+Each partition turns one stream into a pixel port whose frame start follows
+the reference. Its units are listed below in data-flow order.
+
+=========================  ==================  ===========================================================
+Unit                       Module              Function
+=========================  ==================  ===========================================================
+Unpacker                   flk_unpacker        Input queue, MSA capture, expansion of 6, 8 and 10 bpc RGB
+                                               into 30-bit pixels, 2 per cycle
+Clock recovery             flk_clock_recovery  40-bit phase NCO with a PI loop on the line-buffer fill.
+                                               Its registered carry is the pixel enable
+Line buffer                flk_line_buffer     1,024 pixels as 512 even and 512 odd columns with
+                                               line-start and parity flags, and the read-pointer loop
+Timing regenerator         flk_regenerator     DE, hsync and vsync from the MSA timing, and the framelock
+                                               controller, which measures the frame start and nudges
+                                               the depth target
+Output stage               flk_output_stage    Pixel port, and the Mvid measurement on tx_ls_clk
+=========================  ==================  ===========================================================
+
+All units run on core_clk except the Mvid sampling, which runs on
+tx_ls_clk. The read-pointer loop (fill compare, bank select and SRAM
+address) and the phase accumulator each close in one cycle and are not
+pipelined. From the pixel enable to the pixel at the port the latency is at
+most 6 cycles, and the sync signals are delayed by the same count. The
+planned stages are listed below.
+
+=====  ============================================================
+Cycle  Step
+=====  ============================================================
+0      Pixel enable (registered NCO carry)
+1      Read-pointer loop, SRAM address and read
+2      Read capture flops beside the macro pins
+3      Even and odd merge
+4      Port register (pix_*)
+=====  ============================================================
+
+The line buffer delivers read data LB_READ_LATENCY = 3 cycles after the
+request, and the output stage delays DE, hsync and vsync to meet it. The
+limit of 6 cycles leaves room for one more register before the port if the
+wire to the east edge needs it.
+
+5 Memories
+==========
+
+Every macro sits behind a wrapper (flk_sram_2p_256x32, flk_sram_2p_512x32),
+which ties A_DLY and B_DLY to 1 and holds the BIST inputs inactive. Port A
+writes and port B reads. The macros are listed below.
+
+================================  =====  ================  ===========  =====================  ====================
+Macro                             Count  Size (um)         Area (um2)   Use                    Clocks (A / B)
+================================  =====  ================  ===========  =====================  ====================
+RM_IHPSG13_2P_256x32_c2_bm_bist       4  702.83 x 136.97       96,267   Crossing FIFO slices   rx_ls_clk / core_clk
+RM_IHPSG13_2P_512x32_c2_bm_bist       8  685.49 x 219.77      150,650   Line buffer, even and  core_clk / core_clk
+                                                                        odd banks
+================================  =====  ================  ===========  =====================  ====================
+
+All signal pins lie on Metal2 along the bottom edge, with clock and address
+near x = 330 to 370 um from the macro's left edge and the data bits spread
+over the whole width. The obstructions reach Metal4. The timing figures
+that set the floorplan and the clock offsets are given below.
+
+====================================  =========  =========  =========
+Figure (ns)                           256x32     512x32     Corner
+====================================  =========  =========  =========
+Clock to output                            5.32       6.62  Slow
+Address and data hold                      1.03       1.03  Slow
+Address and data hold                      0.40       0.40  Fast
+Address and data setup                    -0.20      -0.20  Slow, worst
+====================================  =========  =========  =========
+
+The 512-word read takes 6.62 ns of the 7.692 ns period, so nothing but a
+capture flop follows the macro output in that cycle, and the capture flops
+are placed along the pin edge (section 7.3).
+
+6 Interfaces and port budgets
+=============================
+
+6.1 Block ports
+---------------
+
+The block's ports are grouped by edge below, with their budgets. Input and
+output delays count from the mean clock arrival at the registers, and their
+minimum is 0 ns. Every input is driven by sg13g2_buf_4 and every output
+carries 20 fF.
+
+=====  =======================================  ==========  =========================
+Edge   Ports                                    Clock       Budget (ns)
+=====  =======================================  ==========  =========================
+West   rx_symbols[143:0]                        rx_ls_clk   Input 6.7
+North  s_axi_*                                  aclk        Input 6.9, output 6.9
+North  master_vsync                             None        Two-flop synchronizer
+North  Clocks, resets, scan_mode, scan_en       None
+South  scan_in[10:0], scan_out[10:0]            scan_clk    Input 20, output 20, shift
+East   pix{n}_data, _de, _hsync, _vsync,        core_clk    Output 3.5
+       _valid
+East   dptx{n}_mvid, dptx{n}_nvid               tx_ls_clk   Output 5.9
+=====  =======================================  ==========  =========================
+
+6.2 Pin counts
+--------------
+
+Pin counts per edge are given below. Pins on the west and east edges use
+the horizontal layers Metal3 and Metal5 (0.42 um pitch), those on the north
+and south edges Metal2 and Metal4 (0.48 um pitch). The top's north and
+south pins lie over the top column.
+
+===================  ====  ===========  ============  ================
+Level and edge       Pins  Edge (um)    um per pin    Tracks per pin
+===================  ====  ===========  ============  ================
+Top, west             144        1,980          13.8   32 (Metal3)
+Top, north            118          780           6.6   13 (Metal2)
+Top, south             22          780          35.5   73 (Metal2)
+Top, east             448        1,980           4.4   10 (Metal3)
+Partition, west       313          460           1.5    3 (Metal3)
+Partition, east       112          460           4.1    9 (Metal3)
+===================  ====  ===========  ============  ================
+
+The partition's west edge is the densest. Its 313 pins fit on Metal3 alone
+at three tracks per pin, and Metal5 is left for the power straps.
+
+6.3 Partition port budgets
+--------------------------
+
+Every core_clk signal across the partition boundary is registered on both
+sides, so each such path consists of one flop-to-flop hop through the top's
+wiring. The outside of the partition takes 60% of the period, because the
+long wires and the clock offset between the levels lie there and are known
+only once the top is placed. The budgets are given below.
+
+================================  ==========  ===========  =============================
+Ports                             Clock       Delay (ns)   Derivation
+================================  ==========  ===========  =============================
+in_*, ref_*, cfg_*, core_rst_n    core_clk    Input 4.6    60% of 7.692
+sts_*                             core_clk    Output 4.6   60% of 7.692
+pix_*                             core_clk    Output 4.5   3.5 at the block port + 1.0
+dptx_*                            tx_ls_clk   Output 6.9   5.9 at the block port + 1.0
+tx_rst_n                          None        None         Synchronized inside
+scan_in, scan_out                 scan_clk    Shift 21.0   20.0 at the block port + 1.0
+================================  ==========  ===========  =============================
+
+The figures assumed for the derivation are slow-corner values: 0.60 ns
+clock to output for a port flop with its load, 0.6 ns per mm for buffered
+Metal3 or Metal4 wire (an sg13g2_buf_4 stage every 400 um), 0.25 ns setup,
+and 0.27 ns for the pin buffer and the 200 um wire between a pin and its
+port register. The port registers lie within 0.30 ns of the partition's
+mean clock arrival, and the two levels' registers lie within the 0.8 ns
+hierarchy skew. The split is derived below for a core_clk input (in_data,
+for example) and a core_clk output (sts_fill, for example).
+
+===========================================  ================  ================
+Item (ns)                                    Input             Output
+===========================================  ================  ================
+Outside: clock to output in the top                      0.60
+Outside: top wire, up to 1.5 mm                          0.90              0.90
+Outside: clock offset between the levels                 0.80              0.80
+Outside: setup of the top's capture flop                                   0.25
+Outside used                                             2.30              1.95
+Outside share                                            4.60              4.60
+Outside reserve                                          2.30              2.65
+Inside: clock to output of the port flop                                   0.60
+Inside: pin buffer and wire                              0.27              0.27
+Inside: port register offset                             0.30              0.30
+Inside: setup of the port register                       0.25
+Inside: setup uncertainty                                0.23              0.23
+Inside used                                              1.05              1.40
+Inside share                                             3.09              3.09
+Inside reserve                                           2.04              1.69
+===========================================  ================  ================
+
+Both sides keep about 2 ns of reserve, so the split need not move after the
+first top placement unless a boundary wire in the top grows beyond about 5
+mm.
+
+The pixel and Mvid ports leave the partition on its east edge, 10 um from
+the block's east edge, and the top only buffers them to its pins. Their
+partition budgets add 1.0 ns to the block's: 0.20 ns for the top's output
+buffer and the 10 um stub with 20 fF, and 0.80 ns for the offset between
+the partition's mean clock arrival and the top's. Inside the partition a
+pix_* path then has 7.692 - 0.231 - 4.5 = 2.96 ns, of which 1.17 ns is used
+(0.60 clock to output, 0.30 register offset, 0.27 buffer and wire), and a
+dptx_* path has 14.814 - 0.445 - 6.9 = 7.47 ns for the same 1.17 ns.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The floorplan follows the data flow from west to east: link input and top
+logic in a column on the west, the four partitions stacked in the east with
+their pixel pins on the die's east edge. The outline is fixed at RTL
+freeze. It is derived below.
+
+==============================================  ============  =============
+Item                                            Width (um)    Height (um)
+==============================================  ============  =============
+Top column                                               780          1,980
+Channel, column to partitions                             40
+Partition                                              2,340            460
+Four partitions and three channels of 40 um                           1,960
+Margin to the east edge                                   10
+Margins to the north and south edges                                     20
+Outline                                                3,170          1,980
+==============================================  ============  =============
+
+The outline is 6.28 mm2 with an aspect ratio of 1.60:1, within the 7 mm2
+limit. The top column is set by the 702.83 um FIFO macros with their halos.
+The channels between the partitions and between the column and the
+partitions are 40 um wide and hold only the top's wires, repeaters and
+clock buffers. u_stream0 is the northernmost partition.
+
+7.2 Top column
+--------------
+
+From north to south the column holds the registers, the reference timer,
+the clock muxes and the reset synchronizers under the north pins, then the
+framer beside the rx_symbols pins on the west edge, then the FIFO at
+mid-height, so that the distributor is about equally far from the four
+partitions' input pins. The FIFO macros form two facing pairs, two R0
+macros above and two MX macros below, around a band of 160 um that holds
+the write logic, the read logic and the distributor. The outer macro of
+each pair is placed 20 um from the inner one, so that its pins can rise to
+Metal5 in the gap and cross the inner macro to the band. Below the FIFO the
+column holds the registers and repeaters for the southern partitions and
+the scan ports.
+
+7.3 Partition
+-------------
+
+In each partition the two line-buffer macros lie side by side along the
+north edge in the east part, R0, with their pins facing the logic below
+(review finding R11). The read-pointer loop and the clock recovery sit
+under the join of the two macros, where both banks' clock and address pins
+lie within about 375 um. The read capture flops run along each macro's pin
+edge. The unpacker and its input queue fill the west end beside the input
+pins, and the output stage and the tx_ls_clk logic lie at the east end
+under the odd macro.
+
+7.4 Macro positions
+-------------------
+
+The planned macro positions are given below as lower-left corners, in die
+coordinates for the top and in partition coordinates for the partition. The
+floorplan script places them by query and may move them by a few microns to
+the placement grid.
+
+=========================  ===========  ==========  ==========
+Macro                      Orientation  x (um)      y (um)
+=========================  ===========  ==========  ==========
+FIFO slice 0 (top)         R0                 38.6     1,227.0
+FIFO slice 1 (top)         R0                 38.6     1,070.0
+FIFO slice 2 (top)         MX                 38.6       773.0
+FIFO slice 3 (top)         MX                 38.6       616.1
+u_sram_even (partition)    R0                944.2       233.5
+u_sram_odd (partition)     R0              1,634.9       233.5
+=========================  ===========  ==========  ==========
+
+The FIFO group spans y = 616 to 1,364 um around the column's mid-height of
+990 um. The line-buffer macros span x = 944 to 2,320 um with 5 um between
+them and sit flush with the north edge of the partition's core, because
+rows shorter than 14 um between a macro and the edge would get no tap
+cells. The partition's core is inset from its outline by 4 to 7 um, so
+that its rows and sites lie on the placement grid.
+
+7.5 Utilization
+---------------
+
+Utilization is the standard-cell area without fill, tap or decap cells over
+the core area less the macro area. Each partition is sized for 66% after
+routing. The derivation below uses the planned cell count, with about 2,900
+scan flops (sg13g2_sdfrbpq_1, 63.5 um2) and the other logic cells at an
+average of 10.5 um2.
+
+=================================================  =============
+Item                                               Area (um2)
+=================================================  =============
+Partition core, 2,329.9 x 449.8                        1,048,000
+Two 512x32 macros                                        301,300
+Area for standard cells                                  746,700
+Cell area at 66%                                         492,800
+Scan flops, 2,900 x 63.5                                 184,200
+Other logic cells, 25,100 x 10.5                         263,600
+Buffers, clock tree and hold cells, about 10%             44,800
+Planned cell area                                        492,600
+=================================================  =============
+
+The planned area gives 66.0%. The measured figures will replace these
+estimates at the first synthesis and after routing. The top's own 18,000
+cells take about 28% of the column's area outside the FIFO macros, so the
+top's utilization sets no limit.
+
+8 Clock structure and offsets
+=============================
+
+8.1 Trees
+---------
+
+core_clk is built as the top's tree from u_cmux_core to the four partition
+clock pins and the top's own registers, and each partition's tree below its
+pin. tx_ls_clk is built the same way from u_cmux_tx. The top balances its
+registers against the partition pins plus the partitions' insertion delay
+from their timing views, and balances aclk against core_clk at the
+registers that exchange data. The limits are given below.
+
+==================================================  ==========
+Limit                                               Value (ns)
+==================================================  ==========
+Insertion delay below a partition clock pin                2.7
+Insertion delay from the block port                        5.1
+Skew within a partition                                    0.6
+Skew through the hierarchy                                 0.8
+Scheduled offset held in routed timing                    0.10
+==================================================  ==========
+
+Skew limits exclude the scheduled offsets of section 8.2. The insertion
+limits leave the top 2.4 ns from the block port to a partition pin.
+
+8.2 Offset schedule
+-------------------
+
+The first schedule clocks the A_CLK and B_CLK pins of every macro 1.0 ns
+early at the slow corner (review finding R7). The offset is made by joining
+the macro clock pins to an earlier node of the tree, so it scales with the
+corner to about 0.5 ns at the fast corner. The SRAM clock pins are
+disconnected before the tree is built and joined to that node after it.
+Each offset is listed below with the path that needs it.
+
+===============================  ==========  ==========  =============================================
+Clock pins                       Slow (ns)   Fast (ns)   Path that needs it
+===============================  ==========  ==========  =============================================
+A_CLK, line-buffer macros             -1.0   about -0.5  Hold of A_DIN and A_ADDR (1.03 ns slow, 0.40 ns
+                                                         fast) from the write registers, without hold
+                                                         buffers
+B_CLK, line-buffer macros             -1.0   about -0.5  B_DOUT (6.62 ns) to the read capture flops,
+                                                         and hold of B_ADDR from the read-pointer loop
+A_CLK, FIFO macros                    -1.0   about -0.5  Hold of A_DIN and A_ADDR from the framer's
+                                                         write registers on rx_ls_clk
+B_CLK, FIFO macros                    -1.0   about -0.5  Hold of B_ADDR from the read pointer, and
+                                                         B_DOUT (5.32 ns) to the distributor's capture
+Read-pointer loop registers      From first  From first  The loop's SRAM address into B_ADDR, which
+                                 placement   placement   loses 1.0 ns to the macro's early clock
+Phase accumulator registers      From first  From first  The 40-bit add and its carry into the pixel
+                                 placement   placement   enable register
+===============================  ==========  ==========  =============================================
+
+The margins of the first schedule are derived below. The launching flop
+takes 0.60 ns from clock to output at the slow corner, 0.35 ns after the
+early derate and about 0.15 ns at the fast corner. A capture flop needs
+0.25 ns of setup, and the macro's read carries 5% derate.
+
+===================================  ==========================================  ===========
+Path                                 Sum (ns)                                    Margin (ns)
+===================================  ==========================================  ===========
+Logic and wire into a macro          7.692 - 1.0 - 0.231 - 0.60                         5.86
+Macro data hold, slow                1.0 + 0.35 - 1.03 - 0.05                           0.27
+Macro data hold, fast                0.5 + 0.15 - 0.40 - 0.05                           0.20
+512x32 read to capture               7.692 + 1.0 - 0.231 - 0.25 - 6.62 - 0.33           1.26
+512x32 read to capture, no offset    7.692 - 0.231 - 0.25 - 6.62 - 0.33                 0.26
+===================================  ==========================================  ===========
+
+An offset of 0.7 ns left the slow-corner hold at about -0.08 ns (review
+finding R7). The setup of the macro pins is negative at the slow corner and
+adds to the 5.86 ns into a macro.
+
+The loop registers have no offset in the first schedule. Their offsets are
+set from the first placed timing and added to the schedule with their
+paths. Moving them early gives the address path back its time and takes it
+from the paths into the loop, and the fast-corner hold of the moved
+registers is then checked against the 2% hold-buffer budget. Routed timing
+holds every scheduled offset within 100 ps.
+
+8.3 Clock gates
+---------------
+
+Clock gates (flk_clock_gate, on sg13g2_slgcp_1 with scan_en on its test
+enable) serve register groups whose enable stays low for many cycles, such
+as the VC payload table copies and the per-stream configuration.
+
+9 Power grid
+============
+
+The supplies are VDD and VSS, and the macros' VDDARRAY pins join VDD. The
+grid of each level is given below.
+
+=========  =================================  ==========================================
+Level      Layers                             Connection
+=========  =================================  ==========================================
+Partition  Metal1 rails, Metal5 straps,       Metal5 straps cross the macros' Metal4
+           TopMetal1 straps                   supply pins. The TopMetal1 straps are the
+                                              partition's supply pins
+Top        Metal1 rails in the column,        TopMetal2 joins the partitions' TopMetal1
+           TopMetal1 and TopMetal2 straps     pins and is fed at the ends of its straps
+                                              on the block's west and east edges
+=========  =================================  ==========================================
+
+The static drops of the two levels add, so the 3% limit per rail is shared
+as given below.
+
+=========  ===========  ==================  ====================================
+Level      Share (%)    At 1.20 V (mV)      Measured from
+=========  ===========  ==================  ====================================
+Top              1.5                  18    The TopMetal2 strap ends at the edge
+Partition        1.5                  18    The partition's TopMetal1 pins
+Block            3.0                  36
+=========  ===========  ==================  ====================================
+
+10 Scan
+=======
+
+Flops are swapped to scan flops after the floorplan, before the power grid
+is built, and stitched by location after global placement. Each partition
+has one chain on core_clk and one on tx_ls_clk, and the top has one chain
+on each of core_clk, aclk and rx_ls_clk. All 11 chains reach the top's
+scan_in and scan_out ports, numbered as in Bansko-FLK ports and registers,
+section 1.6. The scan ports stand in the RTL from the start.
+
+No chain crosses a clock domain, so no lockup latch is needed, and no chain
+ends on a synchronizer's first stage. The reset synchronizer flops and the
+rst_boundary_q flops stay out of the chains. The longest chains, a
+partition's core_clk chain and the top's rx_ls_clk chain with the FIFO
+tags, are planned at about 3,000 flops, which take about 150 us to load at
+20 MHz.
+
+The shift mode is timed at scan_clk with 1.5 ns of setup uncertainty. The
+block's scan_in and scan_out ports have input and output delays of 20 ns on
+the scan clock of their chain's domain. These are the share of the tester
+and the pad ring on each side of the 50 ns cycle, which leaves 8.5 ns after
+uncertainty for the wires to the chain ends. The partition's scan ports take 21 ns, which adds 1.0 ns of the
+top's wiring from the south pins. The project's scan shift simulation
+passes a pattern through every chain unchanged, with the partitions in
+place (review finding R3).
+
+11 Sizing parameter
+===================
+
+The sizing parameter is flk_pkg::PIXELS_PER_CYCLE, planned 2 and accepted
+from 1 to 2. At 1, each stream is limited to 130 Mpx/s and the design is
+about a third smaller. Cells are counted at the first synthesis of each
+level as logic cells, buffers and ties aside, and the parameter is then set
+within its range to come nearest 130,000 cells in all. If the count is
+still off, the planned size is corrected. If the parameter is set to 1, the
+locked throughput goal becomes 130 Mpx/s before RTL freeze (review finding
+R6). The counts are recorded in the table below at the first synthesis.
+
+=========  ================  ================  ====================
+Level      Planned at 2      Planned at 1      Measured
+=========  ================  ================  ====================
+Top                  18,000            18,000  Not yet synthesized
+Partition            28,000            17,000  Not yet synthesized
+Block               130,000            86,000  Not yet synthesized
+=========  ================  ================  ====================
+
+12 Input queue
+==============
+
+The unpacker's input queue holds only the excess of a slot run over the
+line buffer's write rate of 2 pixels per cycle, at the worst allocation
+that a valid pixel rate allows (review finding R10). A queue for a whole
+MTP would be about 16 words, some 134,000 um2 of scan flops per partition.
+
+A stream's data slots arrive as runs. The derivation assumes that a source
+sends each MTP's data for a stream as one run in its time slots and stuffs
+the rest with SF, so the longest run is one MTP's data slots with all 63
+slots allocated to one stream. At a pixel rate f and c bits per component,
+one MTP (16 rx_ls_clk cycles, 237 ns) must carry N data slots:
+
+  N = ceil(f x 3c x 237 ns / 32)
+
+During a run the partition receives one word of four slots per rx_ls_clk
+cycle, which is every 1.926 core cycles. A word holds 128 / 3c pixels,
+which the line buffer takes in T = 64 / 3c cycles. The queue therefore
+grows by 1 - 1.926 / T word for each word of the run. The figures at 260
+MHz are derived below.
+
+=====  ==========  ============  =============  ===========  ============
+bpc    Slots (N)   Words (N/4)   T (cycles)     Excess       Queue depth
+=====  ==========  ============  =============  ===========  ============
+6              35          8.75          3.556         4.01             7
+8              47         11.75          2.667         3.26             6
+10             58         14.50          2.133         1.41             4
+=====  ==========  ============  =============  ===========  ============
+
+The queue depth is the excess rounded up, plus the word under expansion and
+one word for the FIFO's pointer synchronizer, which can release two words
+in consecutive cycles. The queue holds 7 words of data and tag, set by 6
+bpc. That is 44% of a whole MTP, or about 59,000 um2 of scan flops. Between
+runs the stuffing slots and the blanking drain it, since the average data
+rate of a valid stream never exceeds the write rate. Lower pixel rates give
+shorter runs and a smaller excess. A source that ended one MTP's run at
+slot 63 and started the next at slot 1 would double the run and could
+overflow the queue. That case drops data up to the next line start and is
+reported as an input-queue overflow (Bansko-FLK ports and registers,
+section 3.5).
+
+13 Mvid measurement
+===================
+
+The downstream transmitter needs Mvid against a fixed Nvid of 32,768, as
+specified in Bansko-FLK ports and registers, section 3.6. The output stage
+counts pixel time on core_clk and passes the count to tx_ls_clk in Gray
+code. Pixels are counted on core_clk because an enable carries 2 pixels and
+up to 1.93 enables come in each tx_ls_clk cycle (review finding R4).
+
+The measurement window is 32,768 link-symbol periods, which is 8,192
+tx_ls_clk cycles (121.4 us), whatever the source's Nvid. A window taken
+from a small source Nvid would be far too short, 6.75 tx_ls_clk cycles at
+26/27 (second review case S2). The sizes are derived below.
+
+===================================================  ===============
+Figure                                               Value
+===================================================  ===============
+Window, link-symbol periods                                   32,768
+Window, tx_ls_clk cycles                                       8,192
+Window length                                               121.4 us
+Mvid at 241.5 MHz (2560 x 1440 at 60 Hz)                      29,309
+Mvid at 260 MHz                                               31,554
+Count wrap at 260 MHz                                        64.5 ms
+Averaging span, four windows                                485.5 us
+First valid Mvid after a reset, five samples                606.8 us
+===================================================  ===============
+
+The count is kept to a quarter of a pixel time. A copy of the NCO phase in
+the output stage drives the enable count and seven small counters, one for
+each further eighth of an enable. Each of them moves by at most one per
+cycle, so that each crosses safely in Gray code. A sample therefore lags
+the true count by less than one core cycle of pixels (2 pixel times at 260
+MHz) plus a quarter pixel time. The difference over four windows is within
+2.25 pixel times of the true count, and its quarter within 0.56 count.
+After rounding, Mvid is within 1 count of the true value, except in a
+narrow band of phases where it can reach 1.06 counts. The counts wrap far
+later than the averaging span, so the modulo difference is exact.
+
+A count-valid flag travels with the Gray count. After a reset of core_clk
+or tx_ls_clk, both Mvid ports read 0 until five samples have been taken, so
+no sample spans the reset (second review case S5).
+
+14 Framelock
+============
+
+14.1 Lock window
+----------------
+
+The line buffer moves the output phase only by its fill. The output frame
+start follows the source's frame start by the depth target plus the fixed
+latency of the path from the link to the port, so framelock can only reach
+a reference that the source precedes by that amount. The source's lead on
+the reference, less the fixed latency, must therefore lie within the window
+of 128 to 896 pixel times, at the reference's frame rate, as specified in
+Bansko-FLK ports and registers, section 3.4 (second review case S1).
+Outside the window the controller stops nudging, tracks the source at the
+nominal depth (cfg_depth_target) and reports out_of_window.
+
+The margins at both ends of the 1,024-pixel buffer are derived below.
+
+================================================  ===============
+Item                                              Pixel times
+================================================  ===============
+One frame's nudge of the depth target                          64
+Input queue, 7 words at 6 bpc                                  50
+Reserve for the fill's ripple within a line                    14
+Margin at each end of the buffer                              128
+Window, 1,024 - 2 x 128                                  128 to 896
+================================================  ===============
+
+14.2 Pull-in
+------------
+
+The controller moves the depth target by at most 64 pixels per frame, and
+the clock-recovery loop follows it. The increment is clamped to 1/64 of its
+nominal value, which can move the output phase by some 60,000 pixel times
+in a 60 Hz frame, so the loop follows the target within a frame. The widest
+move, from one end of the window to the other, takes 768 / 64 = 12 frames,
+and sts_locked follows after three more frames within four pixel times. A
+stream inside the window is therefore locked within 15 frames (250 ms at 60
+Hz).
+
+The lock tolerance of four pixel times is at least two core cycles at 2
+pixels per cycle, and the phase error is measured in core cycles from
+ref_count, so one step of the measurement is at most half the tolerance.
+
+15 Verification
+===============
+
+15.1 Testbench runs
+-------------------
+
+The specification and a Python reference model come before the RTL. The
+self-checking testbench is written from the specification by another author
+than the RTL's, and drives the whole block with a link source model, an
+AXI4-Lite master and checkers on every pixel and Mvid port. Its 12 runs are
+listed below.
+
+====================  ===========================================================  ==========
+Run                   Covers                                                       Findings
+====================  ===========================================================  ==========
+workload              Throughput figure on stream 0, all four streams busy, the    R5
+                      activity for power
+framelock_pin         Four streams locked to master_vsync within four pixel        S1
+                      times. A source just inside the lock window locks and one
+                      just outside reports out_of_window without overflow
+framelock_stream0     CTRL.MASTER_SEL = 1, the four vsync edges at the ports       R2
+                      within four pixel times
+bpc_table_change      6, 8 and 10 bpc, and a VC payload table change whose ACT     R1
+                      comes at least 50 MTPs after the register writes, with
+                      pixels and lock checked throughout
+reset_core            core_rst_n alone in mid-traffic at 0.5 us, an access in      S4, S5
+                      the first cycle after it, core reset in each cycle of an
+                      AXI read and write, Mvid 0 until five samples
+reset_rx              rx_rst_n alone at 0.5 us, FIFO flush, the live table         S3
+                      reloaded without a new ACT, an access after it
+reset_tx_axi          tx_rst_n and aresetn alone at 0.5 us, each with an access    S5
+                      in the first cycle after it
+reset_all_random      All resets together from a random start, released in
+                      different orders, and asserted in each cycle of a
+                      transfer between clocks
+buffer_errors         Line-buffer overflow, underflow and realignment, sticky
+                      events and their clearing, recovery at the next frame
+vsync_loss            Loss of master_vsync, free run at the last period with
+                      lock kept, and its return
+axi_order             Accesses that meet on one address, with every outcome of
+                      Bansko-FLK ports and registers, section 4.4
+mvid                  Every dptx{n}_mvid within 1 of Nvid x f_pixel / 270 MHz      R4, R10,
+                      (29,309 at 241.5 MHz), a source Nvid of 27, and the worst    S2
+                      allocation (63 slots at 6 bpc and 260 MHz) without an
+                      input-queue overflow
+====================  ===========================================================  ==========
+
+15.2 Workload figure
+--------------------
+
+The workload prints FIGURE pixel_rate_mpx_s N, whose locked goal is at
+least 260. N is 130 times the correct pixels that pix0 delivers over at
+least four consecutive active lines, divided by the core cycles from the
+first to the last pixel of each of those lines. In that window stream 0
+carries 6 bpc at a pixel rate of 260 MHz (Mvid/Nvid of 26/27 on the 270 MHz
+link-symbol rate), stuffed within 40 slots, with an even active width of at
+least 2,560 pixels and a total width of at most 2,720. The clock-recovery
+loop is open with the increment at full scale, and the count starts once
+the fill has settled. A datapath that never stalls gives 260, and an
+overflow drops data up to the next line start and sets a sticky flag, so a
+lost pixel lowers the figure.
+
+15.3 Project checks
+-------------------
+
+The sign-off command checks the testbench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at both corners,
+electrical limits, layout, the power grid, static IR drop, DRC and LVS. The
+targets that it does not measure are covered by the project's own scripts,
+listed below.
+
+================================  ===============================================
+Check                             Target
+================================  ===============================================
+Scan shift simulation             A pattern passes every chain unchanged
+Four-state reset simulation       No control output unknown after reset
+Flat timing across the hierarchy  Setup and hold with the partitions' parasitics
+Utilization                       66% in each partition after routing
+Skew and insertion delay          Limits of section 8.1
+Offset schedule                   Every offset within 100 ps in routed timing
+Hold-buffer area                  At most 2% of standard-cell area at each level
+Floorplan check (CI)              Utilization, keep-outs, pin sides, macro
+                                  placement and orientation, chains, layers
+================================  ===============================================
