@@ -251,31 +251,72 @@ Bits       Field       Values
 1:0        count       Data slots in the word minus one
 =========  ==========  ===================================================
 
+A source sends at most D data slots of a stream in any 64 consecutive
+slots, where D is the number of slots that the stream's pixel rate fills in
+one MTP, rounded up. Stuffing spread evenly over the stream's slots keeps to
+this rule, and so does a source that sends each MTP's data slots before its
+SF slots. At a pixel rate of at most 260 MHz an MTP (237 ns) carries at most
+61.6 pixels of the stream, so at most D data slots, and the worst case is
+that they arrive as one run at four slots per rx_ls_clk cycle. The unpacker writes 2
+pixels per core cycle, which is also 260 Mpx/s, so a run is written before
+the next one arrives, and the input queue of the partition needs to hold
+only the excess of one run over the write rate. The table below gives that
+excess in 128-bit words, for a run of D slot times in which the unpacker
+writes 26/27 pixels per slot time.
+
+=====  ==  =================  ========================  ======
+bpc    D   Words in the run   Words written meanwhile   Excess
+=====  ==  =================  ========================  ======
+6      35  8.75               4.74                      4.01
+8      47  11.75              8.49                      3.26
+10     58  14.50              13.09                     1.41
+=====  ==  =================  ========================  ======
+
+The queue holds the excess at 6 bpc rounded up, the word that is being
+expanded, and one more word because the framer's queue and the crossing FIFO
+can deliver words closer together than they were received. It therefore has
+7 words. A source that breaks the rule, for example by sending the data of one MTP
+at the end of its slots and the data of the next MTP at their start, makes a
+run of up to 2D slots, which overflows the queue as section 3.5 states.
+
 2.4 Main stream attribute (MSA)
 -------------------------------
 
 The MSA is 24 bytes, most significant byte first in each field.
 
-=======  ======  ============================================================
-Bytes    Field   Meaning
-=======  ======  ============================================================
-0-2      Mvid    Pixel clock numerator
-3-5      Nvid    Pixel clock denominator (link-symbol periods)
-6-7      htotal  Pixel times per line
-8-9      vtotal  Lines per frame
-10-11    hstart  Pixel times from the hsync leading edge to active video
-12-13    vstart  Lines from the vsync leading edge to active video
-14-15    hsw     Bit 15 hsync polarity (1 active high), bits 14:0 width
-16-17    vsw     Bit 15 vsync polarity (1 active high), bits 14:0 width in lines
-18-19    hwidth  Active pixels per line
-20-21    vheight Active lines per frame
-22       misc0   Bits 7:5 colour depth: 000 6 bpc, 001 8 bpc, 010 10 bpc
-23       misc1   Reserved, 0
-=======  ======  ============================================================
+=======  =======  ============================================================
+Bytes    Field    Meaning
+=======  =======  ============================================================
+0-2      Mvid     Pixel clock numerator
+3-5      Nvid     Pixel clock denominator (link-symbol periods)
+6-7      htotal   Pixel times per line
+8-9      vtotal   Lines per frame
+10-11    hstart   Pixel times from the hsync leading edge to active video
+12-13    vstart   Lines from the vsync leading edge to active video
+14-15    hsw      Bit 15 hsync polarity (1 active high), bits 14:0 width
+16-17    vsw      Bit 15 vsync polarity (1 active high), bits 14:0 width in lines
+18-19    hwidth   Active pixels per line
+20-21    vheight  Active lines per frame
+22       misc0    Bits 7:5 colour depth: 000 6 bpc, 001 8 bpc, 010 10 bpc
+23       misc1    Reserved, 0
+=======  =======  ============================================================
 
 htotal, hstart, hsw and hwidth must be even. An MSA with another colour depth
-code, an odd horizontal value, hstart + hwidth above htotal or vstart +
-vheight above vtotal is ignored, and the last valid MSA stays in use.
+code, an odd horizontal value, hstart + hwidth above htotal, vstart +
+vheight above vtotal, or Nvid, htotal or vtotal of 0 is ignored, and the
+last valid MSA stays in use.
+
+The first MSA word must carry four slots and the second two, and the second
+must be the next word of the stream. Another word between them, or another
+slot count, drops the first word. MSA words are captured whether cfg_enable
+is set or not. A valid MSA is in use two core cycles after its second word
+reaches the head of the input queue, and sts_msa_valid is set by the first
+valid MSA and stays set until a core reset.
+
+A valid MSA whose timing (htotal, vtotal, hstart, vstart, hsw and vsw with
+their polarities, hwidth and vheight) differs from the MSA in use restarts
+the output as section 3.2 states. Mvid, Nvid and the colour depth can change
+without a restart, and a new colour depth applies from the next line start.
 
 2.5 Pixel packing
 -----------------
@@ -287,6 +328,17 @@ FRAME word and ends after hwidth pixels. The bits that follow, up to the
 next line start, are discarded. A component c of 6 or 8 bits is widened to
 10 bits by repeating its upper bits below it: at 6 bpc {c, c[5:2]}, at 8 bpc
 {c, c[7:6]}.
+
+The unpacker writes at most one pair of pixels per core cycle. The first
+pixel of a pair is an even column and takes bits 29:0 of the pair. The
+stream is written from the first FRAME word that follows a valid MSA while
+cfg_enable is set, and then from every LINE and FRAME word, until
+cfg_enable is cleared or the MSA timing changes. The unpacker then waits for
+the next such FRAME word. Clearing cfg_enable ends the line being written
+at once. A line whose data ends before hwidth pixels, because a line start
+or an MSA word follows or because its last word holds too few bits, is
+written up to its last whole pair, and the line buffer then reports the
+realignment of section 3.5. An MSA with hwidth 0 writes no pixels.
 
 3 Stream behaviour
 ==================
@@ -310,14 +362,32 @@ pix_valid is high in each cycle that presents a pair. Between pairs every
 port signal holds its value. The latency from the pixel enable to the port
 is fixed, at most 6 core cycles, and the same for every port signal.
 
+The latency is 4 core cycles in this design. The regenerator presents a pair
+in the cycle of its pixel enable, the line buffer returns its pixels LB_READ_LATENCY = 3
+cycles later, and the port register adds one cycle. After a core reset every
+port signal is 0 until the first pair, and while the output is stopped the
+port holds the last pair.
+
+An output line start is the first active pair of a line (h = hstart in a
+line with vstart <= v < vstart + vheight). The line-buffer fill is sampled
+there for sts_fill and for the clock recovery loop.
+
 3.2 Start of output
 -------------------
 
 After cfg_enable is set and a valid MSA has been captured, the partition
-writes pixels from the next FRAME word on. Its regenerator starts at frame
-start (h = 0, v = 0) once the line buffer holds the first active pixel of
-that frame and the fill reaches the depth target. A change of the MSA timing
-while the stream runs restarts the output in this way.
+writes pixels from the next FRAME word on. Its regenerator starts at the
+first active pair of that frame (h = hstart, v = vstart) once the line
+buffer holds that pair and the fill reaches the depth target, and presents
+the pair with the next pixel enable. The line buffer holds only active
+pixels, so a start at h = 0, v = 0 would let vstart lines of input pile up
+in it. The first output frame start follows at the end of this frame.
+
+While the regenerator waits, the line buffer keeps only the pairs from the
+latest frame-start pair written on, and a newer frame-start pair replaces
+them. A change of the MSA timing, a cleared cfg_enable or a lost MSA stops
+the output at once, with no further pix_valid, and it then starts again in
+this way.
 
 3.3 Clock recovery
 ------------------
@@ -336,6 +406,22 @@ error shifted left by 12 - cfg_ki. The increment is clamped to inc_nominal
 plus or minus 1/64 of it. With cfg_loop_open set, the increment is
 cfg_nco_inc, and an increment of 2^40 - 1 gives an enable in every cycle.
 
+inc_nominal comes from a sequential divider, which starts whenever a valid
+MSA carries an Mvid or Nvid that differs from the pair last divided. The
+new value is in use within 50 core cycles, and the previous one stays in
+use meanwhile. A quotient of 2^40 or more, Nvid = 0 included, gives 2^40 - 1.
+The loop follows these rules:
+
+- For cfg_ki above 12 the error is shifted right by cfg_ki - 12, keeping
+  its sign.
+- 1/64 of inc_nominal is taken as inc_nominal shifted right by 6. The
+  integral term is held within plus or minus that value, and the increment
+  never exceeds 2^40 - 1.
+- While cfg_loop_open is set, both terms are held at 0, so the loop closes
+  again from inc_nominal.
+- A new proportional term is in use 6 core cycles after the line start, and
+  a new integral term after 8.
+
 3.4 Framelock
 -------------
 
@@ -351,14 +437,39 @@ An output frame start that lags the reference needs a shallower buffer. The cloc
 follows the new target. The target stays within 128 to 896 pixels, which is
 the lock window: the source's frame start must precede the reference by 128
 to 896 pixel times, less the fixed latency of section 3.1, and the source
-must have the reference's frame rate. If the target would leave the window,
-the controller stops nudging, returns to cfg_depth_target, clears
-sts_locked and sets sts_out_of_window until a frame start is measured inside
-the window again.
+must have the reference's frame rate. If the target that would cancel the
+phase error lies outside the window, the controller stops nudging, returns
+to cfg_depth_target, clears sts_locked and sets sts_out_of_window until a
+frame start is measured inside the window again.
 
 sts_locked is set after three consecutive frames whose phase error is at
 most four pixel times, and cleared by a frame outside that bound. With
 cfg_lock_enable clear, the target is cfg_depth_target and sts_locked is 0.
+
+The controller works as follows, where E is the lag or lead in core cycles
+and inc the increment in use at the frame start:
+
+- ref_count is sampled in the cycle in which the regenerator presents the
+  pair at h = 0, v = 0, one cycle before sts_frame_start. No phase is
+  measured until two ref_strobe pulses have arrived since reset.
+  sts_phase_error saturates at plus and minus 32,767.
+- The error in pixel times is error_px = E x PIXELS_PER_CYCLE x inc / 2^40,
+  rounded to the nearest integer with halves upward, where E is first
+  limited to plus or minus 4,095 and inc is taken to its upper 16 bits.
+- The new target is the old one less error_px, with error_px limited to
+  plus or minus 64, and the result limited to 128 to 896.
+- The frame start lies inside the window when the depth that would cancel
+  the error, the fill at the last output line start less error_px, lies
+  within 128 to 896. The fill is used rather than the target because it
+  still lags a target that has just moved.
+- Outside the window the target returns to cfg_depth_target and follows it
+  until a measured frame start lies inside the window again.
+- A frame counts towards sts_locked when it lies inside the window with
+  error_px between -4 and 4. Any other measured frame, a restart of the
+  output and a cleared cfg_lock_enable clear sts_locked.
+- Counted from the cycle in which ref_count is sampled, sts_phase_error
+  changes 3 core cycles later and the target and the status bits 20 cycles
+  later, each ahead of the partition's output registers.
 
 3.5 Line buffer errors
 ----------------------
@@ -369,26 +480,52 @@ is reported. A pair that is read while the buffer is empty is sent as zero
 and an underflow event is reported. When the first pair of an output line
 is read and it does not carry the line-start flag, a realignment event is
 reported, and the output stops at the end of its frame and restarts as in
-section 3.2. The input queue of the unpacker drops a word that arrives when
-it is full, reports an input-queue overflow and then discards data up to the
-next line start.
+section 3.2. The overflow event is reported once for each dropped run, at
+its first pair. A read of an empty buffer leaves the read pointer where it
+is, and only pairs actually read are checked for the line-start flag. No
+overflow is reported for a frame-start pair written while the output waits
+(section 3.2), because that pair always replaces what the buffer held.
+
+The input queue of the unpacker drops a word that arrives when it is full,
+reports an input-queue overflow and then discards data up to the next line
+start.
 
 3.6 Mvid measurement
 --------------------
 
-The output stage counts pixel times on core_clk (PIXELS_PER_CYCLE per
-enable) in a 24-bit counter and passes the count to tx_ls_clk in Gray code.
-Every 8,192 tx_ls_clk cycles (32,768 link-symbol periods) the count is
-sampled. dptx_mvid is the difference between the newest sample and the one
-taken four samples earlier, divided by four and rounded, so that it is the
-pixel count in 32,768 link-symbol periods averaged over four windows. It is
-within 1 of Nvid x f_pixel / 270 MHz for a constant pixel rate.
-dptx_nvid is 32,768.
+The output stage counts pixel times on core_clk and passes the count to
+tx_ls_clk in Gray code. It keeps its own copy of the NCO phase, which adds
+nco_inc in every core cycle from the same reset as the clock recovery, so
+its carries are the pixel enables. The count has 24 integer bits and two
+fraction bits. It is held in eight counters, each of which moves by at most
+one per core cycle and so crosses safely in Gray code:
+
+- The enable counter of 23 bits counts the carries of the phase, two pixel
+  times each.
+- Counters 1 to 7 have 2 bits each, and counter j counts the crossings of
+  the phase through (8 - j)/8.
+
+The sum of the eight counters is the count in quarter pixel times. A count
+of whole enables would not do, because a sample can lag its tx_ls_clk edge
+by up to one core cycle (1.9 pixel times at 241.5 MHz), and this lag and a
+step of two pixel times can together move dptx_mvid by more than 1.
+
+Every 8,192 tx_ls_clk cycles (32,768 link-symbol periods) the synchronized
+counters are sampled. dptx_mvid is the difference between the newest sample
+and the one taken four samples earlier, in pixel times divided by four and
+rounded, so that it is the pixel count in 32,768 link-symbol periods
+averaged over four windows. Both ports change two tx_ls_clk cycles after the
+sample. For a constant pixel rate dptx_mvid is within 1 of Nvid x f_pixel /
+270 MHz (29,309 at 241.5 MHz). dptx_nvid is 32,768.
 
 Both ports read 0 from a reset of either core_clk or tx_ls_clk until five
 samples have been taken after it. A core reset is seen in the tx_ls_clk
-domain through a synchronized valid flag that travels with the Gray count,
-so no sample spans the reset.
+domain through a synchronized valid flag that travels with the counters. A
+sample counts only if the flag stays high for the two cycles after it, so no
+sample spans the reset. The sample timer restarts with a tx_ls_clk reset and
+runs on through a core reset, so the first measurement follows about 40,960
+tx_ls_clk cycles after a tx_ls_clk reset and 32,768 to 40,960 cycles after a
+core reset.
 
 4 Top behaviour
 ===============

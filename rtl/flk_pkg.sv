@@ -27,6 +27,12 @@ package flk_pkg;
   localparam int DEPTH_MIN        = 128;
   localparam int DEPTH_MAX        = 896;
   localparam int NUDGE_MAX        = 64;
+  localparam int LOCK_FRAMES      = 3;
+  localparam int LOCK_TOLERANCE   = 4;
+
+  // Clock recovery, 270 MHz link symbols over 130 MHz core cycles
+  localparam int NCO_RATE_NUM     = 27;
+  localparam int NCO_RATE_DEN     = 13 * PIXELS_PER_CYCLE;
 
   // Mvid measurement
   localparam int MVID_WINDOW_TX   = 8192;
@@ -35,6 +41,8 @@ package flk_pkg;
 
   // Line buffer
   localparam int LB_READ_LATENCY  = 3;
+  localparam int LB_WORDS         = 512;
+  localparam int LB_ADDR_W        = 9;
 
   // Control codes, K flag set
   localparam logic [7:0] K_MTPH   = 8'h1C;
@@ -51,5 +59,58 @@ package flk_pkg;
   localparam logic [1:0] KIND_LINE  = 2'd1;
   localparam logic [1:0] KIND_MSA   = 2'd2;
   localparam logic [1:0] KIND_FRAME = 2'd3;
+
+  // Upstream link and framer
+  localparam int LANES            = 4;
+  localparam int SLOTS_PER_WORD   = 4;
+  localparam int SYMBOL_W         = 9;
+  localparam int RX_W             = LANES * SLOTS_PER_WORD * SYMBOL_W;
+  localparam int MTP_WORDS        = 16;
+  localparam int MTP_SLOTS        = MTP_WORDS * SLOTS_PER_WORD;
+  localparam int MTP_MISSES       = 3;
+  localparam int ACT_MTPS         = 4;
+  localparam int FRAMER_QUEUE     = 8;
+  localparam int FRAMER_QUEUE_W   = 3;
+  localparam int MSA_SLOTS        = 6;
+
+  // VC payload table, slots 1 to 63, entry [2] valid and [1:0] stream
+  localparam int VCPT_ENTRY_W     = 3;
+  typedef logic [MTP_SLOTS-1:1][VCPT_ENTRY_W-1:0] vcpt_t;
+
+  // Crossing FIFO
+  localparam int XFIFO_DEPTH      = 256;
+  localparam int XFIFO_ADDR_W     = 8;
+  localparam int XFIFO_SLICES     = WORD_W / 32;
+
+  // Registers
+  localparam int AXI_ADDR_W       = 12;
+  localparam logic [31:0] REG_ID_VALUE   = 32'h464C_4B01;
+  localparam logic [DEPTH_W-1:0] DEPTH_RESET = 10'd512;
+  localparam logic [3:0] KP_RESET = 4'd4;
+  localparam logic [3:0] KI_RESET = 4'd8;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_EVENTS     = 12'h00C;
+  localparam logic [11:0] REG_VCPT_CTRL  = 12'h010;
+  localparam logic [11:0] REG_REF_PERIOD = 12'h014;
+  localparam logic [11:0] REG_VCPT_PEND  = 12'h100;
+  localparam logic [11:0] REG_VCPT_ACT   = 12'h200;
+  localparam logic [11:0] REG_STREAM     = 12'h400;
+  localparam int          STREAM_STRIDE  = 64;
+
+  // Stream register offsets
+  localparam logic [5:0] S_CTRL       = 6'h00;
+  localparam logic [5:0] S_STATUS     = 6'h04;
+  localparam logic [5:0] S_EVENTS     = 6'h08;
+  localparam logic [5:0] S_NCO_INC_LO = 6'h0C;
+  localparam logic [5:0] S_NCO_INC_HI = 6'h10;
+  localparam logic [5:0] S_DEPTH      = 6'h14;
+  localparam logic [5:0] S_GAIN       = 6'h18;
+  localparam logic [5:0] S_PHASE      = 6'h1C;
+  localparam logic [5:0] S_FILL       = 6'h20;
+  localparam logic [5:0] S_MVID       = 6'h24;
+  localparam logic [5:0] S_NVID       = 6'h28;
 
 endpackage
