@@ -220,6 +220,12 @@ word phase of that header. It loses lock when three expected headers in a
 row are missing, and it then searches again. While it is not locked no word
 is passed to the FIFO. STATUS.MTP_LOCKED shows the state.
 
+Every header of the last 16 words counts in the search, so a header that no
+other follows does not delay the lock. The MTP whose header completes the
+lock is the first one passed. While the framer is locked, an MTP whose
+header is missing is passed as usual. The third missing header ends the
+lock, that MTP is not passed, and every partly filled word is dropped.
+
 2.3 Stream format and the VC payload table
 ------------------------------------------
 
@@ -238,6 +244,13 @@ that the framer interprets as follows:
   first of four slots (first-word flag set) and the second of two, which is
   sent at SE.
 - SF slots are discarded in every state.
+
+A control code also ends the word that is being filled. Each of BS, BE, BF,
+SS and SE first sends a partly filled word with its slot count, with the
+kind of the state in which it was filled, and then takes effect. SE outside
+an MSA ends the stream's data as BS does. An MSA is not limited to six
+slots: its data slots form words of four, and only the first of them has
+the first-word flag. Bytes past the slot count of a word are 0.
 
 The tag of a word has the fields below. The stream number travels only in
 the top, and the partition receives the remaining five bits as in_tag.
@@ -541,13 +554,24 @@ sequence, and the core domain then copies pending to active, clears ARM and
 toggles VCPT_CTRL.LIVE. While ARM is set, a write to the pending copy
 returns SLVERR and changes nothing.
 
+ACT headers are counted only while the framer holds an armed table, so the
+sequence must start after ARM is set. The framer holds the table by the
+time the write that sets ARM is answered. The new table applies to every
+slot of the MTP that follows the fourth ACT header, and a fifth ACT header
+starts a new count.
+
 VCPT_CTRL.LOAD copies the pending copy into the live and active copies at
 the next MTP without an ACT sequence, for a source that is already sending.
+While the framer is not locked, the load takes effect at once. LOAD works
+apart from ARM and leaves ARM and LIVE unchanged. While LOAD is pending, a
+write to the pending copy also returns SLVERR. Writing 0 to ARM or LOAD has
+no effect, so only a take or a core reset clears them.
 
 After a reset of rx_ls_clk alone, the framer reloads its live copy from the
-active copy as soon as it is out of reset, and an armed table stays armed.
-A reset of core_clk clears the pending and active copies and ARM, and
-leaves the framer's live copy unchanged.
+active copy as soon as it is out of reset and the core domain is running,
+and an armed table stays armed. A LOAD that the core domain had not yet seen
+completed is taken again. A reset of core_clk clears the pending and active
+copies, ARM and LOAD, and leaves the framer's live copy unchanged.
 
 4.2 Reference frame timer
 -------------------------
@@ -560,10 +584,25 @@ core cycles after stream 0's last frame start, less the fixed round trip of
 REF_LEAD = 4 core cycles, so that the strobe reaches the partitions with
 stream 0's own frame start.
 
+The round trip consists of four register stages: stream 0's sts_frame_start
+register, the top's register on its arrival, the top's ref_strobe register
+and the partition's input register. A stream that locks with no phase error
+therefore starts its frames in the same core cycle as stream 0.
+
 The timer measures the period between reference frame starts. When no frame
 start has come for 1.5 periods, it sets STATUS.VSYNC_LOST, goes on sending
 ref_strobe at the last measured period, and clears VSYNC_LOST at the next
 frame start.
+
+The period is counted between two frame starts of the selected source, so
+REF_PERIOD reads 0 after a core reset or a change of MASTER_SEL until two
+frame starts have come. A gap of more than 2^24 - 1 cycles gives no period.
+Until a period is measured, VSYNC_LOST stays 0, and with MASTER_SEL = 1 no
+strobe is sent. With MASTER_SEL = 0, ref_strobe follows each frame start.
+Once VSYNC_LOST is set, the strobe is sent once per period in phase with the
+last frame start, from two periods after it on, so the strobe one period
+after it is missing. ref_count is 0 in the cycle of ref_strobe, counts core
+cycles from there and wraps at 2^24.
 
 4.3 Resets
 ----------
@@ -575,8 +614,8 @@ the slowest clock.
 ==========  ============================================================
 Reset       Effect
 ==========  ============================================================
-core_rst_n  Top core logic, all registers, FIFO read side and every
-            partition's core logic. Line buffers empty, framelock drops
+core_rst_n  Top core logic, all registers, every partition's core logic
+            and the FIFO on both sides. Line buffers empty, framelock drops
 aresetn     AXI4-Lite slave. An access in flight is dropped
 rx_rst_n    Framer and FIFO write side; the FIFO is flushed on both sides
 tx_rst_n    Mvid measurement of every partition
@@ -587,6 +626,13 @@ s_axi_arready low. Every access that the slave has accepted completes on
 aclk: when core_clk enters reset before the core side has answered it, the
 slave answers with SLVERR, and a write answered so has not been performed.
 
+The ready signals fall as soon as core_rst_n is asserted, and an access
+that waits is accepted at most 6 aclk cycles after the reset is released.
+Because the reset can come at any moment, the slave also answers SLVERR
+when the core reset comes within 3 aclk cycles after the core side's
+answer. A write then performed is cleared by the reset. Words that the framer sends while the FIFO is held in reset
+are dropped without an event.
+
 4.4 Register access order
 -------------------------
 
@@ -596,6 +642,27 @@ the read returns the new value. A write to a read-only register or to an
 unmapped address is ignored and answered with OKAY. A read of an unmapped
 address returns 0. Event bits are sticky and cleared by writing 1; an event
 in the same cycle as the clearing write leaves the bit set.
+
+A write is accepted only with its address and data together.
+s_axi_awready and s_axi_wready rise together for one cycle, one cycle after
+s_axi_awvalid and s_axi_wvalid are both high. A write changes only the
+bytes whose strobe is set, and the bits of VCPT_CTRL and of the event
+registers are written with byte 0.
+
+4.5 Framer queue
+----------------
+
+The framer keeps completed words in a queue of 8 words, which drains one
+word per rx_ls_clk cycle into the crossing FIFO. The four slots of a cycle
+can complete words of four streams, and a stream that holds a partly filled
+word can send two words in one cycle. No word is lost while each stream
+sends at least one slot that is not data (SF, for example) between BS and
+its next BE or BF. Under this rule the queue held at most 5 words in the
+worst cases found, so 8 leave a margin. Without such a slot, lines of 4k + 1
+data slots send more words than the queue drains. A word that finds the
+queue full is dropped and sets EVENTS[0]. The crossing FIFO is read at the
+core clock whenever it holds a word, so it does not fill in use, and a word
+that finds it full is dropped and sets EVENTS[1].
 
 5 Registers
 ===========
@@ -611,7 +678,8 @@ Address     Name          Type  Fields
 0x008       STATUS        RO    [0] MTP_LOCKED, [1] VSYNC_LOST
 0x00C       EVENTS        W1C   [0] framer queue overflow, [1] FIFO overflow
 0x010       VCPT_CTRL     RW    [0] ARM (write 1 to arm), [1] LOAD (write 1,
-                                reads 0), [2] LIVE (RO, toggles at each take)
+                                reads 0), [2] LIVE (RO, toggles at each take
+                                of an armed table)
 0x014       REF_PERIOD    RO    [23:0] measured reference period in core cycles
 0x100+4k    VCPT_PEND[k]  RW    Pending slot k: [2] valid, [1:0] stream
 0x200+4k    VCPT_ACT[k]   RO    Active slot k, same fields
@@ -629,4 +697,5 @@ Address     Name          Type  Fields
 0x428+64n   S_NVID        RO    [23:0] sts_nvid
 ==========  ============  ====  ==============================================
 
-Every other register resets to 0.
+Every other register resets to 0. Slot 0 carries the MTP header, so
+VCPT_PEND[0] and VCPT_ACT[0] read 0 and ignore writes.
