@@ -266,9 +266,11 @@ module flk_output_stage
   logic [FINE_W-1:0]      span;
   logic                   history_clk;
 
+  // Held open during reset, so that a two-state simulation also clears
+  // the history registers.
   flk_clock_gate u_cg_history (
     .clk       (tx_ls_clk),
-    .enable    (commit),
+    .enable    (commit || !tx_reset_n),
     .scan_en   (scan_en),
     .gated_clk (history_clk)
   );

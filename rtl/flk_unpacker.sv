@@ -339,9 +339,11 @@ module flk_unpacker
 
   assign stage_load = !in_line_q && head_is_msa && head_msa_first && (head_count == 2'd3);
 
+  // Each clock gate is held open during reset, so that a two-state
+  // simulation also clears the registers behind it.
   flk_clock_gate u_cg_msa_stage (
     .clk       (core_clk),
-    .enable    (stage_load),
+    .enable    (stage_load || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -438,7 +440,7 @@ module flk_unpacker
 
   flk_clock_gate u_cg_msa_fields (
     .clk       (core_clk),
-    .enable    (msa_apply),
+    .enable    (msa_apply || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (fields_clk)
   );
