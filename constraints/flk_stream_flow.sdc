@@ -1,0 +1,91 @@
+# ============================================================================
+# flk_stream_flow.sdc : stream partition, layout flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk  -period  7.692 [get_ports core_clk]
+create_clock -name tx_ls_clk -period 14.814 [get_ports tx_ls_clk]
+
+set_clock_uncertainty -setup 0.231 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.445 [get_clocks tx_ls_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks {core_clk tx_ls_clk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The functional clocks and budgets, with scan_mode and scan_en left free so
+# that the flow also repairs the scan paths. Sign-off holds them per mode.
+
+# ----------------------------------------------------------------------------
+# Variation, drivers and loads
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# core_clk ports
+# ----------------------------------------------------------------------------
+
+set core      [at_mean_arrival core_clk]
+set core_in   [get_ports {in_* ref_* cfg_* core_rst_n}]
+
+set_input_delay  {*}$core -max 4.6 $core_in
+set_input_delay  {*}$core -min 0.0 $core_in
+set_output_delay {*}$core -max 4.6 [get_ports sts_*]
+set_output_delay {*}$core -min 0.0 [get_ports sts_*]
+set_output_delay {*}$core -max 4.5 [get_ports pix_*]
+set_output_delay {*}$core -min 0.0 [get_ports pix_*]
+
+# ----------------------------------------------------------------------------
+# tx_ls_clk ports
+# ----------------------------------------------------------------------------
+
+set tx        [at_mean_arrival tx_ls_clk]
+
+set_output_delay {*}$tx   -max 6.9 [get_ports dptx_*]
+set_output_delay {*}$tx   -min 0.0 [get_ports dptx_*]
+
+# tx_rst_n is the raw downstream reset, asserted asynchronously and released
+# through the synchronizer in the output stage, so its delay is bounded.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports tx_rst_n]
+set_false_path -hold -from [get_ports tx_rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Each chain's ports are timed on the chain's own functional clock with the
+# budget of that domain's other ports, as in the functional mode, so that
+# the chain ends get the same repair as the rest of the chain.
+set_input_delay  {*}$core -max 4.6 [get_ports {scan_in[0]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core -max 4.6 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay  {*}$tx   -max 6.9 [get_ports {scan_in[1]}]
+set_input_delay  {*}$tx   -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$tx   -max 6.9 [get_ports {scan_out[1]}]
+set_output_delay {*}$tx   -min 0.0 [get_ports {scan_out[1]}]
+
+# scan_en and scan_mode are left free in this file, but they switch only
+# between shift bursts at the tester's 20 MHz. Each is bounded to 20 ns
+# from its port, so that the flow builds and times a buffered tree for it.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] flk_stream_crossings.sdc]
