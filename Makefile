@@ -1,0 +1,211 @@
+# ============================================================================
+# Makefile : Bansko-FLK implementation flow
+# ============================================================================
+
+LEVEL   ?= flk_stream
+THREADS ?= 4
+B       := build/$(LEVEL)
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STD_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export PLACE_SITE   := CoreSite
+
+STD_LIB_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+SRAM_DIR            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export STD_LIB_SLOW := $(STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+export STD_LIB_FAST := $(STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+export STD_LIB_TYP  := $(STD_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+
+SRAM_LEFS           := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_LIBS_SLOW      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIBS_FAST      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/$(m).lef)
+BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_slow.lib)
+
+export MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
+export LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
+
+# ----------------------------------------------------------------------------
+# Stage runs
+# ----------------------------------------------------------------------------
+# A stage is redone when the signature of its inputs and settings changes.
+# flk_stream_SDC, flk_top_RTL and the like stand in for a level's flow SDC
+# or RTL files in a trial.
+STAMP           := python3 scripts/stamp.py
+export FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
+RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX)))
+
+# pnr_stage STAGE SCRIPT INPUT_DB
+define pnr_stage
+	@echo "== $(LEVEL) $(1)"
+	@mkdir -p $(B)/logs $(B)/reports
+	@IN_DB=$(3) OUT=$(B)/$(1) REPORTS=$(B)/reports NETLIST=$(B)/1_synth.v \
+	  $(PNR_RUN) $(2) > $(B)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(B)/logs/$(1).log; echo "== $(LEVEL) $(1) failed, see $(B)/logs/$(1).log"; exit 1; }
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan macros pins scan pdn place image abstract abstract-corner \
+        flow flow-stream synth-top early check bench clean
+
+$(B)/%.sig: FORCE
+	@$(STAMP) $@ $(INPUTS_$*) -- "$(SETTINGS_$*)"
+
+# The flow SDC may source other constraint files beside it
+SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+LOAD      := flow/common/load.tcl flow/common/save.tcl $(SDC_FILES) $(MACRO_LEFS) $(LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+INPUTS_1_synth   = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS_SLOW)
+SETTINGS_1_synth = $(SYNTH) $(TOP) $(SYNTH_BLACKBOX) $(SYNTH_DONT_USE)
+$(B)/1_synth.sig: $(INPUTS_1_synth)
+
+$(B)/1_synth.v: $(B)/1_synth.sig
+	@echo "== $(LEVEL) 1_synth"
+	@mkdir -p $(B)/logs $(B)/reports
+	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
+	  SYNTH_SDC=$(FLOW_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACRO_LIBS_SLOW="$(SRAM_LIBS_SLOW)" \
+	  SYNTH_NETLIST=$@ SYNTH_REPORT=$(B)/reports/1_synth_cells.txt THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(B)/logs/1_synth.log; exit 1; }
+	@python3 scripts/count_cells.py $@ | tee $(B)/reports/1_synth_count.txt
+
+synth: $(B)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros and pins
+# ----------------------------------------------------------------------------
+INPUTS_2_floorplan   = $(B)/1_synth.v flow/common/floorplan.tcl $(LOAD)
+SETTINGS_2_floorplan = $(DIE_AREA) $(CORE_AREA)
+$(B)/2_floorplan.sig: $(INPUTS_2_floorplan)
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.sig
+	$(call pnr_stage,2_floorplan,flow/common/floorplan.tcl,)
+
+INPUTS_3_macros   = $(B)/2_floorplan.odb flow/$(LEVEL)/macros.tcl $(LOAD)
+SETTINGS_3_macros = $(MACRO_SETTINGS)
+$(B)/3_macros.sig: $(INPUTS_3_macros)
+
+$(B)/3_macros.odb: $(B)/3_macros.sig
+	$(call pnr_stage,3_macros,flow/$(LEVEL)/macros.tcl,$(B)/2_floorplan.odb)
+
+INPUTS_4_pins   = $(B)/3_macros.odb scripts/pins.py flow/common/pins.tcl $(BLOCK_LEFS) $(LOAD)
+SETTINGS_4_pins =
+$(B)/4_pins.sig: $(INPUTS_4_pins)
+
+$(B)/4_pins.odb: $(B)/4_pins.sig
+	@python3 scripts/pins.py --level $(LEVEL) --def $(B)/3_macros.def \
+	  $(if $(BLOCK_LEFS),--block-lef $(BLOCK_LEFS)) -o $(B)/4_pins_places.tcl
+	$(call pnr_stage,4_pins,flow/common/pins.tcl,$(B)/3_macros.odb)
+
+floorplan: $(B)/2_floorplan.odb
+macros: $(B)/3_macros.odb
+pins: $(B)/4_pins.odb
+
+# ----------------------------------------------------------------------------
+# Scan flops, power grid and placement
+# ----------------------------------------------------------------------------
+INPUTS_5_scan   = $(B)/4_pins.odb flow/common/scan_swap.tcl $(LOAD)
+SETTINGS_5_scan = $(SCAN_EXCLUDE)
+$(B)/5_scan.sig: $(INPUTS_5_scan)
+
+$(B)/5_scan.odb: $(B)/5_scan.sig
+	$(call pnr_stage,5_scan,flow/common/scan_swap.tcl,$(B)/4_pins.odb)
+
+INPUTS_6_pdn   = $(B)/5_scan.odb flow/$(LEVEL)/pdn.tcl $(LOAD)
+SETTINGS_6_pdn = $(PDN_SETTINGS)
+$(B)/6_pdn.sig: $(INPUTS_6_pdn)
+
+$(B)/6_pdn.odb: $(B)/6_pdn.sig
+	$(call pnr_stage,6_pdn,flow/$(LEVEL)/pdn.tcl,$(B)/5_scan.odb)
+
+INPUTS_7_place   = $(B)/6_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
+                   flow/common/report.tcl $(LOAD)
+SETTINGS_7_place = $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE)
+$(B)/7_place.sig: $(INPUTS_7_place)
+
+$(B)/7_place.odb: $(B)/7_place.sig
+	$(call pnr_stage,7_place,flow/common/place.tcl,$(B)/6_pdn.odb)
+
+scan: $(B)/5_scan.odb
+pdn: $(B)/6_pdn.odb
+place: $(B)/7_place.odb
+
+# Picture of the placed level, drawn by OpenROAD from the DEF
+$(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
+	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_SIGNALS=false IMAGE_RESOLUTION=1.0 \
+	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
+
+image: $(B)/7_place.png
+
+# ----------------------------------------------------------------------------
+# Abstract of a partition
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, because one
+# session with both corners gives every view the slow clock-to-output. The
+# constraints are read without their driving cells, which the top provides.
+INPUTS_8_abstract = $(B)/7_place.odb flow/common/abstract.tcl $(LOAD) \
+                    $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
+$(B)/8_abstract.sig: $(INPUTS_8_abstract)
+
+$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib &: $(B)/8_abstract.sig
+	@mkdir -p $(B)/8_abstract_sdc
+	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/8_abstract_sdc/$$(basename $$sdc); done
+	@$(MAKE) --no-print-directory abstract-corner CORNER=slow \
+	  FLOW_SDC=$(B)/8_abstract_sdc/$(notdir $(FLOW_SDC))
+	@$(MAKE) --no-print-directory abstract-corner CORNER=typ \
+	  FLOW_SDC=$(B)/8_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
+	@$(MAKE) --no-print-directory abstract-corner CORNER=fast \
+	  FLOW_SDC=$(B)/8_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
+
+abstract-corner:
+	$(call pnr_stage,8_abstract_$(CORNER),flow/common/abstract.tcl,$(B)/7_place.odb)
+
+abstract: $(B)/$(TOP).lef
+
+# Partition views for the top, kept up to date by the partition's own make
+ifneq ($(BLOCKS),)
+$(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) abstract
+endif
+
+# ----------------------------------------------------------------------------
+# Both levels, sign-off and checks
+# ----------------------------------------------------------------------------
+# The top's synthesis needs only the partition's ports, so it runs beside
+# the partition's layout under make -j2
+flow: flow-stream synth-top
+	@$(MAKE) --no-print-directory LEVEL=flk_top place
+
+flow-stream:
+	@$(MAKE) --no-print-directory LEVEL=flk_stream abstract
+
+synth-top:
+	@$(MAKE) --no-print-directory LEVEL=flk_top synth
+
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+early:
+	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def
+	$(SIGNOFF_RUN) signoff/flk_top.toml --early build/flk_top/7_place.def
+
+check:
+	python3 scripts/check_floorplan.py flk_stream
+	python3 scripts/check_floorplan.py flk_top
+
+bench:
+	$(SIGNOFF_RUN) signoff/flk_stream.toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/flk_top.toml --only lock,design,bench
+
+clean:
+	rm -rf build/flk_stream build/flk_top

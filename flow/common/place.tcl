@@ -1,0 +1,29 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and timing repair
+# ============================================================================
+
+source flow/common/load.tcl
+
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_dont_use {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
+
+# First placement, for the order of the scan chains
+global_placement -density $::env(PLACE_DENSITY) -skip_io
+source flow/common/scan_stitch.tcl
+
+# Timing-driven placement with the chains in place
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Electrical and setup repair at the slow corner
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/common/report.tcl
+source flow/common/save.tcl

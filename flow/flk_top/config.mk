@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk : flk_top implementation settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export TOP            := flk_top
+SYNTH_BLACKBOX        := flk_stream
+MACRO_CELLS           := RM_IHPSG13_2P_256x32_c2_bm_bist
+BLOCKS                := flk_stream
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 521 rows of 6593 sites, reaching to 0.56 um of the east edge so that the
+# port buffers find rows beside the partitions
+export DIE_AREA       := 0 0 3170 1980
+export CORE_AREA      := 4.80 3.78 3169.44 1973.16
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Partitions stacked in the east, u_stream0 at the north, with channels of
+# 39.8 um; origins on the 0.48 um and 0.42 um track grids, so that the
+# partitions' pins lie on the top's tracks
+export STREAM_X       := 820.80
+export STREAM_Y       := 1509.48 1009.68 509.88 10.08
+
+# Crossing FIFO slices at mid-height of the column, two R0 above and two MX
+# below a band of 160 um for the write and read logic and the distributor;
+# the outer slice of each pair stands 20 um off the inner one, so that its
+# pins rise in the gap and cross the inner slice to the band
+export FIFO_X         := 38.40
+export FIFO_Y         := 1226.82 1070.16 772.80 615.72
+export FIFO_ORIENT    := R0 R0 MX MX
+export MACRO_HALO     := 10
+MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_X) $(FIFO_Y) $(FIFO_ORIENT) $(MACRO_HALO)
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own chains; the partitions' chains pass through to the ports
+export SCAN_CHAINS    := 0 u_cmux_core 1 u_cmux_aclk 2 u_cmux_rx
+export SCAN_EXCLUDE   := rst_boundary_q* *u_rst_sync_*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_TM1_WIDTH  := 4.00
+export PDN_TM1_PITCH  := 60.00
+export PDN_TM1_OFFSET := 20.00
+export PDN_TM2_WIDTH  := 6.00
+export PDN_TM2_PITCH  := 60.00
+export PDN_TM2_OFFSET := 20.00
+export PDN_M5_WIDTH   := 2.40
+export PDN_M5_PITCH   := 20.16
+export PDN_M5_OFFSET  := 8.00
+PDN_SETTINGS          := $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_TM1_OFFSET) \
+                         $(PDN_TM2_WIDTH) $(PDN_TM2_PITCH) $(PDN_TM2_OFFSET) \
+                         $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_M5_OFFSET)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY  := 0.60
+export ROUTING_LAYERS := Metal2-TopMetal1
+export SETUP_MARGIN   := 0.0

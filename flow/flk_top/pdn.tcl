@@ -1,0 +1,66 @@
+# ============================================================================
+# pdn.tcl : power grid of flk_top
+# ============================================================================
+
+source flow/common/load.tcl
+
+# Supplies
+# The FIFO macros' array supply VDDARRAY! is joined to VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, TopMetal1 straps and TopMetal2 straps across the die, which
+# are the block's supply pins and are fed at their ends on the die edge
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) \
+  -pitch $::env(PDN_TM1_PITCH) -offset $::env(PDN_TM1_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) \
+  -pitch $::env(PDN_TM2_PITCH) -offset $::env(PDN_TM2_OFFSET) -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Strip between the partitions and the east edge
+# The rows there hold the buffers of the pixel and Mvid ports and would be
+# dropped for want of a strap. A TopMetal1 strap is cut back about 3.6 um from
+# a partition, which leaves no room for a pair in the 8.6 um strip, so the
+# strip gets a narrow Metal4 pair, joined to the rails and to TopMetal2.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "flk_stream"} {
+    set east [expr {max($east, [[$inst getBBox] xMax] / $dbu)}]
+  }
+}
+set core_x [expr {[[$block getCoreArea] xMin] / $dbu}]
+add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 1.0 -pitch 100.0 \
+  -offset [expr {$east + 2.8 - $core_x}] -number_of_straps 1
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 TopMetal2}
+
+# Partitions, joined from TopMetal2 to their TopMetal1 supply pins
+define_pdn_grid -name streams -macro -cells flk_stream -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid streams -layers {TopMetal1 TopMetal2}
+
+# FIFO slices, with Metal5 straps across their Metal4 supply pins
+define_pdn_grid -name fifo -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
+  -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid fifo -layer Metal5 -width $::env(PDN_M5_WIDTH) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_connect -grid fifo -layers {Metal4 Metal5}
+add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Connection check of both supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+source flow/common/save.tcl

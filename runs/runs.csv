@@ -1,0 +1,9 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+first-synthesis,74906bc+,flk_stream synth,-,-,-,-,-,268107.8,14290
+first-synthesis,74906bc+,flk_top synth,-,-,-,-,-,494324.0,21946
+first-placement,74906bc+,flk_stream place,0.079,0.000,-,-,-,337953.8,14290
+first-placement,74906bc+,flk_top place,0.471,0.000,-,-,-,883222.7,21946
+port-buffers,7d32143+,flk_stream synth,-,-,-,-,-,267630.7,14269
+port-buffers,7d32143+,flk_top synth,-,-,-,-,-,502308.4,22488
+port-buffers,7d32143+,flk_stream place,0.213,0.000,-,-,-,339245.6,14269
+port-buffers,7d32143+,flk_top place,0.284,0.000,-,-,-,905692.2,22488
