@@ -414,8 +414,8 @@ correction:
 
 The correction is computed at each output line start from the fill error
 (sts_fill minus the depth target, in pixels): the proportional term is the
-error shifted left by 20 - cfg_kp, and the integral term accumulates the
-error shifted left by 12 - cfg_ki. The increment is clamped to inc_nominal
+error shifted left by 32 - cfg_kp, and the integral term accumulates the
+error shifted left by 24 - cfg_ki. The increment is clamped to inc_nominal
 plus or minus 1/64 of it. With cfg_loop_open set, the increment is
 cfg_nco_inc, and an increment of 2^40 - 1 gives an enable in every cycle.
 
@@ -425,8 +425,15 @@ new value is in use within 50 core cycles, and the previous one stays in
 use meanwhile. A quotient of 2^40 or more, Nvid = 0 included, gives 2^40 - 1.
 The loop follows these rules:
 
-- For cfg_ki above 12 the error is shifted right by cfg_ki - 12, keeping
-  its sign.
+- With the reset gains (cfg_kp 8, cfg_ki 12) a fill error of one pixel
+  changes the increment by 2^24, about 1.5e-5 of a full-scale increment,
+  so that on a line of 2,720 pixel times the proportional term removes
+  about 4% of the error by the next line start. A stronger gain follows a
+  new depth target sooner, but it also passes on the fill's jitter from
+  the bursts of each MTP: with cfg_kp 4 the increment swings between its
+  limits and the stream never locks.
+- The proportional term is also held within plus or minus 1/64 of
+  inc_nominal.
 - 1/64 of inc_nominal is taken as inc_nominal shifted right by 6. The
   integral term is held within plus or minus that value, and the increment
   never exceeds 2^40 - 1.
@@ -690,7 +697,7 @@ Address     Name          Type  Fields
 0x40C+64n   S_NCO_INC_LO  RW    cfg_nco_inc[31:0]
 0x410+64n   S_NCO_INC_HI  RW    [7:0] cfg_nco_inc[39:32]
 0x414+64n   S_DEPTH       RW    [9:0] cfg_depth_target, reset 512
-0x418+64n   S_GAIN        RW    [3:0] cfg_kp, reset 4; [11:8] cfg_ki, reset 8
+0x418+64n   S_GAIN        RW    [3:0] cfg_kp, reset 8; [11:8] cfg_ki, reset 12
 0x41C+64n   S_PHASE       RO    [15:0] sts_phase_error
 0x420+64n   S_FILL        RO    [10:0] sts_fill
 0x424+64n   S_MVID        RO    [23:0] sts_mvid

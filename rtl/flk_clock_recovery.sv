@@ -29,8 +29,8 @@ module flk_clock_recovery
   localparam int DIV_STEPS       = NCO_W;
   localparam int STEP_W          = 6;
   localparam int ERROR_W         = FILL_W + 1;
-  localparam int PROPORTIONAL_W  = ERROR_W + 20;
-  localparam int INTEGRAL_STEP_W = ERROR_W + 12;
+  localparam int PROPORTIONAL_W  = ERROR_W + 32;
+  localparam int INTEGRAL_STEP_W = ERROR_W + 24;
   localparam int INTEGRAL_W      = NCO_W - 4;
   localparam int HALF_W          = NCO_W / 2;
 
@@ -111,7 +111,7 @@ module flk_clock_recovery
   logic                              sample_q1;
   logic                              sample_q2;
   logic                              sample_q3;
-  logic signed [PROPORTIONAL_W-1:0]  proportional_q;
+  logic signed [INTEGRAL_W:0]        proportional_q;
   logic signed [INTEGRAL_STEP_W-1:0] integral_step_q;
   logic signed [INTEGRAL_W:0]        integral_sum_q;
   logic signed [INTEGRAL_W-1:0]      integral_q;
@@ -124,9 +124,8 @@ module flk_clock_recovery
 
   // Error and gain shifts
   assign error_next         = $signed({1'b0, fill}) - $signed(ERROR_W'(depth_target));
-  assign proportional_next  = PROPORTIONAL_W'(error_q) <<< (5'd20 - {1'b0, cfg_kp});
-  assign integral_step_next = (cfg_ki <= 4'd12) ? (INTEGRAL_STEP_W'(error_q) <<< (4'd12 - cfg_ki))
-                                                : (INTEGRAL_STEP_W'(error_q) >>> (cfg_ki - 4'd12));
+  assign proportional_next  = PROPORTIONAL_W'(error_q) <<< (6'd32 - {2'b00, cfg_kp});
+  assign integral_step_next = INTEGRAL_STEP_W'(error_q) <<< (5'd24 - {1'b0, cfg_ki});
 
   // Limit of 1/64 of the nominal value
   assign limit     = $signed({2'b00, nominal_q[NCO_W-1:6]});
@@ -152,7 +151,15 @@ module flk_clock_recovery
       if (loop_hold) begin
         proportional_q <= '0;
       end else if (sample_q1) begin
-        proportional_q <= proportional_next;
+        // The proportional term can exceed the correction's range, so it
+        // is held to the limit here
+        if (proportional_next > PROPORTIONAL_W'(limit)) begin
+          proportional_q <= (INTEGRAL_W + 1)'(limit);
+        end else if (proportional_next < -PROPORTIONAL_W'(limit)) begin
+          proportional_q <= -(INTEGRAL_W + 1)'(limit);
+        end else begin
+          proportional_q <= proportional_next[INTEGRAL_W:0];
+        end
       end
       if (sample_q1) begin
         integral_step_q <= integral_step_next;
@@ -195,7 +202,7 @@ module flk_clock_recovery
       closed_q     <= '0;
       nco_inc      <= '0;
     end else begin
-      correction_q <= (INTEGRAL_W + 1)'(proportional_q) + (INTEGRAL_W + 1)'(integral_q);
+      correction_q <= proportional_q + (INTEGRAL_W + 1)'(integral_q);
       if (correction_q > (INTEGRAL_W + 1)'(limit)) begin
         clamped_q <= (INTEGRAL_W + 1)'(limit);
       end else if (correction_q < -(INTEGRAL_W + 1)'(limit)) begin

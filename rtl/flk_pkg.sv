@@ -86,8 +86,8 @@ package flk_pkg;
   localparam int AXI_ADDR_W       = 12;
   localparam logic [31:0] REG_ID_VALUE   = 32'h464C_4B01;
   localparam logic [DEPTH_W-1:0] DEPTH_RESET = 10'd512;
-  localparam logic [3:0] KP_RESET = 4'd4;
-  localparam logic [3:0] KI_RESET = 4'd8;
+  localparam logic [3:0] KP_RESET = 4'd8;
+  localparam logic [3:0] KI_RESET = 4'd12;
 
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_CTRL       = 12'h004;
