@@ -17,9 +17,9 @@ its floorplan and clocking in Bansko-FLK plan. The outline is given below.
 ==========================  ================================================
 Item                        Value
 ==========================  ================================================
-Outline                     3,170 x 1,980 um, origin at the lower left
-Area                        6.28 mm2
-Aspect ratio                1.60:1
+Outline                     2,999.04 x 1,863.54 um, origin at the lower left
+Area                        5.59 mm2
+Aspect ratio                1.61:1
 Signal layers               Metal1 to TopMetal1
 Power layer                 TopMetal2
 Kit                         IHP SG13G2, 1.20 V core supply
@@ -50,10 +50,10 @@ pix{n}_*               East   core_clk    Output 3.5 ns
 dptx{n}_*              East   tx_ls_clk   Output 5.9 ns
 =====================  =====  ==========  =========================================
 
-The east pins of port n lie on the 460 um of the east edge beside
-u_stream{n}, with u_stream0 at the north. master_vsync must stay high and
-low for at least two core_clk cycles (15.4 ns) each, so that its
-synchronizer sees every rising edge.
+The east pins of port n lie on the 431 um of the east edge beside
+u_stream{n}, with u_stream0 at the north (y = 1,422.54 to 1,853.46 um).
+master_vsync must stay high and low for at least two core_clk cycles (15.4
+ns) each, so that its synchronizer sees every rising edge.
 
 3 Clocks
 ========
@@ -174,7 +174,7 @@ figures in this document are planned values until they are measured.
 
 - No view of section 7 has been built yet, and the make target that builds
   them is not in place.
-- Cell counts are not yet recorded, and utilization, placed and routed
+- Cell counts, placed utilization and placed timing are recorded. Routed
   timing, the clock tree's insertion delay and skew, the static IR drop and
   the power are not yet measured.
 - The offsets of the read-pointer loop and phase accumulator registers are

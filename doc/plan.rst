@@ -23,16 +23,17 @@ as listed below.
 =========  ==========  ======================  ===============  =======================================
 Level      Module      Instances               Planned cells    SRAM macros
 =========  ==========  ======================  ===============  =======================================
-Top        flk_top     1                        18,000          4 x RM_IHPSG13_2P_256x32_c2_bm_bist
-Partition  flk_stream  u_stream0 to u_stream3   28,000 each     2 x RM_IHPSG13_2P_512x32_c2_bm_bist
-Block                                          130,000          12
+Top        flk_top     1                        22,488          4 x RM_IHPSG13_2P_256x32_c2_bm_bist
+Partition  flk_stream  u_stream0 to u_stream3   14,269 each     2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+Block                                           79,564          12
 =========  ==========  ======================  ===============  =======================================
 
 Planned cells are logic cells, buffers and ties aside, with
-PIXELS_PER_CYCLE at 2 (section 11). A partition moves 2 pixels per core
-cycle, which gives 260 Mpx/s per stream, enough for 2560 x 1440 at 60 Hz
-with reduced blanking (241.5 MHz). The top takes one 144-bit symbol word
-per rx_ls_clk cycle. The partition is verified where it stands, as
+PIXELS_PER_CYCLE at 2. They are the counts of the first synthesis, which
+corrected the first plan of 130,000 cells (section 11). A partition moves 2
+pixels per core cycle, which gives 260 Mpx/s per stream, enough for 2560 x
+1440 at 60 Hz with reduced blanking (241.5 MHz). The top takes one 144-bit
+symbol word per rx_ls_clk cycle. The partition is verified where it stands, as
 u_stream0 in the top's testbench. The review findings cited as R1 to R11
 and S1 to S5 are listed in Bansko-FLK design review.
 
@@ -335,16 +336,20 @@ south pins lie over the top column.
 ===================  ====  ===========  ============  ================
 Level and edge       Pins  Edge (um)    um per pin    Tracks per pin
 ===================  ====  ===========  ============  ================
-Top, west             144        1,980          13.8   32 (Metal3)
-Top, north            118          780           6.6   13 (Metal2)
-Top, south             22          780          35.5   73 (Metal2)
-Top, east             448        1,980           4.4   10 (Metal3)
-Partition, west       313          460           1.5    3 (Metal3)
-Partition, east       112          460           4.1    9 (Metal3)
+Top, west             144        1,864          12.9   30 (Metal3)
+Top, north            118          860           7.3   15 (Metal2)
+Top, south             22          860          39.1   81 (Metal2)
+Top, east             448        1,864           4.2    9 (Metal3)
+Partition, west       313          431           1.4    3 (Metal3)
+Partition, east       112          431           3.8    9 (Metal3)
 ===================  ====  ===========  ============  ================
 
-The partition's west edge is the densest. Its 313 pins fit on Metal3 alone
-at three tracks per pin, and Metal5 is left for the power straps.
+The partition's west edge is the densest. Its 313 pins lie on Metal3 alone,
+two tracks (0.84 um) apart, and Metal5 is left for the power straps. Three
+tracks per pin would need 413 um in six groups, more than the 391 um that
+the edge offers inside its 20 um end margins. The east pins lie eight
+tracks (3.36 um) apart, so that each of the top's port buffers in the strip
+beside them finds a row.
 
 6.3 Partition port budgets
 --------------------------
@@ -399,10 +404,10 @@ Both sides keep about 2 ns of reserve, so the split need not move after the
 first top placement unless a boundary wire in the top grows beyond about 5
 mm.
 
-The pixel and Mvid ports leave the partition on its east edge, 10 um from
+The pixel and Mvid ports leave the partition on its east edge, 14.4 um from
 the block's east edge, and the top only buffers them to its pins. Their
 partition budgets add 1.0 ns to the block's: 0.20 ns for the top's output
-buffer and the 10 um stub with 20 fF, and 0.80 ns for the offset between
+buffer and the 14 um stub with 20 fF, and 0.80 ns for the offset between
 the partition's mean clock arrival and the top's. Inside the partition a
 pix_* path then has 7.692 - 0.231 - 4.5 = 2.96 ns, of which 1.17 ns is used
 (0.60 clock to output, 0.30 register offset, 0.27 buffer and wire), and a
@@ -416,26 +421,43 @@ dptx_* path has 14.814 - 0.445 - 6.9 = 7.47 ns for the same 1.17 ns.
 
 The floorplan follows the data flow from west to east: link input and top
 logic in a column on the west, the four partitions stacked in the east with
-their pixel pins on the die's east edge. The outline is fixed at RTL
-freeze. It is derived below.
+their pixel pins on the die's east edge. The outline is sized from the
+placed cell area of both levels at the count of the first synthesis
+(sections 7.5 and 11), and it is fixed at RTL freeze. It is derived below.
 
-==============================================  ============  =============
-Item                                            Width (um)    Height (um)
-==============================================  ============  =============
-Top column                                               780          1,980
-Channel, column to partitions                             40
-Partition                                              2,340            460
-Four partitions and three channels of 40 um                           1,960
-Margin to the east edge                                   10
-Margins to the north and south edges                                     20
-Outline                                                3,170          1,980
-==============================================  ============  =============
+==================================================  ============  =============
+Item                                                Width (um)    Height (um)
+==================================================  ============  =============
+Top column                                                860.00       1,863.54
+Channel, column to partitions                              40.00
+Partition                                               2,084.64         430.92
+Four partitions and three channels of 39.90 um                         1,843.38
+Strip for the port buffers at the east edge                14.40
+Margins to the north and south edges                                      20.16
+Outline                                                 2,999.04       1,863.54
+==================================================  ============  =============
 
-The outline is 6.28 mm2 with an aspect ratio of 1.60:1, within the 7 mm2
-limit. The top column is set by the 702.83 um FIFO macros with their halos.
-The channels between the partitions and between the column and the
-partitions are 40 um wide and hold only the top's wires, repeaters and
-clock buffers. u_stream0 is the northernmost partition.
+The outline is 5.59 mm2 with an aspect ratio of 1.61:1, within the 7 mm2
+limit. The partition's width follows from its cell area (section 7.5). Its
+height of 114 rows brings the die nearest 1.6:1 while its east edge still
+holds the 112 pixel and Mvid pins eight tracks apart (section 6.2). The
+column must be at least 751 um wide for the 702.83 um FIFO macros, which
+stand 38.4 um from the west edge with a 10 um halo, and it is widened to
+860 um to hold the top's own cells (section 7.5).
+
+The channels are the widest that the track grids allow within 40 um. The
+partitions' origins lie on the 0.48 um and 0.42 um track grids, so that
+their pins lie on the top's tracks, which gives 40.00 um between the column
+and the partitions and 39.90 um between partitions. The channels hold only
+the top's wires, repeaters and clock buffers. The strip at the east edge
+holds the top's buffers of the pixel and Mvid ports, up to five cells a
+row. u_stream0 is the northernmost partition.
+
+The placed top is shown below, with the partitions as blocks and the FIFO
+macros in the column.
+
+.. image:: flk_top_placed.png
+   :width: 100%
 
 7.2 Top column
 --------------
@@ -464,58 +486,90 @@ edge. The unpacker and its input queue fill the west end beside the input
 pins, and the output stage and the tx_ls_clk logic lie at the east end
 under the odd macro.
 
+The bounds on the banks follow from this data flow and scale with the
+partition's width. The unpacker and its input queue hold 40% of the
+partition's registers (1,349 of 3,341), and by that share about 139,000 um2
+of its placed cells. At 60% they fill the full core height over 547 um,
+which is 26% of the width. The banks' west edges must therefore lie at
+least a quarter of the width from the west edge. The odd bank's east edge
+must lie within 25 um of the east edge, which leaves room for the core
+inset, the bank's halo and a row piece too short to hold cells, so that
+the read data meets the output stage beside the pixel pins. The floorplan
+check holds both bounds.
+
+The placed partition is shown below, with the even and odd banks along its
+north edge.
+
+.. image:: flk_stream_placed.png
+   :width: 100%
+
 7.4 Macro positions
 -------------------
 
-The planned macro positions are given below as lower-left corners, in die
-coordinates for the top and in partition coordinates for the partition. The
-floorplan script places them by query and may move them by a few microns to
-the placement grid.
+The macro and partition positions are given below as lower-left corners,
+in die coordinates for the top and in partition coordinates for the
+partition. The floorplan scripts place them from the die and core of the
+layout, on the placement and track grids.
 
 =========================  ===========  ==========  ==========
 Macro                      Orientation  x (um)      y (um)
 =========================  ===========  ==========  ==========
-FIFO slice 0 (top)         R0                 38.6     1,227.0
-FIFO slice 1 (top)         R0                 38.6     1,070.0
-FIFO slice 2 (top)         MX                 38.6       773.0
-FIFO slice 3 (top)         MX                 38.6       616.1
-u_sram_even (partition)    R0                944.2       233.5
-u_sram_odd (partition)     R0              1,634.9       233.5
+u_stream0 (top)            R0               900.00    1,422.54
+u_stream1 (top)            R0               900.00      951.72
+u_stream2 (top)            R0               900.00      480.90
+u_stream3 (top)            R0               900.00       10.08
+FIFO slice 0 (top)         R0                38.40    1,168.86
+FIFO slice 1 (top)         R0                38.40    1,011.78
+FIFO slice 2 (top)         MX                38.40      714.42
+FIFO slice 3 (top)         MX                38.40      557.34
+u_sram_even (partition)    R0               688.80      207.06
+u_sram_odd (partition)     R0             1,379.52      207.06
 =========================  ===========  ==========  ==========
 
-The FIFO group spans y = 616 to 1,364 um around the column's mid-height of
-990 um. The line-buffer macros span x = 944 to 2,320 um with 5 um between
-them and sit flush with the north edge of the partition's core, because
-rows shorter than 14 um between a macro and the edge would get no tap
-cells. The partition's core is inset from its outline by 4 to 7 um, so
-that its rows and sites lie on the placement grid.
+The FIFO group spans y = 557 to 1,306 um around the die's mid-height of
+932 um. The line-buffer macros span x = 689 to 2,065 um (33% to 99% of the
+partition's width) with 5.23 um between them, and sit flush with the north
+edge of the partition's core, because rows shorter than 14 um between a
+macro and the edge would get no tap cells. The partition's core is inset
+from its outline by 3.78 to 5.28 um, so that its rows and sites lie on the
+placement grid.
 
 7.5 Utilization
 ---------------
 
 Utilization is the standard-cell area without fill, tap or decap cells over
 the core area less the macro area. Each partition is sized for 66% after
-routing. The derivation below uses the planned cell count, with about 2,900
-scan flops (sg13g2_sdfrbpq_1, 63.5 um2) and the other logic cells at an
-average of 10.5 um2.
+routing. The clock tree, the hold buffers and routing repair add 5 to 10%
+of the cell area after placement, so the partition is sized for 60% after
+placement. The floorplan check holds the placed figure within 57% to 63%.
+Above 63%, even 5% of growth passes 66%, and below 57%, even 10% of growth
+leaves the partition more than 5% larger than it needs to be. The
+derivation below starts from the measured placed cell area of a partition.
 
 =================================================  =============
 Item                                               Area (um2)
 =================================================  =============
-Partition core, 2,329.9 x 449.8                        1,048,000
+Placed cell area, trial placement                        346,100
+Area for standard cells at 60%                           576,800
 Two 512x32 macros                                        301,300
-Area for standard cells                                  746,700
-Cell area at 66%                                         492,800
-Scan flops, 2,900 x 63.5                                 184,200
-Other logic cells, 25,100 x 10.5                         263,600
-Buffers, clock tree and hold cells, about 10%             44,800
-Planned cell area                                        492,600
+Partition core needed                                    878,100
+Partition core, 2,074.56 x 423.36                        878,300
+Area for standard cells                                  577,000
 =================================================  =============
 
-The planned area gives 66.0%. The measured figures will replace these
-estimates at the first synthesis and after routing. The top's own 18,000
-cells take about 28% of the column's area outside the FIFO macros, so the
-top's utilization sets no limit.
+The core height is 112 rows of 3.78 um, and its width is 4,322 sites of
+0.48 um. The outline adds the core inset (4.80 um west, 5.28 um east and
+one row north and south). The placement of this outline measured 343,900
+um2 of cells, which is 59.6%, and reaches 62.6% to 65.6% after routing at
+5 to 10% of growth.
+
+The top has no utilization target, but its column must leave the router
+room for the broadcast to four partitions. The top's own cells took 0.80 to
+0.86 mm2 after placement, of which about 40% are buffers that placement
+and repair add on its long wires. In a column of 860 um they fill 71% of
+the column's core less the FIFO macros, close to the 70% of the first
+outline. A column of 780 um beside partitions of 423 um reached 77% in a
+trial placement.
 
 8 Clock structure and offsets
 =============================
@@ -621,6 +675,12 @@ Top        Metal1 rails in the column,        TopMetal2 joins the partitions' To
                                               on the block's west and east edges
 =========  =================================  ==========================================
 
+The top's TopMetal2 straps lie 30 um apart, VDD and VSS in turn. A strap
+that crossed a partition's north or south edge would meet the partition's
+TopMetal1 pins over a sliver too thin for a via, so every strap is kept at
+least 1 um clear of those edges, and the flow moves the straps' offset
+from 20 um to the nearest value that does so (13 um for this outline).
+
 The static drops of the two levels add, so the 3% limit per rail is shared
 as given below.
 
@@ -668,15 +728,23 @@ level as logic cells, buffers and ties aside, and the parameter is then set
 within its range to come nearest 130,000 cells in all. If the count is
 still off, the planned size is corrected. If the parameter is set to 1, the
 locked throughput goal becomes 130 Mpx/s before RTL freeze (review finding
-R6). The counts are recorded in the table below at the first synthesis.
+R6). The first plan and the counts of the first synthesis are given below.
 
-=========  ================  ================  ====================
-Level      Planned at 2      Planned at 1      Measured
-=========  ================  ================  ====================
-Top                  18,000            18,000  Not yet synthesized
-Partition            28,000            17,000  Not yet synthesized
-Block               130,000            86,000  Not yet synthesized
-=========  ================  ================  ====================
+=========  ================  ================  ================  ================
+Level      First plan at 2   First plan at 1   Measured at 2     Corrected plan
+=========  ================  ================  ================  ================
+Top                  18,000            18,000            22,488            22,488
+Partition            28,000            17,000            14,269            14,269
+Block               130,000            86,000            79,564            79,564
+=========  ================  ================  ================  ================
+
+The block's count is the top's plus four partitions. At 2, the largest
+value of the range, the block has 79,564 cells, 61% of the first plan, and
+at 1 it would be smaller still, so the parameter stays at 2 and the locked
+throughput goal of 260 Mpx/s stands. The planned size is corrected to the
+measured count, and the outline of section 7 is sized from it. Later RTL
+changes of about 1% (14,467 cells in the partition when the outline was
+sized) are absorbed by the band of placed utilization in section 7.5.
 
 12 Input queue
 ==============
@@ -887,6 +955,8 @@ Utilization                       66% in each partition after routing
 Skew and insertion delay          Limits of section 8.1
 Offset schedule                   Every offset within 100 ps in routed timing
 Hold-buffer area                  At most 2% of standard-cell area at each level
-Floorplan check (CI)              Utilization, keep-outs, pin sides, macro
-                                  placement and orientation, chains, layers
+Floorplan check (CI)              Outline, aspect ratio and area, placed
+                                  utilization of 57% to 63% in each partition,
+                                  keep-outs, pin sides, macro placement and
+                                  orientation, chains, layers
 ================================  ===============================================

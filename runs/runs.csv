@@ -7,3 +7,9 @@ port-buffers,7d32143+,flk_stream synth,-,-,-,-,-,267630.7,14269
 port-buffers,7d32143+,flk_top synth,-,-,-,-,-,502308.4,22488
 port-buffers,7d32143+,flk_stream place,0.213,0.000,-,-,-,339245.6,14269
 port-buffers,7d32143+,flk_top place,0.284,0.000,-,-,-,905692.2,22488
+first-outline,68c94aa,flk_stream synth,-,-,-,-,-,270845.3,14467
+first-outline,68c94aa,flk_top synth,-,-,-,-,-,502366.4,22503
+first-outline,68c94aa,flk_stream place,0.224,0.000,-,0,-,342477.1,14467
+first-outline,68c94aa,flk_top place,0.255,0.000,-,98680,-,882437.1,22503
+outline-resize,68c94aa+,flk_stream place,0.171,0.000,-,0,-,343919.5,14467
+outline-resize,68c94aa+,flk_top place,0.380,0.000,-,92663,-,959188.0,22503

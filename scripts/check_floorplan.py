@@ -11,19 +11,26 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import outline
+
 # ----------------------------------------------------------------------------
 # Targets of the plan
 # ----------------------------------------------------------------------------
-# Partition: 2,340 x 460 um, both line-buffer banks R0 along the north edge in
-# the east part (x about 950 to 2,320 um), 66% utilization after routing.
-# Top: 3,170 x 1,980 um, a 780 um column in the west, four partitions stacked
-# in the east with u_stream0 at the north and channels of at most 40 um, the
-# FIFO slices at mid-height of the column, two R0 above and two MX below
-# the band of the write and read logic.
+# Partition: both line-buffer banks R0 along the north edge in the east part,
+# 66% utilization after routing. Top: a rectangle near 1.6:1 within 7 mm2, a
+# column in the west, four partitions stacked in the east with u_stream0 at
+# the north and channels of at most 40 um, the FIFO slices at mid-height of
+# the column, two R0 above and two MX below the band of the write and read
+# logic. Sizes come from the outline of both levels.
+#
+# The partition is sized for 60% after placement, which the tree, hold
+# buffers and routing repair (5 to 10% of cell area) take to 66%. Above 63%
+# placed even 5% growth passes 66%, and below 57% even 10% growth leaves the
+# partition 5% larger than it needs to be.
 TARGETS = {
     "flk_stream": {
-        "die": (2340.0, 460.0),
-        "utilization_max_pct": 66.0,
+        "die": outline.die("flk_stream"),
+        "utilization_pct": (57.0, 63.0),
         "max_signal_layer": "Metal5",
         "supply_layers": {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"},
         "supply_pin_layer": "TopMetal1",
@@ -35,8 +42,8 @@ TARGETS = {
         "chains": {0: "core_clk", 1: "tx_ls_clk"},
     },
     "flk_top": {
-        "die": (3170.0, 1980.0),
-        "utilization_max_pct": None,
+        "die": outline.die("flk_top"),
+        "utilization_pct": None,
         "max_signal_layer": "TopMetal1",
         "supply_layers": {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
                           "TopMetal1", "TopMetal2"},
@@ -52,10 +59,20 @@ TARGETS = {
         "chains": {0: "u_cmux_core", 1: "u_cmux_aclk", 2: "u_cmux_rx"},
     },
 }
-LINE_BUFFER = {"master": "RM_IHPSG13_2P_512x32_c2_bm_bist", "x": (940.0, 2325.0)}
+# Near 1.6:1 is taken as within 5% of it
+OUTLINE = {"aspect": (1.52, 1.68), "area_max_mm2": 7.0}
+
+# The unpacker and its input queue hold about 40% of the partition's
+# registers and fill the full height of the west part beside the input pins, which at
+# 60% takes a quarter of the width. The banks stand east of it, and the odd
+# bank keeps only the core inset, its halo and a row piece too short for
+# cells from the east edge, so that the read data meets the output stage
+# beside the pixel pins.
+LINE_BUFFER = {"master": "RM_IHPSG13_2P_512x32_c2_bm_bist", "west_fraction": 0.25,
+               "east_margin": 25.0}
 FIFO = {"master": "RM_IHPSG13_2P_256x32_c2_bm_bist", "count": 4}
-STREAM = {"master": "flk_stream", "size": (2340.0, 460.0), "channel_max": 40.0}
-COLUMN_WIDTH = 780.8
+STREAM = {"master": "flk_stream", "size": outline.STREAM_SIZE, "channel_max": 40.0}
+COLUMN_WIDTH = outline.COLUMN_WIDTH
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_EXCLUDED = ["rst_boundary_q*", "*u_rst_sync_*"]
 EDGE_TOLERANCE = 2.0
@@ -175,10 +192,18 @@ def box(component, lef):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_outline(report, design, target):
+def check_outline(report, design, target, level):
     x0, y0, x1, y1 = design["die"]
-    report.check(abs(x1 - x0 - target["die"][0]) < 0.01 and abs(y1 - y0 - target["die"][1]) < 0.01,
-                 "die outline", f"{x1 - x0:.2f} x {y1 - y0:.2f} um, plan {target['die'][0]} x {target['die'][1]}")
+    width, height = x1 - x0, y1 - y0
+    report.check(abs(width - target["die"][0]) < 0.01 and abs(height - target["die"][1]) < 0.01,
+                 "die outline", f"{width:.2f} x {height:.2f} um, plan {target['die'][0]} x {target['die'][1]}")
+    if level == "flk_top":
+        low, high = OUTLINE["aspect"]
+        report.check(low <= width / height <= high, "aspect ratio near 1.6:1",
+                     f"{width / height:.3f}, allowed {low} to {high}")
+        area = width * height / 1e6
+        report.check(area <= OUTLINE["area_max_mm2"], "outline area",
+                     f"{area:.3f} mm2, limit {OUTLINE['area_max_mm2']}")
 
 
 def check_utilization(report, design, lef, target):
@@ -200,9 +225,30 @@ def check_utilization(report, design, lef, target):
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"INFO  standard-cell area {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2"
           f" of core less macros, utilization {utilization:.2f}%")
-    if target["utilization_max_pct"] is not None:
-        report.check(utilization <= target["utilization_max_pct"], "placed utilization",
-                     f"{utilization:.2f}% against {target['utilization_max_pct']}% after routing")
+    if target["utilization_pct"] is not None:
+        low, high = target["utilization_pct"]
+        report.check(low <= utilization <= high, "placed utilization",
+                     f"{utilization:.2f}%, allowed {low} to {high}% for 66% after routing")
+
+
+def report_column(design, lef):
+    # The top's own cells in the west column, over its core less the FIFO slices
+    y0 = min(y for _, y, _ in design["rows"])
+    y1 = max(y for _, y, _ in design["rows"]) + 3.78
+    x0 = min(x for x, _, _ in design["rows"])
+    column_area = (COLUMN_WIDTH - x0) * (y1 - y0)
+    cell_area = 0.0
+    fifo_area = 0.0
+    for component in design["components"].values():
+        macro = lef[component["master"]]
+        area = macro["size"][0] * macro["size"][1]
+        if component["master"] == FIFO["master"]:
+            fifo_area += area
+        elif macro["class"] != "BLOCK" and component["x"] is not None and component["x"] < COLUMN_WIDTH \
+                and not re.match(r"sg13g2_(fill|decap)", component["master"]):
+            cell_area += area
+    print(f"INFO  column: standard-cell area {cell_area:.0f} um2 over {column_area - fifo_area:.0f} um2"
+          f" of column core less FIFO slices, utilization {100.0 * cell_area / (column_area - fifo_area):.2f}%")
 
 
 def check_placed(report, design):
@@ -267,19 +313,22 @@ def check_pins(report, design, target):
 def check_line_buffer(report, design, lef):
     banks = {n: c for n, c in design["components"].items() if c["master"] == LINE_BUFFER["master"]}
     report.check(len(banks) == 2, "two line-buffer macros", f"{len(banks)} found")
-    core_top = max(y for _, y, _ in design["rows"]) + 3.78 if design["rows"] else design["die"][3]
+    die_x0, _, die_x1, die_y1 = design["die"]
+    west = die_x0 + LINE_BUFFER["west_fraction"] * (die_x1 - die_x0)
     for name, bank in sorted(banks.items()):
         bx0, by0, bx1, by1 = box(bank, lef)
         report.check(bank["orient"] == "N", f"{name} orientation", f"{bank['orient']}, plan R0 (N)")
-        report.check(LINE_BUFFER["x"][0] <= bx0 and bx1 <= LINE_BUFFER["x"][1],
-                     f"{name} in the east part", f"x {bx0:.2f} to {bx1:.2f} um,"
-                     f" plan {LINE_BUFFER['x'][0]} to {LINE_BUFFER['x'][1]}")
-        report.check(design["die"][3] - by1 < 10.0, f"{name} along the north edge",
-                     f"top at {by1:.2f} um, die {design['die'][3]:.2f}")
+        report.check(west <= bx0 and bx1 <= die_x1, f"{name} in the east part",
+                     f"x {bx0:.2f} to {bx1:.2f} um, plan {west:.2f} to {die_x1:.2f}")
+        report.check(die_y1 - by1 < 10.0, f"{name} along the north edge",
+                     f"top at {by1:.2f} um, die {die_y1:.2f}")
     if len(banks) == 2:
         even, odd = (banks[n] for n in sorted(banks, key=lambda n: "u_sram_odd" in n))
         report.check(abs(even["y"] - odd["y"]) < 0.01 and even["x"] < odd["x"],
                      "banks side by side, even to the west", f"even x {even['x']}, odd x {odd['x']}")
+        margin = die_x1 - box(odd, lef)[2]
+        report.check(margin <= LINE_BUFFER["east_margin"], "odd bank against the east edge",
+                     f"{margin:.2f} um from it, plan at most {LINE_BUFFER['east_margin']}")
 
 
 def check_top_macros(report, design, lef):
@@ -293,7 +342,8 @@ def check_top_macros(report, design, lef):
         report.check(streams[name]["orient"] == "N", f"{name} orientation", streams[name]["orient"])
         report.check(abs(sx1 - sx0 - STREAM["size"][0]) < 0.01 and abs(sy1 - sy0 - STREAM["size"][1]) < 0.01,
                      f"{name} size", f"{sx1 - sx0:.2f} x {sy1 - sy0:.2f} um")
-        report.check(die_x1 - sx1 <= 10.0, f"{name} at the east edge", f"{die_x1 - sx1:.2f} um from it")
+        report.check(die_x1 - sx1 <= outline.EAST_STRIP + 0.01, f"{name} at the east edge",
+                     f"{die_x1 - sx1:.2f} um from it, plan {outline.EAST_STRIP}")
         report.check(sx0 - COLUMN_WIDTH <= STREAM["channel_max"] + 0.01,
                      f"{name} channel to the column", f"{sx0 - COLUMN_WIDTH:.2f} um")
     for (upper, lower) in zip(boxes, boxes[1:]):
@@ -513,9 +563,11 @@ def main():
     design = read_def(def_file)
     halo = float(settings.get("MACRO_HALO", "0"))
 
-    check_outline(report, design, target)
+    check_outline(report, design, target, args.level)
     check_placed(report, design)
     check_utilization(report, design, lef, target)
+    if args.level == "flk_top":
+        report_column(design, lef)
     check_keepouts(report, design, lef, halo)
     check_pins(report, design, target)
     if args.level == "flk_stream":

@@ -8,6 +8,8 @@ import fnmatch
 import re
 from pathlib import Path
 
+from outline import COLUMN_WIDTH
+
 # Pin plan, by edge and in the order given (west and east from north to
 # south, north and south from west to east). Every port must match a group.
 PLANS = {
@@ -45,16 +47,28 @@ PLANS = {
     },
 }
 
-# Span of each edge that the groups are centred in, in um along the edge.
-# The partition's east pins take eight tracks each, so that the top's port
-# buffers, which sit in the narrow strip beside them, find a row each.
-SPANS = {
-    "flk_stream": {"west": (20.0, 440.0), "east": (20.0, 440.0)},
-    "flk_top": {"west": (1420.0, 1960.0), "north": (20.0, 760.0),
-                "south": (20.0, 760.0)},
-}
+# Span of each edge that the groups are centred in, in um along the edge
+# from its south or west end. The top's link pins face the framer in the
+# upper part of the west edge, and its north and south pins lie over the
+# column.
+def spans(level, height):
+    if level == "flk_stream":
+        return {"west": (20.0, height - 20.0), "east": (20.0, height - 20.0)}
+    return {"west": (height - 560.0, height - 20.0),
+            "north": (20.0, COLUMN_WIDTH - 20.0),
+            "south": (20.0, COLUMN_WIDTH - 20.0)}
+
+
 LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal2", "south": "Metal2"}
-PITCH = {"west": 1.26, "east": 3.36, "north": 1.44, "south": 1.44}
+
+# Pitch by edge. The partition's east pins take eight tracks each, so that
+# the top's port buffers, which sit in the narrow strip beside them, find a
+# row each. Its 313 west pins take two tracks each, because at three they
+# would need 413 um of an edge that offers 391.
+PITCH = {
+    "flk_stream": {"west": 0.84, "east": 3.36},
+    "flk_top": {"west": 1.26, "north": 1.44, "south": 1.44},
+}
 GROUP_GAP = 4.0
 
 
@@ -154,14 +168,15 @@ def main():
     units = def_units(args.def_file)
     x0, y0, x1, y1 = (v / units for v in def_die(args.def_file))
     edges, rest = groups_of(PLANS[args.level], ports)
+    edge_spans = spans(args.level, y1 - y0)
 
     lines = []
     for edge, groups in edges.items():
         if not groups:
             continue
         layer = LAYERS[edge]
-        low, high = SPANS[args.level][edge]
-        along = spread(groups, (low, high), PITCH[edge])
+        low, high = edge_spans[edge]
+        along = spread(groups, (low, high), PITCH[args.level][edge])
         for port, position in along:
             if edge in ("west", "east"):
                 x = x0 if edge == "west" else x1

@@ -12,26 +12,21 @@ MACRO_CELLS           := RM_IHPSG13_2P_512x32_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 119 rows of 4854 sites, about 5 um inside the die; rows lie on multiples
-# of their height from the die origin
-export DIE_AREA       := 0 0 2340 460
-export CORE_AREA      := 4.80 3.78 2334.72 453.60
+# Die and core from the outline of both levels; rows lie on multiples of
+# their height from the die origin
+export DIE_AREA       := $(shell python3 scripts/outline.py flk_stream die)
+export CORE_AREA      := $(shell python3 scripts/outline.py flk_stream core)
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Even and odd banks side by side under the north edge, x 944 to 2320 um,
-# pins on their south edge towards the read logic
+# Even and odd banks side by side against the core's north-east corner, pins
+# on their south edge towards the read logic. The odd bank keeps clear of
+# the east edge by its halo and a row piece too short to hold cells.
 export MACRO_HALO     := 10
-export SRAM_EVEN_XY   := 944.16 233.52
-export SRAM_ODD_XY    := 1634.88 233.52
-MACRO_SETTINGS        := $(MACRO_HALO) $(SRAM_EVEN_XY) $(SRAM_ODD_XY)
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-export PIN_LAYER      := Metal3
-export PIN_PITCH      := 1.26
+export SRAM_GAP       := 5.2
+export SRAM_EAST_GAP  := 14.35
+MACRO_SETTINGS        := $(MACRO_HALO) $(SRAM_GAP) $(SRAM_EAST_GAP)
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -13,29 +13,31 @@ BLOCKS                := flk_stream
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 521 rows of 6593 sites, reaching to 0.56 um of the east edge so that the
-# port buffers find rows beside the partitions
-export DIE_AREA       := 0 0 3170 1980
-export CORE_AREA      := 4.80 3.78 3169.44 1973.16
+# Die and core from the outline of both levels. The core reaches to 0.56 um
+# of the east edge, so that the port buffers find rows beside the partitions.
+export DIE_AREA       := $(shell python3 scripts/outline.py flk_top die)
+export CORE_AREA      := $(shell python3 scripts/outline.py flk_top core)
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Partitions stacked in the east, u_stream0 at the north, with channels of
-# 39.8 um; origins on the 0.48 um and 0.42 um track grids, so that the
-# partitions' pins lie on the top's tracks
-export STREAM_X       := 820.80
-export STREAM_Y       := 1509.48 1009.68 509.88 10.08
+# Partitions stacked in the east, u_stream0 at the north, origins on the
+# 0.48 um and 0.42 um track grids, so that the partitions' pins lie on the
+# top's tracks
+export STREAM_X       := $(shell python3 scripts/outline.py flk_top stream_x)
+export STREAM_Y       := $(shell python3 scripts/outline.py flk_top stream_y)
 
 # Crossing FIFO slices at mid-height of the column, two R0 above and two MX
-# below a band of 160 um for the write and read logic and the distributor;
-# the outer slice of each pair stands 20 um off the inner one, so that its
-# pins rise in the gap and cross the inner slice to the band
+# below a band for the write and read logic and the distributor; the outer
+# slice of each pair stands off the inner one, so that its pins rise in the
+# gap and cross the inner slice to the band
 export FIFO_X         := 38.40
-export FIFO_Y         := 1226.82 1070.16 772.80 615.72
+export FIFO_BAND      := 160
+export FIFO_GAP       := 20
 export FIFO_ORIENT    := R0 R0 MX MX
 export MACRO_HALO     := 10
-MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_X) $(FIFO_Y) $(FIFO_ORIENT) $(MACRO_HALO)
+MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_X) $(FIFO_BAND) $(FIFO_GAP) $(FIFO_ORIENT) \
+                         $(MACRO_HALO)
 
 # ----------------------------------------------------------------------------
 # Scan

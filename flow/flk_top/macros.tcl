@@ -4,6 +4,9 @@
 
 source flow/common/load.tcl
 
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
 # Partitions, u_stream0 at the north, pixel pins towards the east edge
 set streams {}
 foreach cell [get_cells -filter "ref_name == flk_stream" *] {
@@ -15,21 +18,32 @@ if {[llength $streams] != [llength $::env(STREAM_Y)]} {
 }
 foreach name $streams y $::env(STREAM_Y) {
   place_macro -macro_name $name -location [list $::env(STREAM_X) $y] -orientation R0 -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  [$block findInst $name] setPlacementStatus FIRM
 }
 
-# FIFO slices in name order, north to south
+# FIFO slices in name order, north to south, on the horizontal track grid
+# around the die's mid-height
 set slices {}
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
   lappend slices [get_full_name $cell]
 }
 set slices [lsort -dictionary $slices]
-if {[llength $slices] != [llength $::env(FIFO_Y)]} {
-  error "expected [llength $::env(FIFO_Y)] FIFO slices, found [llength $slices]"
+if {[llength $slices] != [llength $::env(FIFO_ORIENT)]} {
+  error "expected [llength $::env(FIFO_ORIENT)] FIFO slices, found [llength $slices]"
 }
-foreach name $slices y $::env(FIFO_Y) orient $::env(FIFO_ORIENT) {
-  place_macro -macro_name $name -location [list $::env(FIFO_X) $y] -orientation $orient -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set height [expr {[[[$block findInst [lindex $slices 0]] getMaster] getHeight] / $dbu}]
+set step [expr {$height + $::env(FIFO_GAP)}]
+set inner_north [expr {ceil(($middle + $::env(FIFO_BAND) / 2.0) / 0.42 - 1e-6) * 0.42}]
+set inner_south [expr {floor(($middle - $::env(FIFO_BAND) / 2.0 - $height) / 0.42 + 1e-6) * 0.42}]
+set outer_north [expr {ceil(($inner_north + $step) / 0.42 - 1e-6) * 0.42}]
+set outer_south [expr {floor(($inner_south - $step) / 0.42 + 1e-6) * 0.42}]
+foreach name $slices y [list $outer_north $inner_north $inner_south $outer_south] orient $::env(FIFO_ORIENT) {
+  set location [list $::env(FIFO_X) [format %.2f $y]]
+  place_macro -macro_name $name -location $location -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "macros: $name $orient at $location"
 }
 
 # Keep-outs

@@ -14,6 +14,46 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set streams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "flk_stream"} {
+    lappend streams [$inst getBBox]
+  }
+}
+
+# TopMetal2 offset
+# A strap across a partition's north or south edge meets the partition's
+# TopMetal1 pins over a sliver too thin for a via. The offset therefore
+# moves from its setting to the nearest one that keeps every strap, VDD and
+# VSS alternating at half the pitch, 1 um clear of those edges.
+set core_y [expr {[[$block getCoreArea] yMin] / $dbu}]
+set spacing [expr {$::env(PDN_TM2_PITCH) / 2.0}]
+set reach [expr {$::env(PDN_TM2_WIDTH) / 2.0 + 1.0}]
+set tm2_offset ""
+for {set step 0} {$step <= $spacing && $tm2_offset eq ""} {incr step} {
+  foreach shift [list [expr {$step * 0.5}] [expr {-$step * 0.5}]] {
+    set offset [expr {$::env(PDN_TM2_OFFSET) + $shift}]
+    set clear 1
+    foreach box $streams {
+      foreach edge [list [$box yMin] [$box yMax]] {
+        set residue [expr {fmod($edge / $dbu - $core_y - $offset + 100 * $spacing, $spacing)}]
+        if {min($residue, $spacing - $residue) < $reach} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear && $tm2_offset eq ""} {
+      set tm2_offset $offset
+    }
+  }
+}
+if {$tm2_offset eq ""} {
+  error "no TopMetal2 offset keeps the straps off the partitions' edges"
+}
+puts "pdn: TopMetal2 offset $tm2_offset um"
+
 # Cell rails, TopMetal1 straps and TopMetal2 straps across the die, which
 # are the block's supply pins and are fed at their ends on the die edge
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
@@ -21,7 +61,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) \
   -pitch $::env(PDN_TM1_PITCH) -offset $::env(PDN_TM1_OFFSET)
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) \
-  -pitch $::env(PDN_TM2_PITCH) -offset $::env(PDN_TM2_OFFSET) -extend_to_boundary
+  -pitch $::env(PDN_TM2_PITCH) -offset $tm2_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -30,13 +70,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # dropped for want of a strap. A TopMetal1 strap is cut back about 3.6 um from
 # a partition, which leaves no room for a pair in the 8.6 um strip, so the
 # strip gets a narrow Metal4 pair, joined to the rails and to TopMetal2.
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set east 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "flk_stream"} {
-    set east [expr {max($east, [[$inst getBBox] xMax] / $dbu)}]
-  }
+foreach box $streams {
+  set east [expr {max($east, [$box xMax] / $dbu)}]
 }
 set core_x [expr {[[$block getCoreArea] xMin] / $dbu}]
 add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 1.0 -pitch 100.0 \

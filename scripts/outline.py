@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ============================================================================
+# outline.py : die, core and partition places of both levels
+# ============================================================================
+
+import math
+import sys
+
+# ----------------------------------------------------------------------------
+# Grids (um)
+# ----------------------------------------------------------------------------
+SITE = 0.48
+ROW = 3.78
+TRACK = 0.42
+
+# ----------------------------------------------------------------------------
+# Sizes (um)
+# ----------------------------------------------------------------------------
+# The partition holds its placed cells at 60% beside the two line-buffer
+# banks, in 112 rows. The column holds the FIFO slices and keeps the top's
+# own cells near 70%. The east strip holds the top's pixel and Mvid port
+# buffers, and the edge margins put the partitions on the track grid.
+STREAM_SIZE = (2084.64, 430.92)
+COLUMN_WIDTH = 860.00
+CHANNEL = 40.0
+EAST_STRIP = 14.40
+EDGE_MARGIN = 10.08
+
+# Core insets west, south, east and north. The top's core reaches to 0.56 um
+# of the east edge, so that its port buffers find rows beside the partitions.
+CORE_INSET = {
+    "flk_stream": (4.80, 3.78, 5.00, 3.78),
+    "flk_top": (4.80, 3.78, 0.56, 3.78),
+}
+
+
+def down(value, grid):
+    return round(math.floor(value / grid + 1e-6) * grid, 3)
+
+
+def up(value, grid):
+    return round(math.ceil(value / grid - 1e-6) * grid, 3)
+
+
+# ----------------------------------------------------------------------------
+# Partition stack of the top
+# ----------------------------------------------------------------------------
+# Origins lie on the top's tracks, so that the partitions' pins do too, and
+# each channel is the widest that the track grid allows within 40 um.
+def stream_x():
+    return down(COLUMN_WIDTH + CHANNEL, SITE)
+
+
+def stream_pitch():
+    return down(STREAM_SIZE[1] + CHANNEL, TRACK)
+
+
+def stream_y():
+    """Origins of u_stream0 to u_stream3, north to south."""
+    return [round(EDGE_MARGIN + (3 - index) * stream_pitch(), 3) for index in range(4)]
+
+
+# ----------------------------------------------------------------------------
+# Die and core
+# ----------------------------------------------------------------------------
+def die(level):
+    if level == "flk_stream":
+        return STREAM_SIZE
+    width = stream_x() + STREAM_SIZE[0] + EAST_STRIP
+    height = 2 * EDGE_MARGIN + 3 * stream_pitch() + STREAM_SIZE[1]
+    return round(width, 3), round(height, 3)
+
+
+def core(level):
+    width, height = die(level)
+    west, south, east, north = CORE_INSET[level]
+    x0 = up(west, SITE)
+    y0 = up(south, ROW)
+    x1 = x0 + down(width - east - x0, SITE)
+    y1 = y0 + down(height - north - y0, ROW)
+    return x0, y0, round(x1, 3), round(y1, 3)
+
+
+def value(level, name):
+    if name == "die":
+        return [0, 0, *die(level)]
+    if name == "core":
+        return list(core(level))
+    if name == "stream_x":
+        return [stream_x()]
+    if name == "stream_y":
+        return stream_y()
+    raise SystemExit(f"outline.py: no figure {name}")
+
+
+def main(argv):
+    if len(argv) != 2 or argv[0] not in CORE_INSET:
+        raise SystemExit("usage: outline.py flk_stream|flk_top die|core|stream_x|stream_y")
+    print(" ".join(f"{v:.2f}" for v in value(*argv)))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
