@@ -80,9 +80,10 @@ R10   Medium    An input queue for a whole MTP is about 16    The queue holds on
                 flops per partition, which breaks the 66%     valid allocation, 7 words (Bansko-FLK plan,   overflow, and the partition's
                 budget.                                       section 12).                                  utilization.
 
-R11   Low       The two 685 um line-buffer macros, 1,371 um   They lie in the east part, from about x =     Floorplan check script (macro
-                together, did not fit the 1,170 um east half  944 to 2,320 um.                              placement and orientation).
-                of the partition.
+R11   Low       The two 685 um line-buffer macros, 1,371 um   They lie side by side in the east part,       Floorplan check script (macro
+                together, did not fit the 1,170 um east half  their west edge at least a quarter of the     placement and orientation).
+                of the partition.                             partition's width from its west edge and the
+                                                              odd bank within 25 um of its east edge.
 
 S1    High      Framelock cannot converge unless the source   A lock window in Bansko-FLK ports and         Run framelock_pin, on both sides
                 is already aligned to within the 1,024-pixel  registers, section 3.4, with the source's     of the limit.

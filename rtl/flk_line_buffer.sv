@@ -74,6 +74,7 @@ module flk_line_buffer
   logic wr_accept;
   logic wr_overflow;
   logic word_parity;
+  logic line_flag;
   logic rd_accept;
   logic rd_underflow;
 
@@ -91,6 +92,11 @@ module flk_line_buffer
   assign wr_accept   = wr_valid_q && !drop_run && (!full || anchor || discard);
   assign wr_overflow = wr_valid_q && !drop_run && full && !anchor && !discard;
   assign word_parity = parity_q ^ wr_frame_start_q;
+
+  // A line start that ends a dropped run is stored without its flag, so a
+  // run of whole lines also realigns the output. The frame-start pair that
+  // a waiting read side starts from keeps its flag.
+  assign line_flag = wr_line_start_q && (!dropping_q || anchor);
 
   // Read accept
   assign rd_accept    = rd_enable && !empty;
@@ -175,8 +181,8 @@ module flk_line_buffer
   logic [31:0] even_word;
   logic [31:0] odd_word;
 
-  assign even_word = {wr_line_start_q, word_parity, wr_pixels_q[PIXEL_W-1:0]};
-  assign odd_word  = {wr_line_start_q, word_parity, wr_pixels_q[2*PIXEL_W-1:PIXEL_W]};
+  assign even_word = {line_flag, word_parity, wr_pixels_q[PIXEL_W-1:0]};
+  assign odd_word  = {line_flag, word_parity, wr_pixels_q[2*PIXEL_W-1:PIXEL_W]};
 
   // Only the even bank's line-start flag is checked on read. The parity
   // bits and the odd bank's flags mark the frame of each stored word.
