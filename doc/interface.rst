@@ -506,6 +506,15 @@ is, and only pairs actually read are checked for the line-start flag. No
 overflow is reported for a frame-start pair written while the output waits
 (section 3.2), because that pair always replaces what the buffer held.
 
+The line-start pair that ends a dropped run is stored without its
+line-start flag, unless it is the frame-start pair that a waiting output
+starts from. A run can end exactly at a line boundary when the buffer fills
+between lines, and the lines that follow would then keep every flag in its
+place while the output stays shifted by whole lines. The output line that
+begins at the unflagged pair reports the realignment instead. A line-start
+pair that arrives while the buffer is still full is dropped and starts a
+new run with its own overflow event.
+
 The input queue of the unpacker drops a word that arrives when it is full,
 reports an input-queue overflow and then discards data up to the next line
 start.
