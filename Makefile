@@ -53,7 +53,7 @@ define pnr_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan macros pins scan pdn place image abstract abstract-corner \
+.PHONY: FORCE synth floorplan macros pins scan pdn place image route-trial abstract abstract-corner \
         flow flow-stream synth-top early check bench clean
 
 $(B)/%.sig: FORCE
@@ -131,7 +131,7 @@ $(B)/6_pdn.odb: $(B)/6_pdn.sig
 
 INPUTS_7_place   = $(B)/6_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
                    flow/common/report.tcl $(LOAD)
-SETTINGS_7_place = $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE)
+SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE)
 $(B)/7_place.sig: $(INPUTS_7_place)
 
 $(B)/7_place.odb: $(B)/7_place.sig
@@ -143,10 +143,15 @@ place: $(B)/7_place.odb
 
 # Picture of the placed level, drawn by OpenROAD from the DEF
 $(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
-	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_SIGNALS=false IMAGE_RESOLUTION=1.0 \
+	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
 	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
 
 image: $(B)/7_place.png
+
+# Trial global route of the placed level, to judge congestion before the
+# clock tree
+route-trial: $(B)/7_place.odb
+	$(call pnr_stage,7_route_trial,flow/common/route_trial.tcl,$(B)/7_place.odb)
 
 # ----------------------------------------------------------------------------
 # Abstract of a partition

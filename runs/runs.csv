@@ -13,3 +13,7 @@ first-outline,68c94aa,flk_stream place,0.224,0.000,-,0,-,342477.1,14467
 first-outline,68c94aa,flk_top place,0.255,0.000,-,98680,-,882437.1,22503
 outline-resize,68c94aa+,flk_stream place,0.171,0.000,-,0,-,343919.5,14467
 outline-resize,68c94aa+,flk_top place,0.380,0.000,-,92663,-,959188.0,22503
+top-congestion-before,6afbd0c,flk_stream place,0.189,0.000,-,0,-,343395.2,14397
+top-congestion-before,6afbd0c,flk_top place,0.495,0.000,-,93221,-,965155.6,22503
+top-congestion,6afbd0c+,flk_stream place,0.189,0.000,-,0,-,343395.2,14397
+top-congestion,6afbd0c+,flk_top place,1.042,0.000,-,3620,-,722200.1,22503

@@ -19,9 +19,9 @@ import outline
 # Partition: both line-buffer banks R0 along the north edge in the east part,
 # 66% utilization after routing. Top: a rectangle near 1.6:1 within 7 mm2, a
 # column in the west, four partitions stacked in the east with u_stream0 at
-# the north and channels of at most 40 um, the FIFO slices at mid-height of
-# the column, two R0 above and two MX below the band of the write and read
-# logic. Sizes come from the outline of both levels.
+# the north and channels of at most 40 um, the FIFO slices at the south end
+# of the column in two facing pairs, each R0 above MX round its own band of
+# write and read logic. Sizes come from the outline of both levels.
 #
 # The partition is sized for 60% after placement, which the tree, hold
 # buffers and routing repair (5 to 10% of cell area) take to 66%. Above 63%
@@ -70,7 +70,10 @@ OUTLINE = {"aspect": (1.52, 1.68), "area_max_mm2": 7.0}
 # beside the pixel pins.
 LINE_BUFFER = {"master": "RM_IHPSG13_2P_512x32_c2_bm_bist", "west_fraction": 0.25,
                "east_margin": 25.0}
-FIFO = {"master": "RM_IHPSG13_2P_256x32_c2_bm_bist", "count": 4}
+# Each FIFO pair keeps a band of at least 60 um between its pin edges for the
+# write and read logic, and the group stands within two halos of the core's
+# south edge.
+FIFO = {"master": "RM_IHPSG13_2P_256x32_c2_bm_bist", "count": 4, "band_min": 60.0, "south_max": 20.0}
 STREAM = {"master": "flk_stream", "size": outline.STREAM_SIZE, "channel_max": 40.0}
 COLUMN_WIDTH = outline.COLUMN_WIDTH
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -354,16 +357,18 @@ def check_top_macros(report, design, lef):
     report.check(len(slices) == FIFO["count"], "four FIFO slices", f"{len(slices)} found")
     order = sorted(slices, key=lambda n: -slices[n]["y"])
     orients = [slices[n]["orient"] for n in order]
-    report.check(orients == ["N", "N", "FS", "FS"], "FIFO slices R0 above and MX below the band",
+    report.check(orients == ["N", "FS", "N", "FS"], "FIFO slices in facing pairs, R0 above MX",
                  " ".join(orients))
     boxes = [box(slices[n], lef) for n in order]
     report.check(all(b[2] <= COLUMN_WIDTH for b in boxes), "FIFO slices in the column",
                  " ".join(f"{b[2]:.1f}" for b in boxes))
-    if boxes:
-        middle = (boxes[0][3] + boxes[-1][1]) / 2
-        height = design["die"][3] - design["die"][1]
-        report.check(abs(middle - height / 2) < 0.1 * height, "FIFO at mid-height",
-                     f"centre {middle:.1f} um, die middle {height / 2:.1f}")
+    if len(boxes) == FIFO["count"]:
+        bands = [boxes[0][1] - boxes[1][3], boxes[2][1] - boxes[3][3]]
+        report.check(min(bands) >= FIFO["band_min"], "band between the pins of each pair",
+                     " and ".join(f"{b:.1f}" for b in bands) + f" um, at least {FIFO['band_min']}")
+        south = min(y for _, y, _ in design["rows"])
+        report.check(boxes[-1][1] - south <= FIFO["south_max"], "FIFO at the south end of the column",
+                     f"{boxes[-1][1] - south:.1f} um above the core's south edge, at most {FIFO['south_max']}")
     inside = [n for n, c in design["components"].items()
               if c["x"] is not None and lef[c["master"]]["class"] != "BLOCK"
               and any(b[0] < c["x"] < b[2] and b[1] < c["y"] < b[3]

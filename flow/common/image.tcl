@@ -9,6 +9,22 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IN_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible $::env(IMAGE_SIGNALS)
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
+# Cells, macros, partitions and block pins
+# The supply grid is hidden, because at a whole-die scale its straps cover
+# the cells. Signal nets stay on, since they carry the block pins' markers,
+# and a placed DEF has no signal wires to hide them.
+set options {}
+foreach {control visible} {
+  "Nets/Power"               false
+  "Nets/Ground"              false
+  "Nets/Signal"              true
+  "Instances/Physical/*"     false
+  "Misc/Instances/Pins"      false
+  "Misc/Instances/Blockages" false
+  "Misc/Instances/Names"     true
+  "Misc/Scale bar"           true
+} {
+  lappend options -display_option [list $control $visible]
+}
+
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE)

@@ -12,8 +12,14 @@ global_placement -density $::env(PLACE_DENSITY) -skip_io
 source flow/common/scan_stitch.tcl
 
 # Timing-driven placement with the chains in place
+# A level may keep the placer's own buffering out of the netlist, and is then
+# buffered by repair_design from the final places alone.
+set keep_resize 1
+if {[info exists ::env(PLACE_KEEP_RESIZE)]} {
+  set keep_resize $::env(PLACE_KEEP_RESIZE)
+}
 buffer_ports
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow $keep_resize -density $::env(PLACE_DENSITY)
 
 # Electrical and setup repair at the slow corner
 estimate_parasitics -placement

@@ -27,17 +27,17 @@ export CORE_AREA      := $(shell python3 scripts/outline.py flk_top core)
 export STREAM_X       := $(shell python3 scripts/outline.py flk_top stream_x)
 export STREAM_Y       := $(shell python3 scripts/outline.py flk_top stream_y)
 
-# Crossing FIFO slices at mid-height of the column, two R0 above and two MX
-# below a band for the write and read logic and the distributor; the outer
-# slice of each pair stands off the inner one, so that its pins rise in the
-# gap and cross the inner slice to the band
+# Crossing FIFO slices in two facing pairs at the south end of the column,
+# R0 above and MX below a band of write and read logic in each pair, the
+# pairs back to back
 export FIFO_X         := 38.40
-export FIFO_BAND      := 160
+export FIFO_SOUTH     := 10
+export FIFO_BAND      := 100
 export FIFO_GAP       := 20
-export FIFO_ORIENT    := R0 R0 MX MX
+export FIFO_ORIENT    := R0 MX R0 MX
 export MACRO_HALO     := 10
-MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_X) $(FIFO_BAND) $(FIFO_GAP) $(FIFO_ORIENT) \
-                         $(MACRO_HALO)
+MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_X) $(FIFO_SOUTH) $(FIFO_BAND) $(FIFO_GAP) \
+                         $(FIFO_ORIENT) $(MACRO_HALO)
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -65,6 +65,11 @@ PDN_SETTINGS          := $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_TM1_OFFSET) \
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY  := 0.60
-export ROUTING_LAYERS := Metal2-TopMetal1
-export SETUP_MARGIN   := 0.0
+# The placer keeps none of its own buffering (PLACE_KEEP_RESIZE 0). Buffers
+# that it chose while the cells were still spreading stayed in the netlist
+# and made 40% of the top's cell area, most of them on wires that were long
+# only at that moment.
+export PLACE_DENSITY     := 0.60
+export PLACE_KEEP_RESIZE := 0
+export ROUTING_LAYERS    := Metal2-TopMetal1
+export SETUP_MARGIN      := 0.0

@@ -21,8 +21,10 @@ foreach name $streams y $::env(STREAM_Y) {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# FIFO slices in name order, north to south, on the horizontal track grid
-# around the die's mid-height
+# FIFO slices in name order, north to south, in two facing pairs at the
+# south end of the column. Each pair (R0 above, MX below) faces its own
+# band, so that no slice's pins have to cross another slice. The south end
+# leaves the rest of the column open from the framer to every partition.
 set slices {}
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
   lappend slices [get_full_name $cell]
@@ -31,15 +33,16 @@ set slices [lsort -dictionary $slices]
 if {[llength $slices] != [llength $::env(FIFO_ORIENT)]} {
   error "expected [llength $::env(FIFO_ORIENT)] FIFO slices, found [llength $slices]"
 }
-set die [$block getDieArea]
-set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set height [expr {[[[$block findInst [lindex $slices 0]] getMaster] getHeight] / $dbu}]
-set step [expr {$height + $::env(FIFO_GAP)}]
-set inner_north [expr {ceil(($middle + $::env(FIFO_BAND) / 2.0) / 0.42 - 1e-6) * 0.42}]
-set inner_south [expr {floor(($middle - $::env(FIFO_BAND) / 2.0 - $height) / 0.42 + 1e-6) * 0.42}]
-set outer_north [expr {ceil(($inner_north + $step) / 0.42 - 1e-6) * 0.42}]
-set outer_south [expr {floor(($inner_south - $step) / 0.42 + 1e-6) * 0.42}]
-foreach name $slices y [list $outer_north $inner_north $inner_south $outer_south] orient $::env(FIFO_ORIENT) {
+set band $::env(FIFO_BAND)
+set span [expr {4 * $height + 2 * $band + $::env(FIFO_GAP)}]
+set top [expr {[[$block getCoreArea] yMin] / $dbu + $::env(FIFO_SOUTH) + $span}]
+set places {}
+foreach drop [list $height [expr {$band + $height}] [expr {$::env(FIFO_GAP) + $height}] [expr {$band + $height}]] {
+  set top [expr {floor(($top - $drop) / 0.42 + 1e-6) * 0.42}]
+  lappend places $top
+}
+foreach name $slices y $places orient $::env(FIFO_ORIENT) {
   set location [list $::env(FIFO_X) [format %.2f $y]]
   place_macro -macro_name $name -location $location -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
