@@ -16,8 +16,10 @@ plan was then fixed. A second review of the specification worked five
 further cases through it by reading, listed as S1 to S5, and its fixes are
 in Bansko-FLK ports and registers at the sections named. Nothing was run
 for either review. A finding raised by more than one pass is listed once.
-The findings are given below, with the test or run that covers each. Later
-changes to the architecture are reviewed in the same way.
+A1 is a change of the floorplan that a trial global route called for, and
+it is listed so that the plan's review stays complete. The findings are
+given below, with the test or run that covers each. Later changes to the
+architecture are reviewed in the same way.
 
 ====  ========  ============================================  ============================================  ==================================
 ID    Severity  Failing case                                  Fix or reason for none                        Covered by
@@ -84,6 +86,12 @@ R11   Low       The two 685 um line-buffer macros, 1,371 um   They lie side by s
                 together, did not fit the 1,170 um east half  their west edge at least a quarter of the     placement and orientation).
                 of the partition.                             partition's width from its west edge and the
                                                               odd bank within 25 um of its east edge.
+
+A1    Medium    The FIFO macros stacked at mid-height around  The two facing pairs stand back to back at    Trial global route of the placed
+                one band: the outer macros' pins crossed the  the south end of the column, each pair        top (run top_congestion) and
+                inner macros and the stack cut the column in  around its own band of 100 um, so no pins     the floorplan check (pairs,
+                two, so the top's trial global route          cross a macro and the column is open to       bands and south position).
+                overflowed by 93,221 tracks.                  every partition.
 
 S1    High      Framelock cannot converge unless the source   A lock window in Bansko-FLK ports and         Run framelock_pin, on both sides
                 is already aligned to within the 1,024-pixel  registers, section 3.4, with the source's     of the limit.

@@ -464,15 +464,23 @@ macros in the column.
 
 From north to south the column holds the registers, the reference timer,
 the clock muxes and the reset synchronizers under the north pins, then the
-framer beside the rx_symbols pins on the west edge, then the FIFO at
-mid-height, so that the distributor is about equally far from the four
-partitions' input pins. The FIFO macros form two facing pairs, two R0
-macros above and two MX macros below, around a band of 160 um that holds
-the write logic, the read logic and the distributor. The outer macro of
-each pair is placed 20 um from the inner one, so that its pins can rise to
-Metal5 in the gap and cross the inner macro to the band. Below the FIFO the
-column holds the registers and repeaters for the southern partitions and
-the scan ports.
+framer beside the rx_symbols pins on the west edge, then the FIFO at the
+south end. The FIFO macros form two pairs, each an R0 macro above an MX
+macro with their pin edges facing across a band of 100 um that holds the
+slices' write data, read capture and tie cells. The pairs stand back to
+back, 20 um apart, so that no macro's pins have to cross another macro.
+The column north of the FIFO is then open from the framer to every
+partition, and the distributor's words reach the four partitions' west
+pins through it and the channels.
+
+A first arrangement put the FIFO at mid-height, with both pairs around one
+band of 160 um, so that the distributor would be equally far from the four
+partitions. The outer macros' pins then had to cross the inner macros, and
+the stack cut the column in two: the top's trial global route overflowed by
+93,221 tracks, four fifths of it vertical wiring over the macros. The south
+position brought the overflow to 3,620 (run top_congestion), at the cost of
+a longer path from the distributor to u_stream0, which keeps more than 1 ns
+of setup slack.
 
 7.3 Partition
 -------------
@@ -518,16 +526,16 @@ u_stream0 (top)            R0               900.00    1,422.54
 u_stream1 (top)            R0               900.00      951.72
 u_stream2 (top)            R0               900.00      480.90
 u_stream3 (top)            R0               900.00       10.08
-FIFO slice 0 (top)         R0                38.40    1,168.86
-FIFO slice 1 (top)         R0                38.40    1,011.78
-FIFO slice 2 (top)         MX                38.40      714.42
-FIFO slice 3 (top)         MX                38.40      557.34
+FIFO slice 0 (top)         R0                38.40      644.28
+FIFO slice 1 (top)         MX                38.40      406.98
+FIFO slice 2 (top)         R0                38.40      249.90
+FIFO slice 3 (top)         MX                38.40       12.60
 u_sram_even (partition)    R0               688.80      207.06
 u_sram_odd (partition)     R0             1,379.52      207.06
 =========================  ===========  ==========  ==========
 
-The FIFO group spans y = 557 to 1,306 um around the die's mid-height of
-932 um. The line-buffer macros span x = 689 to 2,065 um (33% to 99% of the
+The FIFO group spans y = 13 to 781 um at the south end of the column, with
+its two bands at y = 150 to 250 um and 544 to 644 um. The line-buffer macros span x = 689 to 2,065 um (33% to 99% of the
 partition's width) with 5.23 um between them, and sit flush with the north
 edge of the partition's core, because rows shorter than 14 um between a
 macro and the edge would get no tap cells. The partition's core is inset
@@ -564,12 +572,13 @@ um2 of cells, which is 59.6%, and reaches 62.6% to 65.6% after routing at
 5 to 10% of growth.
 
 The top has no utilization target, but its column must leave the router
-room for the broadcast to four partitions. The top's own cells took 0.80 to
-0.86 mm2 after placement, of which about 40% are buffers that placement
-and repair add on its long wires. In a column of 860 um they fill 71% of
-the column's core less the FIFO macros, close to the 70% of the first
-outline. A column of 780 um beside partitions of 423 um reached 77% in a
-trial placement.
+room for the broadcast to four partitions. The top's own cells took 0.72
+mm2 after placement, of which 0.15 mm2 are buffers, and fill 56% of the
+column's core less the FIFO macros (run top_congestion). Before the placer
+was kept from holding on to its early buffering, the same cells took 0.97
+mm2 and 72%. A column of 780 um beside partitions of 423 um reached 77% in
+a trial placement and overflowed more at global route, so the column stays
+860 um wide.
 
 8 Clock structure and offsets
 =============================
