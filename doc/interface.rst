@@ -615,9 +615,12 @@ REF_PERIOD reads 0 after a core reset or a change of MASTER_SEL until two
 frame starts have come. A gap of more than 2^24 - 1 cycles gives no period.
 Until a period is measured, VSYNC_LOST stays 0, and with MASTER_SEL = 1 no
 strobe is sent. With MASTER_SEL = 0, ref_strobe follows each frame start.
-Once VSYNC_LOST is set, the strobe is sent once per period in phase with the
-last frame start, from two periods after it on, so the strobe one period
-after it is missing. ref_count is 0 in the cycle of ref_strobe, counts core
+With MASTER_SEL = 0 and a period measured, the timer also sends ref_strobe
+one period after the last strobe whenever no frame start has come first, so
+the strobe goes on once per period in phase with the last frame start and a
+missing edge costs no strobe. A frame start that comes within REF_GUARD = 4
+core cycles after such a strobe sends no second strobe. It restarts the
+period count, so the next strobe follows it by one period. ref_count is 0 in the cycle of ref_strobe, counts core
 cycles from there and wraps at 2^24.
 
 4.3 Resets

@@ -24,6 +24,7 @@ package flk_pkg;
 
   // Framelock
   localparam int REF_LEAD         = 4;
+  localparam int REF_GUARD        = 4;
   localparam int DEPTH_MIN        = 128;
   localparam int DEPTH_MAX        = 896;
   localparam int NUDGE_MAX        = 64;

@@ -170,8 +170,17 @@ module flk_ref_timer
   // of the round trip: stream 0's sts_frame_start register, frame_start_q,
   // the ref_strobe register below and the partition's input register.
   logic         strobe;
+  logic         flywheel;
+  logic [2:0]   guard_q;
   split_count_t count_q;
   split_count_t count_next;
+
+  // From the pin, a strobe is also sent one period after the last frame
+  // start whenever no new frame start has come first, so a missing edge
+  // costs no strobe. An edge that the synchronizer delivers up to
+  // REF_GUARD cycles after such a strobe only moves the phase, because a
+  // second strobe that close would read as a period of a few cycles.
+  assign flywheel = !select_q && measured && phase_end && !frame_event;
 
   always_comb begin
     if (select_change) begin
@@ -179,7 +188,17 @@ module flk_ref_timer
     end else if (select_q) begin
       strobe = measured && (phase_value == lead_point_q);
     end else begin
-      strobe = frame_event || (lost_q && measured && phase_end);
+      strobe = (frame_event && (guard_q == '0)) || flywheel;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_q <= '0;
+    end else if (flywheel) begin
+      guard_q <= 3'(REF_GUARD);
+    end else if (guard_q != '0) begin
+      guard_q <= guard_q - 3'd1;
     end
   end
 
