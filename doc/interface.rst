@@ -463,7 +463,10 @@ to cfg_depth_target, clears sts_locked and sets sts_out_of_window until a
 frame start is measured inside the window again.
 
 sts_locked is set after three consecutive frames whose phase error is at
-most four pixel times, and cleared by a frame outside that bound. With
+most four pixel times, and cleared by a frame whose error exceeds eight
+pixel times or that lies outside the window. The wider bound for clearing
+allows for the reading itself, which the synchronizer of master_vsync and
+the cycle of the pixel enable each move by up to one core cycle. With
 cfg_lock_enable clear, the target is cfg_depth_target and sts_locked is 0.
 
 The controller works as follows, where E is the lag or lead in core cycles
@@ -610,7 +613,8 @@ start has come for 1.5 periods, it sets STATUS.VSYNC_LOST, goes on sending
 ref_strobe at the last measured period, and clears VSYNC_LOST at the next
 frame start.
 
-The period is counted between two frame starts of the selected source, so
+The period is counted between two frame starts of the selected source, and
+the first frame start after VSYNC_LOST gives no period, so
 REF_PERIOD reads 0 after a core reset or a change of MASTER_SEL until two
 frame starts have come. A gap of more than 2^24 - 1 cycles gives no period.
 Until a period is measured, VSYNC_LOST stays 0, and with MASTER_SEL = 1 no

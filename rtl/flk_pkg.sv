@@ -30,6 +30,7 @@ package flk_pkg;
   localparam int NUDGE_MAX        = 64;
   localparam int LOCK_FRAMES      = 3;
   localparam int LOCK_TOLERANCE   = 4;
+  localparam int LOCK_HOLD        = 8;
 
   // Clock recovery, 270 MHz link symbols over 130 MHz core cycles
   localparam int NCO_RATE_NUM     = 27;

@@ -126,7 +126,9 @@ module flk_ref_timer
       seen_q    <= 1'b1;
       wrapped_q <= 1'b0;
       lost_q    <= 1'b0;
-      if (seen_q) begin
+      // The first edge after a loss spans several periods, so it gives
+      // no period
+      if (seen_q && !lost_q) begin
         period_q <= since_value;
       end
     end else begin

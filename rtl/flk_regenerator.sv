@@ -453,10 +453,16 @@ module flk_regenerator
   logic signed [PX_W-1:0]  nudge;
   logic                    in_window;
   logic                    in_tolerance;
+  logic                    in_hold;
 
   assign required     = $signed(REQ_W'(line_fill_q)) - REQ_W'(error_px);
   assign in_window    = (required >= REQ_W'(DEPTH_MIN)) && (required <= REQ_W'(DEPTH_MAX));
   assign in_tolerance = (error_px <= PX_W'(LOCK_TOLERANCE)) && (error_px >= -PX_W'(LOCK_TOLERANCE));
+
+  // Once locked, a frame is allowed twice the tolerance, because the
+  // synchronizer of master_vsync and the enable's cycle each move a single
+  // reading by up to one core cycle, which is about two pixel times.
+  assign in_hold      = (error_px <= PX_W'(LOCK_HOLD)) && (error_px >= -PX_W'(LOCK_HOLD));
 
   always_comb begin
     if (error_px > PX_W'(NUDGE_MAX)) begin
@@ -511,6 +517,8 @@ module flk_regenerator
     end else if (!cfg_lock_enable || restart_q) begin
       lock_count_q <= '0;
       locked       <= 1'b0;
+    end else if (decide_q && in_window && locked && in_hold) begin
+      locked <= 1'b1;
     end else if (decide_q && in_window && in_tolerance) begin
       if (lock_count_q != 2'(LOCK_FRAMES)) begin
         lock_count_q <= lock_count_q + 2'd1;
