@@ -610,22 +610,45 @@ therefore starts its frames in the same core cycle as stream 0.
 
 The timer measures the period between reference frame starts. When no frame
 start has come for 1.5 periods, it sets STATUS.VSYNC_LOST, goes on sending
-ref_strobe at the last measured period, and clears VSYNC_LOST at the next
-frame start.
+ref_strobe at the mean period, and clears VSYNC_LOST at the next frame
+start.
 
 The period is counted between two frame starts of the selected source, and
-the first frame start after VSYNC_LOST gives no period, so
-REF_PERIOD reads 0 after a core reset or a change of MASTER_SEL until two
-frame starts have come. A gap of more than 2^24 - 1 cycles gives no period.
-Until a period is measured, VSYNC_LOST stays 0, and with MASTER_SEL = 1 no
-strobe is sent. With MASTER_SEL = 0, ref_strobe follows each frame start.
-With MASTER_SEL = 0 and a period measured, the timer also sends ref_strobe
-one period after the last strobe whenever no frame start has come first, so
-the strobe goes on once per period in phase with the last frame start and a
-missing edge costs no strobe. A frame start that comes within REF_GUARD = 4
-core cycles after such a strobe sends no second strobe. It restarts the
-period count, so the next strobe follows it by one period. ref_count is 0 in the cycle of ref_strobe, counts core
-cycles from there and wraps at 2^24.
+the first frame start after VSYNC_LOST gives no period. REF_PERIOD holds the
+last period counted, so it reads 0 after a core reset or a change of
+MASTER_SEL until two frame starts have come. A gap of more than 2^24 - 1
+cycles gives no period. Until a period is measured, VSYNC_LOST stays 0, and
+with MASTER_SEL = 1 no strobe is sent. ref_count is 0 in the cycle of
+ref_strobe, counts core cycles from there and wraps at 2^24, except as
+stated below.
+
+With MASTER_SEL = 0, ref_strobe follows each frame start. Once a period is
+measured, the timer also sends ref_strobe one mean period after the last
+strobe whenever no frame start has come first, so a missing edge costs no
+strobe. The strobes that follow one frame start fall at whole multiples of
+the mean period after it, each rounded to the nearest core cycle.
+
+A frame start that comes in the first half period after such a strobe sends
+no second strobe, because two strobes that close would give every partition
+a reference period of a few cycles (section 3.4). The frame start restarts
+the period count, so the next strobe follows it by one mean period. When it
+is the frame start that clears VSYNC_LOST and comes at most REF_STEP = 8
+core cycles after the strobe, ref_count also restarts from 0 in its cycle,
+so that the streams measure their next frame start against it. Any other
+such frame start moves the streams only with the next strobe, so that a
+single displaced edge is ignored when the edge after it comes back in
+phase.
+
+The mean period has REF_FRACTION_W = 4 fraction bits, because a single
+period counted in whole cycles can be off by more than one cycle, and with
+MASTER_SEL = 0 that error adds up over every frame of a loss. Periods are
+summed in blocks of up to REF_AVERAGE = 16. The mean is replaced when a
+block reaches 1, 2, 4, 8 or 16 periods and holds at least as many periods as
+the mean in use, and a new block starts after 16. A period that differs from
+the mean by more than REF_STEP core cycles is left out, and a second such
+period in a row replaces the mean and starts a new block with it. A core
+reset or a change of MASTER_SEL clears the mean, and the next period is
+taken as the mean. With MASTER_SEL = 1 the mean is not used.
 
 4.3 Resets
 ----------

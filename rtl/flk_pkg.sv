@@ -24,7 +24,9 @@ package flk_pkg;
 
   // Framelock
   localparam int REF_LEAD         = 4;
-  localparam int REF_GUARD        = 4;
+  localparam int REF_FRACTION_W   = 4;
+  localparam int REF_AVERAGE      = 1 << REF_FRACTION_W;
+  localparam int REF_STEP         = 8;
   localparam int DEPTH_MIN        = 128;
   localparam int DEPTH_MAX        = 896;
   localparam int NUDGE_MAX        = 64;

@@ -86,26 +86,35 @@ module flk_ref_timer
   // Period measurement
   // ==========================================================================
   // since_q reads k in the k-th cycle after a frame start. phase_q runs the
-  // same count but wraps at the period, so it keeps the phase of the last
+  // same count but wraps at the end point, so it keeps the phase of the last
   // frame start when they stop.
   split_count_t           since_q;
   split_count_t           phase_q;
   logic                   seen_q;
   logic                   wrapped_q;
   logic                   lost_q;
+  logic                   taken_q;
   logic [REF_COUNT_W-1:0] period_q;
+  logic [REF_COUNT_W-1:0] end_point_q;
   logic [REF_COUNT_W-1:0] lead_point_q;
   logic [REF_COUNT_W-1:0] since_value;
   logic [REF_COUNT_W-1:0] phase_value;
   logic                   since_wrap;
   logic                   phase_end;
+  logic                   half_point;
   logic                   measured;
+  logic                   period_taken;
 
-  assign since_value = {since_q.high, since_q.low};
-  assign phase_value = {phase_q.high, phase_q.low};
-  assign since_wrap  = since_q.carry && (since_q.high == HALF_FULL);
-  assign phase_end   = (phase_value == period_q);
-  assign measured    = (period_q != '0);
+  assign since_value  = {since_q.high, since_q.low};
+  assign phase_value  = {phase_q.high, phase_q.low};
+  assign since_wrap   = since_q.carry && (since_q.high == HALF_FULL);
+  assign phase_end    = (phase_value == end_point_q);
+  assign half_point   = (phase_value == {1'b0, period_q[REF_COUNT_W-1:1]});
+  assign measured     = (period_q != '0);
+
+  // The first edge after a loss spans several periods, so it gives no
+  // period
+  assign period_taken = !select_change && frame_event && seen_q && !lost_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,11 +123,13 @@ module flk_ref_timer
       seen_q    <= 1'b0;
       wrapped_q <= 1'b0;
       lost_q    <= 1'b0;
+      taken_q   <= 1'b0;
       period_q  <= '0;
     end else if (select_change) begin
       seen_q    <= 1'b0;
       wrapped_q <= 1'b0;
       lost_q    <= 1'b0;
+      taken_q   <= 1'b0;
       period_q  <= '0;
     end else if (frame_event) begin
       since_q   <= count_load(REF_COUNT_W'(1));
@@ -126,13 +137,13 @@ module flk_ref_timer
       seen_q    <= 1'b1;
       wrapped_q <= 1'b0;
       lost_q    <= 1'b0;
-      // The first edge after a loss spans several periods, so it gives
-      // no period
-      if (seen_q && !lost_q) begin
+      taken_q   <= period_taken;
+      if (period_taken) begin
         period_q <= since_value;
       end
     end else begin
       since_q <= count_up(since_q);
+      taken_q <= 1'b0;
       if (phase_end) begin
         phase_q   <= count_load(REF_COUNT_W'(1));
         wrapped_q <= measured;
@@ -146,7 +157,7 @@ module flk_ref_timer
       end
 
       // No frame start for 1.5 periods
-      if (measured && wrapped_q && (phase_value == {1'b0, period_q[REF_COUNT_W-1:1]})) begin
+      if (measured && wrapped_q && half_point) begin
         lost_q <= 1'b1;
       end
     end
@@ -165,6 +176,134 @@ module flk_ref_timer
   assign vsync_lost = lost_q;
 
   // ==========================================================================
+  // Mean period
+  // ==========================================================================
+  // One period is counted in whole cycles, and its error would add up over
+  // every frame of a loss. The strobes without an edge are therefore spaced
+  // by the mean of the last REF_AVERAGE periods, with REF_FRACTION_W
+  // fraction bits. The mean is taken over blocks of 1, 2, 4 and so on up to
+  // REF_AVERAGE periods, so that it is ready early and each division is a
+  // shift. A block never replaces a mean of more periods than it holds.
+  // A period more than REF_STEP cycles off the mean is left out, and a
+  // second one in a row starts the mean again from itself. One edge that
+  // comes back at another phase must not move the mean.
+  localparam int AVERAGE_W = REF_COUNT_W + REF_FRACTION_W;
+  localparam int BLOCK_W   = REF_FRACTION_W + 1;
+
+  localparam logic signed [REF_COUNT_W:0] STEP_LIMIT = (REF_COUNT_W + 1)'(REF_STEP);
+
+  logic [AVERAGE_W-1:0]        average_q;
+  logic [AVERAGE_W-1:0]        span_q;
+  logic [AVERAGE_W-1:0]        span_sum_q;
+  logic [BLOCK_W-1:0]          block_q;
+  logic [BLOCK_W-1:0]          weight_q;
+  logic                        step_q;
+  logic                        apply_q;
+  logic                        outlier_q;
+  logic [REF_COUNT_W-1:0]      average_whole;
+  logic [REF_FRACTION_W-1:0]   average_fraction;
+  logic signed [REF_COUNT_W:0] deviation;
+  logic [BLOCK_W-1:0]          block_next;
+  logic                        block_ready;
+  logic [AVERAGE_W-1:0]        span_scaled;
+
+  assign {average_whole, average_fraction} = average_q;
+
+  assign deviation   = $signed({1'b0, period_q}) - $signed({1'b0, average_whole});
+  assign block_next  = block_q + BLOCK_W'(1);
+  assign block_ready = ((block_next & (block_next - BLOCK_W'(1))) == '0) && (block_next >= weight_q);
+
+  always_comb begin
+    span_scaled = span_sum_q;
+    for (int k = 0; k < REF_FRACTION_W; k++) begin
+      if (block_next == BLOCK_W'(1 << k)) begin
+        span_scaled = span_sum_q << (REF_FRACTION_W - k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average_q  <= '0;
+      span_q     <= '0;
+      span_sum_q <= '0;
+      block_q    <= '0;
+      weight_q   <= '0;
+      step_q     <= 1'b0;
+      apply_q    <= 1'b0;
+      outlier_q  <= 1'b0;
+    end else if (select_change) begin
+      average_q <= '0;
+      span_q    <= '0;
+      block_q   <= '0;
+      weight_q  <= '0;
+      apply_q   <= 1'b0;
+      outlier_q <= 1'b0;
+    end else begin
+      apply_q <= taken_q;
+
+      // Sum and step test, against the mean before this period
+      if (taken_q) begin
+        span_sum_q <= span_q + AVERAGE_W'(period_q);
+        step_q     <= (deviation > STEP_LIMIT) || (deviation < -STEP_LIMIT);
+      end
+
+      // Blocks and mean
+      if (apply_q && step_q && (outlier_q || (weight_q == '0))) begin
+        average_q <= {period_q, REF_FRACTION_W'(0)};
+        span_q    <= AVERAGE_W'(period_q);
+        block_q   <= BLOCK_W'(1);
+        weight_q  <= BLOCK_W'(1);
+        outlier_q <= 1'b0;
+      end else if (apply_q && step_q) begin
+        outlier_q <= 1'b1;
+      end else if (apply_q) begin
+        outlier_q <= 1'b0;
+        if (block_ready) begin
+          average_q <= span_scaled;
+          weight_q  <= block_next;
+        end
+        if (block_next == BLOCK_W'(REF_AVERAGE)) begin
+          span_q  <= '0;
+          block_q <= '0;
+        end else begin
+          span_q  <= span_sum_q;
+          block_q <= block_next;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Strobe spacing
+  // ==========================================================================
+  // The fraction of the mean is carried from one strobe to the next,
+  // starting from one half at each frame start, so that strobe k falls k
+  // mean periods after the frame start, rounded to the nearest cycle. With
+  // stream 0 as the source the phase wraps at the last period.
+  localparam logic [REF_FRACTION_W-1:0] FRACTION_HALF = 1 << (REF_FRACTION_W - 1);
+
+  logic [REF_FRACTION_W-1:0] residue_q;
+  logic                      extra_q;
+  logic [REF_FRACTION_W:0]   residue_sum;
+
+  assign residue_sum = {1'b0, frame_event ? FRACTION_HALF : residue_q} + {1'b0, average_fraction};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residue_q   <= '0;
+      extra_q     <= 1'b0;
+      end_point_q <= '0;
+    end else begin
+      if (frame_event || phase_end) begin
+        residue_q <= residue_sum[REF_FRACTION_W-1:0];
+        extra_q   <= residue_sum[REF_FRACTION_W];
+      end
+      end_point_q <= select_q ? period_q : average_whole + REF_COUNT_W'(extra_q);
+    end
+  end
+
+  // ==========================================================================
   // Strobe and count
   // ==========================================================================
   // With stream 0 as the source the strobe is sent REF_LEAD cycles before
@@ -173,16 +312,24 @@ module flk_ref_timer
   // the ref_strobe register below and the partition's input register.
   logic         strobe;
   logic         flywheel;
-  logic [2:0]   guard_q;
+  logic         late;
+  logic         guard_q;
   split_count_t count_q;
   split_count_t count_next;
 
-  // From the pin, a strobe is also sent one period after the last frame
-  // start whenever no new frame start has come first, so a missing edge
-  // costs no strobe. An edge that the synchronizer delivers up to
-  // REF_GUARD cycles after such a strobe only moves the phase, because a
-  // second strobe that close would read as a period of a few cycles.
+  // From the pin, a strobe is also sent one mean period after the last one
+  // whenever no edge has come first, so a missing edge costs no strobe. An
+  // edge that comes in the first half period after such a strobe sends no
+  // strobe and only moves the phase. A second strobe there would give the
+  // partitions a reference period of a few cycles, and every stream would
+  // then read its next frame start as a lead of about a whole period. The
+  // edge that ends a loss also restarts the count when it is at most
+  // REF_STEP cycles late, so that the streams read the drift of the mean at
+  // once. A later edge is taken as a new phase only when the next strobe
+  // confirms it.
   assign flywheel = !select_q && measured && phase_end && !frame_event;
+  assign late     = !select_q && !select_change && frame_event && guard_q && lost_q
+                 && (phase_value <= REF_COUNT_W'(REF_STEP));
 
   always_comb begin
     if (select_change) begin
@@ -190,21 +337,21 @@ module flk_ref_timer
     end else if (select_q) begin
       strobe = measured && (phase_value == lead_point_q);
     end else begin
-      strobe = (frame_event && (guard_q == '0)) || flywheel;
+      strobe = (frame_event && !guard_q) || flywheel;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      guard_q <= '0;
+      guard_q <= 1'b0;
     end else if (flywheel) begin
-      guard_q <= 3'(REF_GUARD);
-    end else if (guard_q != '0) begin
-      guard_q <= guard_q - 3'd1;
+      guard_q <= 1'b1;
+    end else if (frame_event || half_point || select_change) begin
+      guard_q <= 1'b0;
     end
   end
 
-  assign count_next = strobe ? count_load('0) : count_up(count_q);
+  assign count_next = (strobe || late) ? count_load('0) : count_up(count_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
