@@ -19,3 +19,5 @@ top-congestion,6afbd0c+,flk_stream place,0.189,0.000,-,0,-,343395.2,14397
 top-congestion,6afbd0c+,flk_top place,1.042,0.000,-,3620,-,722200.1,22503
 framelock-fixes,c9a48b5,flk_stream place,-0.060,-0.268,-,-,-,344180.8,14458
 framelock-fixes,c9a48b5,flk_top place,0.856,0.000,-,-,-,725076.0,22507
+timer-mean-period,eef8916,flk_stream place,-0.060,-0.268,-,-,-,344180.8,14458
+timer-mean-period,eef8916,flk_top place,0.765,0.000,-,5996,-,761957.3,23434
