@@ -40,6 +40,7 @@ export LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
 # flk_stream_SDC, flk_top_RTL and the like stand in for a level's flow SDC
 # or RTL files in a trial.
 STAMP           := python3 scripts/stamp.py
+PYTHON_EXE      ?= python3
 export FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
 RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX)))
 
@@ -53,7 +54,7 @@ define pnr_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan macros pins scan pdn place image route-trial abstract abstract-corner \
+.PHONY: FORCE trial synth floorplan macros pins scan pdn place cts grt route gds image route-trial abstract abstract-corner \
         flow flow-stream synth-top early check bench clean
 
 $(B)/%.sig: FORCE
@@ -141,12 +142,68 @@ scan: $(B)/5_scan.odb
 pdn: $(B)/6_pdn.odb
 place: $(B)/7_place.odb
 
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+INPUTS_8_cts   = $(B)/7_place.odb flow/common/cts.tcl flow/common/early_clock.tcl \
+                 flow/common/report.tcl $(LOAD)
+SETTINGS_8_cts = $(ROUTING_LAYERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(EARLY_CLOCK_OFFSET) \
+                 $(EARLY_CLOCK_BUFFER) $(EARLY_CLOCK_STEP) $(EARLY_CLOCK_TOLERANCE) \
+                 $(EARLY_CLOCK_ROOT_DELAY) $(EARLY_CLOCK_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+$(B)/8_cts.sig: $(INPUTS_8_cts)
+
+$(B)/8_cts.odb: $(B)/8_cts.sig
+	$(call pnr_stage,8_cts,flow/common/cts.tcl,$(B)/7_place.odb)
+
+cts: $(B)/8_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+INPUTS_9_grt   = $(B)/8_cts.odb flow/common/grt.tcl flow/common/report.tcl $(LOAD)
+SETTINGS_9_grt = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+$(B)/9_grt.sig: $(INPUTS_9_grt)
+
+$(B)/9_grt.odb: $(B)/9_grt.sig
+	$(call pnr_stage,9_grt,flow/common/grt.tcl,$(B)/8_cts.odb)
+
+INPUTS_10_route   = $(B)/9_grt.odb flow/common/route.tcl flow/common/report.tcl $(LOAD)
+SETTINGS_10_route = $(ROUTING_LAYERS) $(FILL_CELLS)
+$(B)/10_route.sig: $(INPUTS_10_route)
+
+$(B)/10_route.odb: $(B)/10_route.sig
+	$(call pnr_stage,10_route,flow/common/route.tcl,$(B)/9_grt.odb)
+
+grt: $(B)/9_grt.odb
+route: $(B)/10_route.odb
+
+# GDS of the routed level, with the cells', macros' and partitions' layouts
+GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
+GDS_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(m).gds) \
+            $(foreach m,$(BLOCKS),build/$(m)/$(m).gds)
+INPUTS_11_gds = $(B)/10_route.odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
+$(B)/11_gds.sig: $(INPUTS_11_gds)
+
+$(B)/$(TOP).gds: $(B)/11_gds.sig
+	@echo "== $(LEVEL) 11_gds"
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/10_route.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_GDS) --top $(TOP) -o $@ > $(B)/logs/11_gds.log 2>&1 \
+	  || { tail -20 $(B)/logs/11_gds.log; exit 1; }
+
+gds: $(B)/$(TOP).gds
+
 # Picture of the placed level, drawn by OpenROAD from the DEF
 $(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
 	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
 	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
 
 image: $(B)/7_place.png
+
+# A trial script on a saved stage, for experiments that are judged and not
+# kept: make LEVEL=... trial SCRIPT=... FROM=8_cts NAME=...
+trial:
+	$(call pnr_stage,$(NAME),$(SCRIPT),$(B)/$(FROM).odb)
 
 # Trial global route of the placed level, to judge congestion before the
 # clock tree
@@ -159,24 +216,24 @@ route-trial: $(B)/7_place.odb
 # Each corner's timing view is written in a session of its own, because one
 # session with both corners gives every view the slow clock-to-output. The
 # constraints are read without their driving cells, which the top provides.
-INPUTS_8_abstract = $(B)/7_place.odb flow/common/abstract.tcl $(LOAD) \
+INPUTS_12_abstract = $(B)/10_route.odb flow/common/abstract.tcl $(LOAD) \
                     $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
-$(B)/8_abstract.sig: $(INPUTS_8_abstract)
+$(B)/12_abstract.sig: $(INPUTS_12_abstract)
 
-$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib &: $(B)/8_abstract.sig
-	@mkdir -p $(B)/8_abstract_sdc
-	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/8_abstract_sdc/$$(basename $$sdc); done
+$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib &: $(B)/12_abstract.sig
+	@mkdir -p $(B)/12_abstract_sdc
+	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/12_abstract_sdc/$$(basename $$sdc); done
 	@$(MAKE) --no-print-directory abstract-corner CORNER=slow \
-	  FLOW_SDC=$(B)/8_abstract_sdc/$(notdir $(FLOW_SDC))
+	  FLOW_SDC=$(B)/12_abstract_sdc/$(notdir $(FLOW_SDC))
 	@$(MAKE) --no-print-directory abstract-corner CORNER=typ \
-	  FLOW_SDC=$(B)/8_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
+	  FLOW_SDC=$(B)/12_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
 	@$(MAKE) --no-print-directory abstract-corner CORNER=fast \
-	  FLOW_SDC=$(B)/8_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
+	  FLOW_SDC=$(B)/12_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
 
 abstract-corner:
-	$(call pnr_stage,8_abstract_$(CORNER),flow/common/abstract.tcl,$(B)/7_place.odb)
+	$(call pnr_stage,12_abstract_$(CORNER),flow/common/abstract.tcl,$(B)/10_route.odb)
 
-abstract: $(B)/$(TOP).lef
+abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds
 
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
@@ -190,7 +247,7 @@ endif
 # The top's synthesis needs only the partition's ports, so it runs beside
 # the partition's layout under make -j2
 flow: flow-stream synth-top
-	@$(MAKE) --no-print-directory LEVEL=flk_top place
+	@$(MAKE) --no-print-directory LEVEL=flk_top gds
 
 flow-stream:
 	@$(MAKE) --no-print-directory LEVEL=flk_stream abstract

@@ -16,12 +16,13 @@ TRACK = 0.42
 # ----------------------------------------------------------------------------
 # Sizes (um)
 # ----------------------------------------------------------------------------
-# The partition holds its placed cells at 60% beside the two line-buffer
-# banks, in 112 rows. The column holds the FIFO slices and keeps the top's
-# own cells near 70%. The east strip holds the top's pixel and Mvid port
-# buffers, and the edge margins put the partitions on the track grid.
-STREAM_SIZE = (2084.64, 430.92)
-COLUMN_WIDTH = 860.00
+# The partition holds its routed cells at 66% beside the two line-buffer
+# banks, in 123 rows. The column takes the rest of a 1.6:1 die, which its
+# wires need (plan, section 7). The east strip holds the top's pixel and
+# Mvid port buffers, and the edge margins put the partitions on the track
+# grid.
+STREAM_SIZE = (1835.52, 472.50)
+COLUMN_WIDTH = 1358.00
 CHANNEL = 40.0
 EAST_STRIP = 14.40
 EDGE_MARGIN = 10.08

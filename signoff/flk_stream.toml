@@ -10,7 +10,7 @@ layout = "build/flk_stream"
 
 [files]
 synth = "$layout/1_synth.v"
-def   = "$layout/7_place.def"
+def   = "$layout/10_route.def"
 gds   = "$layout/flk_stream.gds"
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ stream = "build/flk_stream"
 
 [files]
 synth = "$layout/1_synth.v"
-def   = "$layout/7_place.def"
+def   = "$layout/10_route.def"
 gds   = "$layout/flk_top.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,11 +1,12 @@
 # ============================================================================
-# abstract.tcl : LEF and one corner's timing view of a placed partition
+# abstract.tcl : LEF and one corner's timing view of a partition
 # ============================================================================
 
+set ::clock_tree_built 1
 source flow/common/load.tcl
 
 set views [file dirname $::env(OUT)]
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) \
   $views/$::env(TOP)_$::env(CORNER).lib
 

@@ -21,7 +21,11 @@ if {$::env(IN_DB) eq ""} {
 }
 
 # Constraints and wire values
+# Behind the tree, the budgets count from the registers' mean clock arrival
 if {![info exists skip_constraints]} {
   read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -13,7 +13,7 @@ foreach clock [all_clocks] {
 }
 lappend groups asynchronous
 set summary [open $rpt.timing w]
-puts $summary [format "%-12s %10s %10s %8s" clock wns_ns tns_ns failing]
+puts $summary [format "%-12s %10s %10s %8s %10s %8s" clock wns_ns tns_ns failing hold_ns hold_failing]
 foreach name $groups {
   set worst [find_timing_paths -path_group $name -path_delay max -group_path_count 1]
   set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
@@ -24,7 +24,11 @@ foreach name $groups {
     set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
     incr failing
   }
-  puts $summary [format "%-12s %10.3f %10.3f %8d" $name $wns $tns $failing]
+  set shortest [find_timing_paths -path_group $name -path_delay min -group_path_count 1]
+  set hold [expr {[llength $shortest] ? [sta::time_sta_ui [[lindex $shortest 0] slack]] : 0.0}]
+  set hold_failing [llength [find_timing_paths -path_group $name -path_delay min \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
+  puts $summary [format "%-12s %10.3f %10.3f %8d %10.3f %8d" $name $wns $tns $failing $hold $hold_failing]
 }
 close $summary
 

@@ -51,5 +51,29 @@ PDN_SETTINGS          := $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_TM1_OFFSET) \
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY  := 0.72
+export PLACE_KEEP_RESIZE := 1
 export ROUTING_LAYERS := Metal2-Metal5
 export SETUP_MARGIN   := 0.0
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The SRAM clock pins hang on a tree node about 1.0 ns ahead of the mean
+# register arrival at the slow corner (offset schedule), driven by a buffer
+# of their own, beside the macros or beside the node. Where even the root
+# is too late, buffers at the root delay the registers' tree instead.
+export CTS_MAX_SKEW       := 0.30
+export CTS_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export EARLY_CLOCK_OFFSET := 1.0
+export EARLY_CLOCK_BUFFER := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export EARLY_CLOCK_STEP   := 0.2
+export EARLY_CLOCK_TOLERANCE  := 0.05
+export EARLY_CLOCK_ROOT_DELAY := 8
+export EARLY_CLOCK_ROOT_BUFFER := sg13g2_buf_4
+export HOLD_MARGIN        := 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -27,17 +27,14 @@ export CORE_AREA      := $(shell python3 scripts/outline.py flk_top core)
 export STREAM_X       := $(shell python3 scripts/outline.py flk_top stream_x)
 export STREAM_Y       := $(shell python3 scripts/outline.py flk_top stream_y)
 
-# Crossing FIFO slices in two facing pairs at the south end of the column,
-# R0 above and MX below a band of write and read logic in each pair, the
-# pairs back to back
-export FIFO_X         := 38.40
-export FIFO_SOUTH     := 10
-export FIFO_BAND      := 100
+# Crossing FIFO slices turned R90 in two columns of two against the west
+# edge, below the link pins, with a channel for the western column's pins
+export FIFO_WEST      := 10
+export FIFO_SOUTH     := 20
+export FIFO_CHANNEL   := 40
 export FIFO_GAP       := 20
-export FIFO_ORIENT    := R0 MX R0 MX
 export MACRO_HALO     := 10
-MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_X) $(FIFO_SOUTH) $(FIFO_BAND) $(FIFO_GAP) \
-                         $(FIFO_ORIENT) $(MACRO_HALO)
+MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_WEST) $(FIFO_SOUTH) $(FIFO_CHANNEL) $(FIFO_GAP) $(MACRO_HALO)
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -73,3 +70,26 @@ export PLACE_DENSITY     := 0.60
 export PLACE_KEEP_RESIZE := 0
 export ROUTING_LAYERS    := Metal2-TopMetal1
 export SETUP_MARGIN      := 0.0
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The SRAM clock pins hang on a tree node about 1.0 ns ahead of the mean
+# register arrival at the slow corner (offset schedule), driven by a buffer
+# of their own, beside the macros or beside the node. Where even the root
+# is too late, buffers at the root delay the registers' tree instead.
+export CTS_MAX_SKEW       := 0.40
+export CTS_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export EARLY_CLOCK_OFFSET := 1.0
+export EARLY_CLOCK_BUFFER := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export EARLY_CLOCK_STEP   := 0.2
+export EARLY_CLOCK_TOLERANCE  := 0.05
+export EARLY_CLOCK_ROOT_DELAY := 8
+export EARLY_CLOCK_ROOT_BUFFER := sg13g2_buf_4
+export HOLD_MARGIN        := 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

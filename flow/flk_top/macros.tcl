@@ -21,32 +21,37 @@ foreach name $streams y $::env(STREAM_Y) {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# FIFO slices in name order, north to south, in two facing pairs at the
-# south end of the column. Each pair (R0 above, MX below) faces its own
-# band, so that no slice's pins have to cross another slice. The south end
-# leaves the rest of the column open from the framer to every partition.
+# FIFO slices in two columns of two against the west edge, turned R90 so
+# that their pins face east, below the link pins of the west edge. Lying long
+# side across the column, they left the cells and all wires to the southern
+# partitions a channel of 150 um (runs/fifo_columns.rst).
 set slices {}
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
   lappend slices [get_full_name $cell]
 }
 set slices [lsort -dictionary $slices]
-if {[llength $slices] != [llength $::env(FIFO_ORIENT)]} {
-  error "expected [llength $::env(FIFO_ORIENT)] FIFO slices, found [llength $slices]"
+if {[llength $slices] != 4} {
+  error "expected 4 FIFO slices, found [llength $slices]"
 }
-set height [expr {[[[$block findInst [lindex $slices 0]] getMaster] getHeight] / $dbu}]
-set band $::env(FIFO_BAND)
-set span [expr {4 * $height + 2 * $band + $::env(FIFO_GAP)}]
-set top [expr {[[$block getCoreArea] yMin] / $dbu + $::env(FIFO_SOUTH) + $span}]
+set core [$block getCoreArea]
+set master [[$block findInst [lindex $slices 0]] getMaster]
+set width [expr {[$master getHeight] / $dbu}]
+set height [expr {[$master getWidth] / $dbu}]
+set span [expr {2 * $height + $::env(FIFO_GAP)}]
+set south [expr {[$core yMin] / $dbu + $::env(FIFO_SOUTH)}]
+set west [expr {[$core xMin] / $dbu + $::env(FIFO_WEST)}]
 set places {}
-foreach drop [list $height [expr {$band + $height}] [expr {$::env(FIFO_GAP) + $height}] [expr {$band + $height}]] {
-  set top [expr {floor(($top - $drop) / 0.42 + 1e-6) * 0.42}]
-  lappend places $top
+foreach column {0 1} {
+  set x [expr {floor(($west + $column * ($width + $::env(FIFO_CHANNEL))) / 0.48 + 1e-6) * 0.48}]
+  foreach row {1 0} {
+    set y [expr {floor(($south + $row * ($height + $::env(FIFO_GAP))) / 0.42 + 1e-6) * 0.42}]
+    lappend places [list [format %.2f $x] [format %.2f $y]]
+  }
 }
-foreach name $slices y $places orient $::env(FIFO_ORIENT) {
-  set location [list $::env(FIFO_X) [format %.2f $y]]
-  place_macro -macro_name $name -location $location -orientation $orient -exact
+foreach name $slices location $places {
+  place_macro -macro_name $name -location $location -orientation R90 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  puts "macros: $name $orient at $location"
+  puts "macros: $name R90 at $location"
 }
 
 # Keep-outs

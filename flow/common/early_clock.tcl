@@ -1,0 +1,228 @@
+# ============================================================================
+# early_clock.tcl : macro clock pins joined to an earlier tree node
+# ============================================================================
+
+# Expects early_pins ({instance pin net} of each disconnected pin), block,
+# dbu and the proc clock_arrival. Writes the chosen nodes and the offsets
+# held to reports/<stage>.offsets.
+
+set database [$block getDataBase]
+set offset_target $::env(EARLY_CLOCK_OFFSET)
+set offset_report [open $::env(REPORTS)/[file tail $::env(OUT)].offsets w]
+puts $offset_report [format "%-40s %-6s %-28s %9s %9s %9s" instance pin node register_ns pin_ns offset_ns]
+
+proc is_tree_cell {master} {
+  foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_*lgcp_* sg13g2_mux2_*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets of a tree, through buffers and clock gates, with the register clock
+# pins that it ends on
+proc tree_walk {root_net skip} {
+  set nets [list $root_net]
+  set sinks {}
+  set index 0
+  while {$index < [llength $nets]} {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [$inst getName] eq $skip} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[is_tree_cell [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock arrival at a net's driver, and the driver's place
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  }
+  foreach bterm [$net getBTerms] {
+    return [clock_arrival [$bterm getName]]
+  }
+  return ""
+}
+
+proc net_source {net} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set box [[$driver getInst] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    set arrival [clock_arrival $sink]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Mean arrival at the macro clock pins
+proc pins_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [clock_arrival "[lindex $pin 0]/[lindex $pin 1]"]
+    if {$arrival eq ""} {
+      return ""
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Best node for the early buffer: {net place type arrival}
+# Nodes are ranked by their own arrival, and the ten nearest are timed with
+# the buffer beside the macros and beside the node, in each size.
+proc best_node {buffer nets target pins centre} {
+  global block database
+  set ranked {}
+  foreach net $nets {
+    set arrival [net_arrival $net]
+    if {$arrival ne "" && $arrival < $target} {
+      lappend ranked [list [expr {abs($target - $arrival - $::env(EARLY_CLOCK_STEP))}] $net]
+    }
+  }
+  set best ""
+  set best_error 1e9
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+    set net [lindex $entry 1]
+    foreach place [list $centre [net_source $net]] {
+      foreach type $::env(EARLY_CLOCK_BUFFER) {
+        $buffer swapMaster [$database findMaster $type]
+        $buffer setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [pins_arrival $pins]
+        [$buffer findITerm A] disconnect
+        if {$arrival eq ""} {
+          continue
+        }
+        set error [expr {abs($arrival - $target)}]
+        if {$error < $best_error} {
+          set best [list $net $place $type $arrival]
+          set best_error $error
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Pins by their former net
+set groups {}
+foreach entry $early_pins {
+  dict lappend groups [lindex $entry 2] [lrange $entry 0 1]
+}
+
+set index 0
+dict for {net_name pins} $groups {
+  set root [$block findNet $net_name]
+
+  # Centre of the macro clock pins, less a row gap below them
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set centre [list $x [expr {$y - 20 * $dbu}]]
+
+  # Driver of the new node
+  set buffer [odb::dbInst_create $block [$database findMaster [lindex $::env(EARLY_CLOCK_BUFFER) 0]] \
+    early_clock_buffer_$index]
+  $buffer setPlacementStatus PLACED
+  set node [odb::dbNet_create $block early_clock_$index]
+  $node setSigType CLOCK
+  [$buffer findITerm X] connect $node
+  foreach pin $pins {
+    [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $node
+  }
+
+  # Root delay
+  # Where even the root is too late for the offset, buffers go between the
+  # root and the registers' tree, beside the source, so that the registers
+  # come later and the macros keep the root's arrival.
+  for {set delay 0} {1} {incr delay} {
+    lassign [tree_walk $root [$buffer getName]] nets sinks
+    if {![llength $sinks]} {
+      error "early_clock: no registers below $net_name"
+    }
+    set mean [mean_arrival $sinks]
+    set best [best_node $buffer $nets [expr {$mean - $offset_target}] $pins $centre]
+    if {$best eq ""} {
+      error "early_clock: no tree node times the pins of $net_name"
+    }
+    set offset [expr {$mean - [lindex $best 3]}]
+    puts "early_clock: $net_name root delay $delay, offset [format %.3f $offset] from [[lindex $best 0] getName]"
+    if {$offset >= $offset_target - $::env(EARLY_CLOCK_TOLERANCE) || $delay >= $::env(EARLY_CLOCK_ROOT_DELAY)} {
+      break
+    }
+    set delay_buffer [odb::dbInst_create $block [$database findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)] \
+      early_clock_root_${index}_$delay]
+    set source [net_source $root]
+    $delay_buffer setLocation [expr {int([lindex $source 0])}] [expr {int([lindex $source 1])}]
+    $delay_buffer setPlacementStatus PLACED
+    set later [odb::dbNet_create $block early_clock_root_${index}_$delay]
+    $later setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$buffer getName]} {
+        $iterm connect $later
+      }
+    }
+    [$delay_buffer findITerm A] connect $root
+    [$delay_buffer findITerm X] connect $later
+  }
+
+  lassign $best best place type
+  $buffer swapMaster [$database findMaster $type]
+  $buffer setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
+  [$buffer findITerm A] connect $best
+  estimate_parasitics -placement
+
+  foreach pin $pins {
+    set arrival [clock_arrival "[lindex $pin 0]/[lindex $pin 1]"]
+    puts $offset_report [format "%-40s %-6s %-28s %9.3f %9.3f %9.3f" [lindex $pin 0] [lindex $pin 1] \
+      [$best getName] $mean $arrival [expr {$mean - $arrival}]]
+  }
+  incr index
+}
+close $offset_report

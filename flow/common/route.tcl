@@ -1,0 +1,24 @@
+# ============================================================================
+# route.tcl : fill, detailed route and the final netlist
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common/load.tcl
+
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# Fill before the route
+# Decap cells break Metal1 spacing beside routed wires, so rows get plain
+# fill only.
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+global_route -congestion_report_file $::env(REPORTS)/10_route_congestion.rpt
+detailed_route -output_drc $::env(REPORTS)/10_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS)/10_route_antenna.rpt
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+source flow/common/report.tcl
+source flow/common/save.tcl
+write_verilog $::env(OUT).v
