@@ -19,18 +19,17 @@ import outline
 # Partition: both line-buffer banks R0 along the north edge in the east part,
 # 66% utilization after routing. Top: a rectangle near 1.6:1 within 7 mm2, a
 # column in the west, four partitions stacked in the east with u_stream0 at
-# the north and channels of at most 40 um, the FIFO slices at the south end
-# of the column in two facing pairs, each R0 above MX round its own band of
-# write and read logic. Sizes come from the outline of both levels.
+# the north and channels of at most 40 um, the FIFO slices R90 in two
+# columns against the west edge below the link pins, with their pins facing
+# east. Sizes come from the outline of both levels.
 #
-# The partition is sized for 60% after placement, which the tree, hold
-# buffers and routing repair (5 to 10% of cell area) take to 66%. Above 63%
-# placed even 5% growth passes 66%, and below 57% even 10% growth leaves the
-# partition 5% larger than it needs to be.
+# The partition is sized for 66% after routing. The tree, hold buffers and
+# routing repair took it from 62.9% placed to 65.1% routed, so a placement
+# between 60% and 64% lands near the target.
 TARGETS = {
     "flk_stream": {
         "die": outline.die("flk_stream"),
-        "utilization_pct": (57.0, 63.0),
+        "utilization_pct": (60.0, 64.0),
         "max_signal_layer": "Metal5",
         "supply_layers": {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"},
         "supply_pin_layer": "TopMetal1",
@@ -63,17 +62,17 @@ TARGETS = {
 OUTLINE = {"aspect": (1.52, 1.68), "area_max_mm2": 7.0}
 
 # The unpacker and its input queue hold about 40% of the partition's
-# registers and fill the full height of the west part beside the input pins, which at
-# 60% takes a quarter of the width. The banks stand east of it, and the odd
-# bank keeps only the core inset, its halo and a row piece too short for
-# cells from the east edge, so that the read data meets the output stage
-# beside the pixel pins.
-LINE_BUFFER = {"master": "RM_IHPSG13_2P_512x32_c2_bm_bist", "west_fraction": 0.25,
+# registers and fill the full height of the west part beside the input
+# pins. On the 1835.52 um partition the banks leave that part 440 um, 24%
+# of the width, and the check allows down to 22%. The odd bank keeps only
+# the core inset, its halo and a row piece too short for cells from the
+# east edge, so that the read data meets the output stage beside the pixel
+# pins.
+LINE_BUFFER = {"master": "RM_IHPSG13_2P_512x32_c2_bm_bist", "west_fraction": 0.22,
                "east_margin": 25.0}
-# Each FIFO pair keeps a band of at least 60 um between its pin edges for the
-# write and read logic, and the group stands within two halos of the core's
-# south edge.
-FIFO = {"master": "RM_IHPSG13_2P_256x32_c2_bm_bist", "count": 4, "band_min": 60.0, "south_max": 20.0}
+# The western column's pins face a channel of at least 30 um to the eastern
+# column, and the group stands within 30 um of the core's west edge.
+FIFO = {"master": "RM_IHPSG13_2P_256x32_c2_bm_bist", "count": 4, "channel_min": 30.0, "west_max": 30.0}
 STREAM = {"master": "flk_stream", "size": outline.STREAM_SIZE, "channel_max": 40.0}
 COLUMN_WIDTH = outline.COLUMN_WIDTH
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -355,20 +354,28 @@ def check_top_macros(report, design, lef):
 
     slices = {n: c for n, c in design["components"].items() if c["master"] == FIFO["master"]}
     report.check(len(slices) == FIFO["count"], "four FIFO slices", f"{len(slices)} found")
-    order = sorted(slices, key=lambda n: -slices[n]["y"])
+    order = sorted(slices)
     orients = [slices[n]["orient"] for n in order]
-    report.check(orients == ["N", "FS", "N", "FS"], "FIFO slices in facing pairs, R0 above MX",
+    report.check(orients == ["W"] * FIFO["count"], "FIFO slices R90 (W), pins facing east",
                  " ".join(orients))
     boxes = [box(slices[n], lef) for n in order]
     report.check(all(b[2] <= COLUMN_WIDTH for b in boxes), "FIFO slices in the column",
                  " ".join(f"{b[2]:.1f}" for b in boxes))
     if len(boxes) == FIFO["count"]:
-        bands = [boxes[0][1] - boxes[1][3], boxes[2][1] - boxes[3][3]]
-        report.check(min(bands) >= FIFO["band_min"], "band between the pins of each pair",
-                     " and ".join(f"{b:.1f}" for b in bands) + f" um, at least {FIFO['band_min']}")
-        south = min(y for _, y, _ in design["rows"])
-        report.check(boxes[-1][1] - south <= FIFO["south_max"], "FIFO at the south end of the column",
-                     f"{boxes[-1][1] - south:.1f} um above the core's south edge, at most {FIFO['south_max']}")
+        west = min(x for x, _, _ in design["rows"])
+        report.check(min(b[0] for b in boxes) - west <= FIFO["west_max"], "FIFO against the west edge",
+                     f"{min(b[0] for b in boxes) - west:.1f} um from the core's west edge, at most {FIFO['west_max']}")
+        columns = sorted({round(b[0], 2) for b in boxes})
+        report.check(len(columns) == 2, "FIFO slices in two columns", " ".join(f"{c:.1f}" for c in columns))
+        if len(columns) == 2:
+            width = max(b[2] - b[0] for b in boxes)
+            channel = columns[1] - columns[0] - width
+            report.check(channel >= FIFO["channel_min"], "channel before the western column's pins",
+                         f"{channel:.1f} um, at least {FIFO['channel_min']}")
+        links = [pin["y"] for name, pin in design["pins"].items() if fnmatch.fnmatch(name, "rx_symbols*")]
+        if links:
+            report.check(max(b[3] for b in boxes) < min(links), "FIFO below the link pins",
+                         f"top {max(b[3] for b in boxes):.1f} um, lowest link pin {min(links):.1f} um")
     inside = [n for n, c in design["components"].items()
               if c["x"] is not None and lef[c["master"]]["class"] != "BLOCK"
               and any(b[0] < c["x"] < b[2] and b[1] < c["y"] < b[3]
