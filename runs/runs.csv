@@ -21,3 +21,5 @@ framelock-fixes,c9a48b5,flk_stream place,-0.060,-0.268,-,-,-,344180.8,14458
 framelock-fixes,c9a48b5,flk_top place,0.856,0.000,-,-,-,725076.0,22507
 timer-mean-period,eef8916,flk_stream place,-0.060,-0.268,-,-,-,344180.8,14458
 timer-mean-period,eef8916,flk_top place,0.765,0.000,-,5996,-,761957.3,23434
+fifo-columns,513534d,flk_stream route,1.042,0.000,0.104,0,0,356326.4,-
+fifo-columns,513534d,flk_top route,1.082,0.000,0.090,0,0,974414.4,-

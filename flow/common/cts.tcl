@@ -43,6 +43,7 @@ proc clock_arrival {pin} {
 }
 
 source flow/common/early_clock.tcl
+global_connect
 
 # Budgets against the built tree, then repair
 set ::clock_tree_built 1

@@ -201,7 +201,7 @@ dict for {net_name pins} $groups {
     set source [net_source $root]
     $delay_buffer setLocation [expr {int([lindex $source 0])}] [expr {int([lindex $source 1])}]
     $delay_buffer setPlacementStatus PLACED
-    set later [odb::dbNet_create $block early_clock_root_${index}_$delay]
+    set later [odb::dbNet_create $block early_clock_delayed_${index}_$delay]
     $later setSigType CLOCK
     foreach iterm [$root getITerms] {
       if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$buffer getName]} {

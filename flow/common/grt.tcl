@@ -32,6 +32,7 @@ detailed_placement
 check_placement
 global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
 
+global_connect
 estimate_parasitics -global_routing
 source flow/common/report.tcl
 source flow/common/save.tcl

@@ -11,11 +11,27 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 # Decap cells break Metal1 spacing beside routed wires, so rows get plain
 # fill only.
 filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
 
 global_route -congestion_report_file $::env(REPORTS)/10_route_congestion.rpt
 detailed_route -output_drc $::env(REPORTS)/10_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS)/10_route_antenna.rpt
+
+# Signal nets with pins but no wire
+set unrouted [open $::env(REPORTS)/10_route.unrouted w]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    puts $unrouted [$net getName]
+  }
+}
+close $unrouted
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
