@@ -19,6 +19,14 @@ VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 SIM          := poppy
 EQUIV        := eqcheck
 
+# Own checks
+# Flat timing runs in the router's timer, which takes the script last.
+# Netlists are simulated in four states with the kit's cell models, whose
+# specify blocks hold only zero delays; the scripts fill in the file list
+# and the testbench's name.
+CHECK_PNR     = $(PNR_RUN)
+CHECK_SIM     = $(SIM) sim -nospecify -f {files} --top {top}
+
 # Versions, for the records in runs/
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
 
