@@ -8,6 +8,7 @@ B       := build/$(LEVEL)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
+include scripts/checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -271,3 +272,6 @@ bench:
 
 clean:
 	rm -rf build/flk_stream build/flk_top
+
+# Equivalence of the last netlist to the RTL
+include tools/equiv.mk

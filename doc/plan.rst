@@ -667,6 +667,32 @@ Clock gates (flk_clock_gate, on sg13g2_slgcp_1 with scan_en on its test
 enable) serve register groups whose enable stays low for many cycles, such
 as the VC payload table copies and the per-stream configuration.
 
+8.4 Offset check
+----------------
+
+The offsets of section 8.2 are measured in routed timing with both levels
+timed flat in the functional mode. An offset is the nominal arrival at a
+clock pin less the mean nominal arrival at the flops of the same clock in
+the same level copy (the top, or one partition), where the nominal arrival
+lies midway between the early and the late arrival. Each offset must lie
+within 100 ps of its value at the slow corner. The fast-corner figure is
+reported without a limit, because it follows from the same tree node. The
+read-pointer loop and the phase accumulator have no offset in this
+schedule, so their registers are held to the skew limits of section 8.1.
+
+The checked offsets are listed below, with each clock pin given as a name
+pattern of the flat netlist.
+
+====================================================  =========  =========  =========  ===================================
+Clock pins                                            Clock      Level      Slow (ns)  Path that needs it
+====================================================  =========  =========  =========  ===================================
+``u_stream*/u_line_buffer.u_sram_*.u_macro/A_CLK``    core_clk   partition       -1.0  Write data and address hold
+``u_stream*/u_line_buffer.u_sram_*.u_macro/B_CLK``    core_clk   partition       -1.0  B_DOUT into the read capture flops
+``u_xfifo.gen_slice*.u_macro/A_CLK``                  rx_ls_clk  top             -1.0  Write data and address hold
+``u_xfifo.gen_slice*.u_macro/B_CLK``                  core_clk   top             -1.0  B_DOUT into the distributor's
+                                                                                       capture and read address hold
+====================================================  =========  =========  =========  ===================================
+
 9 Power grid
 ============
 

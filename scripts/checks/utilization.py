@@ -1,0 +1,40 @@
+#!/usr/bin/env python3
+# ============================================================================
+# utilization.py : standard-cell utilization of a partition's layout
+# ============================================================================
+
+import argparse
+import sys
+
+from layout import Layout, read_masters
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--level", default="flk_stream")
+    parser.add_argument("--max", type=float, required=True, help="percent")
+    parser.add_argument("--min", type=float, required=True, help="percent")
+    args = parser.parse_args()
+
+    try:
+        masters = read_masters(args.lef)
+        layout = Layout(args.def_file)
+        core = layout.core_area()
+        cells, macros = layout.areas(masters)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL  {args.level + ' utilization pct':44s} {'none':>12s}  {error}")
+        return 1
+
+    percent = 100.0 * cells / (core - macros)
+    state = "routed" if layout.routed else "not routed, so the figure is not final"
+    detail = (f"band {args.min:.1f} to {args.max:.1f}, {cells:.0f} um2 of cells in "
+              f"{core - macros:.0f} um2, {state}")
+    verdict = "PASS" if args.min <= percent <= args.max and layout.routed else "FAIL"
+    print(f"{verdict:4s}  {args.level + ' utilization pct':44s} {percent:12.2f}  {detail}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
