@@ -9,7 +9,8 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route, which runs OpenROAD's Tcl
 PNR          := laypnr
-PNR_RUN       = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_SETUP_FILE := tools/pnr_setup.tcl
+PNR_RUN       = PNR_SETUP=$(PNR_SETUP_FILE) $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Pictures, from the DEF, since the router's database is not readable by OpenROAD
 VIEWER       := openroad
@@ -24,7 +25,7 @@ EQUIV        := eqcheck
 # Netlists are simulated in four states with the kit's cell models, whose
 # specify blocks hold only zero delays; the scripts fill in the file list
 # and the testbench's name.
-CHECK_PNR     = $(PNR_RUN)
+CHECK_PNR     = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 CHECK_SIM     = $(SIM) sim -nospecify -f {files} --top {top}
 
 # Versions, for the records in runs/
