@@ -55,7 +55,7 @@ define pnr_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE trial synth floorplan macros pins scan pdn place cts grt route gds image route-trial abstract abstract-corner \
+.PHONY: FORCE trial signoff route-check synth floorplan macros pins scan pdn place cts grt route gds image route-trial abstract abstract-corner \
         flow flow-stream synth-top early check bench clean
 
 $(B)/%.sig: FORCE
@@ -63,7 +63,7 @@ $(B)/%.sig: FORCE
 
 # The flow SDC may source other constraint files beside it
 SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-LOAD      := flow/common/load.tcl flow/common/save.tcl $(SDC_FILES) $(MACRO_LEFS) $(LIBS)
+LOAD      := flow/common/load.tcl flow/common/save.tcl $(SDC_FILES) $(MACRO_LEFS) $(LIBS) $(PNR_SETUP_FILE)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -146,11 +146,13 @@ place: $(B)/7_place.odb
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-INPUTS_8_cts   = $(B)/7_place.odb flow/common/cts.tcl flow/common/early_clock.tcl \
+INPUTS_8_cts   = $(B)/7_place.odb flow/common/cts.tcl flow/common/clock_procs.tcl \
+                 flow/common/early_clock.tcl flow/common/balance.tcl \
                  flow/common/report.tcl $(LOAD)
 SETTINGS_8_cts = $(ROUTING_LAYERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(EARLY_CLOCK_OFFSET) \
                  $(EARLY_CLOCK_BUFFER) $(EARLY_CLOCK_STEP) $(EARLY_CLOCK_TOLERANCE) \
-                 $(EARLY_CLOCK_ROOT_DELAY) $(EARLY_CLOCK_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+                 $(EARLY_CLOCK_ROOT_DELAY) $(EARLY_CLOCK_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                 $(CTS_BALANCE) $(BALANCE_TOLERANCE) $(BALANCE_MAX_BUFFERS) $(BALANCE_BUFFER)
 $(B)/8_cts.sig: $(INPUTS_8_cts)
 
 $(B)/8_cts.odb: $(B)/8_cts.sig
@@ -161,14 +163,18 @@ cts: $(B)/8_cts.odb
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-INPUTS_9_grt   = $(B)/8_cts.odb flow/common/grt.tcl flow/common/report.tcl $(LOAD)
-SETTINGS_9_grt = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+INPUTS_9_grt   = $(B)/8_cts.odb flow/common/grt.tcl flow/common/clock_tune.tcl \
+                 flow/common/clock_procs.tcl flow/common/report.tcl $(LOAD)
+SETTINGS_9_grt = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                 $(EARLY_CLOCK_OFFSET) $(CTS_BALANCE) $(CLOCK_TUNE_TOLERANCE) $(CLOCK_TUNE_ROUNDS) \
+                 $(CLOCK_TUNE_BUFFER) $(BLOCK_DIODES) $(REPAIR_MARGIN) $(EARLY_CLOCK_BUFFER)
 $(B)/9_grt.sig: $(INPUTS_9_grt)
 
 $(B)/9_grt.odb: $(B)/9_grt.sig
 	$(call pnr_stage,9_grt,flow/common/grt.tcl,$(B)/8_cts.odb)
 
-INPUTS_10_route   = $(B)/9_grt.odb flow/common/route.tcl flow/common/report.tcl $(LOAD)
+INPUTS_10_route   = $(B)/9_grt.odb flow/common/route.tcl flow/common/report.tcl \
+                    flow/common/offsets.tcl $(LOAD)
 SETTINGS_10_route = $(ROUTING_LAYERS) $(FILL_CELLS)
 $(B)/10_route.sig: $(INPUTS_10_route)
 
@@ -261,6 +267,22 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 early:
 	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def
 	$(SIGNOFF_RUN) signoff/flk_top.toml --early build/flk_top/7_place.def
+
+# Both levels to GDS, the sign-off of the partition and then of the top,
+# and the project's own checks on their results. Every part runs whatever
+# the others gave, and the target fails if any of them failed.
+signoff: flow
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/flk_stream.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/flk_top.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# Router violations, unrouted nets and routed slack of both levels, against
+# the pending list
+route-check:
+	python3 scripts/check_route.py flk_stream --reports build/flk_stream/reports --pending tb/pending
+	python3 scripts/check_route.py flk_top --reports build/flk_top/reports --pending tb/pending
 
 check:
 	python3 scripts/check_floorplan.py flk_stream

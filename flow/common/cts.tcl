@@ -27,22 +27,19 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# Liberty's fanout limit of 8 binds the leaves too
+# Liberty's fanout limit of 8 binds the leaves too. The clock muxes are
+# not copied, so that each clock keeps one node behind its mux.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS)
+  -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS) -no_gate_clones
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival of a pin's rising clock edge, midway between early and late
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 6 $pin}
-  if {[regexp {\^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
+source flow/common/clock_procs.tcl
 source flow/common/early_clock.tcl
+set database [$block getDataBase]
+if {$::env(CTS_BALANCE) ne ""} {
+  source flow/common/balance.tcl
+}
 global_connect
 
 # Budgets against the built tree, then repair

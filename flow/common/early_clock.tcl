@@ -11,103 +11,6 @@ set offset_target $::env(EARLY_CLOCK_OFFSET)
 set offset_report [open $::env(REPORTS)/[file tail $::env(OUT)].offsets w]
 puts $offset_report [format "%-40s %-6s %-28s %9s %9s %9s" instance pin node register_ns pin_ns offset_ns]
 
-proc is_tree_cell {master} {
-  foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_*lgcp_* sg13g2_mux2_*} {
-    if {[string match $pattern $master]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Nets of a tree, through buffers and clock gates, with the register clock
-# pins that it ends on
-proc tree_walk {root_net skip} {
-  set nets [list $root_net]
-  set sinks {}
-  set index 0
-  while {$index < [llength $nets]} {
-    set net [lindex $nets $index]
-    incr index
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [$inst getName] eq $skip} {
-        continue
-      }
-      set master [$inst getMaster]
-      if {[is_tree_cell [$master getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return [list $nets $sinks]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Clock arrival at a net's driver, and the driver's place
-proc net_arrival {net} {
-  set driver [net_driver $net]
-  if {$driver ne ""} {
-    return [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  }
-  foreach bterm [$net getBTerms] {
-    return [clock_arrival [$bterm getName]]
-  }
-  return ""
-}
-
-proc net_source {net} {
-  set driver [net_driver $net]
-  if {$driver ne ""} {
-    set box [[$driver getInst] getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
-}
-
-proc mean_arrival {sinks} {
-  set total 0.0
-  set count 0
-  foreach sink $sinks {
-    set arrival [clock_arrival $sink]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-# Mean arrival at the macro clock pins
-proc pins_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set arrival [clock_arrival "[lindex $pin 0]/[lindex $pin 1]"]
-    if {$arrival eq ""} {
-      return ""
-    }
-    set total [expr {$total + $arrival}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 # Best node for the early buffer: {net place type arrival}
 # Nodes are ranked by their own arrival, and the ten nearest are timed with
 # the buffer beside the macros and beside the node, in each size.
@@ -197,11 +100,11 @@ dict for {net_name pins} $groups {
       break
     }
     set delay_buffer [odb::dbInst_create $block [$database findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)] \
-      early_clock_root_${index}_$delay]
+      early_clock_${index}_delay_$delay]
     set source [net_source $root]
     $delay_buffer setLocation [expr {int([lindex $source 0])}] [expr {int([lindex $source 1])}]
     $delay_buffer setPlacementStatus PLACED
-    set later [odb::dbNet_create $block early_clock_delayed_${index}_$delay]
+    set later [odb::dbNet_create $block early_clock_${index}_delay_${delay}_net]
     $later setSigType CLOCK
     foreach iterm [$root getITerms] {
       if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$buffer getName]} {

@@ -16,10 +16,42 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 
 global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
+source flow/common/clock_tune.tcl
+
+# Diodes at the partitions' inputs
+# The router's antenna check passes nets into a partition's pins that the
+# sign-off's check fails (ratios up to 326 against 200 at the top), so
+# every such net gets a diode beside the pin.
+if {$::env(BLOCK_DIODES)} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set cell [odb::dbInst_create [ord::get_db_block] $diode block_diode_$count]
+      set box [$iterm getBBox]
+      $cell setLocation [expr {[$box xMin] - 8000}] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect [$iterm getNet]
+      incr count
+    }
+  }
+  puts "grt: $count diodes at partition inputs"
+  global_connect
+  detailed_placement
+}
 
 # Repair on the routes
+# Sign-off's extraction reads capacitance about 10% above the router's, so
+# the electrical repair keeps that margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $::env(REPAIR_MARGIN) -slew_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -20,6 +20,11 @@ if {$::env(IN_DB) eq ""} {
   read_db $::env(IN_DB)
 }
 
+# Settings of the layout tool itself, if it has any
+if {[info exists ::env(PNR_SETUP)] && $::env(PNR_SETUP) ne ""} {
+  source $::env(PNR_SETUP)
+}
+
 # Constraints and wire values
 # Behind the tree, the budgets count from the registers' mean clock arrival
 if {![info exists skip_constraints]} {

@@ -34,7 +34,13 @@ foreach net [[ord::get_db_block] getNets] {
 close $unrouted
 
 # Timing on extracted wires
+# The parasitics are read back from their SPEF, as sign-off reads them:
+# timed straight from the extraction, the clock buffers came out up to
+# 40% faster than from the file.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
 source flow/common/report.tcl
+source flow/common/offsets.tcl
 source flow/common/save.tcl
 write_verilog $::env(OUT).v

@@ -65,15 +65,26 @@ export SETUP_MARGIN   := 0.0
 export CTS_MAX_SKEW       := 0.30
 export CTS_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export EARLY_CLOCK_OFFSET := 1.0
-export EARLY_CLOCK_BUFFER := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export EARLY_CLOCK_BUFFER := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export EARLY_CLOCK_STEP   := 0.2
 export EARLY_CLOCK_TOLERANCE  := 0.05
 export EARLY_CLOCK_ROOT_DELAY := 8
 export EARLY_CLOCK_ROOT_BUFFER := sg13g2_buf_4
 export HOLD_MARGIN        := 0.1
+export CTS_BALANCE        :=
+export BALANCE_TOLERANCE  := 0.05
+export BALANCE_MAX_BUFFERS := 24
+export BALANCE_BUFFER     := sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The offsets and the balance of the tree stage are set again on the global
+# routes, one root buffer at a time
+export CLOCK_TUNE_TOLERANCE := 0.04
+export CLOCK_TUNE_ROUNDS  := 8
+export CLOCK_TUNE_BUFFER  := sg13g2_buf_4
+export BLOCK_DIODES       := 0
+export REPAIR_MARGIN      := 15
 export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
