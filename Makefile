@@ -152,7 +152,8 @@ INPUTS_8_cts   = $(B)/7_place.odb flow/common/cts.tcl flow/common/clock_procs.tc
 SETTINGS_8_cts = $(ROUTING_LAYERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(EARLY_CLOCK_OFFSET) \
                  $(EARLY_CLOCK_BUFFER) $(EARLY_CLOCK_STEP) $(EARLY_CLOCK_TOLERANCE) \
                  $(EARLY_CLOCK_ROOT_DELAY) $(EARLY_CLOCK_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-                 $(CTS_BALANCE) $(BALANCE_TOLERANCE) $(BALANCE_MAX_BUFFERS) $(BALANCE_BUFFER)
+                 $(CTS_BALANCE) $(BALANCE_TOLERANCE) $(BALANCE_MAX_BUFFERS) $(BALANCE_BUFFER) \
+                 $(SCAN_CLOCK_PORTS) $(SCAN_CLOCK_BUFFER)
 $(B)/8_cts.sig: $(INPUTS_8_cts)
 
 $(B)/8_cts.odb: $(B)/8_cts.sig
@@ -167,7 +168,7 @@ INPUTS_9_grt   = $(B)/8_cts.odb flow/common/grt.tcl flow/common/clock_tune.tcl \
                  flow/common/clock_procs.tcl flow/common/report.tcl $(LOAD)
 SETTINGS_9_grt = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                  $(EARLY_CLOCK_OFFSET) $(CTS_BALANCE) $(CLOCK_TUNE_TOLERANCE) $(CLOCK_TUNE_ROUNDS) \
-                 $(CLOCK_TUNE_BUFFER) $(BLOCK_DIODES) $(REPAIR_MARGIN) $(EARLY_CLOCK_BUFFER)
+                 $(CLOCK_TUNE_BUFFER) $(CLOCK_TUNE_BIAS) $(BLOCK_DIODES) $(REPAIR_MARGIN) $(EARLY_CLOCK_BUFFER)
 $(B)/9_grt.sig: $(INPUTS_9_grt)
 
 $(B)/9_grt.odb: $(B)/9_grt.sig
@@ -205,7 +206,12 @@ $(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
 	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
 	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
 
-image: $(B)/7_place.png
+# Picture of the routed level
+$(B)/10_route.png: $(B)/10_route.odb flow/common/image.tcl
+	@IN_DEF=$(B)/10_route.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
+	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/10_route_image.log 2>&1
+
+image: $(B)/7_place.png $(B)/10_route.png
 
 # A trial script on a saved stage, for experiments that are judged and not
 # kept: make LEVEL=... trial SCRIPT=... FROM=8_cts NAME=...

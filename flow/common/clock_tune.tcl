@@ -7,6 +7,8 @@
 # partition's macros), so the offsets of the tree stage and the balance of
 # aclk are set again here on the global routes. Root buffers are added
 # behind a tap or taken out until each figure is within CLOCK_TUNE_TOLERANCE.
+# Where the global routes read an offset nearer its target than the routed
+# layout does, CLOCK_TUNE_BIAS aims the offset that much lower.
 
 source flow/common/clock_procs.tcl
 
@@ -167,7 +169,8 @@ foreach name $early {
   set measure {
     tune_estimate
     lassign [tree_walk $::tune_tap $::tune_name] nets sinks
-    expr {[mean_arrival $sinks] - [pins_arrival $::tune_pins] - $::env(EARLY_CLOCK_OFFSET)}
+    expr {[mean_arrival $sinks] - [pins_arrival $::tune_pins] - $::env(EARLY_CLOCK_OFFSET) \
+      + $::env(CLOCK_TUNE_BIAS)}
   }
   lassign [tune_rounds $name $measure $tap $name $name] changes error
 
@@ -186,7 +189,8 @@ foreach name $early {
   set error $best_error
   puts "clock_tune: $name sized $best, error [format %+.3f $error]"
   puts $tune_report [format "%-28s %-28s %8d %10.3f %10.3f" $name [$tap getName] $changes \
-    [expr {$error + $::env(EARLY_CLOCK_OFFSET)}] $::env(EARLY_CLOCK_OFFSET)]
+    [expr {$error + $::env(EARLY_CLOCK_OFFSET) - $::env(CLOCK_TUNE_BIAS)}] \
+    [expr {$::env(EARLY_CLOCK_OFFSET) - $::env(CLOCK_TUNE_BIAS)}]]
 }
 
 # Balanced clocks

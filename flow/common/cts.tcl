@@ -37,6 +37,26 @@ estimate_parasitics -placement
 source flow/common/clock_procs.tcl
 source flow/common/early_clock.tcl
 set database [$block getDataBase]
+
+# Scan clock to the clock muxes
+# No tree is built on scan_clk, which reaches the four clock muxes as a
+# plain net. Its port buffer is made strong and its net kept from repair,
+# which else strung weak buffers on it and made core_clk 1.2 ns late in
+# shift.
+foreach port $::env(SCAN_CLOCK_PORTS) {
+  set net [$block findNet $port]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [$database findMaster $::env(SCAN_CLOCK_BUFFER)]
+      set out [[$inst findITerm X] getNet]
+      $out setSigType CLOCK
+      set_dont_touch [get_nets [$out getName]]
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
 if {$::env(CTS_BALANCE) ne ""} {
   source flow/common/balance.tcl
 }

@@ -92,6 +92,8 @@ export HOLD_MARGIN        := 0.1
 # in both directions, so the aclk tree is delayed behind its clock mux until
 # its registers meet those registers' mean arrival, in shift as in func
 export CTS_BALANCE        := aclk core_clk u_regs.* u_cmux_aclk.u_cell
+export SCAN_CLOCK_PORTS   := scan_clk
+export SCAN_CLOCK_BUFFER  := sg13g2_buf_16
 export BALANCE_TOLERANCE  := 0.05
 export BALANCE_MAX_BUFFERS := 24
 export BALANCE_BUFFER     := sg13g2_buf_4
@@ -104,6 +106,10 @@ export BALANCE_BUFFER     := sg13g2_buf_4
 export CLOCK_TUNE_TOLERANCE := 0.04
 export CLOCK_TUNE_ROUNDS  := 8
 export CLOCK_TUNE_BUFFER  := sg13g2_buf_4
+# The global routes read the FIFO groups' offsets about 0.1 ns nearer their
+# target than the routed layout (run clock_balance), so the tune aims 0.1 ns
+# under the scheduled 1.0 ns
+export CLOCK_TUNE_BIAS    := 0.10
 export BLOCK_DIODES       := 1
 export REPAIR_MARGIN      := 15
 export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
