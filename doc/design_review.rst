@@ -93,6 +93,11 @@ A1    Medium    The FIFO macros stacked at mid-height around  The two facing pai
                 two, so the top's trial global route          cross a macro and the column is open to       bands and south position).
                 overflowed by 93,221 tracks.                  every partition.
 
+A2    Medium    On the 860 um column, with the FIFO macros    The FIFO macros stand R90 in two columns      Global and detailed route of the
+                at the south end, the top's global route      against the west edge, and the outline        top with no router violation (run
+                stopped: the wires to the southern            follows the partition at 66% and a 1.6:1      fifo_columns) and the floorplan
+                partitions shared a 150 um channel (417%).    die, whose column is 1,358 um wide.           check (columns, west edge).
+
 S1    High      Framelock cannot converge unless the source   A lock window in Bansko-FLK ports and         Run framelock_pin, on both sides
                 is already aligned to within the 1,024-pixel  registers, section 3.4, with the source's     of the limit.
                 buffer, because the buffer moves the output   frame start 128 to 896 pixel times ahead of
@@ -119,3 +124,28 @@ S5    Medium    A reset of core_clk or tx_ls_clk alone        A count-valid flag
                 produces a false Mvid from a sample that      count, and both Mvid ports read 0 until five
                 spans the reset.                              samples after either reset (section 3.6).
 ====  ========  ============================================  ============================================  ==================================
+
+2 Runs that cover the layout findings
+=====================================
+
+The findings that only a routed layout can close are covered by the runs
+below, on the layouts of the RTL-freeze commit named in the README.
+
+====  ==========================================================================
+ID    Run and result
+====  ==========================================================================
+R3    Own check scan_shift (make signoff-checks): every one of the eleven
+      chains of the top with the four partitions in place shifts a pattern
+      through its full length (97 to 4,258 flops) with no wrong or unknown
+      bit, and all 19,883 scan flops lie on a chain.
+R7    Sign-off slack at both levels: hold at every macro input is met in both
+      modes at the slow, typical and fast corners. Own check clock_offsets:
+      every macro clock pin within 100 ps of its scheduled 1.0 ns.
+R8    Own check hold_buffers against 2% of each level's cell area, and
+      sign-off hold on the aclk and core_clk paths of the top in func and
+      shift, after the aclk tree was balanced to the register file's
+      core_clk registers (run clock_balance).
+R9    Sign-off timing in shift at the slow, typical and fast corners at each
+      level, after the scan clock's port buffer was made strong (run
+      clock_balance).
+====  ==========================================================================

@@ -16,7 +16,6 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 
 global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
-source flow/common/clock_tune.tcl
 
 # Diodes at the partitions' inputs
 # The router's antenna check passes nets into a partition's pins that the
@@ -58,8 +57,21 @@ detailed_placement
 check_placement
 
 # Routes again for the moved cells, then diodes
+# The timing repair sizes cells down for area where paths have slack, which
+# left a few long nets over their slew and capacitance limits at sign-off,
+# so the electrical repair runs again on the new routes.
+global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
+estimate_parasitics -global_routing
+repair_design -cap_margin $::env(REPAIR_MARGIN) -slew_margin $::env(REPAIR_MARGIN)
+detailed_placement
 global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement
+global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
+
+# Offsets and balance, last, since the repairs move the trees a little
+source flow/common/clock_tune.tcl
 detailed_placement
 check_placement
 global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
