@@ -421,66 +421,63 @@ dptx_* path has 14.814 - 0.445 - 6.9 = 7.47 ns for the same 1.17 ns.
 
 The floorplan follows the data flow from west to east: link input and top
 logic in a column on the west, the four partitions stacked in the east with
-their pixel pins on the die's east edge. The outline is sized from the
-placed cell area of both levels at the count of the first synthesis
-(sections 7.5 and 11), and it is fixed at RTL freeze. It is derived below.
+their pixel pins on the die's east edge. The partition is sized for 66%
+after routing (section 7.5), the partitions' stack sets the die height,
+and the column takes the width that brings the die to 1.6:1. The outline is
+fixed at RTL freeze (section 7.6) and derived below.
 
 ==================================================  ============  =============
 Item                                                Width (um)    Height (um)
 ==================================================  ============  =============
-Top column                                                860.00       1,863.54
-Channel, column to partitions                              40.00
-Partition                                               2,084.64         430.92
-Four partitions and three channels of 39.90 um                         1,843.38
+Top column                                              1,358.00       2,029.86
+Channel, column to partitions                              39.76
+Partition                                               1,835.52         472.50
+Four partitions and three channels of 39.90 um                         2,009.70
 Strip for the port buffers at the east edge                14.40
 Margins to the north and south edges                                      20.16
-Outline                                                 2,999.04       1,863.54
+Outline                                                 3,247.68       2,029.86
 ==================================================  ============  =============
 
-The outline is 5.59 mm2 with an aspect ratio of 1.61:1, within the 7 mm2
-limit. The partition's width follows from its cell area (section 7.5). Its
-height of 114 rows brings the die nearest 1.6:1 while its east edge still
-holds the 112 pixel and Mvid pins eight tracks apart (section 6.2). The
-column must be at least 751 um wide for the 702.83 um FIFO macros, which
-stand 38.4 um from the west edge with a 10 um halo, and it is widened to
-860 um to hold the top's own cells (section 7.5).
+The outline is 6.59 mm2 with an aspect ratio of 1.600:1, within the 7 mm2
+limit. The partition's core of 123 rows is the height at which its width
+still holds the two line-buffer macros and the input logic beside them, and
+its east edge holds the 112 pixel and Mvid pins well apart (section 6.2).
+The column then takes 1,358 um of the 1.6:1 width. That is more than its
+cells need, but less did not route: on the earlier outline of 2,999.04 x
+1,863.54 um, with a column of 860 um, the top's global route failed with
+vertical demand near twice the column's capacity (run fifo_columns).
 
 The channels are the widest that the track grids allow within 40 um. The
 partitions' origins lie on the 0.48 um and 0.42 um track grids, so that
-their pins lie on the top's tracks, which gives 40.00 um between the column
-and the partitions and 39.90 um between partitions. The channels hold only
-the top's wires, repeaters and clock buffers. The strip at the east edge
-holds the top's buffers of the pixel and Mvid ports, up to five cells a
-row. u_stream0 is the northernmost partition.
-
-The placed top is shown below, with the partitions as blocks and the FIFO
-macros in the column.
-
-.. image:: flk_top_placed.png
-   :width: 100%
+their pins lie on the top's tracks. The channels hold only the top's wires,
+repeaters and clock buffers. The strip at the east edge holds the top's
+buffers of the pixel and Mvid ports, up to five cells a row. u_stream0 is
+the northernmost partition.
 
 7.2 Top column
 --------------
 
-From north to south the column holds the registers, the reference timer,
-the clock muxes and the reset synchronizers under the north pins, then the
-framer beside the rx_symbols pins on the west edge, then the FIFO at the
-south end. The FIFO macros form two pairs, each an R0 macro above an MX
-macro with their pin edges facing across a band of 100 um that holds the
-slices' write data, read capture and tie cells. The pairs stand back to
-back, 20 um apart, so that no macro's pins have to cross another macro.
-The column north of the FIFO is then open from the framer to every
-partition, and the distributor's words reach the four partitions' west
-pins through it and the channels.
+The four FIFO macros stand R90, pins facing east, in two columns of two
+against the west edge, 20 um above the core's south edge and below the
+rx_symbols pins, with a 40 um channel in front of the western column's pins.
+The framer lies beside the rx_symbols pins in the north-west, the register
+file, reference timer, clock muxes and reset synchronizers under the north
+pins, and the distributor and the partitions' port registers east of the
+FIFO along the partitions' west pins. Every partition pin but the pixel and
+Mvid ports lies on the partition's west edge, so no top wire crosses a
+partition.
 
-A first arrangement put the FIFO at mid-height, with both pairs around one
-band of 160 um, so that the distributor would be equally far from the four
-partitions. The outer macros' pins then had to cross the inner macros, and
-the stack cut the column in two: the top's trial global route overflowed by
-93,221 tracks, four fifths of it vertical wiring over the macros. The south
-position brought the overflow to 3,620 (run top_congestion), at the cost of
-a longer path from the distributor to u_stream0, which keeps more than 1 ns
-of setup slack.
+Two earlier arrangements were tried on the 860 um column. Macros lying long
+side across the column at mid-height cut the column in two (93,221 tracks
+of overflow in a trial route), and at the south end they left the wires to
+the two southern partitions a channel of 150 um (the routing step stopped
+with 417% demand there). Turned R90 against the west edge they freed the
+column's full height, and the wider column of the 1.6:1 outline then
+routed (runs top_congestion and fifo_columns). The routed top is shown
+below, with the partitions as blocks and the FIFO macros in the column.
+
+.. image:: flk_top_routed.png
+   :width: 100%
 
 7.3 Partition
 -------------
@@ -494,21 +491,15 @@ edge. The unpacker and its input queue fill the west end beside the input
 pins, and the output stage and the tx_ls_clk logic lie at the east end
 under the odd macro.
 
-The bounds on the banks follow from this data flow and scale with the
-partition's width. The unpacker and its input queue hold 40% of the
-partition's registers (1,349 of 3,341), and by that share about 139,000 um2
-of its placed cells. At 60% they fill the full core height over 547 um,
-which is 26% of the width. The banks' west edges must therefore lie at
-least a quarter of the width from the west edge. The odd bank's east edge
-must lie within 25 um of the east edge, which leaves room for the core
-inset, the bank's halo and a row piece too short to hold cells, so that
-the read data meets the output stage beside the pixel pins. The floorplan
-check holds both bounds.
+The unpacker and its input queue hold 40% of the partition's registers
+(1,349 of 3,341) and fill the full core height at the west end. On the
+1,835.52 um partition the macros leave that part 440 um, 24% of the width,
+and the floorplan check holds the banks' west edges at least 22% of the
+width from the west edge. The odd bank's east edge must lie within 25 um
+of the east edge, so that the read data meets the output stage beside the
+pixel pins. The routed partition is shown below.
 
-The placed partition is shown below, with the even and odd banks along its
-north edge.
-
-.. image:: flk_stream_placed.png
+.. image:: flk_stream_routed.png
    :width: 100%
 
 7.4 Macro positions
@@ -522,63 +513,72 @@ layout, on the placement and track grids.
 =========================  ===========  ==========  ==========
 Macro                      Orientation  x (um)      y (um)
 =========================  ===========  ==========  ==========
-u_stream0 (top)            R0               900.00    1,422.54
-u_stream1 (top)            R0               900.00      951.72
-u_stream2 (top)            R0               900.00      480.90
-u_stream3 (top)            R0               900.00       10.08
-FIFO slice 0 (top)         R0                38.40      644.28
-FIFO slice 1 (top)         MX                38.40      406.98
-FIFO slice 2 (top)         R0                38.40      249.90
-FIFO slice 3 (top)         MX                38.40       12.60
-u_sram_even (partition)    R0               688.80      207.06
-u_sram_odd (partition)     R0             1,379.52      207.06
+u_stream0 (top)            R0             1,397.76    1,547.28
+u_stream1 (top)            R0             1,397.76    1,034.88
+u_stream2 (top)            R0             1,397.76      522.48
+u_stream3 (top)            R0             1,397.76       10.08
+FIFO slice 0 (top)         R90               14.40      746.34
+FIFO slice 1 (top)         R90               14.40       23.52
+FIFO slice 2 (top)         R90              191.52      746.34
+FIFO slice 3 (top)         R90              191.52       23.52
+u_sram_even (partition)    R0               439.68      248.64
+u_sram_odd (partition)     R0             1,130.40      248.64
 =========================  ===========  ==========  ==========
 
-The FIFO group spans y = 13 to 781 um at the south end of the column, with
-its two bands at y = 150 to 250 um and 544 to 644 um. The line-buffer macros span x = 689 to 2,065 um (33% to 99% of the
-partition's width) with 5.23 um between them, and sit flush with the north
-edge of the partition's core, because rows shorter than 14 um between a
-macro and the edge would get no tap cells. The partition's core is inset
-from its outline by 3.78 to 5.28 um, so that its rows and sites lie on the
-placement grid.
+The FIFO group spans x = 14 to 329 um and y = 24 to 1,449 um. The
+line-buffer macros span x = 440 to 1,816 um (24% to 99% of the partition's
+width) with 5.23 um between them, and sit flush with the north edge of the
+partition's core, because rows shorter than 14 um between a macro and the
+edge would get no tap cells. The partition's core is inset from its outline
+by 3.78 to 5.28 um, so that its rows and sites lie on the placement grid.
 
 7.5 Utilization
 ---------------
 
 Utilization is the standard-cell area without fill, tap or decap cells over
 the core area less the macro area. Each partition is sized for 66% after
-routing. The clock tree, the hold buffers and routing repair add 5 to 10%
-of the cell area after placement, so the partition is sized for 60% after
-placement. The floorplan check holds the placed figure within 57% to 63%.
-Above 63%, even 5% of growth passes 66%, and below 57%, even 10% of growth
-leaves the partition more than 5% larger than it needs to be. The
-derivation below starts from the measured placed cell area of a partition.
+routing, from the routed cell area of the first routed partition, as
+derived below.
 
 =================================================  =============
 Item                                               Area (um2)
 =================================================  =============
-Placed cell area, trial placement                        346,100
-Area for standard cells at 60%                           576,800
+Routed cell area, first routed partition                  361,400
+Area for standard cells at 66%                           547,600
 Two 512x32 macros                                        301,300
-Partition core needed                                    878,100
-Partition core, 2,074.56 x 423.36                        878,300
-Area for standard cells                                  577,000
+Partition core needed                                    848,900
+Partition core, 1,825.44 x 464.94 (123 rows)             848,700
 =================================================  =============
 
-The core height is 112 rows of 3.78 um, and its width is 4,322 sites of
-0.48 um. The outline adds the core inset (4.80 um west, 5.28 um east and
-one row north and south). The placement of this outline measured 343,900
-um2 of cells, which is 59.6%, and reaches 62.6% to 65.6% after routing at
-5 to 10% of growth.
+The core width is 3,803 sites of 0.48 um, and the outline adds the core
+inset. The clock trees, hold buffers and repair on the routes add about 2
+points to the placed figure (62.4% placed and 64.6% routed in the run of
+the RTL-freeze commit), so the floorplan check holds the placed figure
+between 60% and 64%. The routed figure lies 1.5 points under the target
+because the repair found less to do on the new outline.
 
-The top has no utilization target, but its column must leave the router
-room for the broadcast to four partitions. The top's own cells took 0.72
-mm2 after placement, of which 0.15 mm2 are buffers, and fill 56% of the
-column's core less the FIFO macros (run top_congestion). Before the placer
-was kept from holding on to its early buffering, the same cells took 0.97
-mm2 and 72%. A column of 780 um beside partitions of 423 um reached 77% in
-a trial placement and overflowed more at global route, so the column stays
-860 um wide.
+The top has no utilization target. Its own cells take 0.73 mm2 after
+routing and fill 27% of its core less the macros. The column's width is set
+by its wires, not by its cells (section 7.1).
+
+7.6 RTL freeze
+--------------
+
+The RTL is frozen at the RTL of commit eef8916, and the freeze is declared
+with the routed outline of this section. The synthesized counts of the
+frozen RTL are given below.
+
+==========================  ============  ============  ============
+Level                       Logic cells   Registers     Macros
+==========================  ============  ============  ============
+flk_stream (each of four)         14,458         3,341             2
+flk_top (own cells)               23,434         6,549   4 and 4 partitions
+Total                             81,266        19,913            12
+==========================  ============  ============  ============
+
+The block holds 81,266 logic cells against the 130,000 of the first
+estimate, which section 11 explains. Later RTL changes need a reason from a
+report, a review finding or a failing test, named in the commit.
 
 8 Clock structure and offsets
 =============================
