@@ -143,3 +143,22 @@ reason = "Gray-coded pixel count and phase counters into tx_ls_clk"
 scheme = "synchroniser"
 from   = ["u_output_stage.count_valid_q"]
 reason = "count-valid level, which shows a core reset in the tx_ls_clk domain"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "flk_regenerator"
+text   = ["if (lock_count_q != 2'(LOCK_FRAMES)) begin"]
+reason = "the count reaches LOCK_FRAMES only together with locked, and a locked frame within the lock tolerance is also within the hold bound, so it takes the branch before this one"
+
+[[coverage.exclude]]
+module = "flk_reset_sync"
+text   = ["scan_mode ? rst_n"]
+reason = "scan_mode is held low in every functional run, and the scan shift simulation drives the bypass"
+
+[[coverage.exclude]]
+module = "flk_stream"
+text   = ["scan_mode ? core_rst_n"]
+reason = "scan_mode is held low in every functional run, and the scan shift simulation drives the bypass"
