@@ -60,23 +60,34 @@ partitions, which the sign-off's check fails.
 4 Result
 ========
 
-The figures before and after are given below. The flow's own routed timing
-is at the slow corner; the sign-off figures are for the modes and corners
-named.
+The figures before and after are given below, the after column from the
+flow at commit db9bdea and the sign-off at commit 4a9b9ca. The flow's own
+routed timing is at the slow corner.
 
 ==========================================  ===============  ===============
 Figure                                      Before           After
 ==========================================  ===============  ===============
-Top hold, flow, slow                        -0.387 ns        +0.113 ns
-Top hold, sign-off shift, slow              -0.698 ns        see README
-Top antenna nets, sign-off                  13               see README
-aclk mean against u_regs core_clk (grt)     -1.69 ns         +0.04 ns
-Line-buffer offset, flow routed             1.21 ns          0.935 to 0.947 ns
-FIFO B_CLK offset, flow routed              1.20 to 1.22 ns  1.057 to 1.074 ns
-FIFO A_CLK offset, flow routed              1.10 to 1.13 ns  1.104 to 1.124 ns
+Top hold, flow, slow                        -0.387 ns        +0.144 ns
+Top hold, sign-off shift, slow              -0.698 ns        +0.210 ns
+Top hold, sign-off func, fast               n/a              +0.007 ns
+Top antenna nets, sign-off                  13               0
+Top slew and capacitance pins, sign-off     2 and 2          0 and 0
+Line-buffer offset, flow routed             1.21 ns          0.941 to 0.953 ns
+FIFO A_CLK offset, flow routed              1.10 to 1.13 ns  0.957 to 0.959 ns
+FIFO B_CLK offset, flow routed              1.20 to 1.22 ns  1.294 to 1.296 ns
 ==========================================  ===============  ===============
 
-The FIFO's A_CLK offset stays 4 to 24 ps beyond its 100 ps tolerance in the
-flow's routed timing: a root buffer is about 0.12 ns, the early buffer's
-sizes move it by less than that, and the global routes read the group 0.05
-ns nearer its target than the routed layout does.
+Two steps were added on the way, each for a sign-off failure of its own:
+the scan clock's port buffer is made strong and kept from repair (shift
+hold of -0.327 ns, core_clk 1.2 ns late behind weak buffers), and the
+electrical repair runs again after the timing repair (two pins over their
+slew limit and one over its capacitance limit). The early buffer stays at
+sg13g2_buf_4 or larger, since sg13g2_buf_2 left the FIFO's B_CLK pins at
+0.695 ns of slew.
+
+The FIFO's B_CLK offset is still outside its tolerance. The tune reads the
+top's core_clk tree on global routes about 0.3 ns off its routed delay,
+more than the 0.1 ns bias that the top's settings allow for, and the
+figure moved between 1.0 and 1.3 ns from run to run as the repairs changed
+the tree. A tune of the root buffers on the routed layout, by ECO with the
+parasitics read from SPEF, is the fix still to write.

@@ -23,3 +23,7 @@ timer-mean-period,eef8916,flk_stream place,-0.060,-0.268,-,-,-,344180.8,14458
 timer-mean-period,eef8916,flk_top place,0.765,0.000,-,5996,-,761957.3,23434
 fifo-columns,513534d,flk_stream route,1.042,0.000,0.104,0,0,356326.4,-
 fifo-columns,513534d,flk_top route,1.082,0.000,0.090,0,0,974414.4,-
+clock-balance,db9bdea,flk_stream route,0.379,0.000,0.132,0,0,353566.7,-
+clock-balance,db9bdea,flk_top route,1.169,0.000,0.144,0,0,729178.3,-
+first-signoff,4a9b9ca,flk_stream signoff,0.680,0.000,0.040,0,0,353566.7,14458
+first-signoff,4a9b9ca,flk_top signoff,1.366,0.000,0.007,0,0,729178.3,23434
