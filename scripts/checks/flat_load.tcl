@@ -49,6 +49,13 @@ if {$tree_built} {
 }
 
 # Constraints, with the partition's own exceptions in each copy
+# Parasitics ahead of the constraints, whose port budgets count from the
+# registers' mean clock arrival and need the extracted wires to find it
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+}
+
 set ::clock_tree_built $tree_built
 read_sdc $::env(FLAT_SDC)
 foreach sdc $::env(FLAT_BLOCK_SDC) {
@@ -63,10 +70,6 @@ if {$tree_built} {
 }
 
 # Parasitics
-read_spef $::env(FLAT_TOP_SPEF)
-foreach instance $instances {
-  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
-}
 
 # Register clock pins and their arrivals
 # An arrival is taken midway between early and late, where the symmetric
