@@ -22,7 +22,7 @@ the flow took 46 s with six threads a run, and the whole of ``.ci/run`` took
 ========
 
 The worst setup slack of each clock and of the recovery checks after
-placement is given below. No end misses at either level, so the milestone's
+placement is given below. No end misses at either level, so the placement's
 target (within about 5% of each period) is met and no failing path is
 listed.
 
