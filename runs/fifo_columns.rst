@@ -53,17 +53,17 @@ holds the new arrangement.
 The routed figures of both levels at commit 513534d, from the flow's own
 slow-corner timing on extracted wires, are given below.
 
-======================  ===============  ===============
-Figure                  flk_stream       flk_top
-======================  ===============  ===============
-Die (um)                1835.52 x 472.50  3247.68 x 2029.86
-Placed utilization (%)  62.91            27.19
-Routed utilization (%)  65.09            36.06
-core_clk setup (ns)     +1.042           +1.082
-Worst hold (ns)         +0.104           +0.090
-Router violations       0                0
-Antenna violations      0                0
-======================  ===============  ===============
+======================  =================  =================
+Figure                  flk_stream         flk_top
+======================  =================  =================
+Die (um)                1835.52 x 472.50   3247.68 x 2029.86
+Placed utilization (%)  62.91              27.19
+Routed utilization (%)  65.09              36.06
+core_clk setup (ns)     +1.042             +1.082
+Worst hold (ns)         +0.104             +0.090
+Router violations       0                  0
+Antenna violations      0                  0
+======================  =================  =================
 
 Global routing of the top now finishes, with 4,718 gcell edges over the
 adjusted capacity, all with free tracks. Its repair on the global routes
