@@ -429,9 +429,9 @@ fixed at RTL freeze (section 7.6) and derived below.
 ==================================================  ============  =============
 Item                                                Width (um)    Height (um)
 ==================================================  ============  =============
-Top column                                              1,358.00       2,029.86
-Channel, column to partitions                              39.76
-Partition                                               1,835.52         472.50
+Top column                                              1,380.00       2,029.86
+Channel, column to partitions                              39.84
+Partition                                               1,813.44         472.50
 Four partitions and three channels of 39.90 um                         2,009.70
 Strip for the port buffers at the east edge                14.40
 Margins to the north and south edges                                      20.16
@@ -442,7 +442,7 @@ The outline is 6.59 mm2 with an aspect ratio of 1.600:1, within the 7 mm2
 limit. The partition's core of 123 rows is the height at which its width
 still holds the two line-buffer macros and the input logic beside them, and
 its east edge holds the 112 pixel and Mvid pins well apart (section 6.2).
-The column then takes 1,358 um of the 1.6:1 width. That is more than its
+The column then takes 1,380 um of the 1.6:1 width. That is more than its
 cells need, but less did not route: on the earlier outline of 2,999.04 x
 1,863.54 um, with a column of 860 um, the top's global route failed with
 vertical demand near twice the column's capacity (run fifo_columns).
@@ -493,7 +493,7 @@ under the odd macro.
 
 The unpacker and its input queue hold 40% of the partition's registers
 (1,349 of 3,341) and fill the full core height at the west end. On the
-1,835.52 um partition the macros leave that part 440 um, 24% of the width,
+1,813.44 um partition the macros leave that part 418 um, 23% of the width,
 and the floorplan check holds the banks' west edges at least 22% of the
 width from the west edge. The odd bank's east edge must lie within 25 um
 of the east edge, so that the read data meets the output stage beside the
@@ -513,20 +513,20 @@ layout, on the placement and track grids.
 =========================  ===========  ==========  ==========
 Macro                      Orientation  x (um)      y (um)
 =========================  ===========  ==========  ==========
-u_stream0 (top)            R0             1,397.76    1,547.28
-u_stream1 (top)            R0             1,397.76    1,034.88
-u_stream2 (top)            R0             1,397.76      522.48
-u_stream3 (top)            R0             1,397.76       10.08
+u_stream0 (top)            R0             1,419.84    1,547.28
+u_stream1 (top)            R0             1,419.84    1,034.88
+u_stream2 (top)            R0             1,419.84      522.48
+u_stream3 (top)            R0             1,419.84       10.08
 FIFO slice 0 (top)         R90               14.40      746.34
 FIFO slice 1 (top)         R90               14.40       23.52
 FIFO slice 2 (top)         R90              191.52      746.34
 FIFO slice 3 (top)         R90              191.52       23.52
-u_sram_even (partition)    R0               439.68      248.64
-u_sram_odd (partition)     R0             1,130.40      248.64
+u_sram_even (partition)    R0               417.60      248.64
+u_sram_odd (partition)     R0             1,108.32      248.64
 =========================  ===========  ==========  ==========
 
 The FIFO group spans x = 14 to 329 um and y = 24 to 1,449 um. The
-line-buffer macros span x = 440 to 1,816 um (24% to 99% of the partition's
+line-buffer macros span x = 418 to 1,794 um (23% to 99% of the partition's
 width) with 5.23 um between them, and sit flush with the north edge of the
 partition's core, because rows shorter than 14 um between a macro and the
 edge would get no tap cells. The partition's core is inset from its outline
@@ -537,25 +537,28 @@ by 3.78 to 5.28 um, so that its rows and sites lie on the placement grid.
 
 Utilization is the standard-cell area without fill, tap or decap cells over
 the core area less the macro area. Each partition is sized for 66% after
-routing, from the routed cell area of the first routed partition, as
-derived below.
+routing, from the routed cell area of the frozen RTL in the first whole
+sign-off (commit 4a9b9ca), as derived below.
 
 =================================================  =============
 Item                                               Area (um2)
 =================================================  =============
-Routed cell area, first routed partition                  361,400
-Area for standard cells at 66%                           547,600
+Routed cell area, frozen RTL                              353,600
+Area for standard cells at 65.8%                         537,300
 Two 512x32 macros                                        301,300
-Partition core needed                                    848,900
-Partition core, 1,825.44 x 464.94 (123 rows)             848,700
+Partition core needed                                    838,600
+Partition core, 1,803.36 x 464.94 (123 rows)             838,500
 =================================================  =============
 
-The core width is 3,803 sites of 0.48 um, and the outline adds the core
-inset. The clock trees, hold buffers and repair on the routes add about 2
-points to the placed figure (62.4% placed and 64.6% routed in the run of
-the RTL-freeze commit), so the floorplan check holds the placed figure
-between 60% and 64%. The routed figure lies 1.5 points under the target
-because the repair found less to do on the new outline.
+The first outline, sized from an earlier routed partition, left the frozen
+RTL at 64.6% after routing. The core now keeps its 123 rows and is 3,757
+sites of 0.48 um wide, 22 um narrower, and the outline adds the core
+inset. The aim of 65.8% leaves 0.2 points for the repair, whose cell area
+moves by about 0.3% between layouts. The top's column takes the 22 um, so
+the die keeps its size and aspect ratio. The clock trees, hold buffers and
+repair on the routes add about 2 points to the placed figure (63.5% placed
+and 65.7% routed on the new outline), so the floorplan check holds the
+placed figure between 60% and 64%.
 
 The top has no utilization target. Its own cells take 0.73 mm2 after
 routing and fill 27% of its core less the macros. The column's width is set

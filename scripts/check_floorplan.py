@@ -24,7 +24,7 @@ import outline
 # east. Sizes come from the outline of both levels.
 #
 # The partition is sized for 66% after routing. The tree, hold buffers and
-# routing repair took it from 62.9% placed to 65.1% routed, so a placement
+# routing repair took it from 63.5% placed to 65.7% routed, so a placement
 # between 60% and 64% lands near the target.
 TARGETS = {
     "flk_stream": {
@@ -63,7 +63,7 @@ OUTLINE = {"aspect": (1.52, 1.68), "area_max_mm2": 7.0}
 
 # The unpacker and its input queue hold about 40% of the partition's
 # registers and fill the full height of the west part beside the input
-# pins. On the 1835.52 um partition the banks leave that part 440 um, 24%
+# pins. On the 1813.44 um partition the banks leave that part 418 um, 23%
 # of the width, and the check allows down to 22%. The odd bank keeps only
 # the core inset, its halo and a row piece too short for cells from the
 # east edge, so that the read data meets the output stage beside the pixel

@@ -21,8 +21,8 @@ TRACK = 0.42
 # wires need (plan, section 7). The east strip holds the top's pixel and
 # Mvid port buffers, and the edge margins put the partitions on the track
 # grid.
-STREAM_SIZE = (1835.52, 472.50)
-COLUMN_WIDTH = 1358.00
+STREAM_SIZE = (1813.44, 472.50)
+COLUMN_WIDTH = 1380.00
 CHANNEL = 40.0
 EAST_STRIP = 14.40
 EDGE_MARGIN = 10.08
