@@ -63,11 +63,11 @@ set tx        [at_mean_arrival scan_clk_tx]
 set_output_delay {*}$tx   -max  6.9 [get_ports dptx_*]
 set_output_delay {*}$tx   -min  0.0 [get_ports dptx_*]
 
-# tx_rst_n stays asynchronous in shift, where the synchronizer's bypass
-# takes it to every tx flop. The tester moves it only between shift cycles,
-# so it is bounded to half the shift period.
-set_max_delay 25.0 -ignore_clock_latency -from [get_ports tx_rst_n]
-set_false_path -hold -from [get_ports tx_rst_n]
+# The top passes its tx_rst_n port to this pin through the synchronizer's
+# bypass in shift, and the tester holds that port inactive through shift,
+# so the pin is a constant here. Its recovery and removal are checked in
+# func.
+set_case_analysis 1 [get_ports tx_rst_n]
 
 # ----------------------------------------------------------------------------
 # Scan ports

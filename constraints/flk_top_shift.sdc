@@ -73,12 +73,10 @@ set_output_delay {*}$tx   -min  0.0 [get_ports dptx*]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The resets stay asynchronous in shift, where the synchronizers' bypass
-# takes them through the whole reset tree to every flop. The tester moves
-# them only between shift cycles, so they are bounded to half the shift
-# period and their hold is not checked.
-set_max_delay 25.0 -ignore_clock_latency -from [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
+# The tester holds every reset port inactive through shift, as the
+# integration notes ask, so the resets are constants here. Their recovery
+# and removal are checked in func, where they are asynchronous inputs.
+set_case_analysis 1 [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
 
 # master_vsync still enters its two-flop synchronizer, bounded as in func.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports master_vsync]
