@@ -9,6 +9,7 @@ B       := build/$(LEVEL)
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 include scripts/checks/checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -18,7 +19,10 @@ export TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export STD_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export PLACE_SITE   := CoreSite
 
-STD_LIB_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells' Liberty is the platform's copy, which sign-off times with. The
+# kit's later revision has other delay tables, which put hold at the link
+# inputs 31 ps apart from sign-off's.
+STD_LIB_DIR         := $(PLATFORM_DIR)/lib
 SRAM_DIR            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export STD_LIB_SLOW := $(STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 export STD_LIB_FAST := $(STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -30,6 +34,7 @@ SRAM_LIBS_FAST      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32
 SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/$(m).lef)
 BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_slow.lib)
+BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_fast.lib)
 
 export MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 export LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
@@ -45,11 +50,12 @@ PYTHON_EXE      ?= python3
 export FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
 RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX)))
 
-# pnr_stage STAGE SCRIPT INPUT_DB
+# pnr_stage STAGE SCRIPT INPUT_DB [SETTINGS]
 define pnr_stage
 	@echo "== $(LEVEL) $(1)"
 	@mkdir -p $(B)/logs $(B)/reports
-	@IN_DB=$(3) OUT=$(B)/$(1) REPORTS=$(B)/reports NETLIST=$(B)/1_synth.v \
+	@$(4) IN_DB=$(3) IN_SPEF=$(3:.odb=.spef) IN_DRC=$(B)/reports/$(notdir $(3:.odb=_drc.rpt)) \
+	  OUT=$(B)/$(1) REPORTS=$(B)/reports NETLIST=$(B)/1_synth.v \
 	  $(PNR_RUN) $(2) > $(B)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(B)/logs/$(1).log; echo "== $(LEVEL) $(1) failed, see $(B)/logs/$(1).log"; exit 1; }
 endef
@@ -174,7 +180,7 @@ $(B)/9_grt.sig: $(INPUTS_9_grt)
 $(B)/9_grt.odb: $(B)/9_grt.sig
 	$(call pnr_stage,9_grt,flow/common/grt.tcl,$(B)/8_cts.odb)
 
-INPUTS_10_route   = $(B)/9_grt.odb flow/common/route.tcl flow/common/report.tcl \
+INPUTS_10_route   = $(B)/9_grt.odb flow/common/route.tcl flow/common/report.tcl flow/common/unrouted.tcl \
                     flow/common/offsets.tcl $(LOAD)
 SETTINGS_10_route = $(ROUTING_LAYERS) $(FILL_CELLS)
 $(B)/10_route.sig: $(INPUTS_10_route)
@@ -182,22 +188,43 @@ $(B)/10_route.sig: $(INPUTS_10_route)
 $(B)/10_route.odb: $(B)/10_route.sig
 	$(call pnr_stage,10_route,flow/common/route.tcl,$(B)/9_grt.odb)
 
+# Routed ECO: the clock offsets retuned, hold repaired at the fast corner,
+# each with an incremental route, and the reports at the slow corner
+ECO_SCRIPTS     = flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_final.tcl \
+                  flow/common/eco_route.tcl flow/common/clock_procs.tcl flow/common/report.tcl \
+                  flow/common/offsets.tcl flow/common/unrouted.tcl
+INPUTS_11_eco   = $(B)/10_route.odb $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) \
+                  $(BLOCK_LIBS_FAST)
+SETTINGS_11_eco = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(EARLY_CLOCK_OFFSET) \
+                  $(EARLY_CLOCK_BUFFER) $(ECO_TOLERANCE) $(ECO_AIM) $(ECO_ROUNDS) $(ECO_MAX_LAGS) \
+                  $(ECO_LAG_BUFFER) $(ECO_LAG_SIZES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
+                  $(ECO_HOLD_ROUNDS)
+$(B)/11_eco.sig: $(INPUTS_11_eco)
+
+$(B)/11_eco.odb: $(B)/11_eco.sig
+	@rm -f $(B)/11_eco*.spef $(B)/reports/11_eco*_drc.rpt
+	$(call pnr_stage,11_eco_clock,flow/common/eco.tcl,$(B)/10_route.odb)
+	$(call pnr_stage,11_eco_hold,flow/common/eco_hold.tcl,$(B)/11_eco_clock.odb,\
+	  LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
+	$(call pnr_stage,11_eco,flow/common/eco_final.tcl,$(B)/11_eco_hold.odb)
+
 grt: $(B)/9_grt.odb
 route: $(B)/10_route.odb
+eco: $(B)/11_eco.odb
 
 # GDS of the routed level, with the cells', macros' and partitions' layouts
 GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
 GDS_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(m).gds) \
             $(foreach m,$(BLOCKS),build/$(m)/$(m).gds)
-INPUTS_11_gds = $(B)/10_route.odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
-$(B)/11_gds.sig: $(INPUTS_11_gds)
+INPUTS_12_gds = $(B)/11_eco.odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
+$(B)/12_gds.sig: $(INPUTS_12_gds)
 
-$(B)/$(TOP).gds: $(B)/11_gds.sig
-	@echo "== $(LEVEL) 11_gds"
-	@$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/10_route.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
-	  --lef $(GDS_LEFS) --gds $(GDS_GDS) --top $(TOP) -o $@ > $(B)/logs/11_gds.log 2>&1 \
-	  || { tail -20 $(B)/logs/11_gds.log; exit 1; }
+$(B)/$(TOP).gds: $(B)/12_gds.sig
+	@echo "== $(LEVEL) 12_gds"
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/11_eco.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_GDS) --top $(TOP) -o $@ > $(B)/logs/12_gds.log 2>&1 \
+	  || { tail -20 $(B)/logs/12_gds.log; exit 1; }
 
 gds: $(B)/$(TOP).gds
 
@@ -207,11 +234,11 @@ $(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
 	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
 
 # Picture of the routed level
-$(B)/10_route.png: $(B)/10_route.odb flow/common/image.tcl
-	@IN_DEF=$(B)/10_route.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
-	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/10_route_image.log 2>&1
+$(B)/11_eco.png: $(B)/11_eco.odb flow/common/image.tcl
+	@IN_DEF=$(B)/11_eco.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
+	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/11_eco_image.log 2>&1
 
-image: $(B)/7_place.png $(B)/10_route.png
+image: $(B)/7_place.png $(B)/11_eco.png
 
 # A trial script on a saved stage, for experiments that are judged and not
 # kept: make LEVEL=... trial SCRIPT=... FROM=8_cts NAME=...
@@ -229,22 +256,22 @@ route-trial: $(B)/7_place.odb
 # Each corner's timing view is written in a session of its own, because one
 # session with both corners gives every view the slow clock-to-output. The
 # constraints are read without their driving cells, which the top provides.
-INPUTS_12_abstract = $(B)/10_route.odb flow/common/abstract.tcl $(LOAD) \
+INPUTS_13_abstract = $(B)/11_eco.odb flow/common/abstract.tcl $(LOAD) \
                     $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
-$(B)/12_abstract.sig: $(INPUTS_12_abstract)
+$(B)/13_abstract.sig: $(INPUTS_13_abstract)
 
-$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib &: $(B)/12_abstract.sig
-	@mkdir -p $(B)/12_abstract_sdc
-	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/12_abstract_sdc/$$(basename $$sdc); done
+$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib &: $(B)/13_abstract.sig
+	@mkdir -p $(B)/13_abstract_sdc
+	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/13_abstract_sdc/$$(basename $$sdc); done
 	@$(MAKE) --no-print-directory abstract-corner CORNER=slow \
-	  FLOW_SDC=$(B)/12_abstract_sdc/$(notdir $(FLOW_SDC))
+	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC))
 	@$(MAKE) --no-print-directory abstract-corner CORNER=typ \
-	  FLOW_SDC=$(B)/12_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
+	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
 	@$(MAKE) --no-print-directory abstract-corner CORNER=fast \
-	  FLOW_SDC=$(B)/12_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
+	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
 
 abstract-corner:
-	$(call pnr_stage,12_abstract_$(CORNER),flow/common/abstract.tcl,$(B)/10_route.odb)
+	$(call pnr_stage,13_abstract_$(CORNER),flow/common/abstract.tcl,$(B)/11_eco.odb)
 
 abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds
 

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--reports", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--stage", default="11_eco", help="stage whose reports are read")
     args = parser.parse_args()
     reports = Path(args.reports)
     pending = pending_rows(args.pending)
@@ -54,16 +55,16 @@ def main():
             print(f"FAIL  {row}: {text}")
             failed += 1
 
-    drc = (reports / "10_route_drc.rpt").read_text()
+    drc = (reports / f"{args.stage}_drc.rpt").read_text()
     markers = len(re.findall(r"^\s*violation type", drc, re.MULTILINE))
     if drc.strip() and not markers:
-        raise SystemExit(f"check_route: {reports / '10_route_drc.rpt'} has text but no marker it can read")
+        raise SystemExit(f"check_route: {reports / (args.stage + '_drc.rpt')} has text but no marker it can read")
     item("drc", markers == 0, f"{markers} router violations")
 
-    unrouted = [n for n in (reports / "10_route.unrouted").read_text().splitlines() if n.strip()]
+    unrouted = [n for n in (reports / f"{args.stage}.unrouted").read_text().splitlines() if n.strip()]
     item("unrouted", not unrouted, f"{len(unrouted)} unrouted nets {unrouted[:3]}")
 
-    for clock, setup, hold in read_timing(reports / "10_route.timing"):
+    for clock, setup, hold in read_timing(reports / f"{args.stage}.timing"):
         item(f"setup:{clock}", setup >= 0.0, f"worst setup slack {setup:.3f} ns")
         item(f"hold:{clock}", hold >= 0.0, f"worst hold slack {hold:.3f} ns")
 

@@ -10,7 +10,7 @@ layout = "build/flk_stream"
 
 [files]
 synth = "$layout/1_synth.v"
-def   = "$layout/10_route.def"
+def   = "$layout/11_eco.def"
 gds   = "$layout/flk_stream.gds"
 
 # ----------------------------------------------------------------------------

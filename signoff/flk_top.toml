@@ -11,7 +11,7 @@ stream = "build/flk_stream"
 
 [files]
 synth = "$layout/1_synth.v"
-def   = "$layout/10_route.def"
+def   = "$layout/11_eco.def"
 gds   = "$layout/flk_top.gds"
 
 # ----------------------------------------------------------------------------

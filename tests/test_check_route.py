@@ -34,7 +34,7 @@ def test_faults_fail_and_pending_rows_stay_open():
 
 
 def test_missing_report_fails(tmp_path):
-    (tmp_path / "10_route_drc.rpt").write_text("")
+    (tmp_path / "11_eco_drc.rpt").write_text("")
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_route.py"), "flk_test",
          "--reports", str(tmp_path), "--pending", str(CASES / "pending")],
@@ -43,9 +43,9 @@ def test_missing_report_fails(tmp_path):
 
 
 def test_unread_drc_text_fails(tmp_path):
-    for name in ("10_route.timing", "10_route.unrouted"):
+    for name in ("11_eco.timing", "11_eco.unrouted"):
         (tmp_path / name).write_text((CASES / "clean" / name).read_text())
-    (tmp_path / "10_route_drc.rpt").write_text("something the router never writes\n")
+    (tmp_path / "11_eco_drc.rpt").write_text("something the router never writes\n")
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_route.py"), "flk_test",
          "--reports", str(tmp_path), "--pending", str(CASES / "pending")],

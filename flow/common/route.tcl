@@ -18,20 +18,7 @@ global_route -congestion_report_file $::env(REPORTS)/10_route_congestion.rpt
 detailed_route -output_drc $::env(REPORTS)/10_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS)/10_route_antenna.rpt
 
-# Signal nets with pins but no wire
-set unrouted [open $::env(REPORTS)/10_route.unrouted w]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    puts $unrouted [$net getName]
-  }
-}
-close $unrouted
+source flow/common/unrouted.tcl
 
 # Timing on extracted wires
 # The parasitics are read back from their SPEF, as sign-off reads them:

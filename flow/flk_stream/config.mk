@@ -91,3 +91,19 @@ export BLOCK_DIODES       := 0
 export REPAIR_MARGIN      := 15
 export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Routed ECO of the clock offsets
+# Each early group within ECO_TOLERANCE of its offset on the extracted
+# wires, aimed within ECO_AIM, in at most ECO_ROUNDS routes
+export ECO_TOLERANCE      := 0.04
+export ECO_AIM            := 0.02
+export ECO_ROUNDS         := 2
+export ECO_MAX_LAGS       := 8
+export ECO_LAG_BUFFER     := sg13g2_buf_4
+export ECO_LAG_SIZES      := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# Hold at the fast corner on the extracted wires
+# The sign-off's fast-corner extraction reads hold at the ports about 20 ps
+# under the layout's own, which the margin covers.
+export ECO_HOLD_MARGIN    := 0.06
+export ECO_HOLD_BUFFER    := sg13g2_buf_2
+export ECO_HOLD_ROUNDS    := 3

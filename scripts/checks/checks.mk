@@ -30,10 +30,11 @@ KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LEF       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_FIFO      := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LINE      := RM_IHPSG13_2P_512x32_c2_bm_bist
-CHECK_LIBS_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+CELL_LIB_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_LIBS_SLOW := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_FIFO)_slow_1p08V_125C.lib \
                    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_LINE)_slow_1p08V_125C.lib
-CHECK_LIBS_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+CHECK_LIBS_FAST := $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_FIFO)_fast_1p32V_m55C.lib \
                    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_LINE)_fast_1p32V_m55C.lib
 CHECK_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \

@@ -1,0 +1,225 @@
+# ============================================================================
+# eco.tcl : clock offsets retuned on the routed layout
+# ============================================================================
+
+# The offsets are set on global routes, which read the top's long clock
+# wires about 0.3 ns off their routed delay. Here each early group is
+# measured on the extracted wires, and lag buffers ahead of its early
+# buffer are added or taken out. A change is judged by the placement
+# estimate of what it adds, counted from the routed figure, and each round
+# is routed, extracted and measured again.
+
+set ::clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/clock_procs.tcl
+source flow/common/eco_route.tcl
+
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set database [$block getDataBase]
+set stage [file tail $::env(OUT)]
+set tolerance $::env(ECO_TOLERANCE)
+read_spef $::env(IN_SPEF)
+
+# Early groups
+# Each is the early buffer, the tap it hangs on and the macro pins it drives
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^early_clock_buffer_[0-9]+$} [$inst getName]]} {
+    lappend groups [$inst getName]
+  }
+}
+set groups [lsort $groups]
+
+proc group_pins {name} {
+  global block
+  set pins {}
+  foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Tap of a group: the net ahead of its lag buffers, those of the global
+# route's tune included, or of the early buffer
+proc group_tap {name} {
+  global block
+  set inst [$block findInst $name]
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match ${name}_* [[$driver getInst] getName]]} {
+      return $net
+    }
+    set inst [$driver getInst]
+  }
+}
+
+proc group_error {name} {
+  set tap [group_tap $name]
+  lassign [tree_walk $tap $name] nets sinks
+  expr {[mean_arrival $sinks] - [pins_arrival [group_pins $name]] - $::env(EARLY_CLOCK_OFFSET)}
+}
+
+proc group_lags {name} {
+  global block
+  set lags {}
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_eco_lag_* [$inst getName]]} {
+      lappend lags [$inst getName]
+    }
+  }
+  return [lsort -dictionary $lags]
+}
+
+# One lag buffer more, straight ahead of the early buffer
+proc lag_add {name} {
+  global block database
+  set early [$block findInst $name]
+  set input [[$early findITerm A] getNet]
+  set index [llength [group_lags $name]]
+  while {[$block findInst ${name}_eco_lag_$index] ne "NULL"} {
+    incr index
+  }
+  set lag [odb::dbInst_create $block [$database findMaster $::env(ECO_LAG_BUFFER)] ${name}_eco_lag_$index]
+  set box [$early getBBox]
+  $lag setLocation [$box xMin] [$box yMin]
+  $lag setPlacementStatus PLACED
+  set later [odb::dbNet_create $block ${name}_eco_lag_${index}_net]
+  $later setSigType CLOCK
+  [$lag findITerm A] connect $input
+  [$lag findITerm X] connect $later
+  [$early findITerm A] connect $later
+  return $lag
+}
+
+# The lag buffer next to the early buffer taken out
+proc lag_remove {name} {
+  global block
+  set early [$block findInst $name]
+  set later [[$early findITerm A] getNet]
+  set driver [net_driver $later]
+  if {$driver eq "" || ![string match ${name}_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set lag [$driver getInst]
+  set input [[$lag findITerm A] getNet]
+  [$early findITerm A] connect $input
+  odb::dbInst_destroy $lag
+  odb::dbNet_destroy $later
+  return 1
+}
+
+# Placement estimate of a group's error, counted from its routed figure
+proc model_error {name} {
+  estimate_parasitics -placement
+  expr {[group_error $name] + [dict get $::eco_bias $name]}
+}
+
+# Steps of one lag buffer until the error changes sign or grows; the last
+# lag buffer is then sized for the finer step
+proc tune_group {name} {
+  set error [model_error $name]
+  set changes 0
+  for {set round 0} {$round < $::env(ECO_MAX_LAGS)} {incr round} {
+    if {abs($error) <= $::env(ECO_AIM)} {
+      break
+    }
+    if {$error > 0} {
+      lag_add $name
+      set undo lag_remove
+    } elseif {[lag_remove $name]} {
+      set undo lag_add
+    } else {
+      break
+    }
+    set last $error
+    set error [model_error $name]
+    incr changes
+    if {abs($error) > abs($last)} {
+      $undo $name
+      incr changes -1
+      set error [model_error $name]
+      break
+    }
+    if {($error < 0) != ($last < 0)} {
+      break
+    }
+  }
+
+  # Finer steps: the size of the early buffer and of the last lag buffer
+  global block database
+  set sizes [list $name $::env(EARLY_CLOCK_BUFFER)]
+  foreach lag [lrange [group_lags $name] end end] {
+    lappend sizes $lag $::env(ECO_LAG_SIZES)
+  }
+  foreach {inst types} $sizes {
+    set cell [$block findInst $inst]
+    set best [[$cell getMaster] getName]
+    set best_error $error
+    foreach type $types {
+      $cell swapMaster [$database findMaster $type]
+      set trial [model_error $name]
+      if {abs($trial) < abs($best_error)} {
+        set best $type
+        set best_error $trial
+      }
+    }
+    $cell swapMaster [$database findMaster $best]
+    set error $best_error
+  }
+  return [list $changes $error]
+}
+
+# Rounds of tune, route and extraction
+set tune_report [open $::env(REPORTS)/$stage.tune w]
+puts $tune_report [format "%-24s %5s %10s %8s %8s %10s" group round routed_ns lags changes model_ns]
+set errors {}
+foreach name $groups {
+  dict set errors $name [group_error $name]
+}
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  set pending {}
+  dict for {name error} $errors {
+    puts "eco: round $round $name routed error [format %+.3f $error]"
+    if {abs($error) > $tolerance} {
+      lappend pending $name
+    }
+  }
+  if {![llength $pending]} {
+    break
+  }
+
+  # Model counted from the routed figures
+  estimate_parasitics -placement
+  set ::eco_bias {}
+  foreach name $pending {
+    dict set ::eco_bias $name [expr {[dict get $errors $name] - [group_error $name]}]
+  }
+
+  eco_start
+  foreach name $pending {
+    lassign [tune_group $name] changes model
+    puts $tune_report [format "%-24s %5d %10.3f %8d %8d %10.3f" $name $round \
+      [expr {[dict get $errors $name] + $::env(EARLY_CLOCK_OFFSET)}] [llength [group_lags $name]] \
+      $changes [expr {$model + $::env(EARLY_CLOCK_OFFSET)}]]
+  }
+  eco_finish $stage
+  foreach name $groups {
+    dict set errors $name [group_error $name]
+  }
+}
+dict for {name error} $errors {
+  puts $tune_report [format "%-24s %5s %10.3f %8d" $name final [expr {$error + $::env(EARLY_CLOCK_OFFSET)}] \
+    [llength [group_lags $name]]]
+}
+close $tune_report
+
+eco_pass $stage
+source flow/common/save.tcl
