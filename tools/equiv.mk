@@ -23,7 +23,7 @@ EQUIV_SDC ?= $(wildcard $(dir $(FLOW_SDC))$(TOP)_*.sdc)
 # netlist. A placed database newer than the routed netlist has not been
 # routed yet, so the netlist written from it is the last one of the flow.
 EQUIV_PLACED  := $(EQUIV_DIR)/7_place.v
-EQUIV_OUTPUTS := $(wildcard $(B)/11_final.v $(B)/10_route.v $(B)/7_place.odb $(B)/1_synth.v)
+EQUIV_OUTPUTS := $(wildcard $(B)/11_eco.v $(B)/10_route.v $(B)/7_place.odb $(B)/1_synth.v)
 EQUIV_LAST    := $(if $(EQUIV_OUTPUTS),$(firstword $(shell ls -t $(EQUIV_OUTPUTS))))
 EQUIV_NETLIST ?= $(if $(filter %.odb,$(EQUIV_LAST)),$(EQUIV_PLACED),$(or $(EQUIV_LAST),$(EQUIV_PLACED)))
 
