@@ -3,10 +3,16 @@
 # ============================================================================
 
 set ::clock_tree_built 1
+set skip_constraints 1
 source flow/common/load.tcl
 
+# Wires from the routed SPEF, read ahead of the constraints
+# Extracted in the session and not read back, the wires were not timed,
+# and the view's outputs came up to 0.9 ns early at the slow corner.
 set views [file dirname $::env(OUT)]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+read_spef $::env(IN_SPEF)
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) \
   $views/$::env(TOP)_$::env(CORNER).lib
 

@@ -150,7 +150,7 @@ proc tune_rounds {label measure tap keep prefix} {
 # Root buffers behind the tap, past the early buffer, move the registers
 set early {}
 foreach inst [$block getInsts] {
-  if {[string match early_clock_buffer_* [$inst getName]]} {
+  if {[regexp {^early_clock_buffer_[0-9]+$} [$inst getName]]} {
     lappend early [$inst getName]
   }
 }
@@ -163,6 +163,13 @@ foreach name $early {
     }
   }
   set tap [[$buffer findITerm A] getNet]
+
+  # A tap behind which the walk finds no register is left to the routed ECO
+  lassign [tree_walk $tap $name] nets sinks
+  if {![llength $sinks]} {
+    puts "clock_tune: $name has no registers behind [$tap getName], left to the routed ECO"
+    continue
+  }
   set ::tune_tap $tap
   set ::tune_name $name
   set ::tune_pins $pins

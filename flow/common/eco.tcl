@@ -5,9 +5,10 @@
 # The offsets are set on global routes, which read the top's long clock
 # wires about 0.3 ns off their routed delay. Here each early group is
 # measured on the extracted wires, and lag buffers ahead of its early
-# buffer are added or taken out. A change is judged by the placement
-# estimate of what it adds, counted from the routed figure, and each round
-# is routed, extracted and measured again.
+# buffer, or delay buffers on the registers' side of its tap, are added or
+# taken out. A change is judged by the placement estimate of what it adds,
+# counted from the routed figure, and each round is routed, extracted and
+# measured again.
 
 set ::clock_tree_built 1
 source flow/common/load.tcl
@@ -61,10 +62,13 @@ proc group_tap {name} {
   }
 }
 
+# Offset against the mean of all the level's registers of the pins' clock,
+# as the offset check reads it, since a tap may be a leaf of the tree
 proc group_error {name} {
-  set tap [group_tap $name]
-  lassign [tree_walk $tap $name] nets sinks
-  expr {[mean_arrival $sinks] - [pins_arrival [group_pins $name]] - $::env(EARLY_CLOCK_OFFSET)}
+  set pins [group_pins $name]
+  set pin [get_pins "[lindex $pins 0 0]/[lindex $pins 0 1]"]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  expr {[register_mean $clock] - [pins_arrival $pins] - $::env(EARLY_CLOCK_OFFSET)}
 }
 
 proc group_lags {name} {
@@ -105,7 +109,8 @@ proc lag_remove {name} {
   set early [$block findInst $name]
   set later [[$early findITerm A] getNet]
   set driver [net_driver $later]
-  if {$driver eq "" || ![string match ${name}_* [[$driver getInst] getName]]} {
+  if {$driver eq "" || ![string match ${name}_* [[$driver getInst] getName]] || \
+        [string match *_eco_feed_* [[$driver getInst] getName]]} {
     return 0
   }
   set lag [$driver getInst]
@@ -116,6 +121,113 @@ proc lag_remove {name} {
   return 1
 }
 
+# An early buffer whose pins' slew exceeds ECO_FEED_SLEW in the routed
+# timing is moved to the middle of its macro pins, fed from the tap through
+# strong repeaters at most ECO_FEED_SPAN apart. Beside the tap it drove the
+# FIFO's B_CLK pins over 2 mm of wire, 0.31 ns of slew here and 0.72 ns in
+# the sign-off's extraction.
+proc group_place {name} {
+  global block database
+  if {$::env(ECO_FEED_SPAN) <= 0} {
+    return
+  }
+  set slew 0.0
+  foreach pin [group_pins $name] {
+    set slew [expr {max($slew, [get_property [get_pins "[lindex $pin 0]/[lindex $pin 1]"] slew_max])}]
+  }
+  if {$slew <= $::env(ECO_FEED_SLEW)} {
+    return
+  }
+  set early [$block findInst $name]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_eco_feed_* [$inst getName]]} {
+      return
+    }
+  }
+  set x 0.0
+  set y 0.0
+  set pins [group_pins $name]
+  foreach pin $pins {
+    set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  lassign [net_source [group_tap $name]] x0 y0
+  set span [expr {$::env(ECO_FEED_SPAN) * [$block getDbUnitsPerMicron]}]
+  set count [expr {int(ceil(hypot($x - $x0, $y - $y0) / $span)) - 1}]
+  $early setLocation [expr {int($x)}] [expr {int($y)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set feed [odb::dbInst_create $block [$database findMaster $::env(ECO_FEED_BUFFER)] ${name}_eco_feed_$index]
+    set fraction [expr {double($index) / ($count + 1)}]
+    $feed setLocation [expr {int($x0 + ($x - $x0) * $fraction)}] [expr {int($y0 + ($y - $y0) * $fraction)}]
+    $feed setPlacementStatus PLACED
+    set input [[$early findITerm A] getNet]
+    set later [odb::dbNet_create $block ${name}_eco_feed_${index}_net]
+    $later setSigType CLOCK
+    [$feed findITerm A] connect $input
+    [$feed findITerm X] connect $later
+    [$early findITerm A] connect $later
+  }
+  puts "eco: $name moved to its pins' middle with $count repeaters"
+}
+
+# One delay buffer more on the registers' side of the tap, or one less,
+# where the macro pins come too late and no lag buffer is left to take out
+proc reg_add {name} {
+  global block database
+  set tap [group_tap $name]
+  set chain {}
+  set inst [$block findInst $name]
+  while {1} {
+    lappend chain [$inst getName]
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "" || ![string match ${name}_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  set index 0
+  while {[$block findInst ${name}_eco_reg_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [$database findMaster $::env(ECO_LAG_BUFFER)] ${name}_eco_reg_$index]
+  lassign [net_source $tap] x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set later [odb::dbNet_create $block ${name}_eco_reg_${index}_net]
+  $later setSigType CLOCK
+  foreach iterm [$tap getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $chain} {
+      $iterm connect $later
+    }
+  }
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm X] connect $later
+}
+
+proc reg_remove {name} {
+  global block
+  foreach iterm [[group_tap $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ${name}_eco_reg_* [$inst getName]]} {
+      continue
+    }
+    set tap [$iterm getNet]
+    set later [[$inst findITerm X] getNet]
+    foreach load [$later getITerms] {
+      if {![$load isOutputSignal]} {
+        $load connect $tap
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $later
+    return 1
+  }
+  return 0
+}
+
 # Placement estimate of a group's error, counted from its routed figure
 proc model_error {name} {
   estimate_parasitics -placement
@@ -124,7 +236,14 @@ proc model_error {name} {
 
 # Steps of one lag buffer until the error changes sign or grows; the last
 # lag buffer is then sized for the finer step
+# The early buffer drives the macros at the strongest size, which the
+# global route's tune may have taken down, and the lag buffers give the
+# delay.
 proc tune_group {name} {
+  global block database
+  set early [$block findInst $name]
+  $early swapMaster [$database findMaster [lindex $::env(EARLY_CLOCK_BUFFER) end]]
+  group_place $name
   set error [model_error $name]
   set changes 0
   for {set round 0} {$round < $::env(ECO_MAX_LAGS)} {incr round} {
@@ -132,10 +251,17 @@ proc tune_group {name} {
       break
     }
     if {$error > 0} {
-      lag_add $name
-      set undo lag_remove
+      if {[reg_remove $name]} {
+        set undo reg_add
+      } else {
+        lag_add $name
+        set undo lag_remove
+      }
     } elseif {[lag_remove $name]} {
       set undo lag_add
+    } elseif {$::env(ECO_REG_DELAY)} {
+      reg_add $name
+      set undo reg_remove
     } else {
       break
     }
@@ -153,9 +279,8 @@ proc tune_group {name} {
     }
   }
 
-  # Finer steps: the size of the early buffer and of the last lag buffer
-  global block database
-  set sizes [list $name $::env(EARLY_CLOCK_BUFFER)]
+  # Finer steps: the size of the last lag buffer
+  set sizes {}
   foreach lag [lrange [group_lags $name] end end] {
     lappend sizes $lag $::env(ECO_LAG_SIZES)
   }
@@ -188,7 +313,8 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   set pending {}
   dict for {name error} $errors {
     puts "eco: round $round $name routed error [format %+.3f $error]"
-    if {abs($error) > $tolerance} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {abs($error) > $tolerance || [$master getName] ne [lindex $::env(EARLY_CLOCK_BUFFER) end]} {
       lappend pending $name
     }
   }
@@ -210,9 +336,12 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
       [expr {[dict get $errors $name] + $::env(EARLY_CLOCK_OFFSET)}] [llength [group_lags $name]] \
       $changes [expr {$model + $::env(EARLY_CLOCK_OFFSET)}]]
   }
-  eco_finish $stage
+  set changed [eco_finish $stage]
   foreach name $groups {
     dict set errors $name [group_error $name]
+  }
+  if {!$changed} {
+    break
   }
 }
 dict for {name error} $errors {

@@ -29,7 +29,8 @@ proc eco_start {} {
 }
 
 # New and resized cells are legalized with every other cell held, and each
-# net whose pins changed or moved is routed again
+# net whose pins changed or moved is routed again; returns the count of
+# changed cells and nets
 proc eco_finish {stage} {
   set block [ord::get_db_block]
   set locked {}
@@ -72,6 +73,7 @@ proc eco_finish {stage} {
     }
   }
   puts "eco: [llength $moved] new or changed cells, [dict size $touched] nets routed again"
+  set changed [expr {[llength $moved] + [dict size $touched]}]
 
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -81,6 +83,7 @@ proc eco_finish {stage} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $::env(OUT).spef
   read_spef $::env(OUT).spef
+  return $changed
 }
 
 # Results of a session that changed nothing pass through

@@ -95,12 +95,19 @@ export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Routed ECO of the clock offsets
 # Each early group within ECO_TOLERANCE of its offset on the extracted
 # wires, aimed within ECO_AIM, in at most ECO_ROUNDS routes
-export ECO_TOLERANCE      := 0.04
-export ECO_AIM            := 0.02
-export ECO_ROUNDS         := 2
+export ECO_TOLERANCE      := 0.02
+export ECO_AIM            := 0.01
+export ECO_ROUNDS         := 3
 export ECO_MAX_LAGS       := 8
 export ECO_LAG_BUFFER     := sg13g2_buf_4
 export ECO_LAG_SIZES      := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export ECO_FEED_BUFFER    := sg13g2_buf_16
+# The partition's tap is its clock pin, so delay on the registers' side
+# would widen the skew through the hierarchy (0.13 to 0.53 ns for 0.27 ns),
+# and its early buffer's slew is within the limit where it stands.
+export ECO_FEED_SPAN      := 0
+export ECO_FEED_SLEW      := 0.40
+export ECO_REG_DELAY      := 0
 # Hold at the fast corner on the extracted wires
 # The sign-off's fast-corner extraction reads hold at the ports about 20 ps
 # under the layout's own, which the margin covers.

@@ -118,12 +118,18 @@ export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Routed ECO of the clock offsets
 # Each early group within ECO_TOLERANCE of its offset on the extracted
 # wires, aimed within ECO_AIM, in at most ECO_ROUNDS routes
-export ECO_TOLERANCE      := 0.04
-export ECO_AIM            := 0.02
-export ECO_ROUNDS         := 2
+export ECO_TOLERANCE      := 0.02
+export ECO_AIM            := 0.01
+export ECO_ROUNDS         := 3
 export ECO_MAX_LAGS       := 8
 export ECO_LAG_BUFFER     := sg13g2_buf_4
 export ECO_LAG_SIZES      := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export ECO_FEED_BUFFER    := sg13g2_buf_16
+# The FIFO's B_CLK group is fed through repeaters to its pins' middle, and
+# delay on the registers' side is allowed for the top's own taps.
+export ECO_FEED_SPAN      := 400
+export ECO_FEED_SLEW      := 0.40
+export ECO_REG_DELAY      := 1
 # Hold at the fast corner on the extracted wires
 # The sign-off's fast-corner extraction reads hold at the ports about 20 ps
 # under the layout's own, which the margin covers.
