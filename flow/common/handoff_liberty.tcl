@@ -1,0 +1,17 @@
+# ============================================================================
+# handoff_liberty.tcl : one corner's timing view of a routed level
+# ============================================================================
+
+set skip_constraints 1
+source flow/common/load.tcl
+
+# Parasitics before constraints
+# The timer sees extracted wires only from a SPEF, and the port budgets
+# count from the registers' mean clock arrival on those wires.
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) \
+  $::env(HANDOFF_VIEWS)/$::env(TOP)_$::env(CORNER).lib
