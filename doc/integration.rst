@@ -10,80 +10,445 @@ Bansko-FLK integration notes
 =======
 
 Bansko-FLK is delivered as one hard block, flk_top, which contains its four
-stream partitions and 12 SRAM macros. It has no pads. Its ports, link
-format and registers are specified in Bansko-FLK ports and registers, and
-its floorplan and clocking in Bansko-FLK plan. The outline is given below.
+stream partitions (u_stream0 to u_stream3, module flk_stream) and 12 SRAM
+macros. It has no pads. Its ports, link format and registers are specified
+in Bansko-FLK ports and registers, and its floorplan and clocking in
+Bansko-FLK plan. Every measured figure in these notes is marked with the run
+that gave it, and the runs are listed in section 13. The block is described
+below.
 
-==========================  ================================================
+==========================  ====================================================
 Item                        Value
-==========================  ================================================
-Outline                     2,999.04 x 1,863.54 um, origin at the lower left
-Area                        5.59 mm2
-Aspect ratio                1.61:1
+==========================  ====================================================
+Outline                     3,247.68 x 2,029.86 um, origin at the lower left
+Area                        6.592 mm2
+Aspect ratio                1.600:1
+Core of the top             (4.80, 3.78) to (3,246.72, 2,026.08) um
 Signal layers               Metal1 to TopMetal1
 Power layer                 TopMetal2
 Kit                         IHP SG13G2, 1.20 V core supply
-==========================  ================================================
+Logic cells                 81,266 (23,434 in the top, 14,458 in each partition)
+Standard-cell area          729,178 um2 in the top, 353,567 um2 in each
+                            partition (S1)
+==========================  ====================================================
 
-The outline is fixed at RTL freeze. The block uses every routing layer,
-with TopMetal2 for its power straps, so no chip wire is planned over it.
+The outline is fixed at RTL freeze. The block uses every routing layer of
+the kit, with TopMetal2 for its power straps, so no chip wire can pass over
+it.
 
-2 Ports and budgets
-===================
+2 Floorplan
+===========
 
-The port groups and their budgets are listed below. Delays count from the
-mean clock arrival at the block's registers, and their minimum is 0 ns. The
-block assumes sg13g2_buf_4 driving every input and 20 fF on every output.
-Every output is driven from a register, except scan_out, which comes from
-the last flop of a chain.
+The top's own logic and the crossing FIFO fill a column along the west
+edge, and the four partitions are stacked in the east with u_stream0 at the
+north. The pixel and Mvid pins of each partition face the block's east edge
+across a strip of 14.40 um, which holds the top's port buffers. The places
+are given below as lower-left corners in die coordinates, and every
+instance listed is fixed (S1).
 
-=====================  =====  ==========  =========================================
-Ports                  Edge   Clock       Budget
-=====================  =====  ==========  =========================================
-rx_symbols[143:0]      West   rx_ls_clk   Input 6.7 ns
-s_axi_*                North  aclk        Input 6.9 ns, output 6.9 ns
-master_vsync           North  None        Asynchronous, two-flop synchronizer
-The four resets        North  None        Asynchronous assertion, see section 4
-scan_mode, scan_en     North  None        Static in each mode, see section 5
-scan_in, scan_out      South  scan_clk    Input 20 ns, output 20 ns, shift only
-pix{n}_*               East   core_clk    Output 3.5 ns
-dptx{n}_*              East   tx_ls_clk   Output 5.9 ns
-=====================  =====  ==========  =========================================
+=============================================  ===========  ==========  ==========  ====================
+Instance                                       Orientation  x (um)      y (um)      Size (um)
+=============================================  ===========  ==========  ==========  ====================
+u_stream0                                      R0             1,419.84    1,547.28  1,813.44 x 472.50
+u_stream1                                      R0             1,419.84    1,034.88  1,813.44 x 472.50
+u_stream2                                      R0             1,419.84      522.48  1,813.44 x 472.50
+u_stream3                                      R0             1,419.84       10.08  1,813.44 x 472.50
+u_xfifo.gen_slice[0].u_sram_slice.u_macro      R90               14.40      746.34  136.97 x 702.83
+u_xfifo.gen_slice[1].u_sram_slice.u_macro      R90               14.40       23.52  136.97 x 702.83
+u_xfifo.gen_slice[2].u_sram_slice.u_macro      R90              191.52      746.34  136.97 x 702.83
+u_xfifo.gen_slice[3].u_sram_slice.u_macro      R90              191.52       23.52  136.97 x 702.83
+=============================================  ===========  ==========  ==========  ====================
 
-The east pins of port n lie on the 431 um of the east edge beside
-u_stream{n}, with u_stream0 at the north (y = 1,422.54 to 1,853.46 um).
-master_vsync must stay high and low for at least two core_clk cycles (15.4
-ns) each, so that its synchronizer sees every rising edge.
+The channels are 39.90 um wide between the partitions and 39.84 um between
+the column and the partitions, and they hold only the top's wires,
+repeaters and clock buffers. Inside each partition the line-buffer macros
+u_line_buffer.u_sram_even.u_macro and u_line_buffer.u_sram_odd.u_macro
+stand R0 at (417.60, 248.64) and (1,108.32, 248.64) um in partition
+coordinates, against the partition's north edge.
 
-3 Clocks
+3 Pins
+======
+
+3.1 Block pins
+--------------
+
+Every signal pin is a 0.72 um deep rectangle of 0.20 um width on the die
+edge, on Metal3 on the west and east edges and on Metal2 on the north and
+south edges. The pin groups are given below (S1). Bus bits run from bit 0 at
+the south end of a vertical edge and from bit 0 at the east end of a
+horizontal edge.
+
+======  ======  ==============================================  ========================  ==========
+Edge    Layer   Ports                                           Span (um)                 Pitch (um)
+======  ======  ==============================================  ========================  ==========
+West    Metal3  rx_symbols[143:0]                               y 1,649.76 to 1,829.94          1.26
+North   Metal2  s_axi_*, from s_axi_awaddr to s_axi_rvalid      x 584.64 to 738.72              1.44
+North   Metal2  master_vsync, resets, scan_mode, scan_en,       x 742.56 to 766.08              1.44
+                clocks
+South   Metal2  scan_in[10:0]                                   x 663.84 to 678.24              1.44
+South   Metal2  scan_out[10:0]                                  x 679.68 to 694.08              1.44
+East    Metal3  pix0_*, dptx0_*                                 y 1,598.52 to 1,971.90          3.36
+East    Metal3  pix1_*, dptx1_*                                 y 1,086.12 to 1,459.50          3.36
+East    Metal3  pix2_*, dptx2_*                                 y 573.72 to 947.10              3.36
+East    Metal3  pix3_*, dptx3_*                                 y 61.32 to 434.70               3.36
+======  ======  ==============================================  ========================  ==========
+
+The single control pins on the north edge lie at the x positions below
+(centres, S1).
+
+============  ==========  ============  ==========
+Pin           x (um)      Pin           x (um)
+============  ==========  ============  ==========
+master_vsync      742.56  scan_en           756.48
+core_rst_n        746.40  core_clk          760.32
+aresetn           747.84  aclk              761.76
+rx_rst_n          749.28  rx_ls_clk         763.20
+tx_rst_n          750.72  tx_ls_clk         764.64
+scan_mode         755.04  scan_clk          766.08
+============  ==========  ============  ==========
+
+Fifteen inputs are not connected inside the block: the K flags of lanes 1
+to 3 (rx_symbols bits 53, 62, 71, 80, 89, 98, 107, 116, 125, 134 and 143)
+and bits 1:0 of s_axi_awaddr and s_axi_araddr. They may be driven or tied.
+Every other input drives one buffer, except aclk, which drives its clock
+mux directly, and every output is driven by one buffer.
+
+3.2 Partition pins
+------------------
+
+The partition's pins are all on Metal3, 0.72 um deep, as given below in
+partition coordinates (S1). Its supply pins are described in section 9.1.
+
+======  ==========================================  ========================
+Edge    Ports                                       Span (um)
+======  ==========================================  ========================
+West    in_valid, in_tag, in_data                   y 265.44 to 377.16
+West    core_clk, core_rst_n, tx_ls_clk, tx_rst_n   y 259.14 to 261.66
+West    scan_mode, scan_en, scan_in, scan_out       y 250.74 to 254.94
+West    ref_strobe, ref_count                       y 226.80 to 246.96
+West    cfg_*                                       y 172.20 to 222.60
+West    sts_*                                       y 99.54 to 168.42
+East    pix_*                                       y 212.94 to 424.62
+East    dptx_mvid, dptx_nvid                        y 51.24 to 209.16
+======  ==========================================  ========================
+
+4 Port budgets
+==============
+
+4.1 Block ports
+---------------
+
+The block's budgets are given below. The block assumes sg13g2_buf_4
+driving every input and 20 fF on every output, and every minimum delay is 0
+ns. In shift the functional ports keep these budgets on the scan clock of
+their domain.
+
+=====================  ==========  ===========================  ==========================
+Ports                  Clock       Func (ns)                    Shift (ns)
+=====================  ==========  ===========================  ==========================
+rx_symbols[143:0]      rx_ls_clk   Input 6.7                    Input 6.7 on scan_clk_rx
+s_axi_*                aclk        Input 6.9, output 6.9        Same, on scan_clk_aclk
+pix{n}_*               core_clk    Output 3.5                   Output 3.5 on scan_clk_core
+dptx{n}_*              tx_ls_clk   Output 5.9                   Output 5.9 on scan_clk_tx
+scan_in, scan_out      Chain's     The budget of the chain's    Input 20.0, output 20.0
+                       domain      domain, 3.5 on core_clk
+master_vsync           None        Two-flop synchronizer        Two-flop synchronizer
+Resets                 None        Asynchronous (section 8)     Held high (section 7)
+=====================  ==========  ===========================  ==========================
+
+Each budget counts from the mean clock arrival at the top's own registers
+of its clock. The tx_ls_clk ports are the exception, because the top holds
+no tx_ls_clk register of its own, so their budgets count from the tx_ls_clk
+edge at the block port. The mean arrivals are given below (S1). For
+example, rx_symbols may arrive up to 6.7 ns after the rx_ls_clk edge reaches
+the registers, which is 1.867 + 6.7 = 8.567 ns after the edge at the port
+at the slow corner, and it must hold until 0.786 ns after the edge at the
+port at the fast corner.
+
+=============  ==========  ==========  ==========  ===============================
+Clock          Slow (ns)   Typ (ns)    Fast (ns)   Registers
+=============  ==========  ==========  ==========  ===============================
+core_clk            2.785       1.707       1.100  Top's own core_clk registers
+aclk                2.463       1.524       1.023  AXI4-Lite slave registers
+rx_ls_clk           1.867       1.181       0.786  Framer and FIFO write side
+tx_ls_clk           0.000       0.000       0.000  None, the port edge
+scan_clk_core       2.766       1.707       1.118  As core_clk, in shift
+scan_clk_aclk       2.625       1.631       1.106  As aclk, in shift
+scan_clk_rx         1.916       1.232       0.838  As rx_ls_clk, in shift
+=============  ==========  ==========  ==========  ===============================
+
+4.2 Partition ports
+-------------------
+
+The partition is timed against the budgets below, derived in Bansko-FLK
+plan, section 6.3. They count from the mean clock arrival at the
+partition's own registers, which lies 1.263 ns (core_clk) and 1.378 ns
+(tx_ls_clk) after its clock pins at the slow corner (S1). The top's timing
+of the partition through its Liberty views rests on these budgets.
+
+================================  ==========  ==================
+Ports                             Clock       Budget (ns)
+================================  ==========  ==================
+in_*, ref_*, cfg_*, core_rst_n    core_clk    Input 4.6
+sts_*                             core_clk    Output 4.6
+pix_*                             core_clk    Output 4.5
+dptx_*                            tx_ls_clk   Output 6.9
+scan_in, scan_out in shift        scan clock  Input 21.0, output 21.0
+tx_rst_n                          None        Synchronized inside
+================================  ==========  ==================
+
+5 Clocks
 ========
 
-The clock ports are listed below with what the block expects of them.
+5.1 Sources and relations
+-------------------------
 
-=========  =========  ===================  ===================================================
+The clock ports are listed below with what the block expects of them. Every
+clock is timed with a 50% duty cycle.
+
+=========  =========  ===================  ==================================================
 Port       Frequency  Source               Requirement
-=========  =========  ===================  ===================================================
+=========  =========  ===================  ==================================================
 core_clk   130 MHz    Hub PLL              Main clock
-aclk       65 MHz     Hub PLL, divided     Edge aligned with core_clk. The block is timed with
-                      by 2                 no skew between the two ports, so any skew between
-                                           their arrivals must be timed at the chip
-rx_ls_clk  67.5 MHz   Upstream PHY         Any phase
+aclk       65 MHz     Hub PLL, divided     core_clk divided by 2 and edge aligned with it at
+                      by 2                 the block's ports (section 5.2)
+rx_ls_clk  67.5 MHz   Upstream PHY         Any phase, asynchronous to all others
 tx_ls_clk  67.5 MHz   Downstream TX PLL    Any phase, shared by the four downstream ports
 scan_clk   20 MHz     Tester               Used only while scan_mode is high
-=========  =========  ===================  ===================================================
+=========  =========  ===================  ==================================================
 
-The insertion delay from a clock port to the block's registers is at most
-5.1 ns. The clock muxes at the roots of the trees are plain multiplexers,
-so scan_mode must change only while the clocks are stopped or the domains
-are held in reset.
+aclk is constrained as a clock generated from core_clk at the aclk port,
+and the AXI transfer between aclk and core_clk registers is timed. The
+block's aclk tree is delayed behind its clock mux so that its registers
+meet the core_clk registers of the register file, in func and in shift.
+rx_ls_clk and tx_ls_clk meet the other domains only through synchronizers,
+Gray-coded pointers and the Gray-coded Mvid count. The clock muxes at the
+roots of the trees are plain multiplexers, so scan_mode must change only
+while the clocks are stopped or the domains are held in reset.
 
-4 Resets
+5.2 aclk against core_clk
+-------------------------
+
+The block is timed with no skew between the aclk and core_clk ports, so any
+skew between them at the chip is taken from the margins below (F1). The
+chip must deliver aclk within 0.10 ns of core_clk at the block's ports,
+either way, at every corner.
+
+==============================  ====================  ============  ============
+aclk at the port                Path that limits it   Slow (ns)     Fast (ns)
+==============================  ====================  ============  ============
+Later than core_clk             core_clk to aclk,            0.966         0.281
+                                hold
+Later than core_clk             aclk to core_clk,            1.657         5.309
+                                setup
+Earlier than core_clk           aclk to core_clk,            0.343         0.140
+                                hold
+Earlier than core_clk           core_clk to aclk,            4.288         6.123
+                                setup
+==============================  ====================  ============  ============
+
+5.3 Insertion delay and skew
+----------------------------
+
+The insertion delay from the block port to the registers and the skew are
+given below, timed flat, with the worst of the four partition copies (F1).
+The limits are 5.1 ns from the block port,
+2.7 ns below a partition pin, 0.6 ns of skew within a partition and 0.8 ns
+through the hierarchy, and the scheduled offsets of section 6 are left out
+of the skew.
+
+===========  ==================  ===========  ===========  ===========  ===========
+Clock        Figure              Slow (ns)    Fast (ns)    Limit (ns)   Run
+===========  ==================  ===========  ===========  ===========  ===========
+core_clk     From block port           2.859        1.171          5.1  F1
+core_clk     From partition pin        1.264        0.551          2.7  F1
+core_clk     Skew, hierarchy           0.169        0.116          0.8  F1
+core_clk     Skew, partition           0.073        0.037          0.6  F1
+aclk         From block port           2.460        1.025          5.1  F1
+aclk         Skew                      0.009        0.005          0.8  F1
+rx_ls_clk    From block port           1.951        0.823          5.1  F1
+rx_ls_clk    Skew                      0.163        0.080          0.8  F1
+tx_ls_clk    From block port           2.305        0.972          5.1  F1
+tx_ls_clk    From partition pin        1.349        0.587          2.7  F1
+tx_ls_clk    Skew, hierarchy           0.033        0.017          0.8  F1
+tx_ls_clk    Skew, partition           0.021        0.012          0.6  F1
+===========  ==================  ===========  ===========  ===========  ===========
+
+The largest slew on any clock pin is 0.367 ns at the slow corner, at a FIFO
+macro's B_CLK against its limit of 0.595 ns, and 0.139 ns at the fast
+corner, in func and shift alike (F1).
+
+6 Offset schedule
+=================
+
+6.1 Scheduled offsets
+---------------------
+
+Every intended clock offset of the block is listed below. The SRAM clock
+pins are joined to an earlier node of their tree, so that each macro is
+clocked 1.0 ns ahead of the mean arrival at the flops of its clock in its
+own level copy at the slow corner, as planned in Bansko-FLK plan, sections
+8.2 and 8.4. The offset is held within 0.10 ns at the slow corner, and the
+same node gives about half of it at the fast corner, which is reported
+without a limit. A negative offset is early. The hold margin is the worst
+hold slack at the fast corner of the paths into the pins that the offset
+clock serves, or out of them where that is smaller. The four partition
+copies agree within 0.001 ns, so one row serves all four, and the macros
+are named by their instance in the partition or the top.
+
+=====================================  ========  ========  ========  =========  ====  ===============================================
+Clock pin                              Planned   Slow      Fast      Hold fast  Run   Path that needs the offset
+                                       (ns)      (ns)      (ns)      (ns)
+=====================================  ========  ========  ========  =========  ====  ===============================================
+u_line_buffer.u_sram_even A_CLK          -1.000    -1.022    -0.428      0.178  F1    Hold of A_DIN, A_ADDR and the enables from the
+                                                                                        write registers (1.03 ns macro hold at slow)
+                                                                                        without hold buffers
+u_line_buffer.u_sram_odd A_CLK           -1.000    -1.009    -0.418      0.138  F1    As above
+u_line_buffer.u_sram_even B_CLK          -1.000    -1.023    -0.428      0.357  F1    B_DOUT (6.62 ns at slow) into the read capture
+                                                                                        flops, and hold of B_ADDR from the read-pointer
+                                                                                        loop
+u_line_buffer.u_sram_odd B_CLK           -1.000    -1.010    -0.418      0.305  F1    As above
+u_xfifo.gen_slice[0] A_CLK               -1.000    -1.005    -0.428      0.126  F1    Hold of A_DIN and A_ADDR from the framer's write
+                                                                                        registers on rx_ls_clk
+u_xfifo.gen_slice[1] A_CLK               -1.000    -1.004    -0.427      0.154  F1    As above
+u_xfifo.gen_slice[2] A_CLK               -1.000    -1.006    -0.429      0.163  F1    As above
+u_xfifo.gen_slice[3] A_CLK               -1.000    -1.005    -0.428      0.144  F1    As above
+u_xfifo.gen_slice[0] B_CLK               -1.000    -1.288    -0.486      0.430  F1    B_DOUT (5.32 ns at slow) into the FIFO's read
+                                                                                        capture, and hold of B_ADDR from the read pointer
+u_xfifo.gen_slice[1] B_CLK               -1.000    -1.291    -0.488      0.624  F1    As above
+u_xfifo.gen_slice[2] B_CLK               -1.000    -1.287    -0.486      0.425  F1    As above
+u_xfifo.gen_slice[3] B_CLK               -1.000    -1.290    -0.488      0.617  F1    As above
+=====================================  ========  ========  ========  =========  ====  ===============================================
+
+The FIFO's B_CLK pins lead by 1.29 ns and lie outside the 0.10 ns
+tolerance (section 14). The flat offset check of run C1 read the same
+offsets within 0.002 ns.
+
+6.2 Margins of the scheduled paths
+----------------------------------
+
+The worst setup slack at the slow corner of each path that an offset
+serves is given below (F1), for the partition's two banks and for the four
+FIFO slices together.
+
+=========================================  ==================  ==================
+Path                                       Line buffer (ns)    FIFO (ns)
+=========================================  ==================  ==================
+Write registers into A_* pins              3.647 to 3.681      8.960 to 8.985
+Read registers into B_* pins               1.907 to 2.551      1.737 to 2.172
+B_DOUT into the read capture flops         1.068 to 1.128      1.805 to 1.953
+=========================================  ==================  ==================
+
+6.3 Loop registers and balanced clocks
+--------------------------------------
+
+The read-pointer loop (rd_ptr_q, wr_ptr_q, count_q, reading_q and
+anchored_q of u_line_buffer, 30 flops) and the phase accumulator (phase_q
+and pix_enable of u_clock_recovery, 41 flops) have no offset in this
+schedule, so their registers are held to the skew limits. The aclk
+registers are balanced against the core_clk registers of the register file
+(u_regs). Their measured positions against the mean of their reference
+flops are given below, as the mean and the range over the group, with the
+worst hold slack at the fast corner into the group (F1).
+
+=========================  ========  ===========================  ===========================  =========
+Group                      Planned   Slow (ns)                    Fast (ns)                    Hold fast
+                           (ns)                                                                (ns)
+=========================  ========  ===========================  ===========================  =========
+Read-pointer loop             0.000  +0.006 (-0.011 to +0.013)    +0.001 (-0.008 to +0.006)        0.173
+Phase accumulator             0.000  -0.024 (-0.034 to -0.011)    -0.012 (-0.016 to -0.007)        0.164
+aclk registers, against       0.000  -0.325                       -0.079                           0.140
+u_regs core_clk registers
+=========================  ========  ===========================  ===========================  =========
+
+The aclk balance is set on the global routes, and the routed layout leaves
+the aclk registers 0.325 ns ahead at the slow corner. The paths between the
+two clocks still meet setup and hold with the margins of section 5.2.
+
+6.4 Port registers
+------------------
+
+No register on a port path is clocked apart on purpose at either level. The
+scheduled offsets lie on SRAM clock pins, which no port path reaches, and
+every port register lies within 0.037 ns of the mean arrival of its clock
+in the partition and within 0.027 ns in the top (S1).
+
+7 Modes and scan
+================
+
+7.1 Modes
+---------
+
+The modes are set by two static ports, as given below. In shift, scan_clk
+drives every domain through the clock muxes, and the reset synchronizers
+and the core reset flops at the partition boundaries pass the reset ports
+straight to the flops. The tester must therefore hold all four reset ports
+high (inactive) for the whole of shift, and the shift constraints time the
+block with the resets held at 1.
+
+=======  =========  =======  ============================================================
+Mode     scan_mode  scan_en  Expected of the chip
+=======  =========  =======  ============================================================
+func     0          0        Functional clocks on core_clk, aclk, rx_ls_clk and tx_ls_clk
+shift    1          1        scan_clk at 20 MHz or slower, the four resets held high,
+                             scan_in and scan_out within their 20 ns budgets
+=======  =========  =======  ============================================================
+
+Capture with scan_mode high and scan_en low is not constrained, and no test
+patterns are produced (section 14).
+
+7.2 Scan chains
+---------------
+
+The block has 11 chains, one bit of scan_in and scan_out each, numbered as
+in Bansko-FLK ports and registers, section 1.6. No chain crosses a clock
+domain and the block contains no lockup latches, so all chains shift
+together. The reset synchronizer flops and the core reset flops at the
+partition boundaries are kept out of the chains, so shifting cannot reset a
+partition. The chains are given below, with their lengths from the scan
+shift simulation of run C1, which passed a pattern through every chain
+unchanged.
+
+=====  ========  ==========================  ==============  ==========
+Chain  Ports     Flops of                    Shift clock         Length
+=====  ========  ==========================  ==============  ==========
+0      bit 0     Top, core_clk               scan_clk_core        2,176
+1      bit 1     Top, aclk                   scan_clk_aclk           97
+2      bit 2     Top, rx_ls_clk              scan_clk_rx          4,258
+3      bit 3     u_stream0, core_clk         scan_clk_core        3,028
+4      bit 4     u_stream0, tx_ls_clk        scan_clk_tx            310
+5      bit 5     u_stream1, core_clk         scan_clk_core        3,028
+6      bit 6     u_stream1, tx_ls_clk        scan_clk_tx            310
+7      bit 7     u_stream2, core_clk         scan_clk_core        3,028
+8      bit 8     u_stream2, tx_ls_clk        scan_clk_tx            310
+9      bit 9     u_stream3, core_clk         scan_clk_core        3,028
+10     bit 10    u_stream3, tx_ls_clk        scan_clk_tx            310
+=====  ========  ==========================  ==============  ==========
+
+The chains hold 19,883 flops. The longest, chain 2 with the FIFO tags,
+takes 213 us to load at 20 MHz.
+
+8 Resets
 ========
 
 Each reset is active low and asserted asynchronously, at any time. It must
 be held for at least 0.5 us while its clocks run, and it is released
-through a synchronizer in its own domain. The resets are independent, so no
-order of release is required. The order below is recommended at power-up.
+through a synchronizer in its own domain. The delay from each reset port to
+its synchronizers is bounded to one core_clk period inside the block, and
+the release latencies are given below.
+
+==========  ==========  ==========================================================
+Port        Domain      Release after the port rises
+==========  ==========  ==========================================================
+core_rst_n  core_clk    2 cycles in the top, and 2 more in the partitions, which
+                        all leave reset in the same cycle
+aresetn     aclk        2 cycles
+rx_rst_n    rx_ls_clk   2 cycles
+tx_rst_n    tx_ls_clk   2 cycles, synchronized in each partition
+==========  ==========  ==========================================================
+
+The resets are independent, so no order of release is required. The order
+below is recommended at power-up.
 
 =====  ===========================================================================
 Step   Action
@@ -100,86 +465,202 @@ rx_ls_clk. The AXI4-Lite slave holds its ready outputs low while core_clk
 is in reset, and an access that it has accepted always completes, with
 SLVERR when a core reset interrupted it. The Mvid ports read 0 until five
 samples (about 607 us) after a reset of core_clk or tx_ls_clk.
+master_vsync must stay high and low for at least two core_clk cycles (15.4
+ns) each, so that its synchronizer sees every rising edge.
 
-5 Scan
-======
-
-The modes are set by two static ports, as given below.
-
-=======  =========  =======  ==========================================================
-Mode     scan_mode  scan_en  Use
-=======  =========  =======  ==========================================================
-func     0          0        Normal operation
-shift    1          1        Every domain on scan_clk at 20 MHz, the chains shift
-=======  =========  =======  ==========================================================
-
-The block has 11 chains, one bit of scan_in and scan_out each, numbered as
-in Bansko-FLK ports and registers, section 1.6. No chain crosses a clock
-domain and the block contains no lockup latches, so all chains can shift
-together on one scan_clk. The longest chains are planned at about 3,000
-flops. While scan_mode is high the reset ports reach the flops without
-their synchronizers, so the four resets must be held high during shift. The
-core reset flops at the partition boundaries are kept out of the chains, so
-shifting cannot reset a partition.
-
-6 Power
+9 Power
 =======
 
-The supply pins are VDD and VSS, drawn as TopMetal2 straps that run from
-west to east across the whole block and end on its west and east edges. The
-chip grid must join them at those ends. The macros' array supply is joined
-to VDD inside the block.
+9.1 Supply pins and straps
+--------------------------
 
-The static drop budget of 3% per rail covers the block from its TopMetal2
-strap ends, shared as given below. The drop of the chip grid up to the
-strap ends is not part of it.
+The supplies are VDD and VSS, and the macros' array supply is joined to VDD
+inside the block. The block's supply pins are its TopMetal2 straps, which
+run from west to east across the whole die and end on its west and east
+edges. The chip grid must join them at those ends. The straps are given
+below by their lower edges (S1).
 
-=========  ===========  ==================
-Level      Share (%)    At 1.20 V (mV)
-=========  ===========  ==================
-Top              1.5                  18
-Partition        1.5                  18
-Block            3.0                  36
-=========  ===========  ==================
+=====  =========  ==========  ==========  ========================  ======
+Net    Layer      Width (um)  Pitch (um)  Lower edges, y (um)       Straps
+=====  =========  ==========  ==========  ========================  ======
+VSS    TopMetal2        6.00       60.00  20.78 to 2,000.78             34
+VDD    TopMetal2        6.00       60.00  50.78 to 1,970.78             33
+=====  =========  ==========  ==========  ========================  ======
 
-The power of the block will be taken from the activity of the workload run
-of the testbench, with all four streams busy.
+Each partition's supply pins are its TopMetal1 straps, 4.00 um wide at a
+pitch of 60.00 um, running from its south to its north edge, with VSS at x
+= 22.80 + 60k um (31 straps) and VDD at x = 52.80 + 60k um (30 straps) in
+partition coordinates. The top joins them from its TopMetal2 straps.
 
-7 Hand-off views
-================
+9.2 Static drop
+---------------
 
-The views below are handed over from the routed top with its four
-partitions. They are to be built by make from a clean checkout.
+The static drops of the two levels add, so the 3% limit per rail is shared
+as given below, with the worst drop measured in each level (S1).
 
-=========  ==========================================================  =================================
-View       Content                                                     Variants
-=========  ==========================================================  =================================
-GDS        Merged layout of the top, the partitions and the SRAMs
-LEF        Outline, pins, TopMetal2 power pins, obstructions up to
-           TopMetal1
-Liberty    Timing model of the block's ports                           Slow (1.08 V, 125 C) and fast
-                                                                       (1.32 V, -40 C), each written
-                                                                       from one corner alone
-Netlist    Verilog of the routed top, with the partitions' netlists
-SPEF       Extracted parasitics of the top and of the partition        Maximum RC (slow), minimum RC
-                                                                       (fast)
-SDC        Block constraints                                           func and shift
-=========  ==========================================================  =================================
+=========  ===========  ===============  =========================  =============================
+Level      Share (%)    At 1.20 V (mV)   Measured, worst rail (%)   Fed from
+=========  ===========  ===============  =========================  =============================
+Top              1.5                18   0.748 (VSS, 8.98 mV)       TopMetal2 straps
+Partition        1.5                18   0.043 (VDD, 0.51 mV)       Its TopMetal1 pins
+Block            3.0                36   0.791, sum of both
+=========  ===========  ===============  =========================  =============================
 
-8 Not done yet
-==============
+The chip is assumed to feed the block at the ends of its TopMetal2 straps
+on the west and east edges, and the drop of the chip grid up to those ends
+is not part of the block's share. The measured figures assume ideal
+supplies over the whole length of every TopMetal2 strap, not only at their
+ends (section 14).
 
-This is the first version. The items below are still open, and the
-figures in this document are planned values until they are measured.
+9.3 Power
+---------
 
-- No view of section 7 has been built yet, and the make target that builds
-  them is not in place.
-- Cell counts, placed utilization and placed timing are recorded. Routed
-  timing, the clock tree's insertion delay and skew, the static IR drop and
-  the power are not yet measured.
-- The offsets of the read-pointer loop and phase accumulator registers are
-  set only after the first placed timing.
-- The skew between the core_clk and aclk ports at the chip is not yet
-  budgeted.
-- No test patterns are produced, and only the shift mode is timed for scan.
-- The block is not signed off.
+The block takes 161.8 mW at the typical corner on the activity of the
+testbench's workload run with all four streams busy, of which each
+partition takes 33.75 mW (S1). No other corner has been measured.
+
+10 Antenna protection
+=====================
+
+The router's antenna check passes wires into a partition's pins that the
+sign-off's check fails, so the top places one sg13g2_antennanp diode beside
+every signal input pin of each partition (226 per partition, 904 in all).
+The router adds further diodes where its own check asks for them (13 in the
+top and 87 in each partition, S1). Both levels pass the antenna check of the sign-off
+(S1). At the block's own ports each input drives one buffer beside its pin,
+and the block's LEF gives the gate and metal areas of every pin, which the
+chip's router must take into account for the wires that it adds.
+
+11 Hand-off views
+=================
+
+The views below are built by make handoff from the routed and extracted
+databases of both levels, into one folder per level. None of them is
+committed. The top's views hold the partitions as blocks, and the
+partition's views describe one flk_stream, which stands four times in the
+top.
+
+==========================  ============  ===========================  ========================================
+View                        Target        Corner and mode              Use of the partition's view at the top
+==========================  ============  ===========================  ========================================
+Routed database (and DEF)   make handoff  None                         The top's database holds each
+                                                                       partition as a fixed block
+GDS                         make handoff  None                         The top's GDS is merged with the
+                                                                       partitions', the cells' and the SRAMs'
+LEF                         make handoff  None                         The partition's LEF places its pins and
+                                                                       obstructions in the top's route
+Liberty                     make handoff  Slow, typical and fast,      The partition's Liberty times it as a
+                                          each from one corner and     cell in the top's sign-off, in func
+                                          the flow's constraints       and shift
+Netlist                     make handoff  With and without supply      The top's netlist instantiates
+                                          pins                         flk_stream, whose netlist is separate
+SPEF                        make handoff  Maximum RC (slow) and        The partition's SPEF is read for each
+                                          minimum RC (fast)            instance in flat timing
+SDC                         make handoff  func and shift               The partition's crossing constraints
+                                                                       are read in each instance when flat
+Timing summary              make handoff  func and shift, slow and     Levels and flat, as in section 12
+                                          fast
+Hold-buffer report          make handoff  None                         One report per level
+==========================  ============  ===========================  ========================================
+
+The SRAM Liberty of the fast corner is characterized at -55 C, while the
+cells' fast corner is at -40 C, and the block's fast views use both as
+given. The hold buffers of the routed levels of S1 are given below against
+their limit of 2% of the level's standard-cell area (F1).
+
+==========  =====  ==========  ==========
+Level       Cells  Area (um2)  Share (%)
+==========  =====  ==========  ==========
+flk_stream     70         635        0.18
+flk_top     1,346      12,211        1.67
+==========  =====  ==========  ==========
+
+12 Timing
+=========
+
+The worst slack of each level and of both levels timed flat is given below.
+TNS and the failing endpoints count setup and hold together, and the table
+will be refilled from the timing summary of make handoff. The levels were
+also signed off at the typical corner (S1), and recovery and removal pass
+at every corner.
+
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+flk_stream  func   slow          0.680        0.163     0.000           0  S1
+flk_stream  func   fast          2.140        0.040     0.000           0  S1
+flk_stream  shift  slow          6.810        0.163     0.000           0  S1
+flk_stream  shift  fast          7.350        0.040     0.000           0  S1
+flk_top     func   slow          1.366        0.154     0.000           0  S1
+flk_top     func   fast          3.119        0.007     0.000           0  S1
+flk_top     shift  slow          3.479        0.210     0.000           0  S1
+flk_top     shift  fast          6.225        0.030     0.000           0  S1
+Flat        func   slow          0.606        0.163     0.000           0  F1
+Flat        func   fast          2.693        0.009     0.000           0  F1
+Flat        shift  slow          3.479        0.158     0.000           0  F1
+Flat        shift  fast          6.225        0.004     0.000           0  F1
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+
+Flat timing with the kit's later cell Liberty (run C1) gave up to 0.24 ns
+less setup slack and missed hold at the fast corner, at the link inputs into
+u_framer.symbols_q, as given below.
+
+=====  ======  ===========  ===========  ========  ==========  ====
+Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
+=====  ======  ===========  ===========  ========  ==========  ====
+func   slow          0.367        0.112     0.000           0  C1
+func   fast          2.670       -0.022    -0.399          58  C1
+shift  slow          3.455        0.107     0.000           0  C1
+shift  fast          6.210       -0.029    -0.931          95  C1
+=====  ======  ===========  ===========  ========  ==========  ====
+
+13 Runs
+=======
+
+The runs that the figures come from are listed below. All of them time the
+same routed layouts, those of commit 4a9b9ca.
+
+====  ============================================================================
+Run   Content
+====  ============================================================================
+S1    Whole sign-off of both levels at commit 4a9b9ca (record first_signoff),
+      with the cell Liberty of the flow's platform, which the sign-off reads
+F1    The project's own flat checks (timing, clock tree, clock slew, offsets)
+      and the hold-buffer report on the views of S1, with the cell Liberty that
+      S1 reads. TNS, failing endpoints, macro-pin and loop-register figures come
+      from queries added to the same timing sessions
+C1    make signoff-checks on the views of S1 with the check scripts of commit
+      3eabf06, which read the kit's later cell Liberty. TNS and failing
+      endpoints come from the same inputs, timed again with an added query
+====  ============================================================================
+
+14 Open items
+=============
+
+The block is not signed off. The items below are open, and the figures of
+sections 5, 6, 9 and 12 will be renewed from the final run.
+
+- The figures marked S1, F1 and C1 come from the layout of commit 4a9b9ca.
+  The layout has since been rebuilt on the narrower partition, with the
+  clock offsets retuned and fast-corner hold repaired by the routed ECO
+  stage; on it the FIFO B_CLK offsets read 0.995 to 1.013 ns in flat
+  routed timing at the slow corner, and the offset tables above are not
+  yet renewed from that run.
+- The partition's mutant draw is below its bar (25 of 30 caught), which
+  leaves both levels open at sign-off (S1).
+- The shift constraints that hold the four resets high by case analysis
+  gave the same flat figures as those of S1 (F1 inputs), but they have not
+  yet been signed off.
+- The static drop was measured with ideal supplies over the whole of every
+  TopMetal2 strap. The drop with the block fed only at its strap ends is not
+  measured.
+- The tables of section 12 hold the figures of S1, F1 and C1; make handoff
+  now writes the views and the timing summary, and the tables are to be
+  renewed from its run on the final layout.
+- Capture in scan mode is not constrained, and no test patterns are
+  produced.
+- The aclk registers lead the register file's core_clk registers by 0.325
+  ns at the slow corner on the routed layout. With the chip's 0.10 ns budget
+  of section 5.2, aclk arriving early leaves 0.040 ns of hold margin at the
+  fast corner.
+- The power is measured at the typical corner only.
