@@ -518,9 +518,22 @@ begins at the unflagged pair reports the realignment instead. A line-start
 pair that arrives while the buffer is still full is dropped and starts a
 new run with its own overflow event.
 
-The input queue of the unpacker drops a word that arrives when it is full,
-reports an input-queue overflow and then discards data up to the next line
-start.
+The input queue of the unpacker drops a word that arrives when it is full
+and reports an input-queue overflow. It then discards every DATA word up to
+the next line start. MSA words are taken as usual, and the first LINE or
+FRAME word that the queue takes ends the discarding, so an overflow in the
+last line of a frame leaves the next frame whole even when no MSA comes
+between them. The line in which the overflow falls is written up to its
+last whole pair (section 2.5), and the output then reads the rest of that
+line from an empty buffer.
+
+A LINE or FRAME word that arrives while the queue is full is dropped like
+any other word, and the line that it starts is lost whole. The first pair
+of the next line that is written is then stored without its line-start
+flag, unless it is the frame-start pair that a waiting output starts from.
+The output line that begins at that pair reports a realignment, and the
+output stops at the end of its frame and restarts as in section 3.2, so
+that no whole-line shift follows the loss.
 
 3.6 Mvid measurement
 --------------------
@@ -607,6 +620,31 @@ The round trip consists of four register stages: stream 0's sts_frame_start
 register, the top's register on its arrival, the top's ref_strobe register
 and the partition's input register. A stream that locks with no phase error
 therefore starts its frames in the same core cycle as stream 0.
+
+With MASTER_SEL = 1 a strobe is due when the count from stream 0's last
+frame start reaches the last period less REF_LEAD. A frame start of stream
+0 whose period is more than REF_LEAD core cycles shorter than the last one
+reaches the timer before the strobe is due. It restarts the count, no
+strobe is sent for the period that it ends, and the next strobe reaches
+the partitions one new period after it. A frame start exactly REF_LEAD
+cycles early reaches the timer in the cycle in which the strobe is due,
+and that strobe is sent. While a strobe is missing, ref_count runs on from the strobe
+before, and every partition reads its frame start against that strobe as
+section 3.4 states.
+
+The readings that follow a frame start of stream 0 that comes E core cycles
+early, with E greater than REF_LEAD and a steady period P before and after
+it, are given below. A stream that keeps the old phase reads a lag of 1 at
+the early frame, because its ref_count then stands at P against a reference
+period of P - 1.
+
+===============  ==================  ===========================  ==========
+Frame start      Strobe              Stream 0's sts_phase_error   REF_PERIOD
+===============  ==================  ===========================  ==========
+E cycles early   None                -(E - 1)                     P - E
+Next             E cycles early      E                            P
+Following        With the frame      0                            P
+===============  ==================  ===========================  ==========
 
 The timer measures the period between reference frame starts. When no frame
 start has come for 1.5 periods, it sets STATUS.VSYNC_LOST, goes on sending

@@ -30,6 +30,8 @@ MVID_NVID        = 32768
 MVID_BITS        = 24
 MVID_SYNC_TX     = 2
 
+REF_LEAD         = 4
+
 DEPTH_MIN        = 128
 DEPTH_MAX        = 896
 DEPTH_DEFAULT    = 512
@@ -536,6 +538,7 @@ class Line:
     frame_start: bool
     pixels: list
     complete: bool
+    flagged: bool = True
 
 
 class Unpacker:
@@ -550,6 +553,8 @@ class Unpacker:
         self.line = None
         self.line_data = bytearray()
         self.lines = []
+        self.discarding = False
+        self.start_lost = False
 
     @property
     def msa_valid(self):
@@ -561,6 +566,10 @@ class Unpacker:
         kind = (in_tag >> 3) & 3
         msa_first = (in_tag >> 2) & 1
         payload = data[:4 * ((in_tag & 3) + 1)]
+
+        # Input-queue overflow
+        if self.discarding and kind == KIND_DATA:
+            return
 
         # MSA words
         if kind == KIND_MSA:
@@ -581,8 +590,10 @@ class Unpacker:
                 self.started = True
             if self.started:
                 self.in_use = self.msa
-                self.line = Line(kind == KIND_FRAME, [], False)
+                self.line = Line(kind == KIND_FRAME, [], False, not self.start_lost)
                 self.line_data = bytearray()
+            self.discarding = False
+            self.start_lost = False
 
         if self.line is not None:
             self.line_data.extend(payload)
@@ -593,6 +604,20 @@ class Unpacker:
                 self.line.complete = True
                 self.lines.append(self.line)
                 self.line = None
+
+    def overflow(self, in_tag):
+        """A word that finds the input queue full. It is dropped, and DATA words
+        are discarded up to the next LINE or FRAME word that the queue takes.
+        When the dropped word starts a line, that line is lost whole, and the
+        next line is written with flagged False: the line buffer stores its
+        first pair without the line-start flag, unless a waiting output
+        starts from that pair."""
+        kind = (in_tag >> 3) & 3
+        self.discarding = True
+        if kind in (KIND_LINE, KIND_FRAME):
+            self.start_lost = True
+        if kind == KIND_MSA:
+            self.msa_bytes = None
 
     def _capture(self, msa):
         if not msa_is_valid(msa):
@@ -651,6 +676,44 @@ def phase_error(lag, period):
     error = lag - period if 2 * lag > period else lag
     limit = 1 << (PHASE_ERROR_BITS - 1)
     return max(-limit, min(limit - 1, error))
+
+
+def master_strobes(frame_starts, ref_lead=REF_LEAD):
+    """Arrivals of ref_strobe at the partitions with stream 0 as master.
+
+    Times are core cycles in which a stream's frame start would read
+    ref_count 0, so stream 0's own frame starts are on the same scale. Each
+    period counted from stream 0 sends a strobe that arrives that many
+    cycles after the frame start that ended the period, and again every
+    period while no frame start comes. A frame start that reaches the timer
+    before a strobe is due, more than ref_lead cycles early, cancels it.
+    """
+    strobes = []
+    for i in range(1, len(frame_starts)):
+        period = frame_starts[i] - frame_starts[i - 1]
+        due = frame_starts[i] + period
+        last = i + 1 == len(frame_starts)
+        while period > 0 and (last or due - ref_lead <= frame_starts[i + 1]):
+            strobes.append(due)
+            if last:
+                break
+            due += period
+    return strobes
+
+
+def phase_reading(frame_start, strobes):
+    """sts_phase_error of a stream whose frame start falls in that cycle, or
+    None before two strobes. The period is ref_count in the cycle before the
+    last strobe, and a strobe in the cycle of the frame start is taken with
+    the period before it."""
+    earlier = [strobe for strobe in strobes if strobe <= frame_start]
+    if len(earlier) < 2 or (earlier[-1] == frame_start and len(earlier) < 3):
+        return None
+    if earlier[-1] == frame_start:
+        period = earlier[-2] - earlier[-3] - 1
+    else:
+        period = earlier[-1] - earlier[-2] - 1
+    return phase_error(frame_start - earlier[-1], period)
 
 
 def cycles_to_pixels(cycles, increment, pixels_per_cycle=PIXELS_PER_CYCLE):

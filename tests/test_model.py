@@ -257,6 +257,73 @@ def test_output_start():
     assert disabled.lines == []
 
 
+def test_queue_overflow():
+    msa = flk.make_msa(8, 29309, NVID, 40, 8, 8, 2, 20, 3)
+    words = {}
+    for line in range(4):
+        data = flk.pack_pixels([(line, column, 7) for column in range(20)], 8)
+        words[line] = [data[:16], data[16:32], data[32:48], data[48:60].ljust(16, b"\0")]
+    frame_tag = (flk.KIND_FRAME << 3) | 3
+    line_tag = (flk.KIND_LINE << 3) | 3
+    data_tag = (flk.KIND_DATA << 3) | 3
+    last_tag = (flk.KIND_DATA << 3) | 2
+
+    def send(unpacker, line, first_tag, drop=None):
+        for index, data in enumerate(words[line]):
+            tag = first_tag if index == 0 else last_tag if index == 3 else data_tag
+            if index == drop:
+                unpacker.overflow(tag)
+            else:
+                unpacker.feed(tag, data)
+
+    # An overflow in the last line cuts it to its whole pairs, and the next
+    # FRAME word, with no MSA before it, ends the discarding
+    unpacker = flk.Unpacker()
+    for tag, data in msa_words(msa):
+        unpacker.feed(tag, data)
+    send(unpacker, 0, frame_tag)
+    send(unpacker, 1, line_tag)
+    send(unpacker, 2, line_tag, drop=2)
+    send(unpacker, 3, frame_tag)
+    unpacker._end_line()
+    lines = unpacker.lines
+    assert [len(line.pixels) for line in lines] == [20, 20, 10, 20]
+    assert lines[2].pixels == [flk.expand_pixel(2, column, 7, 8) for column in range(10)]
+    assert lines[3].frame_start and lines[3].complete and lines[3].flagged
+
+    # A LINE word that finds the queue full loses its line whole, and the
+    # next line is written without its line-start flag
+    unpacker = flk.Unpacker()
+    for tag, data in msa_words(msa):
+        unpacker.feed(tag, data)
+    send(unpacker, 0, frame_tag)
+    send(unpacker, 1, line_tag, drop=0)
+    for tag, data in msa_words(msa):
+        unpacker.feed(tag, data)
+    send(unpacker, 2, line_tag)
+    assert [line.pixels[0] for line in unpacker.lines] == [flk.expand_pixel(line, 0, 7, 8)
+                                                          for line in (0, 2)]
+    assert [line.flagged for line in unpacker.lines] == [True, False]
+
+
+def test_master_early_frame_start():
+    period = 5000
+    for early, sent in ((3, True), (4, True), (5, False), (10, False)):
+        starts = [k * period for k in range(5)] + [5 * period - early + k * period for k in range(4)]
+        strobes = flk.master_strobes(starts)
+        assert (5 * period in strobes) == sent
+        readings = [flk.phase_reading(start, strobes) for start in starts[4:]]
+        assert readings == [0, 1 - early, early, 0, 0]
+        assert starts[6] - starts[5] == period
+        assert starts[5] - starts[4] == period - early
+
+    # A strobe sent after stream 0's early frame start still reaches a
+    # stream that kept the old phase, which reads it as a lag of 1 before
+    starts = [k * period for k in range(5)] + [5 * period - 10]
+    strobes = flk.master_strobes(starts + [6 * period - 10])
+    assert flk.phase_reading(5 * period, strobes) == 1
+
+
 # ----------------------------------------------------------------------------
 # Clock recovery and framelock
 # ----------------------------------------------------------------------------
