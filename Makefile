@@ -35,6 +35,7 @@ SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/$(m).lef)
 BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_slow.lib)
 BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_fast.lib)
+export BLOCK_INSERTIONS := $(foreach m,$(BLOCKS),build/$(m)/$(m).insertion)
 
 export MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 export LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
@@ -69,7 +70,8 @@ $(B)/%.sig: FORCE
 
 # The flow SDC may source other constraint files beside it
 SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-LOAD      := flow/common/load.tcl flow/common/save.tcl $(SDC_FILES) $(MACRO_LEFS) $(LIBS) $(PNR_SETUP_FILE)
+LOAD      := flow/common/load.tcl flow/common/save.tcl $(SDC_FILES) $(MACRO_LEFS) $(LIBS) $(PNR_SETUP_FILE) \
+             $(BLOCK_INSERTIONS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -159,7 +161,7 @@ SETTINGS_8_cts = $(ROUTING_LAYERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(EARLY_CLOCK_
                  $(EARLY_CLOCK_BUFFER) $(EARLY_CLOCK_STEP) $(EARLY_CLOCK_TOLERANCE) \
                  $(EARLY_CLOCK_ROOT_DELAY) $(EARLY_CLOCK_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                  $(CTS_BALANCE) $(BALANCE_TOLERANCE) $(BALANCE_MAX_BUFFERS) $(BALANCE_BUFFER) \
-                 $(SCAN_CLOCK_PORTS) $(SCAN_CLOCK_BUFFER)
+                 $(SCAN_CLOCK_PORTS) $(SCAN_CLOCK_BUFFER) $(BLOCK_EARLY_PINS) $(BLOCK_EARLY_BIAS)
 $(B)/8_cts.sig: $(INPUTS_8_cts)
 
 $(B)/8_cts.odb: $(B)/8_cts.sig
@@ -170,19 +172,20 @@ cts: $(B)/8_cts.odb
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-INPUTS_9_grt   = $(B)/8_cts.odb flow/common/grt.tcl flow/common/clock_tune.tcl \
+INPUTS_9_grt   = $(B)/8_cts.odb flow/common/grt.tcl flow/common/clock_tune.tcl flow/common/hold_ends.tcl \
                  flow/common/clock_procs.tcl flow/common/report.tcl $(LOAD)
 SETTINGS_9_grt = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                  $(EARLY_CLOCK_OFFSET) $(CTS_BALANCE) $(CLOCK_TUNE_TOLERANCE) $(CLOCK_TUNE_ROUNDS) \
-                 $(CLOCK_TUNE_BUFFER) $(CLOCK_TUNE_BIAS) $(BLOCK_DIODES) $(REPAIR_MARGIN) $(EARLY_CLOCK_BUFFER)
+                 $(CLOCK_TUNE_BUFFER) $(CLOCK_TUNE_BIAS) $(BLOCK_DIODES) $(REPAIR_MARGIN) $(EARLY_CLOCK_BUFFER) \
+                 $(BLOCK_EARLY_PINS) $(GRT_HOLD_ROUNDS) $(GRT_HOLD_BUFFER)
 $(B)/9_grt.sig: $(INPUTS_9_grt)
 
 $(B)/9_grt.odb: $(B)/9_grt.sig
 	$(call pnr_stage,9_grt,flow/common/grt.tcl,$(B)/8_cts.odb)
 
 INPUTS_10_route   = $(B)/9_grt.odb flow/common/route.tcl flow/common/report.tcl flow/common/unrouted.tcl \
-                    flow/common/offsets.tcl $(LOAD)
-SETTINGS_10_route = $(ROUTING_LAYERS) $(FILL_CELLS)
+                    flow/common/offsets.tcl flow/common/clock_procs.tcl $(LOAD)
+SETTINGS_10_route = $(ROUTING_LAYERS) $(FILL_CELLS) $(EARLY_CLOCK_OFFSET) $(BLOCK_EARLY_PINS)
 $(B)/10_route.sig: $(INPUTS_10_route)
 
 $(B)/10_route.odb: $(B)/10_route.sig
@@ -198,7 +201,7 @@ INPUTS_11_eco   = $(B)/10_route.odb $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRA
 SETTINGS_11_eco = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(EARLY_CLOCK_OFFSET) \
                   $(EARLY_CLOCK_BUFFER) $(ECO_TOLERANCE) $(ECO_AIM) $(ECO_ROUNDS) $(ECO_MAX_LAGS) \
                   $(ECO_LAG_BUFFER) $(ECO_LAG_SIZES) $(ECO_FEED_BUFFER) $(ECO_FEED_SPAN) $(ECO_FEED_SLEW) $(ECO_REG_DELAY) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
-                  $(ECO_HOLD_ROUNDS)
+                  $(ECO_HOLD_ROUNDS) $(BLOCK_EARLY_PINS)
 $(B)/11_eco.sig: $(INPUTS_11_eco)
 
 $(B)/11_eco.odb: $(B)/11_eco.sig
@@ -260,10 +263,10 @@ INPUTS_13_abstract = $(B)/11_eco.odb flow/common/abstract.tcl $(LOAD) \
                     $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
 $(B)/13_abstract.sig: $(INPUTS_13_abstract)
 
-$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib &: $(B)/13_abstract.sig
+$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib $(B)/$(TOP).insertion &: $(B)/13_abstract.sig
 	@mkdir -p $(B)/13_abstract_sdc
 	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/13_abstract_sdc/$$(basename $$sdc); done
-	@$(MAKE) --no-print-directory abstract-corner CORNER=slow \
+	@$(MAKE) --no-print-directory abstract-corner CORNER=slow INSERTION_SDC=$(FLOW_SDC) \
 	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC))
 	@$(MAKE) --no-print-directory abstract-corner CORNER=typ \
 	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
@@ -277,7 +280,7 @@ abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds
 
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
-$(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) &: FORCE
+$(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) abstract
 endif
 
@@ -295,7 +298,9 @@ flow-stream:
 synth-top:
 	@$(MAKE) --no-print-directory LEVEL=flk_top synth
 
-SIGNOFF_RUN = signoff run -j $(THREADS)
+# SIGNOFF_FLAGS passes --record or --release to both levels
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
 early:
 	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def

@@ -27,3 +27,7 @@ clock-balance,db9bdea,flk_stream route,0.379,0.000,0.132,0,0,353566.7,-
 clock-balance,db9bdea,flk_top route,1.169,0.000,0.144,0,0,729178.3,-
 first-signoff,4a9b9ca,flk_stream signoff,0.680,0.000,0.040,0,0,353566.7,14458
 first-signoff,4a9b9ca,flk_top signoff,1.366,0.000,0.007,0,0,729178.3,23434
+routed-eco,7eb23aa,flk_stream signoff-slack,0.523,0.000,0.041,0,-,353425.0,-
+routed-eco,7eb23aa,flk_top signoff-slack,0.783,0.000,0.039,0,-,727042.8,-
+hierarchy-balance,7eb23aa+,flk_stream signoff-slack,0.523,0.000,0.041,0,-,353425.0,-
+hierarchy-balance,7eb23aa+,flk_top signoff-slack,1.223,0.000,0.053,0,-,719870.0,-

@@ -21,3 +21,29 @@ write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TO
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
 }
+
+# Clock insertion of each clock port: the mean arrival at the port's
+# registers, counted from the port, which the top's tree gives the
+# partition's clock pin as its offset ahead of the top's own registers.
+# It is measured with the constraints' driving cells, whose slew the
+# partition's first clock buffers see at the top, once the views are out.
+if {$::env(CORNER) eq "slow"} {
+  read_sdc $::env(INSERTION_SDC)
+  set_propagated_clock [all_clocks]
+  source flow/common/clock_procs.tcl
+  set insertion [open $views/$::env(TOP).insertion w]
+  puts $insertion "# clock port insertion (ns), slow corner, routed wires"
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {![get_property $source is_port]} {
+        continue
+      }
+      set port [get_full_name $source]
+      if {[catch {register_mean [get_name $clock]} mean]} {
+        continue
+      }
+      puts $insertion [format "%s %.4f" $port [expr {$mean - [clock_arrival $port]}]]
+    }
+  }
+  close $insertion
+}

@@ -130,3 +130,47 @@ proc register_mean {clock {pattern *}} {
   }
   return [expr {$total / $count}]
 }
+
+# Intended offset of an early clock pin ahead of its clock's register mean:
+# EARLY_CLOCK_OFFSET at an SRAM, and at a partition's clock pin the
+# partition's own insertion from that pin, as its abstract measured it, so
+# that the partition's registers meet the level's own
+# A partition is a block whose abstract's insertion the level reads
+proc insertion_file {master} {
+  foreach path $::env(BLOCK_INSERTIONS) {
+    if {[file rootname [file tail $path]] eq [$master getName]} {
+      return $path
+    }
+  }
+  return ""
+}
+
+proc is_partition {master} {
+  expr {[$master isBlock] && [insertion_file $master] ne ""}
+}
+
+proc pin_offset {inst_name pin_name} {
+  set master [[[ord::get_db_block] findInst $inst_name] getMaster]
+  if {![is_partition $master]} {
+    return $::env(EARLY_CLOCK_OFFSET)
+  }
+  foreach path [list [insertion_file $master]] {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+      if {[lindex $line 0] eq $pin_name} {
+        return [lindex $line 1]
+      }
+    }
+  }
+  error "clock: no insertion of [$master getName]/$pin_name in $::env(BLOCK_INSERTIONS)"
+}
+
+proc group_offset {pins} {
+  pin_offset [lindex $pins 0 0] [lindex $pins 0 1]
+}
+
+proc is_block_group {pins} {
+  is_partition [[[ord::get_db_block] findInst [lindex $pins 0 0]] getMaster]
+}

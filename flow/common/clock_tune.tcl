@@ -62,6 +62,24 @@ proc tune_estimate {} {
   estimate_parasitics -global_routing
 }
 
+# A tap that drives a partition pin's early buffer keeps its root buffers:
+# taking one out makes the registers earlier and the partition's pin late,
+# which its tune, with lag buffers only, cannot mend
+proc tap_feeds_partition {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^early_clock_buffer_[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isOutputSignal] && [is_partition [[$load getInst] getMaster]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # One root buffer more (direction -1) or less (+1) behind a tap, as the
 # early group's or balanced clock's action; returns the undo action. Where
 # no root buffer is left to take out, an early group's buffer is driven
@@ -72,7 +90,7 @@ proc tune_step {direction tap keep name} {
     delay_behind $tap $keep $name
     return [list remove $tap]
   }
-  if {[remove_delay $tap]} {
+  if {![tap_feeds_partition $tap] && [remove_delay $tap]} {
     return [list add $tap $keep ${name}_back]
   }
   if {$keep eq ""} {
@@ -163,6 +181,14 @@ foreach name $early {
     }
   }
   set tap [[$buffer findITerm A] getNet]
+
+  # A partition's pin is left to the routed ECO, which moves only the pin:
+  # root buffers here would move the registers that the SRAM groups count
+  # from
+  if {[is_block_group $pins]} {
+    puts "clock_tune: $name drives a partition's clock pin, left to the routed ECO"
+    continue
+  }
 
   # A tap behind which the walk finds no register is left to the routed ECO
   lassign [tree_walk $tap $name] nets sinks

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/load.tcl
+source flow/common/clock_procs.tcl
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_dont_use {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
@@ -21,7 +22,23 @@ foreach inst [$block getInsts] {
   foreach name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
     set net [$iterm getNet]
-    lappend early_pins [list [$inst getName] $name [$net getName]]
+    lappend early_pins [list [$inst getName] $name [$net getName] [list [$net getName]]]
+    $iterm disconnect
+  }
+}
+
+# Partition clock pins off the tree
+# Each is joined to a node of its own that leads the level's registers by
+# the partition's insertion from the pin, so that the partition's registers
+# meet the level's own.
+foreach inst [$block getInsts] {
+  if {![is_partition [$inst getMaster]]} {
+    continue
+  }
+  foreach name $::env(BLOCK_EARLY_PINS) {
+    set iterm [$inst findITerm $name]
+    set net [$iterm getNet]
+    lappend early_pins [list [$inst getName] $name [$net getName] [list [$net getName] [$inst getName]]]
     $iterm disconnect
   }
 }
@@ -34,7 +51,6 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-source flow/common/clock_procs.tcl
 source flow/common/early_clock.tcl
 set database [$block getDataBase]
 

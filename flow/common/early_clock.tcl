@@ -2,12 +2,14 @@
 # early_clock.tcl : macro clock pins joined to an earlier tree node
 # ============================================================================
 
-# Expects early_pins ({instance pin net} of each disconnected pin), block,
-# dbu and the proc clock_arrival. Writes the chosen nodes and the offsets
+# Expects early_pins ({instance pin net group} of each disconnected pin),
+# block, dbu and the procs of clock_procs.tcl. Pins of one group share an
+# early buffer; each group's offset is its pins' (pin_offset). A partition's
+# pin is hung BLOCK_EARLY_BIAS earlier still, since only lag buffers tune
+# it later on. Writes the chosen nodes and the offsets
 # held to reports/<stage>.offsets.
 
 set database [$block getDataBase]
-set offset_target $::env(EARLY_CLOCK_OFFSET)
 set offset_report [open $::env(REPORTS)/[file tail $::env(OUT)].offsets w]
 puts $offset_report [format "%-40s %-6s %-28s %9s %9s %9s" instance pin node register_ns pin_ns offset_ns]
 
@@ -49,15 +51,20 @@ proc best_node {buffer nets target pins centre} {
   return $best
 }
 
-# Pins by their former net
+# Pins by their group, with the group's former net
 set groups {}
 foreach entry $early_pins {
-  dict lappend groups [lindex $entry 2] [lrange $entry 0 1]
+  dict lappend groups [lindex $entry 3] [lrange $entry 0 1]
 }
 
 set index 0
-dict for {net_name pins} $groups {
+dict for {group pins} $groups {
+  set net_name [lindex $group 0]
   set root [$block findNet $net_name]
+  set offset_target [group_offset $pins]
+  if {[is_block_group $pins]} {
+    set offset_target [expr {$offset_target + $::env(BLOCK_EARLY_BIAS)}]
+  }
 
   # Centre of the macro clock pins, less a row gap below them
   set x 0.0

@@ -68,7 +68,7 @@ proc group_error {name} {
   set pins [group_pins $name]
   set pin [get_pins "[lindex $pins 0 0]/[lindex $pins 0 1]"]
   set clock [get_name [lindex [get_property $pin clocks] 0]]
-  expr {[register_mean $clock] - [pins_arrival $pins] - $::env(EARLY_CLOCK_OFFSET)}
+  expr {[register_mean $clock] - [pins_arrival $pins] - [group_offset $pins]}
 }
 
 proc group_lags {name} {
@@ -259,7 +259,7 @@ proc tune_group {name} {
       }
     } elseif {[lag_remove $name]} {
       set undo lag_add
-    } elseif {$::env(ECO_REG_DELAY)} {
+    } elseif {$::env(ECO_REG_DELAY) && ![is_block_group [group_pins $name]]} {
       reg_add $name
       set undo reg_remove
     } else {
@@ -333,8 +333,8 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   foreach name $pending {
     lassign [tune_group $name] changes model
     puts $tune_report [format "%-24s %5d %10.3f %8d %8d %10.3f" $name $round \
-      [expr {[dict get $errors $name] + $::env(EARLY_CLOCK_OFFSET)}] [llength [group_lags $name]] \
-      $changes [expr {$model + $::env(EARLY_CLOCK_OFFSET)}]]
+      [expr {[dict get $errors $name] + [group_offset [group_pins $name]]}] [llength [group_lags $name]] \
+      $changes [expr {$model + [group_offset [group_pins $name]]}]]
   }
   set changed [eco_finish $stage]
   foreach name $groups {
@@ -345,7 +345,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 dict for {name error} $errors {
-  puts $tune_report [format "%-24s %5s %10.3f %8d" $name final [expr {$error + $::env(EARLY_CLOCK_OFFSET)}] \
+  puts $tune_report [format "%-24s %5s %10.3f %8d" $name final [expr {$error + [group_offset [group_pins $name]]}] \
     [llength [group_lags $name]]]
 }
 close $tune_report

@@ -52,8 +52,25 @@ if {$::env(BLOCK_DIODES)} {
 estimate_parasitics -global_routing
 repair_design -cap_margin $::env(REPAIR_MARGIN) -slew_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold: the repair command where GRT_HOLD_ROUNDS is 0, else one buffer an
+# end (hold_ends.tcl), routed again after each round
+if {!$::env(GRT_HOLD_ROUNDS)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
+source flow/common/hold_ends.tcl
+for {set round 0} {$round < $::env(GRT_HOLD_ROUNDS)} {incr round} {
+  set ends [hold_ends $::env(HOLD_MARGIN)]
+  puts "grt: hold round $round, [llength $ends] ends under $::env(HOLD_MARGIN) ns"
+  if {![llength $ends]} {
+    break
+  }
+  hold_buffer_ends $ends $::env(GRT_HOLD_BUFFER) hold_grt_$round
+  detailed_placement
+  global_route -congestion_report_file $::env(REPORTS)/9_grt_congestion.rpt
+  estimate_parasitics -global_routing
+}
 check_placement
 
 # Routes again for the moved cells, then diodes

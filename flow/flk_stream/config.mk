@@ -71,6 +71,8 @@ export EARLY_CLOCK_TOLERANCE  := 0.05
 export EARLY_CLOCK_ROOT_DELAY := 8
 export EARLY_CLOCK_ROOT_BUFFER := sg13g2_buf_4
 export HOLD_MARGIN        := 0.1
+export BLOCK_EARLY_PINS   :=
+export BLOCK_EARLY_BIAS   := 0
 export CTS_BALANCE        :=
 export SCAN_CLOCK_PORTS   := 
 export SCAN_CLOCK_BUFFER  := sg13g2_buf_16
@@ -90,6 +92,9 @@ export CLOCK_TUNE_BIAS    := 0.0
 export BLOCK_DIODES       := 0
 export REPAIR_MARGIN      := 15
 export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Hold on the global routes by the router's repair command
+export GRT_HOLD_ROUNDS    := 0
+export GRT_HOLD_BUFFER    := sg13g2_buf_2
 export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Routed ECO of the clock offsets

@@ -88,6 +88,16 @@ export EARLY_CLOCK_ROOT_DELAY := 8
 export EARLY_CLOCK_ROOT_BUFFER := sg13g2_buf_4
 export HOLD_MARGIN        := 0.05
 
+# The partitions' core_clk pins are early pins too: each hangs on a node of
+# its own that leads the top's core_clk registers by the partition's
+# insertion from that pin (its abstract's .insertion), so that the
+# partitions' registers meet the top's. Left to the tree builder, with the
+# views' insertion, the top's registers came 0.39 ns after the partitions'
+# in the routed layout (run hierarchy_balance), and flat timing missed
+# hold at scan_in. tx_ls_clk has no register at the top.
+export BLOCK_EARLY_PINS   := core_clk
+export BLOCK_EARLY_BIAS   := 0.30
+
 # aclk registers exchange data with the register file's core_clk registers
 # in both directions, so the aclk tree is delayed behind its clock mux until
 # its registers meet those registers' mean arrival, in shift as in func
@@ -113,6 +123,11 @@ export CLOCK_TUNE_BIAS    := 0.10
 export BLOCK_DIODES       := 1
 export REPAIR_MARGIN      := 15
 export GRT_ADJUSTMENTS    := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# Hold on the global routes, one buffer an end in up to three rounds: the
+# router's repair command put 1,695 buffers on 78 ends, 0.043 ns under at
+# worst (run hierarchy_balance)
+export GRT_HOLD_ROUNDS    := 3
+export GRT_HOLD_BUFFER    := sg13g2_buf_2
 export FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Routed ECO of the clock offsets
@@ -131,8 +146,11 @@ export ECO_FEED_SPAN      := 400
 export ECO_FEED_SLEW      := 0.40
 export ECO_REG_DELAY      := 1
 # Hold at the fast corner on the extracted wires
-# The sign-off's fast-corner extraction reads hold at the ports about 20 ps
-# under the layout's own, which the margin covers.
-export ECO_HOLD_MARGIN    := 0.06
+# The sign-off's fast-corner extraction reads hold about 40 ps under the
+# layout's own at the partitions' reset pins, and flat timing 44 ps under
+# the sign-off's view timing there (rst_boundary_q to u_stream1 core_rst_n:
+# +0.06, +0.021 and -0.023 ns, run hierarchy_balance), which the margin
+# covers.
+export ECO_HOLD_MARGIN    := 0.11
 export ECO_HOLD_BUFFER    := sg13g2_buf_2
-export ECO_HOLD_ROUNDS    := 3
+export ECO_HOLD_ROUNDS    := 5
