@@ -76,7 +76,7 @@ LOAD      := flow/common/load.tcl flow/common/save.tcl $(SDC_FILES) $(MACRO_LEFS
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-INPUTS_1_synth   = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS_SLOW)
+INPUTS_1_synth   = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
 SETTINGS_1_synth = $(SYNTH) $(TOP) $(SYNTH_BLACKBOX) $(SYNTH_DONT_USE)
 $(B)/1_synth.sig: $(INPUTS_1_synth)
 

@@ -78,6 +78,40 @@ u_stream1 pin stays 0.12 ns late, since its group can only be made later,
 and its reset and scan inputs are the tightest hold ends. Every SRAM clock
 offset holds within 0.100 ns (FIFO B_CLK 0.92 to 0.95, A_CLK 0.97).
 
-The state after s9 adds two hold rounds at the top (330 ECO buffers
-against 327, worst ECO end +0.110 ns); its figures are those of the whole
-sign-off in the README.
+4 A stale netlist
+==================
+
+The first whole sign-off from a clean checkout of this state stopped at
+the top's global route (GRT-0116: 136 nets into the strip east of
+u_stream0 over 57 tracks). Synthesis did not count the cell Liberty among
+its inputs, so the work tree's netlists of both levels were still those of
+the kit's later cell Liberty, while a clean checkout synthesizes with the
+platform's copy that the flow reads since run routed_eco. Runs s6 to s9
+timed those stale netlists. Synthesis now counts the cell Liberty too,
+and the work tree's netlists equal the clean checkout's.
+
+On the clean netlists the partition's insertion reads 1.472 ns. The early
+groups of the top then left the first partition 0.5 ns earlier than aimed,
+because the later groups' early buffers load the tree and delay the
+registers, and the 0.30 ns aim earlier gave 341 hold ends at the pixel
+ports and 1,522 hold buffers at the tree stage, 507 of them in the 14.4 um
+strip beside u_stream0. Three changes followed: each partition group is
+measured again once every group hangs on the tree and given lag buffers
+while it leads by more than 0.05 ns; a group may no longer hang on another
+group's early node or lag buffers (u_stream3 hung on u_stream0's node and
+moved with its lags); and the aim earlier is 0.15 ns.
+
+=====  ==============================  ========  ========  =======  ========  ========  =====================
+Run    State                           Setup     Hold      Hold     Skew      Hold      Own checks
+                                       top       top       flat     hier.     buffers
+                                                                              top
+=====  ==============================  ========  ========  =======  ========  ========  =====================
+s10    clean netlists, groups          +0.755    +0.097    +0.059   0.314     1.12%     8 of 8
+       measured again
+=====  ==============================  ========  ========  =======  ========  ========  =====================
+
+On s10 the partition has setup +0.697 ns, hold +0.055 ns, utilization
+65.83% and hold buffers 0.18%; the partitions' core_clk pins lead the
+top's register mean by 1.401 to 1.528 ns against 1.472 ns, and the FIFO
+offsets read 0.96 (A_CLK) and 1.06 ns (B_CLK) in the layout's own report.
+The whole sign-off's figures are those of the README.

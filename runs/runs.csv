@@ -31,3 +31,5 @@ routed-eco,7eb23aa,flk_stream signoff-slack,0.523,0.000,0.041,0,-,353425.0,-
 routed-eco,7eb23aa,flk_top signoff-slack,0.783,0.000,0.039,0,-,727042.8,-
 hierarchy-balance,7eb23aa+,flk_stream signoff-slack,0.523,0.000,0.041,0,-,353425.0,-
 hierarchy-balance,7eb23aa+,flk_top signoff-slack,1.223,0.000,0.053,0,-,719870.0,-
+hierarchy-balance-clean,d3e3d34+,flk_stream signoff-slack,0.697,0.000,0.055,0,-,353621.0,-
+hierarchy-balance-clean,d3e3d34+,flk_top signoff-slack,0.755,0.000,0.097,0,-,723218.0,-

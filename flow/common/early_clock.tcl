@@ -20,6 +20,11 @@ proc best_node {buffer nets target pins centre} {
   global block database
   set ranked {}
   foreach net $nets {
+    # Another group's early node or lag buffers are no node of the tree:
+    # a pin hung there moves whenever that group is tuned
+    if {[regexp {^early_clock_[0-9]+$|_lag_} [$net getName]]} {
+      continue
+    }
     set arrival [net_arrival $net]
     if {$arrival ne "" && $arrival < $target} {
       lappend ranked [list [expr {abs($target - $arrival - $::env(EARLY_CLOCK_STEP))}] $net]
@@ -58,6 +63,7 @@ foreach entry $early_pins {
 }
 
 set index 0
+set placed {}
 dict for {group pins} $groups {
   set net_name [lindex $group 0]
   set root [$block findNet $net_name]
@@ -128,11 +134,55 @@ dict for {group pins} $groups {
   [$buffer findITerm A] connect $best
   estimate_parasitics -placement
 
-  foreach pin $pins {
-    set arrival [clock_arrival "[lindex $pin 0]/[lindex $pin 1]"]
-    puts $offset_report [format "%-40s %-6s %-28s %9.3f %9.3f %9.3f" [lindex $pin 0] [lindex $pin 1] \
-      [$best getName] $mean $arrival [expr {$mean - $arrival}]]
-  }
+  lappend placed [list [$buffer getName] $pins [$best getName]]
   incr index
+}
+
+# Partition pins, once every group hangs on the tree
+# The later groups' early buffers load the tree's nets and make the
+# registers later, which left the first partition's pin 0.5 ns earlier
+# than aimed. Each partition's group is measured against the mean of all
+# the level's registers of its clock and, while it leads by more than the
+# tolerance, driven through one more lag buffer, which the routed ECO may
+# take out again.
+estimate_parasitics -placement
+foreach entry $placed {
+  lassign $entry name pins
+  if {![is_block_group $pins]} {
+    continue
+  }
+  set early [$block findInst $name]
+  set clock [get_name [lindex [get_property [get_pins "[lindex $pins 0 0]/[lindex $pins 0 1]"] clocks] 0]]
+  set target [expr {[group_offset $pins] + $::env(BLOCK_EARLY_BIAS)}]
+  for {set lag 0} {$lag < $::env(EARLY_CLOCK_ROOT_DELAY)} {incr lag} {
+    set error [expr {[register_mean $clock] - [pins_arrival $pins] - $target}]
+    puts "early_clock: $name lag $lag, error [format %+.3f $error]"
+    if {$error <= $::env(EARLY_CLOCK_TOLERANCE)} {
+      break
+    }
+    set buffer [odb::dbInst_create $block [$database findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)] ${name}_cts_lag_$lag]
+    set box [$early getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set later [odb::dbNet_create $block ${name}_cts_lag_${lag}_net]
+    $later setSigType CLOCK
+    [$buffer findITerm A] connect [[$early findITerm A] getNet]
+    [$buffer findITerm X] connect $later
+    [$early findITerm A] connect $later
+    estimate_parasitics -placement
+  }
+}
+
+# Offsets against the mean of all the level's registers of each pin's clock
+foreach entry $placed {
+  lassign $entry name pins node
+  foreach pin $pins {
+    set full "[lindex $pin 0]/[lindex $pin 1]"
+    set clock [get_name [lindex [get_property [get_pins $full] clocks] 0]]
+    set mean [register_mean $clock]
+    set arrival [clock_arrival $full]
+    puts $offset_report [format "%-40s %-6s %-28s %9.3f %9.3f %9.3f" [lindex $pin 0] [lindex $pin 1] \
+      $node $mean $arrival [expr {$mean - $arrival}]]
+  }
 }
 close $offset_report

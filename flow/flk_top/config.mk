@@ -94,9 +94,12 @@ export HOLD_MARGIN        := 0.05
 # partitions' registers meet the top's. Left to the tree builder, with the
 # views' insertion, the top's registers came 0.39 ns after the partitions'
 # in the routed layout (run hierarchy_balance), and flat timing missed
-# hold at scan_in. tx_ls_clk has no register at the top.
+# hold at scan_in. tx_ls_clk has no register at the top. The tree stage
+# aims BLOCK_EARLY_BIAS earlier, since the routes made the pins up to
+# 0.25 ns later, and the routed ECO tunes them with lag buffers; an aim of
+# 0.30 ns earlier cost hold at the pixel ports.
 export BLOCK_EARLY_PINS   := core_clk
-export BLOCK_EARLY_BIAS   := 0.30
+export BLOCK_EARLY_BIAS   := 0.15
 
 # aclk registers exchange data with the register file's core_clk registers
 # in both directions, so the aclk tree is delayed behind its clock mux until
