@@ -109,6 +109,14 @@ CHECK_hold_buffers = ( python3 scripts/checks/hold_buffers.py $(CHECK_STREAM_DEF
   --max $(HOLD_AREA_MAX) --lef $(CELL_LEF) --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef \
   --lef build/flk_stream/flk_stream.lef $(addprefix --lib ,$(CHECK_LIBS_SLOW)) && [ $$stream -eq 0 ] )
 
+# Figures of the offset schedule for the integration notes, not a check
+SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top_func.sdc
+
+.PHONY: schedule-margins
+schedule-margins:
+	@mkdir -p $(CHECKS)
+	@$(SCHEDULE_MARGINS) | tee $(CHECKS)/schedule_margins.txt
+
 CHECK_NAMES := flat_timing scan_shift reset_sim utilization clock_tree clock_offsets hold_buffers clock_slew
 
 # Every check is run to its end, whatever the others gave

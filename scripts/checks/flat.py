@@ -10,7 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-CHECKS = ("flat_timing", "clock_tree", "clock_offsets", "clock_slew")
+CHECKS = ("flat_timing", "clock_tree", "clock_offsets", "clock_slew", "schedule_margins")
 
 
 def pairs(values, what):
