@@ -129,12 +129,6 @@ modes  = ["func"]
 reason = "raw downstream reset, asserted asynchronously and released by the output stage's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["tx_rst_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizer passes the raw reset to every tx_ls_clk flop, and the tester holds it for the whole shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_output_stage.count_gray_q", "u_output_stage.phase_gray_q"]
 reason = "Gray-coded pixel count and phase counters into tx_ls_clk"

@@ -125,12 +125,6 @@ reason = "raw resets, asserted asynchronously and released by a reset synchroniz
 
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "aresetn", "rx_rst_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizers pass the raw resets to every flop, and the tester holds them for the whole shift"
-
-[[crossing]]
-scheme = "other"
 from   = ["tx_rst_n"]
 reason = "raw downstream reset, wired to the partitions' pins and synchronized inside each, where the partition's own run checks it"
 
