@@ -161,6 +161,23 @@ foreach clock [all_clocks] {
   }
 }
 
+# Partition clock pins: their lead on the top's mean and the partition's
+# own insertion below them
+foreach instance $instances {
+  foreach clock {core_clk tx_ls_clk} {
+    set pin [get_pins -quiet $instance/$clock]
+    if {![llength $pin]} {
+      continue
+    }
+    set arrival [mid_arrival $pin]
+    set top [level_mean $clock top]
+    set own [level_mean $clock $instance]
+    set lead [expr {$top eq "none" ? "none" : [decimal [expr {$top - $arrival}]]}]
+    item NOTE "$corner partition pin $instance/$clock" $lead \
+      "arrival [decimal $arrival] insertion below it [decimal [expr {$own - $arrival}]]"
+  }
+}
+
 # Between aclk and core_clk: worst setup and hold each way
 foreach {from to} {core_clk aclk aclk core_clk} {
   set setup [worst [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1]]
