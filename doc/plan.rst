@@ -591,10 +591,17 @@ report, a review finding or a failing test, named in the commit.
 
 core_clk is built as the top's tree from u_cmux_core to the four partition
 clock pins and the top's own registers, and each partition's tree below its
-pin. tx_ls_clk is built the same way from u_cmux_tx. The top balances its
-registers against the partition pins plus the partitions' insertion delay
-from their timing views, and balances aclk against core_clk at the
-registers that exchange data. The limits are given below.
+pin. tx_ls_clk is built the same way from u_cmux_tx. At the top, each
+partition's core_clk pin is taken off the tree like an SRAM clock pin and
+joined to a node that leads the mean arrival at the top's core_clk
+registers by the partition's own insertion from that pin, which its
+abstract measures on the routed partition at the slow corner, so that the
+partitions' registers meet the top's. The tree builder, left to balance
+the pins with the views' insertion delay, had put the top's registers
+0.39 ns after the partitions' on the routed layout (run
+hierarchy_balance). The top holds no tx_ls_clk register, so the tx_ls_clk
+pins stay on the tree builder's tree. aclk is balanced against core_clk at
+the registers that exchange data. The limits are given below.
 
 ==================================================  ==========
 Limit                                               Value (ns)
