@@ -13,6 +13,7 @@ flk_stream,setup_slack_ns,0.697351
 flk_stream,synth_cells,15059
 flk_stream,timed_endpoints,20340
 flk_stream,wire_length_um,1.19704e+06
+flk_top,bench_pixel_rate_mpx_s,260
 flk_top,cell_area_um2,723218
 flk_top,core_area_um2,6.55613e+06
 flk_top,die_area_um2,6.59234e+06
@@ -21,6 +22,7 @@ flk_top,exceptions,23
 flk_top,hold_slack_ns,0.097134
 flk_top,max_delays_ns,7.692
 flk_top,period_ns,7.692
+flk_top,power_mw,161.967
 flk_top,setup_slack_ns,0.754681
 flk_top,synth_cells,26708
 flk_top,timed_endpoints,36429
