@@ -27,9 +27,10 @@ Core of the top             (4.80, 3.78) to (3,246.72, 2,026.08) um
 Signal layers               Metal1 to TopMetal1
 Power layer                 TopMetal2
 Kit                         IHP SG13G2, 1.20 V core supply
-Logic cells                 81,266 (23,434 in the top, 14,458 in each partition)
-Standard-cell area          729,178 um2 in the top, 353,567 um2 in each
-                            partition (S1)
+Logic cells                 86,944 (26,708 in the top, 15,059 in each partition),
+                            as synthesized (R1)
+Standard-cell area          723,218 um2 in the top, 353,621 um2 in each
+                            partition, routed (R1)
 ==========================  ====================================================
 
 The outline is fixed at RTL freeze. The block uses every routing layer of
@@ -44,7 +45,7 @@ edge, and the four partitions are stacked in the east with u_stream0 at the
 north. The pixel and Mvid pins of each partition face the block's east edge
 across a strip of 14.40 um, which holds the top's port buffers. The places
 are given below as lower-left corners in die coordinates, and every
-instance listed is fixed (S1).
+instance listed is fixed (R1).
 
 =============================================  ===========  ==========  ==========  ====================
 Instance                                       Orientation  x (um)      y (um)      Size (um)
@@ -74,7 +75,7 @@ coordinates, against the partition's north edge.
 
 Every signal pin is a 0.72 um deep rectangle of 0.20 um width on the die
 edge, on Metal3 on the west and east edges and on Metal2 on the north and
-south edges. The pin groups are given below (S1). Bus bits run from bit 0 at
+south edges. The pin groups are given below (R1). Bus bits run from bit 0 at
 the south end of a vertical edge and from bit 0 at the east end of a
 horizontal edge.
 
@@ -82,11 +83,11 @@ horizontal edge.
 Edge    Layer   Ports                                           Span (um)                 Pitch (um)
 ======  ======  ==============================================  ========================  ==========
 West    Metal3  rx_symbols[143:0]                               y 1,649.76 to 1,829.94          1.26
-North   Metal2  s_axi_*, from s_axi_awaddr to s_axi_rvalid      x 584.64 to 738.72              1.44
-North   Metal2  master_vsync, resets, scan_mode, scan_en,       x 742.56 to 766.08              1.44
+North   Metal2  s_axi_*, from s_axi_awaddr to s_axi_rvalid      x 595.68 to 749.76              1.44
+North   Metal2  master_vsync, resets, scan_mode, scan_en,       x 753.60 to 777.12              1.44
                 clocks
-South   Metal2  scan_in[10:0]                                   x 663.84 to 678.24              1.44
-South   Metal2  scan_out[10:0]                                  x 679.68 to 694.08              1.44
+South   Metal2  scan_in[10:0]                                   x 674.88 to 689.28              1.44
+South   Metal2  scan_out[10:0]                                  x 690.72 to 705.12              1.44
 East    Metal3  pix0_*, dptx0_*                                 y 1,598.52 to 1,971.90          3.36
 East    Metal3  pix1_*, dptx1_*                                 y 1,086.12 to 1,459.50          3.36
 East    Metal3  pix2_*, dptx2_*                                 y 573.72 to 947.10              3.36
@@ -94,17 +95,17 @@ East    Metal3  pix3_*, dptx3_*                                 y 61.32 to 434.7
 ======  ======  ==============================================  ========================  ==========
 
 The single control pins on the north edge lie at the x positions below
-(centres, S1).
+(centres, R1).
 
 ============  ==========  ============  ==========
 Pin           x (um)      Pin           x (um)
 ============  ==========  ============  ==========
-master_vsync      742.56  scan_en           756.48
-core_rst_n        746.40  core_clk          760.32
-aresetn           747.84  aclk              761.76
-rx_rst_n          749.28  rx_ls_clk         763.20
-tx_rst_n          750.72  tx_ls_clk         764.64
-scan_mode         755.04  scan_clk          766.08
+master_vsync      753.60  scan_en           767.52
+core_rst_n        757.44  core_clk          771.36
+aresetn           758.88  aclk              772.80
+rx_rst_n          760.32  rx_ls_clk         774.24
+tx_rst_n          761.76  tx_ls_clk         775.68
+scan_mode         766.08  scan_clk          777.12
 ============  ==========  ============  ==========
 
 Fifteen inputs are not connected inside the block: the K flags of lanes 1
@@ -117,7 +118,7 @@ mux directly, and every output is driven by one buffer.
 ------------------
 
 The partition's pins are all on Metal3, 0.72 um deep, as given below in
-partition coordinates (S1). Its supply pins are described in section 9.1.
+partition coordinates (R1). Its supply pins are described in section 9.1.
 
 ======  ==========================================  ========================
 Edge    Ports                                       Span (um)
@@ -159,32 +160,35 @@ Resets                 None        Asynchronous (section 8)     Held high (secti
 Each budget counts from the mean clock arrival at the top's own registers
 of its clock. The tx_ls_clk ports are the exception, because the top holds
 no tx_ls_clk register of its own, so their budgets count from the tx_ls_clk
-edge at the block port. The mean arrivals are given below (S1). For
+edge at the block port. The mean arrivals are given below (M1). For
 example, rx_symbols may arrive up to 6.7 ns after the rx_ls_clk edge reaches
-the registers, which is 1.867 + 6.7 = 8.567 ns after the edge at the port
-at the slow corner, and it must hold until 0.786 ns after the edge at the
+the registers, which is 1.991 + 6.7 = 8.691 ns after the edge at the port
+at the slow corner, and it must hold until 0.839 ns after the edge at the
 port at the fast corner.
 
-=============  ==========  ==========  ==========  ===============================
-Clock          Slow (ns)   Typ (ns)    Fast (ns)   Registers
-=============  ==========  ==========  ==========  ===============================
-core_clk            2.785       1.707       1.100  Top's own core_clk registers
-aclk                2.463       1.524       1.023  AXI4-Lite slave registers
-rx_ls_clk           1.867       1.181       0.786  Framer and FIFO write side
-tx_ls_clk           0.000       0.000       0.000  None, the port edge
-scan_clk_core       2.766       1.707       1.118  As core_clk, in shift
-scan_clk_aclk       2.625       1.631       1.106  As aclk, in shift
-scan_clk_rx         1.916       1.232       0.838  As rx_ls_clk, in shift
-=============  ==========  ==========  ==========  ===============================
+=============  ==========  ==========  ===============================
+Clock          Slow (ns)   Fast (ns)   Registers
+=============  ==========  ==========  ===============================
+core_clk            3.085       1.193  Top's own core_clk registers
+aclk                2.570       1.078  AXI4-Lite slave registers
+rx_ls_clk           1.991       0.839  Framer and FIFO write side
+tx_ls_clk           0.000       0.000  None, the port edge
+=============  ==========  ==========  ===============================
+
+In shift the same registers are clocked by scan_clk through the clock
+muxes, whose paths to the registers are those of the functional clocks
+behind the mux; their means in shift and the typical corner were not
+measured for this run.
 
 4.2 Partition ports
 -------------------
 
 The partition is timed against the budgets below, derived in Bansko-FLK
 plan, section 6.3. They count from the mean clock arrival at the
-partition's own registers, which lies 1.263 ns (core_clk) and 1.378 ns
-(tx_ls_clk) after its clock pins at the slow corner (S1). The top's timing
-of the partition through its Liberty views rests on these budgets.
+partition's own registers, which lies 1.287 to 1.397 ns (core_clk) and
+1.380 to 1.400 ns (tx_ls_clk) after its clock pins at the slow corner in
+flat timing of the four copies (M1). The top's timing of the partition
+through its Liberty views rests on these budgets.
 
 ================================  ==========  ==================
 Ports                             Clock       Budget (ns)
@@ -220,7 +224,9 @@ scan_clk   20 MHz     Tester               Used only while scan_mode is high
 aclk is constrained as a clock generated from core_clk at the aclk port,
 and the AXI transfer between aclk and core_clk registers is timed. The
 block's aclk tree is delayed behind its clock mux so that its registers
-meet the core_clk registers of the register file, in func and in shift.
+meet the core_clk registers of the register file, in func and in shift; on
+the routed layout they lead them by 0.524 ns at the slow corner (section
+6.3).
 rx_ls_clk and tx_ls_clk meet the other domains only through synchronizers,
 Gray-coded pointers and the Gray-coded Mvid count. The clock muxes at the
 roots of the trees are plain multiplexers, so scan_mode must change only
@@ -230,20 +236,20 @@ while the clocks are stopped or the domains are held in reset.
 -------------------------
 
 The block is timed with no skew between the aclk and core_clk ports, so any
-skew between them at the chip is taken from the margins below (F1). The
+skew between them at the chip is taken from the margins below (M1). The
 chip must deliver aclk within 0.10 ns of core_clk at the block's ports,
 either way, at every corner.
 
 ==============================  ====================  ============  ============
 aclk at the port                Path that limits it   Slow (ns)     Fast (ns)
 ==============================  ====================  ============  ============
-Later than core_clk             core_clk to aclk,            0.966         0.281
+Later than core_clk             core_clk to aclk,            1.031         0.285
                                 hold
-Later than core_clk             aclk to core_clk,            1.657         5.309
+Later than core_clk             aclk to core_clk,            1.116         5.087
                                 setup
-Earlier than core_clk           aclk to core_clk,            0.343         0.140
+Earlier than core_clk           aclk to core_clk,            0.420         0.212
                                 hold
-Earlier than core_clk           core_clk to aclk,            4.288         6.123
+Earlier than core_clk           core_clk to aclk,            3.208         5.708
                                 setup
 ==============================  ====================  ============  ============
 
@@ -251,7 +257,7 @@ Earlier than core_clk           core_clk to aclk,            4.288         6.123
 ----------------------------
 
 The insertion delay from the block port to the registers and the skew are
-given below, timed flat, with the worst of the four partition copies (F1).
+given below, timed flat, with the worst of the four partition copies (C1).
 The limits are 5.1 ns from the block port,
 2.7 ns below a partition pin, 0.6 ns of skew within a partition and 0.8 ns
 through the hierarchy, and the scheduled offsets of section 6 are left out
@@ -260,23 +266,23 @@ of the skew.
 ===========  ==================  ===========  ===========  ===========  ===========
 Clock        Figure              Slow (ns)    Fast (ns)    Limit (ns)   Run
 ===========  ==================  ===========  ===========  ===========  ===========
-core_clk     From block port           2.859        1.171          5.1  F1
-core_clk     From partition pin        1.264        0.551          2.7  F1
-core_clk     Skew, hierarchy           0.169        0.116          0.8  F1
-core_clk     Skew, partition           0.073        0.037          0.6  F1
-aclk         From block port           2.460        1.025          5.1  F1
-aclk         Skew                      0.009        0.005          0.8  F1
-rx_ls_clk    From block port           1.951        0.823          5.1  F1
-rx_ls_clk    Skew                      0.163        0.080          0.8  F1
-tx_ls_clk    From block port           2.305        0.972          5.1  F1
-tx_ls_clk    From partition pin        1.349        0.587          2.7  F1
-tx_ls_clk    Skew, hierarchy           0.033        0.017          0.8  F1
-tx_ls_clk    Skew, partition           0.021        0.012          0.6  F1
+core_clk     From block port           3.153        1.259          5.1  C1
+core_clk     From partition pin        1.455        0.643          2.7  C1
+core_clk     Skew, hierarchy           0.314        0.091          0.8  C1
+core_clk     Skew, partition           0.084        0.037          0.6  C1
+aclk         From block port           2.575        1.081          5.1  C1
+aclk         Skew                      0.015        0.007          0.8  C1
+rx_ls_clk    From block port           2.081        0.886          5.1  C1
+rx_ls_clk    Skew                      0.148        0.085          0.8  C1
+tx_ls_clk    From block port           2.756        1.167          5.1  C1
+tx_ls_clk    From partition pin        1.411        0.604          2.7  C1
+tx_ls_clk    Skew, hierarchy           0.141        0.059          0.8  C1
+tx_ls_clk    Skew, partition           0.034        0.018          0.6  C1
 ===========  ==================  ===========  ===========  ===========  ===========
 
-The largest slew on any clock pin is 0.367 ns at the slow corner, at a FIFO
-macro's B_CLK against its limit of 0.595 ns, and 0.139 ns at the fast
-corner, in func and shift alike (F1).
+The largest slew on any clock pin is 0.137 ns at the slow corner, at a FIFO
+macro's B_CLK against its limit of 0.595 ns, and 0.066 ns at the fast
+corner, in func and shift alike (C1).
 
 6 Offset schedule
 =================
@@ -289,54 +295,80 @@ pins are joined to an earlier node of their tree, so that each macro is
 clocked 1.0 ns ahead of the mean arrival at the flops of its clock in its
 own level copy at the slow corner, as planned in Bansko-FLK plan, sections
 8.2 and 8.4. The offset is held within 0.10 ns at the slow corner, and the
-same node gives about half of it at the fast corner, which is reported
-without a limit. A negative offset is early. The hold margin is the worst
-hold slack at the fast corner of the paths into the pins that the offset
-clock serves, or out of them where that is smaller. The four partition
-copies agree within 0.001 ns, so one row serves all four, and the macros
-are named by their instance in the partition or the top.
+same node gives about 0.4 ns at the fast corner, which is reported without
+a limit. A negative offset is early. The hold margin is the worst hold
+slack at the fast corner of the paths into the macro's pins on that side,
+or out of its data outputs where that is smaller. The four partition
+copies are given as one row, with the range of the four, and the macros
+are named by their instance in the partition or the top. All figures are
+from flat routed timing (M1); the own offset check of run C1 judges the
+same offsets.
 
-=====================================  ========  ========  ========  =========  ====  ===============================================
-Clock pin                              Planned   Slow      Fast      Hold fast  Run   Path that needs the offset
-                                       (ns)      (ns)      (ns)      (ns)
-=====================================  ========  ========  ========  =========  ====  ===============================================
-u_line_buffer.u_sram_even A_CLK          -1.000    -1.022    -0.428      0.178  F1    Hold of A_DIN, A_ADDR and the enables from the
-                                                                                        write registers (1.03 ns macro hold at slow)
-                                                                                        without hold buffers
-u_line_buffer.u_sram_odd A_CLK           -1.000    -1.009    -0.418      0.138  F1    As above
-u_line_buffer.u_sram_even B_CLK          -1.000    -1.023    -0.428      0.357  F1    B_DOUT (6.62 ns at slow) into the read capture
-                                                                                        flops, and hold of B_ADDR from the read-pointer
-                                                                                        loop
-u_line_buffer.u_sram_odd B_CLK           -1.000    -1.010    -0.418      0.305  F1    As above
-u_xfifo.gen_slice[0] A_CLK               -1.000    -1.005    -0.428      0.126  F1    Hold of A_DIN and A_ADDR from the framer's write
-                                                                                        registers on rx_ls_clk
-u_xfifo.gen_slice[1] A_CLK               -1.000    -1.004    -0.427      0.154  F1    As above
-u_xfifo.gen_slice[2] A_CLK               -1.000    -1.006    -0.429      0.163  F1    As above
-u_xfifo.gen_slice[3] A_CLK               -1.000    -1.005    -0.428      0.144  F1    As above
-u_xfifo.gen_slice[0] B_CLK               -1.000    -1.288    -0.486      0.430  F1    B_DOUT (5.32 ns at slow) into the FIFO's read
-                                                                                        capture, and hold of B_ADDR from the read pointer
-u_xfifo.gen_slice[1] B_CLK               -1.000    -1.291    -0.488      0.624  F1    As above
-u_xfifo.gen_slice[2] B_CLK               -1.000    -1.287    -0.486      0.425  F1    As above
-u_xfifo.gen_slice[3] B_CLK               -1.000    -1.290    -0.488      0.617  F1    As above
-=====================================  ========  ========  ========  =========  ====  ===============================================
+=====================================  ========  ================  ================  =========  ====  ===============================================
+Clock pin                              Planned   Slow (ns)         Fast (ns)         Hold fast  Run   Path that needs the offset
+                                       (ns)                                          (ns)
+=====================================  ========  ================  ================  =========  ====  ===============================================
+u_line_buffer.u_sram_even A_CLK          -1.000  -1.036 to -1.029  -0.413 to -0.404      0.121  M1    Hold of A_DIN, A_ADDR and the enables from the
+                                                                                                      write registers (1.03 ns macro hold at slow)
+                                                                                                      without hold buffers
+u_line_buffer.u_sram_odd A_CLK           -1.000  -1.036 to -1.030  -0.414 to -0.404      0.109  M1    As above
+u_line_buffer.u_sram_even B_CLK          -1.000  -1.035 to -1.029  -0.413 to -0.403      0.419  M1    B_DOUT (6.62 ns at slow) into the read capture
+                                                                                                      flops, and hold of B_ADDR from the read-pointer
+                                                                                                      loop
+u_line_buffer.u_sram_odd B_CLK           -1.000  -1.036 to -1.030  -0.414 to -0.404      0.169  M1    As above
+u_xfifo.gen_slice[0] A_CLK               -1.000  -0.959            -0.396                0.109  M1    Hold of A_DIN and A_ADDR from the framer's write
+                                                                                                      registers on rx_ls_clk
+u_xfifo.gen_slice[1] A_CLK               -1.000  -0.963            -0.399                0.265  M1    As above
+u_xfifo.gen_slice[2] A_CLK               -1.000  -0.958            -0.395                0.147  M1    As above
+u_xfifo.gen_slice[3] A_CLK               -1.000  -0.962            -0.399                0.280  M1    As above
+u_xfifo.gen_slice[0] B_CLK               -1.000  -1.039            -0.370                0.357  M1    B_DOUT (5.32 ns at slow) into the FIFO's read
+                                                                                                      capture, and hold of B_ADDR from the read pointer
+u_xfifo.gen_slice[1] B_CLK               -1.000  -1.041            -0.371                0.356  M1    As above
+u_xfifo.gen_slice[2] B_CLK               -1.000  -1.038            -0.369                0.353  M1    As above
+u_xfifo.gen_slice[3] B_CLK               -1.000  -1.040            -0.370                0.351  M1    As above
+=====================================  ========  ================  ================  =========  ====  ===============================================
 
-The FIFO's B_CLK pins lead by 1.29 ns and lie outside the 0.10 ns
-tolerance (section 14). The flat offset check of run C1 read the same
-offsets within 0.002 ns.
+Every scheduled offset lies within 0.041 ns of its plan at the slow
+corner.
+
+The partitions' core_clk pins are clocked apart on purpose too: at the
+top each hangs on a node of its own that leads the top's core_clk
+registers by the partition's insertion, which its abstract measures at
+1.472 ns (Bansko-FLK plan, section 8.1), so that the registers on both
+sides of the partition boundary meet. Their lead on the top's register
+mean, and the partition's own insertion below the pin in flat timing, are
+given below (M1); no register at a port of the block is clocked apart by
+it, since the partition's registers then lie within the skew limit of the
+top's.
+
+==========  ======================  ======================  ==========================
+Pin         Lead, slow (ns)         Lead, fast (ns)         Insertion below, slow (ns)
+==========  ======================  ======================  ==========================
+u_stream0   1.397                   0.498                   1.287
+u_stream1   1.618                   0.625                   1.397
+u_stream2   1.505                   0.571                   1.311
+u_stream3   1.501                   0.530                   1.308
+==========  ======================  ======================  ==========================
+
+The abstract's figure, taken with the constraints' ideal driving cell,
+reads 0.08 to 0.19 ns above the insertion that flat timing finds below
+the pins, so the partitions' core_clk registers arrive 0.110 ns before the
+top's on the mean at the slow corner (2.975 ns against 3.085 ns, M1),
+inside the 0.8 ns skew limit through the hierarchy.
 
 6.2 Margins of the scheduled paths
 ----------------------------------
 
 The worst setup slack at the slow corner of each path that an offset
-serves is given below (F1), for the partition's two banks and for the four
-FIFO slices together.
+serves is given below (M1), for the partition's two banks in all four
+copies and for the four FIFO slices together.
 
 =========================================  ==================  ==================
 Path                                       Line buffer (ns)    FIFO (ns)
 =========================================  ==================  ==================
-Write registers into A_* pins              3.647 to 3.681      8.960 to 8.985
-Read registers into B_* pins               1.907 to 2.551      1.737 to 2.172
-B_DOUT into the read capture flops         1.068 to 1.128      1.805 to 1.953
+Write registers into A_* pins              2.068 to 2.761      9.368 to 9.548
+Read registers into B_* pins               1.363 to 1.524      2.827 to 3.506
+B_DOUT into the read capture flops         1.135 to 1.146      1.609 to 1.867
 =========================================  ==================  ==================
 
 6.3 Loop registers and balanced clocks
@@ -348,30 +380,34 @@ and pix_enable of u_clock_recovery, 41 flops) have no offset in this
 schedule, so their registers are held to the skew limits. The aclk
 registers are balanced against the core_clk registers of the register file
 (u_regs). Their measured positions against the mean of their reference
-flops are given below, as the mean and the range over the group, with the
-worst hold slack at the fast corner into the group (F1).
+flops are given below, as the mean and the range over the group in all four
+partitions, with the worst hold slack at the fast corner into the group
+(M1).
 
 =========================  ========  ===========================  ===========================  =========
 Group                      Planned   Slow (ns)                    Fast (ns)                    Hold fast
                            (ns)                                                                (ns)
 =========================  ========  ===========================  ===========================  =========
-Read-pointer loop             0.000  +0.006 (-0.011 to +0.013)    +0.001 (-0.008 to +0.006)        0.173
-Phase accumulator             0.000  -0.024 (-0.034 to -0.011)    -0.012 (-0.016 to -0.007)        0.164
-aclk registers, against       0.000  -0.325                       -0.079                           0.140
+Read-pointer loop             0.000  -0.004 (-0.019 to +0.008)    -0.002 (-0.009 to +0.001)        0.175
+Phase accumulator             0.000  -0.012 (-0.022 to +0.018)    -0.003 (-0.009 to +0.005)        0.178
+aclk registers, against       0.000  -0.524                       -0.117                           0.111
 u_regs core_clk registers
 =========================  ========  ===========================  ===========================  =========
 
-The aclk balance is set on the global routes, and the routed layout leaves
-the aclk registers 0.325 ns ahead at the slow corner. The paths between the
-two clocks still meet setup and hold with the margins of section 5.2.
+The aclk balance is set on the global routes and is not tuned again on the
+routed layout, which leaves the aclk registers 0.524 ns ahead at the slow
+corner. The paths between the two clocks still meet setup and hold with the
+margins of section 5.2.
 
 6.4 Port registers
 ------------------
 
-No register on a port path is clocked apart on purpose at either level. The
+No register on a port path of the block is clocked apart on purpose. The
 scheduled offsets lie on SRAM clock pins, which no port path reaches, and
-every port register lies within 0.037 ns of the mean arrival of its clock
-in the partition and within 0.027 ns in the top (S1).
+every register at a block port lies within 0.090 ns of the mean arrival of
+its clock in the top at the slow corner (0.047 ns at the fast corner, M1).
+The partition's port registers were not measured separately for this run;
+its clock-tree skew is 0.084 ns at most (C1).
 
 7 Modes and scan
 ================
@@ -478,7 +514,7 @@ The supplies are VDD and VSS, and the macros' array supply is joined to VDD
 inside the block. The block's supply pins are its TopMetal2 straps, which
 run from west to east across the whole die and end on its west and east
 edges. The chip grid must join them at those ends. The straps are given
-below by their lower edges (S1).
+below by their lower edges (R1, the routed DEF).
 
 =====  =========  ==========  ==========  ========================  ======
 Net    Layer      Width (um)  Pitch (um)  Lower edges, y (um)       Straps
@@ -496,14 +532,14 @@ partition coordinates. The top joins them from its TopMetal2 straps.
 ---------------
 
 The static drops of the two levels add, so the 3% limit per rail is shared
-as given below, with the worst drop measured in each level (S1).
+as given below, with the worst drop measured in each level (R1).
 
 =========  ===========  ===============  =========================  =============================
 Level      Share (%)    At 1.20 V (mV)   Measured, worst rail (%)   Fed from
 =========  ===========  ===============  =========================  =============================
-Top              1.5                18   0.748 (VSS, 8.98 mV)       TopMetal2 straps
-Partition        1.5                18   0.043 (VDD, 0.51 mV)       Its TopMetal1 pins
-Block            3.0                36   0.791, sum of both
+Top              1.5                18   0.903 (VSS, 10.8 mV)           TopMetal2 straps
+Partition        1.5                18   0.040 (VDD, 0.47 mV)       Its TopMetal1 pins
+Block            3.0                36   0.943, sum of both
 =========  ===========  ===============  =========================  =============================
 
 The chip is assumed to feed the block at the ends of its TopMetal2 straps
@@ -515,9 +551,9 @@ ends (section 14).
 9.3 Power
 ---------
 
-The block takes 161.8 mW at the typical corner on the activity of the
+The block takes 162.0 mW at the typical corner on the activity of the
 testbench's workload run with all four streams busy, of which each
-partition takes 33.75 mW (S1). No other corner has been measured.
+partition takes 33.66 mW (R1). No other corner has been measured.
 
 10 Antenna protection
 =====================
@@ -525,9 +561,11 @@ partition takes 33.75 mW (S1). No other corner has been measured.
 The router's antenna check passes wires into a partition's pins that the
 sign-off's check fails, so the top places one sg13g2_antennanp diode beside
 every signal input pin of each partition (226 per partition, 904 in all).
-The router adds further diodes where its own check asks for them (13 in the
-top and 87 in each partition, S1). Both levels pass the antenna check of the sign-off
-(S1). At the block's own ports each input drives one buffer beside its pin,
+The router adds further diodes where its own check asks for them (12 in the
+top and 112 in each partition, R1). Both levels pass the antenna check of the
+sign-off (R1), and the stricter antenna deck that the sign-off's notes give
+for nets across a hardened block's edge found no violation on the top's
+merged GDS (A1). At the block's own ports each input drives one buffer beside its pin,
 and the block's LEF gives the gate and metal areas of every pin, which the
 chip's router must take into account for the wires that it adds.
 
@@ -565,102 +603,114 @@ Hold-buffer report          make handoff  None                         One repor
 
 The SRAM Liberty of the fast corner is characterized at -55 C, while the
 cells' fast corner is at -40 C, and the block's fast views use both as
-given. The hold buffers of the routed levels of S1 are given below against
-their limit of 2% of the level's standard-cell area (F1).
+given. The hold buffers of the routed levels are given below against their
+limit of 2% of the level's standard-cell area, with the groups of paths
+that took them (H1, the same figures as the own check of run C1).
 
 ==========  =====  ==========  ==========
 Level       Cells  Area (um2)  Share (%)
 ==========  =====  ==========  ==========
 flk_stream     70         635        0.18
-flk_top     1,346      12,211        1.67
+flk_top       894       8,110        1.12
 ==========  =====  ==========  ==========
+
+==========  ===========================  =====  ==========  ==========
+Level       Group                        Cells  Area (um2)  Share (%)
+==========  ===========================  =====  ==========  ==========
+flk_stream  Partition inputs                70         635       0.180
+flk_top     Link inputs (rx_symbols)       370       3,357       0.464
+flk_top     aclk and core_clk crossings      4          36       0.005
+flk_top     Macro inputs                     5          45       0.006
+flk_top     Partition inputs                51         463       0.064
+flk_top     Other                          464       4,209       0.582
+==========  ===========================  =====  ==========  ==========
+
+Of the top's other hold buffers, 360 lie on paths from the partitions to
+the block's output ports, 51 on AXI inputs into aclk registers, 29 on
+partition outputs into the top's core_clk registers and the rest on paths
+inside one clock.
 
 12 Timing
 =========
 
-The worst slack of each level and of both levels timed flat is given below.
-TNS and the failing endpoints count setup and hold together, and the table
-will be refilled from the timing summary of make handoff. The levels were
-also signed off at the typical corner (S1), and recovery and removal pass
-at every corner.
+The worst slack of each level and of both levels timed flat is given below,
+from the timing summary of make handoff (H1), which times the hand-off
+netlists with their SPEF at maximum RC (slow) and minimum RC (fast). TNS
+and the failing endpoints count setup and hold together. The sign-off's own
+timing of the same layouts (run R1) reads setup +0.697 ns and hold +0.055 ns
+for the partition and setup +0.755 ns and hold +0.097 ns for the
+top, with its own extraction, at every corner and in both modes; recovery
+and removal pass at every corner.
 
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
-flk_stream  func   slow          0.680        0.163     0.000           0  S1
-flk_stream  func   fast          2.140        0.040     0.000           0  S1
-flk_stream  shift  slow          6.810        0.163     0.000           0  S1
-flk_stream  shift  fast          7.350        0.040     0.000           0  S1
-flk_top     func   slow          1.366        0.154     0.000           0  S1
-flk_top     func   fast          3.119        0.007     0.000           0  S1
-flk_top     shift  slow          3.479        0.210     0.000           0  S1
-flk_top     shift  fast          6.225        0.030     0.000           0  S1
-Flat        func   slow          0.606        0.163     0.000           0  F1
-Flat        func   fast          2.693        0.009     0.000           0  F1
-Flat        shift  slow          3.479        0.158     0.000           0  F1
-Flat        shift  fast          6.225        0.004     0.000           0  F1
+flk_stream  func   slow          0.601        0.215     0.000           0  H1
+flk_stream  func   fast          2.224        0.059     0.000           0  H1
+flk_stream  shift  slow          6.325        0.215     0.000           0  H1
+flk_stream  shift  fast          7.215        0.059     0.000           0  H1
+flk_top     func   slow          0.691        0.230     0.000           0  H1
+flk_top     func   fast          2.903        0.083     0.000           0  H1
+flk_top     shift  slow          3.140        0.230     0.000           0  H1
+flk_top     shift  fast          6.135        0.102     0.000           0  H1
+Flat        func   slow          0.601        0.207     0.000           0  H1
+Flat        func   fast          2.854        0.061     0.000           0  H1
+Flat        shift  slow          3.140        0.202     0.000           0  H1
+Flat        shift  fast          6.135        0.061     0.000           0  H1
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 
-Flat timing with the kit's later cell Liberty (run C1) gave up to 0.24 ns
-less setup slack and missed hold at the fast corner, at the link inputs into
-u_framer.symbols_q, as given below.
-
-=====  ======  ===========  ===========  ========  ==========  ====
-Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
-=====  ======  ===========  ===========  ========  ==========  ====
-func   slow          0.367        0.112     0.000           0  C1
-func   fast          2.670       -0.022    -0.399          58  C1
-shift  slow          3.455        0.107     0.000           0  C1
-shift  fast          6.210       -0.029    -0.931          95  C1
-=====  ======  ===========  ===========  ========  ==========  ====
+The own flat-timing check of run C1, on the sign-off's extraction, gives
+setup +0.697 ns (func, slow) and hold +0.059 ns (fast, func and shift).
 
 13 Runs
 =======
 
 The runs that the figures come from are listed below. All of them time the
-same routed layouts, those of commit 4a9b9ca.
+same routed layouts: a clean checkout of commit 1c6f625 or of cf85529 builds
+routed DEFs equal at both levels to those of the work tree (same MD5).
 
 ====  ============================================================================
 Run   Content
 ====  ============================================================================
-S1    Whole sign-off of both levels at commit 4a9b9ca (record first_signoff),
-      with the cell Liberty of the flow's platform, which the sign-off reads
-F1    The project's own flat checks (timing, clock tree, clock slew, offsets)
-      and the hold-buffer report on the views of S1, with the cell Liberty that
-      S1 reads. TNS, failing endpoints, macro-pin and loop-register figures come
-      from queries added to the same timing sessions
-C1    make signoff-checks on the views of S1 with the check scripts of commit
-      3eabf06, which read the kit's later cell Liberty. TNS and failing
-      endpoints come from the same inputs, timed again with an added query
+R1    make signoff --record from a clean checkout of commit 1c6f625: the
+      partition's whole sign-off, SIGNOFF PASS (repeated in the same checkout
+      after a stale output folder stopped the first). Its top run is not used:
+      the partition's output folder was emptied while the top read it
+C1    The project's own checks (make signoff-checks) of run R1, 8 of 8 passing
+R2    In a clean checkout of commit cf85529 beside the locked limits: signoff
+      run --release of the partition, SIGNOFF PASS with every recorded figure
+      matched, then signoff run --record of the top: SIGNOFF PASS, 30 checks
+      passed, and with its figures committed (e799038) signoff run --release
+      of the top: SIGNOFF PASS, 31 checks passed. This is release 1.0
+M1    make schedule-margins on the sign-off results of the same layouts: the
+      offset figures, path margins, loop and balanced registers, mean
+      arrivals and port registers, flat, func, slow and fast
+H1    make handoff on the same layouts: views, timing summary and hold-buffer
+      report
+A1    The stricter antenna deck of the sign-off's notes on the top's merged
+      GDS (runs/antenna_strict.rst)
 ====  ============================================================================
 
 14 Open items
 =============
 
-The block is not signed off. The items below are open, and the figures of
-sections 5, 6, 9 and 12 will be renewed from the final run.
+Both levels are signed off: SIGNOFF PASS at the partition (R1, and with the release bars in R2) and at the top (R2), with every own check passing (C1). The items below remain open or are limits of what was
+measured.
 
-- The figures marked S1, F1 and C1 come from the layout of commit 4a9b9ca.
-  The layout has since been rebuilt on the narrower partition, with the
-  clock offsets retuned and fast-corner hold repaired by the routed ECO
-  stage; on it the FIFO B_CLK offsets read 0.995 to 1.013 ns in flat
-  routed timing at the slow corner, and the offset tables above are not
-  yet renewed from that run.
-- The partition's mutant draw is below its bar (25 of 30 caught), which
-  leaves both levels open at sign-off (S1).
-- The shift constraints that hold the four resets high by case analysis
-  gave the same flat figures as those of S1 (F1 inputs), but they have not
-  yet been signed off.
 - The static drop was measured with ideal supplies over the whole of every
   TopMetal2 strap. The drop with the block fed only at its strap ends is not
   measured.
-- The tables of section 12 hold the figures of S1, F1 and C1; make handoff
-  now writes the views and the timing summary, and the tables are to be
-  renewed from its run on the final layout.
 - Capture in scan mode is not constrained, and no test patterns are
   produced.
-- The aclk registers lead the register file's core_clk registers by 0.325
-  ns at the slow corner on the routed layout. With the chip's 0.10 ns budget
-  of section 5.2, aclk arriving early leaves 0.040 ns of hold margin at the
-  fast corner.
+- The aclk registers lead the register file's core_clk registers by 0.524
+  ns at the slow corner on the routed layout, since the balance is not
+  tuned again after routing. With the chip's 0.10 ns budget of section 5.2,
+  aclk arriving early leaves 0.112 ns of hold margin at the fast corner.
+- The partitions' insertion that the top's tree aims at comes from the
+  abstract with the constraints' driving cell and reads up to 0.19 ns above
+  flat timing's, so the partitions' registers lie about 0.11 ns before the
+  top's (section 6.1).
 - The power is measured at the typical corner only.
+- One testbench run, queue_line_drop, fails on the RTL: a LINE word lost
+  whole to an input-queue overflow shifts the output by a line. It is kept
+  out of the sign-off's runs and listed as an open item of the repository.

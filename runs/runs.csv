@@ -33,3 +33,5 @@ hierarchy-balance,7eb23aa+,flk_stream signoff-slack,0.523,0.000,0.041,0,-,353425
 hierarchy-balance,7eb23aa+,flk_top signoff-slack,1.223,0.000,0.053,0,-,719870.0,-
 hierarchy-balance-clean,d3e3d34+,flk_stream signoff-slack,0.697,0.000,0.055,0,-,353621.0,-
 hierarchy-balance-clean,d3e3d34+,flk_top signoff-slack,0.755,0.000,0.097,0,-,723218.0,-
+signoff-r1,1c6f625,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
+signoff-r2,cf85529,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
