@@ -14,19 +14,19 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
-export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-export STD_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-export PLACE_SITE   := CoreSite
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+PLACE_SITE   := CoreSite
 
 # The cells' Liberty is the platform's copy, which sign-off times with. The
 # kit's later revision has other delay tables, which put hold at the link
 # inputs 31 ps apart from sign-off's.
 STD_LIB_DIR         := $(PLATFORM_DIR)/lib
 SRAM_DIR            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export STD_LIB_SLOW := $(STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
-export STD_LIB_FAST := $(STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
-export STD_LIB_TYP  := $(STD_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_SLOW := $(STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_FAST := $(STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+STD_LIB_TYP  := $(STD_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 
 SRAM_LEFS           := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIBS_SLOW      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -35,10 +35,13 @@ SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/$(m).lef)
 BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_slow.lib)
 BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_fast.lib)
-export BLOCK_INSERTIONS := $(foreach m,$(BLOCKS),build/$(m)/$(m).insertion)
+BLOCK_INSERTIONS := $(foreach m,$(BLOCKS),build/$(m)/$(m).insertion)
 
-export MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
-export LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
+MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
+LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
+
+FLK_ENV += PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
+           BLOCK_INSERTIONS MACRO_LEFS LIBS FLOW_SDC
 
 # ----------------------------------------------------------------------------
 # Stage runs
@@ -48,7 +51,7 @@ export LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
 # or RTL files in a trial.
 STAMP           := python3 scripts/stamp.py
 PYTHON_EXE      ?= python3
-export FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
+FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
 RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX)))
 
 # pnr_stage STAGE SCRIPT INPUT_DB [SETTINGS]
@@ -208,7 +211,7 @@ $(B)/11_eco.odb: $(B)/11_eco.sig
 	@rm -f $(B)/11_eco*.spef $(B)/reports/11_eco*_drc.rpt
 	$(call pnr_stage,11_eco_clock,flow/common/eco.tcl,$(B)/10_route.odb)
 	$(call pnr_stage,11_eco_hold,flow/common/eco_hold.tcl,$(B)/11_eco_clock.odb,\
-	  LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
+	  FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
 	$(call pnr_stage,11_eco,flow/common/eco_final.tcl,$(B)/11_eco_hold.odb)
 
 grt: $(B)/9_grt.odb
@@ -298,9 +301,11 @@ flow-stream:
 synth-top:
 	@$(MAKE) --no-print-directory LEVEL=flk_top synth
 
-# SIGNOFF_FLAGS passes --record or --release to both levels
+# SIGNOFF_FLAGS passes --record or --release to both levels. The sign-off
+# runs without this make's own flags and variables, which a make inside it
+# would otherwise read.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUN = signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
 early:
 	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def
@@ -326,12 +331,28 @@ check:
 	python3 scripts/check_floorplan.py flk_stream
 	python3 scripts/check_floorplan.py flk_top
 
+# The benches of both levels, or of BENCH_LEVELS, with the sign-off's
+# checks in BENCH_CHECKS
+BENCH_LEVELS ?= flk_stream flk_top
+BENCH_CHECKS ?= lock,design,bench
 bench:
-	$(SIGNOFF_RUN) signoff/flk_stream.toml --only lock,design,bench
-	$(SIGNOFF_RUN) signoff/flk_top.toml --only lock,design,bench
+	@status=0; \
+	for level in $(BENCH_LEVELS); do \
+	  $(SIGNOFF_RUN) signoff/$$level.toml --only $(BENCH_CHECKS) || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/flk_stream build/flk_top
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
+# Environment
+# ----------------------------------------------------------------------------
+# The settings that the layout, synthesis and check scripts read reach them
+# only under the project's prefix, as FLK_<name>. No plain name is exported,
+# so that none of them reaches a compiler, a linker or another tool's make
+# inside the sign-off.
+$(foreach v,$(FLK_ENV),$(if $(filter undefined,$(origin $(v))),,$(eval export FLK_$(v) = $$($(v)))))

@@ -92,7 +92,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_pg.v $(if $(HANDOFF_PARTS_$(1)),$(HANDOFF_DIR)/$(1)/$(1
     $(HANDOFF_DIR)/$(1)/$(1).odb flow/common/handoff_views.tcl $(call handoff_lefs,$(1))
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== $(1) views"
-	@IN_DB=$$< TOP=$(1) MACRO_LEFS="$(call handoff_lefs,$(1))" LIBS="$(call handoff_cells,$(1),slow)" \
+	@IN_DB=$$< FLK_TOP=$(1) FLK_MACRO_LEFS="$(call handoff_lefs,$(1))" FLK_LIBS="$(call handoff_cells,$(1),slow)" \
 	  HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/$(1)/$(1)_pg.v \
 	  HANDOFF_LEF=$(if $(HANDOFF_PARTS_$(1)),$(HANDOFF_DIR)/$(1)/$(1).lef) \
 	  $(PNR_RUN) flow/common/handoff_views.tcl > $(HANDOFF_LOGS)/$(1)_views.log 2>&1 \
@@ -112,9 +112,9 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).odb flow/common/handoff
     $(call handoff_lefs,$(1)) $(foreach corner,slow typ fast,$(call handoff_libs,$(1),$(corner)))
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== $(1) $$* timing view"
-	@IN_DB=$$< TOP=$(1) CORNER=$$* MACRO_LEFS="$(call handoff_lefs,$(1))" \
-	  LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_SPEF=$$(call handoff_spef,$(1),$$*) \
-	  FLOW_SDC=$(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_flow.sdc HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) \
+	@IN_DB=$$< FLK_TOP=$(1) CORNER=$$* FLK_MACRO_LEFS="$(call handoff_lefs,$(1))" \
+	  FLK_LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_SPEF=$$(call handoff_spef,$(1),$$*) \
+	  FLK_FLOW_SDC=$(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_flow.sdc HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) \
 	  $(PNR_RUN) flow/common/handoff_liberty.tcl > $(HANDOFF_LOGS)/$(1)_$$*_lib.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_lib.log; exit 1; }
 

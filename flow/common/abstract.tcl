@@ -11,15 +11,15 @@ source flow/common/load.tcl
 # and the view's outputs came up to 0.9 ns early at the slow corner.
 set views [file dirname $::env(OUT)]
 read_spef $::env(IN_SPEF)
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLK_FLOW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) \
-  $views/$::env(TOP)_$::env(CORNER).lib
+write_timing_model -library_name $::env(FLK_TOP)_$::env(CORNER) -cell_name $::env(FLK_TOP) \
+  $views/$::env(FLK_TOP)_$::env(CORNER).lib
 
 # Every layer that the partition uses is closed over its whole area, so that
 # the top routes only in the channels and joins the supply pins from above.
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(FLK_TOP).lef
 }
 
 # Clock insertion of each clock port: the mean arrival at the port's
@@ -31,7 +31,7 @@ if {$::env(CORNER) eq "slow"} {
   read_sdc $::env(INSERTION_SDC)
   set_propagated_clock [all_clocks]
   source flow/common/clock_procs.tcl
-  set insertion [open $views/$::env(TOP).insertion w]
+  set insertion [open $views/$::env(FLK_TOP).insertion w]
   puts $insertion "# clock port insertion (ns), slow corner, routed wires"
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

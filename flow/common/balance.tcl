@@ -12,7 +12,7 @@
 
 set balance_report [open $::env(REPORTS)/[file tail $::env(OUT)].balance w]
 puts $balance_report [format "%-10s %-10s %8s %12s %12s" clock reference buffers clock_ns reference_ns]
-foreach {clock reference pattern driver} $::env(CTS_BALANCE) {
+foreach {clock reference pattern driver} $::env(FLK_CTS_BALANCE) {
   set net [[[$block findInst $driver] findITerm X] getNet]
   set box [[$block findInst $driver] getBBox]
   set target [register_mean $reference $pattern]
@@ -20,10 +20,10 @@ foreach {clock reference pattern driver} $::env(CTS_BALANCE) {
     estimate_parasitics -placement
     set mean [register_mean $clock]
     puts "balance: $clock $count buffers, [format %.3f $mean] ns against $reference [format %.3f $target] ns"
-    if {$mean >= $target - $::env(BALANCE_TOLERANCE) || $count >= $::env(BALANCE_MAX_BUFFERS)} {
+    if {$mean >= $target - $::env(FLK_BALANCE_TOLERANCE) || $count >= $::env(FLK_BALANCE_MAX_BUFFERS)} {
       break
     }
-    set buffer [odb::dbInst_create $block [$database findMaster $::env(BALANCE_BUFFER)] \
+    set buffer [odb::dbInst_create $block [$database findMaster $::env(FLK_BALANCE_BUFFER)] \
       balance_${clock}_delay_$count]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

@@ -137,7 +137,7 @@ proc register_mean {clock {pattern *}} {
 # that the partition's registers meet the level's own
 # A partition is a block whose abstract's insertion the level reads
 proc insertion_file {master} {
-  foreach path $::env(BLOCK_INSERTIONS) {
+  foreach path $::env(FLK_BLOCK_INSERTIONS) {
     if {[file rootname [file tail $path]] eq [$master getName]} {
       return $path
     }
@@ -152,7 +152,7 @@ proc is_partition {master} {
 proc pin_offset {inst_name pin_name} {
   set master [[[ord::get_db_block] findInst $inst_name] getMaster]
   if {![is_partition $master]} {
-    return $::env(EARLY_CLOCK_OFFSET)
+    return $::env(FLK_EARLY_CLOCK_OFFSET)
   }
   foreach path [list [insertion_file $master]] {
     set file [open $path]
@@ -164,7 +164,7 @@ proc pin_offset {inst_name pin_name} {
       }
     }
   }
-  error "clock: no insertion of [$master getName]/$pin_name in $::env(BLOCK_INSERTIONS)"
+  error "clock: no insertion of [$master getName]/$pin_name in $::env(FLK_BLOCK_INSERTIONS)"
 }
 
 proc group_offset {pins} {

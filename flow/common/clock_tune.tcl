@@ -21,7 +21,7 @@ puts $tune_report [format "%-28s %-28s %8s %10s %10s" group tap changes figure_n
 # Loads of a net behind a new buffer, except the named instance
 proc delay_behind {net keep name} {
   global block database
-  set buffer [odb::dbInst_create $block [$database findMaster $::env(CLOCK_TUNE_BUFFER)] $name]
+  set buffer [odb::dbInst_create $block [$database findMaster $::env(FLK_CLOCK_TUNE_BUFFER)] $name]
   set source [net_source $net]
   $buffer setLocation [expr {int([lindex $source 0])}] [expr {int([lindex $source 1])}]
   $buffer setPlacementStatus PLACED
@@ -98,7 +98,7 @@ proc tune_step {direction tap keep name} {
   }
   set early [$block findInst $keep]
   set input [[$early findITerm A] getNet]
-  set lag [odb::dbInst_create $block [$database findMaster $::env(CLOCK_TUNE_BUFFER)] ${name}_lag]
+  set lag [odb::dbInst_create $block [$database findMaster $::env(FLK_CLOCK_TUNE_BUFFER)] ${name}_lag]
   set box [$early getBBox]
   $lag setLocation [$box xMin] [$box yMin]
   $lag setPlacementStatus PLACED
@@ -137,9 +137,9 @@ proc tune_rounds {label measure tap keep prefix} {
   set changes 0
   set last ""
   set error [uplevel #0 $measure]
-  for {set round 0} {$round < $::env(CLOCK_TUNE_ROUNDS)} {incr round} {
+  for {set round 0} {$round < $::env(FLK_CLOCK_TUNE_ROUNDS)} {incr round} {
     puts "clock_tune: $label error [format %+.3f $error]"
-    if {abs($error) <= $::env(CLOCK_TUNE_TOLERANCE)} {
+    if {abs($error) <= $::env(FLK_CLOCK_TUNE_TOLERANCE)} {
       break
     }
     set direction [expr {$error < 0 ? -1 : 1}]
@@ -202,15 +202,15 @@ foreach name $early {
   set measure {
     tune_estimate
     lassign [tree_walk $::tune_tap $::tune_name] nets sinks
-    expr {[mean_arrival $sinks] - [pins_arrival $::tune_pins] - $::env(EARLY_CLOCK_OFFSET) \
-      + $::env(CLOCK_TUNE_BIAS)}
+    expr {[mean_arrival $sinks] - [pins_arrival $::tune_pins] - $::env(FLK_EARLY_CLOCK_OFFSET) \
+      + $::env(FLK_CLOCK_TUNE_BIAS)}
   }
   lassign [tune_rounds $name $measure $tap $name $name] changes error
 
   # Finer steps than a root buffer: the early buffer's size
   set best [[$buffer getMaster] getName]
   set best_error $error
-  foreach type $::env(EARLY_CLOCK_BUFFER) {
+  foreach type $::env(FLK_EARLY_CLOCK_BUFFER) {
     $buffer swapMaster [$database findMaster $type]
     set trial [uplevel #0 $measure]
     if {abs($trial) < abs($best_error)} {
@@ -222,12 +222,12 @@ foreach name $early {
   set error $best_error
   puts "clock_tune: $name sized $best, error [format %+.3f $error]"
   puts $tune_report [format "%-28s %-28s %8d %10.3f %10.3f" $name [$tap getName] $changes \
-    [expr {$error + $::env(EARLY_CLOCK_OFFSET) - $::env(CLOCK_TUNE_BIAS)}] \
-    [expr {$::env(EARLY_CLOCK_OFFSET) - $::env(CLOCK_TUNE_BIAS)}]]
+    [expr {$error + $::env(FLK_EARLY_CLOCK_OFFSET) - $::env(FLK_CLOCK_TUNE_BIAS)}] \
+    [expr {$::env(FLK_EARLY_CLOCK_OFFSET) - $::env(FLK_CLOCK_TUNE_BIAS)}]]
 }
 
 # Balanced clocks
-foreach {clock reference pattern driver} $::env(CTS_BALANCE) {
+foreach {clock reference pattern driver} $::env(FLK_CTS_BALANCE) {
   set tap [[[$block findInst $driver] findITerm X] getNet]
   set ::tune_clock $clock
   set ::tune_reference $reference

@@ -27,7 +27,7 @@ proc best_node {buffer nets target pins centre} {
     }
     set arrival [net_arrival $net]
     if {$arrival ne "" && $arrival < $target} {
-      lappend ranked [list [expr {abs($target - $arrival - $::env(EARLY_CLOCK_STEP))}] $net]
+      lappend ranked [list [expr {abs($target - $arrival - $::env(FLK_EARLY_CLOCK_STEP))}] $net]
     }
   }
   set best ""
@@ -35,7 +35,7 @@ proc best_node {buffer nets target pins centre} {
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
     set net [lindex $entry 1]
     foreach place [list $centre [net_source $net]] {
-      foreach type $::env(EARLY_CLOCK_BUFFER) {
+      foreach type $::env(FLK_EARLY_CLOCK_BUFFER) {
         $buffer swapMaster [$database findMaster $type]
         $buffer setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
         [$buffer findITerm A] connect $net
@@ -69,7 +69,7 @@ dict for {group pins} $groups {
   set root [$block findNet $net_name]
   set offset_target [group_offset $pins]
   if {[is_block_group $pins]} {
-    set offset_target [expr {$offset_target + $::env(BLOCK_EARLY_BIAS)}]
+    set offset_target [expr {$offset_target + $::env(FLK_BLOCK_EARLY_BIAS)}]
   }
 
   # Centre of the macro clock pins, less a row gap below them
@@ -83,7 +83,7 @@ dict for {group pins} $groups {
   set centre [list $x [expr {$y - 20 * $dbu}]]
 
   # Driver of the new node
-  set buffer [odb::dbInst_create $block [$database findMaster [lindex $::env(EARLY_CLOCK_BUFFER) 0]] \
+  set buffer [odb::dbInst_create $block [$database findMaster [lindex $::env(FLK_EARLY_CLOCK_BUFFER) 0]] \
     early_clock_buffer_$index]
   $buffer setPlacementStatus PLACED
   set node [odb::dbNet_create $block early_clock_$index]
@@ -109,10 +109,10 @@ dict for {group pins} $groups {
     }
     set offset [expr {$mean - [lindex $best 3]}]
     puts "early_clock: $net_name root delay $delay, offset [format %.3f $offset] from [[lindex $best 0] getName]"
-    if {$offset >= $offset_target - $::env(EARLY_CLOCK_TOLERANCE) || $delay >= $::env(EARLY_CLOCK_ROOT_DELAY)} {
+    if {$offset >= $offset_target - $::env(FLK_EARLY_CLOCK_TOLERANCE) || $delay >= $::env(FLK_EARLY_CLOCK_ROOT_DELAY)} {
       break
     }
-    set delay_buffer [odb::dbInst_create $block [$database findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)] \
+    set delay_buffer [odb::dbInst_create $block [$database findMaster $::env(FLK_EARLY_CLOCK_ROOT_BUFFER)] \
       early_clock_${index}_delay_$delay]
     set source [net_source $root]
     $delay_buffer setLocation [expr {int([lindex $source 0])}] [expr {int([lindex $source 1])}]
@@ -153,14 +153,14 @@ foreach entry $placed {
   }
   set early [$block findInst $name]
   set clock [get_name [lindex [get_property [get_pins "[lindex $pins 0 0]/[lindex $pins 0 1]"] clocks] 0]]
-  set target [expr {[group_offset $pins] + $::env(BLOCK_EARLY_BIAS)}]
-  for {set lag 0} {$lag < $::env(EARLY_CLOCK_ROOT_DELAY)} {incr lag} {
+  set target [expr {[group_offset $pins] + $::env(FLK_BLOCK_EARLY_BIAS)}]
+  for {set lag 0} {$lag < $::env(FLK_EARLY_CLOCK_ROOT_DELAY)} {incr lag} {
     set error [expr {[register_mean $clock] - [pins_arrival $pins] - $target}]
     puts "early_clock: $name lag $lag, error [format %+.3f $error]"
-    if {$error <= $::env(EARLY_CLOCK_TOLERANCE)} {
+    if {$error <= $::env(FLK_EARLY_CLOCK_TOLERANCE)} {
       break
     }
-    set buffer [odb::dbInst_create $block [$database findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)] ${name}_cts_lag_$lag]
+    set buffer [odb::dbInst_create $block [$database findMaster $::env(FLK_EARLY_CLOCK_ROOT_BUFFER)] ${name}_cts_lag_$lag]
     set box [$early getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

@@ -15,15 +15,15 @@ source flow/common/load.tcl
 source flow/common/clock_procs.tcl
 source flow/common/eco_route.tcl
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(FLK_GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 set block [ord::get_db_block]
 set database [$block getDataBase]
 set stage [file tail $::env(OUT)]
-set tolerance $::env(ECO_TOLERANCE)
+set tolerance $::env(FLK_ECO_TOLERANCE)
 read_spef $::env(IN_SPEF)
 
 # Early groups
@@ -91,7 +91,7 @@ proc lag_add {name} {
   while {[$block findInst ${name}_eco_lag_$index] ne "NULL"} {
     incr index
   }
-  set lag [odb::dbInst_create $block [$database findMaster $::env(ECO_LAG_BUFFER)] ${name}_eco_lag_$index]
+  set lag [odb::dbInst_create $block [$database findMaster $::env(FLK_ECO_LAG_BUFFER)] ${name}_eco_lag_$index]
   set box [$early getBBox]
   $lag setLocation [$box xMin] [$box yMin]
   $lag setPlacementStatus PLACED
@@ -128,14 +128,14 @@ proc lag_remove {name} {
 # the sign-off's extraction.
 proc group_place {name} {
   global block database
-  if {$::env(ECO_FEED_SPAN) <= 0} {
+  if {$::env(FLK_ECO_FEED_SPAN) <= 0} {
     return
   }
   set slew 0.0
   foreach pin [group_pins $name] {
     set slew [expr {max($slew, [get_property [get_pins "[lindex $pin 0]/[lindex $pin 1]"] slew_max])}]
   }
-  if {$slew <= $::env(ECO_FEED_SLEW)} {
+  if {$slew <= $::env(FLK_ECO_FEED_SLEW)} {
     return
   }
   set early [$block findInst $name]
@@ -155,11 +155,11 @@ proc group_place {name} {
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
   lassign [net_source [group_tap $name]] x0 y0
-  set span [expr {$::env(ECO_FEED_SPAN) * [$block getDbUnitsPerMicron]}]
+  set span [expr {$::env(FLK_ECO_FEED_SPAN) * [$block getDbUnitsPerMicron]}]
   set count [expr {int(ceil(hypot($x - $x0, $y - $y0) / $span)) - 1}]
   $early setLocation [expr {int($x)}] [expr {int($y)}]
   for {set index 1} {$index <= $count} {incr index} {
-    set feed [odb::dbInst_create $block [$database findMaster $::env(ECO_FEED_BUFFER)] ${name}_eco_feed_$index]
+    set feed [odb::dbInst_create $block [$database findMaster $::env(FLK_ECO_FEED_BUFFER)] ${name}_eco_feed_$index]
     set fraction [expr {double($index) / ($count + 1)}]
     $feed setLocation [expr {int($x0 + ($x - $x0) * $fraction)}] [expr {int($y0 + ($y - $y0) * $fraction)}]
     $feed setPlacementStatus PLACED
@@ -192,7 +192,7 @@ proc reg_add {name} {
   while {[$block findInst ${name}_eco_reg_$index] ne "NULL"} {
     incr index
   }
-  set buffer [odb::dbInst_create $block [$database findMaster $::env(ECO_LAG_BUFFER)] ${name}_eco_reg_$index]
+  set buffer [odb::dbInst_create $block [$database findMaster $::env(FLK_ECO_LAG_BUFFER)] ${name}_eco_reg_$index]
   lassign [net_source $tap] x y
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
@@ -242,12 +242,12 @@ proc model_error {name} {
 proc tune_group {name} {
   global block database
   set early [$block findInst $name]
-  $early swapMaster [$database findMaster [lindex $::env(EARLY_CLOCK_BUFFER) end]]
+  $early swapMaster [$database findMaster [lindex $::env(FLK_EARLY_CLOCK_BUFFER) end]]
   group_place $name
   set error [model_error $name]
   set changes 0
-  for {set round 0} {$round < $::env(ECO_MAX_LAGS)} {incr round} {
-    if {abs($error) <= $::env(ECO_AIM)} {
+  for {set round 0} {$round < $::env(FLK_ECO_MAX_LAGS)} {incr round} {
+    if {abs($error) <= $::env(FLK_ECO_AIM)} {
       break
     }
     if {$error > 0} {
@@ -259,7 +259,7 @@ proc tune_group {name} {
       }
     } elseif {[lag_remove $name]} {
       set undo lag_add
-    } elseif {$::env(ECO_REG_DELAY) && ![is_block_group [group_pins $name]]} {
+    } elseif {$::env(FLK_ECO_REG_DELAY) && ![is_block_group [group_pins $name]]} {
       reg_add $name
       set undo reg_remove
     } else {
@@ -282,7 +282,7 @@ proc tune_group {name} {
   # Finer steps: the size of the last lag buffer
   set sizes {}
   foreach lag [lrange [group_lags $name] end end] {
-    lappend sizes $lag $::env(ECO_LAG_SIZES)
+    lappend sizes $lag $::env(FLK_ECO_LAG_SIZES)
   }
   foreach {inst types} $sizes {
     set cell [$block findInst $inst]
@@ -309,12 +309,12 @@ set errors {}
 foreach name $groups {
   dict set errors $name [group_error $name]
 }
-for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+for {set round 0} {$round < $::env(FLK_ECO_ROUNDS)} {incr round} {
   set pending {}
   dict for {name error} $errors {
     puts "eco: round $round $name routed error [format %+.3f $error]"
     set master [[[ord::get_db_block] findInst $name] getMaster]
-    if {abs($error) > $tolerance || [$master getName] ne [lindex $::env(EARLY_CLOCK_BUFFER) end]} {
+    if {abs($error) > $tolerance || [$master getName] ne [lindex $::env(FLK_EARLY_CLOCK_BUFFER) end]} {
       lappend pending $name
     }
   }

@@ -10,7 +10,7 @@ read_spef $::env(IN_SPEF)
 file copy -force $::env(IN_SPEF) $::env(OUT).spef
 file copy -force $::env(IN_DRC) $::env(REPORTS)/${stage}_drc.rpt
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
 check_antennas -report_file $::env(REPORTS)/${stage}_antenna.rpt
 source flow/common/unrouted.tcl
 source flow/common/report.tcl

@@ -12,8 +12,8 @@ set ::clock_tree_built 1
 source flow/common/load.tcl
 source flow/common/eco_route.tcl
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(FLK_GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -34,15 +34,15 @@ proc hold_failing {margin} {
     -slack_max $margin]
 }
 lassign [worst_hold] slack endpoint
-set before [hold_failing $::env(ECO_HOLD_MARGIN)]
+set before [hold_failing $::env(FLK_ECO_HOLD_MARGIN)]
 puts $report [format "%-8s %10s %8s  %s" when hold_ns under endpoint]
 puts $report [format "%-8s %10.3f %8d  %s" before $slack $before $endpoint]
 
 set count 0
-for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+for {set round 0} {$round < $::env(FLK_ECO_HOLD_ROUNDS)} {incr round} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $::env(ECO_HOLD_MARGIN)] {
+                  -slack_max $::env(FLK_ECO_HOLD_MARGIN)] {
     lappend ends [$path endpoint]
   }
   if {![llength $ends]} {
@@ -52,17 +52,17 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
   foreach end $ends {
     set name hold_eco_${round}_$count
     if {[$end is_top_level_port]} {
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $end] \
+      insert_buffer -buffer_cell $::env(FLK_ECO_HOLD_BUFFER) -net [get_nets -of_objects $end] \
         -buffer_name $name -net_name ${name}_net
     } else {
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $end \
+      insert_buffer -buffer_cell $::env(FLK_ECO_HOLD_BUFFER) -load_pins $end \
         -buffer_name $name -net_name ${name}_net
     }
     incr count
   }
   eco_finish $stage
   lassign [worst_hold] slack endpoint
-  puts $report [format "%-8s %10.3f %8d  %s" "round $round" $slack [hold_failing $::env(ECO_HOLD_MARGIN)] $endpoint]
+  puts $report [format "%-8s %10.3f %8d  %s" "round $round" $slack [hold_failing $::env(FLK_ECO_HOLD_MARGIN)] $endpoint]
 }
 puts $report "$count hold buffers"
 close $report

@@ -75,12 +75,12 @@ proc eco_finish {stage} {
   puts "eco: [llength $moved] new or changed cells, [dict size $touched] nets routed again"
   set changed [expr {[llength $moved] + [dict size $touched]}]
 
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $::env(FLK_FILL_CELLS)
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/${stage}_congestion.rpt
   detailed_route -output_drc $::env(REPORTS)/${stage}_drc.rpt -verbose 1
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(FLK_PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $::env(OUT).spef
   read_spef $::env(OUT).spef
   return $changed

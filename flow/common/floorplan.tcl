@@ -5,9 +5,9 @@
 source flow/common/load.tcl
 
 # Die, core and rows
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area $::env(DIE_AREA) \
-  -core_area $::env(CORE_AREA)
+initialize_floorplan -site $::env(FLK_PLACE_SITE) \
+  -die_area $::env(FLK_DIE_AREA) \
+  -core_area $::env(FLK_CORE_AREA)
 
 # Tracks
 # Metal1 to Metal5 take the cells' pin grid (0.48 um across, 0.42 um along

@@ -10,8 +10,8 @@ source flow/common/load.tcl
 # count from the registers' mean clock arrival on those wires.
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLK_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) \
-  $::env(HANDOFF_VIEWS)/$::env(TOP)_$::env(CORNER).lib
+write_timing_model -library_name $::env(FLK_TOP)_$::env(CORNER) -cell_name $::env(FLK_TOP) \
+  $::env(HANDOFF_VIEWS)/$::env(FLK_TOP)_$::env(CORNER).lib

@@ -2,9 +2,9 @@
 # image.tcl : layout picture of a stage's DEF
 # ============================================================================
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(STD_LEF)
-foreach lef $::env(MACRO_LEFS) {
+read_lef $::env(FLK_TECH_LEF)
+read_lef $::env(FLK_STD_LEF)
+foreach lef $::env(FLK_MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(IN_DEF)

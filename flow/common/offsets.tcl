@@ -28,7 +28,7 @@ foreach pin [get_pins -hierarchical -filter "name == A_CLK || name == B_CLK"] {
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[is_partition [$inst getMaster]]} {
-    foreach name $::env(BLOCK_EARLY_PINS) {
+    foreach name $::env(FLK_BLOCK_EARLY_PINS) {
       lappend early_pins [get_pins [$inst getName]/$name]
     }
   }
@@ -55,7 +55,7 @@ foreach pin $early_pins {
   set arrival [offset_arrival $pin]
   set cell [get_cells -of_objects $pin]
   if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
-    set target $::env(EARLY_CLOCK_OFFSET)
+    set target $::env(FLK_EARLY_CLOCK_OFFSET)
   } else {
     set target [pin_offset [get_full_name $cell] [get_property $pin name]]
   }

@@ -4,29 +4,29 @@
 
 source flow/common/load.tcl
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
 set_dont_use {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
 
 # First placement, for the order of the scan chains
-global_placement -density $::env(PLACE_DENSITY) -skip_io
+global_placement -density $::env(FLK_PLACE_DENSITY) -skip_io
 source flow/common/scan_stitch.tcl
 
 # Timing-driven placement with the chains in place
 # A level may keep the placer's own buffering out of the netlist, and is then
 # buffered by repair_design from the final places alone.
 set keep_resize 1
-if {[info exists ::env(PLACE_KEEP_RESIZE)]} {
-  set keep_resize $::env(PLACE_KEEP_RESIZE)
+if {[info exists ::env(FLK_PLACE_KEEP_RESIZE)]} {
+  set keep_resize $::env(FLK_PLACE_KEEP_RESIZE)
 }
 buffer_ports
-global_placement -timing_driven -keep_resize_below_overflow $keep_resize -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow $keep_resize -density $::env(FLK_PLACE_DENSITY)
 
 # Electrical and setup repair at the slow corner
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(FLK_SETUP_MARGIN)
 detailed_placement
 check_placement
 

@@ -5,12 +5,12 @@
 set ::clock_tree_built 1
 source flow/common/load.tcl
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
 
 # Fill before the route
 # Decap cells break Metal1 spacing beside routed wires, so rows get plain
 # fill only.
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(FLK_FILL_CELLS)
 global_connect
 check_placement
 
@@ -24,7 +24,7 @@ source flow/common/unrouted.tcl
 # The parasitics are read back from their SPEF, as sign-off reads them:
 # timed straight from the extraction, the clock buffers came out up to
 # 40% faster than from the file.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLK_PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(OUT).spef
 read_spef $::env(OUT).spef
 source flow/common/report.tcl

@@ -4,7 +4,7 @@
 
 source flow/common/load.tcl
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
 
 # The route is only judged, never saved, so congestion is allowed and the
 # report lists every gcell edge over its capacity with the nets on it.

@@ -54,7 +54,7 @@ proc q_net {block inst} {
 
 # Chains and their roots
 set roots {}
-dict for {chain root} $::env(SCAN_CHAINS) {
+dict for {chain root} $::env(FLK_SCAN_CHAINS) {
   lappend roots $root
 }
 
@@ -104,7 +104,7 @@ dict for {name next} $follower {
 
 # Order by location in bands of rows, west to east and back
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-dict for {chain root} $::env(SCAN_CHAINS) {
+dict for {chain root} $::env(FLK_SCAN_CHAINS) {
   if {![dict exists $members $root]} {
     error "chain $chain: no scan flop on $root"
   }

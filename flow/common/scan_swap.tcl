@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set excluded 0
-  foreach pattern $::env(SCAN_EXCLUDE) {
+  foreach pattern $::env(FLK_SCAN_EXCLUDE) {
     if {[string match $pattern $name]} {
       set excluded 1
     }

@@ -36,8 +36,8 @@ set height [expr {[$master getHeight] / $dbu}]
 proc on_grid {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
-set odd_x [on_grid [expr {[$core xMax] / $dbu - $::env(SRAM_EAST_GAP) - $width}] 0.48]
-set even_x [on_grid [expr {$odd_x - $::env(SRAM_GAP) - $width}] 0.48]
+set odd_x [on_grid [expr {[$core xMax] / $dbu - $::env(FLK_SRAM_EAST_GAP) - $width}] 0.48]
+set even_x [on_grid [expr {$odd_x - $::env(FLK_SRAM_GAP) - $width}] 0.48]
 set bank_y [on_grid [expr {[$core yMax] / $dbu - $height}] 0.42]
 
 foreach name [list $even $odd] x [list $even_x $odd_x] {
@@ -48,6 +48,6 @@ foreach name [list $even $odd] x [list $even_x $odd_x] {
 }
 
 # Keep-outs
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 20
+cut_rows -halo_width_x $::env(FLK_MACRO_HALO) -halo_width_y $::env(FLK_MACRO_HALO) -row_min_width 20
 
 source flow/common/save.tcl

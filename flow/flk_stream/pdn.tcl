@@ -17,8 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails and TopMetal1 straps, which are the partition's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) \
-  -pitch $::env(PDN_TM1_PITCH) -offset $::env(PDN_TM1_OFFSET) -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(FLK_PDN_TM1_WIDTH) \
+  -pitch $::env(FLK_PDN_TM1_PITCH) -offset $::env(FLK_PDN_TM1_OFFSET) -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Line-buffer banks
@@ -26,8 +26,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # VDD! pins of the periphery (below 47 um) and the VDDARRAY! pins above.
 define_pdn_grid -name banks -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
   -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid banks -layer Metal5 -width $::env(PDN_M5_WIDTH) \
-  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid banks -layer Metal5 -width $::env(FLK_PDN_M5_WIDTH) \
+  -pitch $::env(FLK_PDN_M5_PITCH) -offset $::env(FLK_PDN_M5_OFFSET)
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 

@@ -13,11 +13,11 @@ foreach cell [get_cells -filter "ref_name == flk_stream" *] {
   lappend streams [get_full_name $cell]
 }
 set streams [lsort -dictionary $streams]
-if {[llength $streams] != [llength $::env(STREAM_Y)]} {
-  error "expected [llength $::env(STREAM_Y)] partitions, found [llength $streams]"
+if {[llength $streams] != [llength $::env(FLK_STREAM_Y)]} {
+  error "expected [llength $::env(FLK_STREAM_Y)] partitions, found [llength $streams]"
 }
-foreach name $streams y $::env(STREAM_Y) {
-  place_macro -macro_name $name -location [list $::env(STREAM_X) $y] -orientation R0 -exact
+foreach name $streams y $::env(FLK_STREAM_Y) {
+  place_macro -macro_name $name -location [list $::env(FLK_STREAM_X) $y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -37,14 +37,14 @@ set core [$block getCoreArea]
 set master [[$block findInst [lindex $slices 0]] getMaster]
 set width [expr {[$master getHeight] / $dbu}]
 set height [expr {[$master getWidth] / $dbu}]
-set span [expr {2 * $height + $::env(FIFO_GAP)}]
-set south [expr {[$core yMin] / $dbu + $::env(FIFO_SOUTH)}]
-set west [expr {[$core xMin] / $dbu + $::env(FIFO_WEST)}]
+set span [expr {2 * $height + $::env(FLK_FIFO_GAP)}]
+set south [expr {[$core yMin] / $dbu + $::env(FLK_FIFO_SOUTH)}]
+set west [expr {[$core xMin] / $dbu + $::env(FLK_FIFO_WEST)}]
 set places {}
 foreach column {0 1} {
-  set x [expr {floor(($west + $column * ($width + $::env(FIFO_CHANNEL))) / 0.48 + 1e-6) * 0.48}]
+  set x [expr {floor(($west + $column * ($width + $::env(FLK_FIFO_CHANNEL))) / 0.48 + 1e-6) * 0.48}]
   foreach row {1 0} {
-    set y [expr {floor(($south + $row * ($height + $::env(FIFO_GAP))) / 0.42 + 1e-6) * 0.42}]
+    set y [expr {floor(($south + $row * ($height + $::env(FLK_FIFO_GAP))) / 0.42 + 1e-6) * 0.42}]
     lappend places [list [format %.2f $x] [format %.2f $y]]
   }
 }
@@ -69,7 +69,7 @@ proc keep_out {name west south east north} {
 }
 
 cut_rows -row_min_width 4
-set halo $::env(MACRO_HALO)
+set halo $::env(FLK_MACRO_HALO)
 foreach name $slices {
   keep_out $name $halo $halo $halo $halo
 }

@@ -29,12 +29,12 @@ foreach inst [$block getInsts] {
 # moves from its setting to the nearest one that keeps every strap, VDD and
 # VSS alternating at half the pitch, 1 um clear of those edges.
 set core_y [expr {[[$block getCoreArea] yMin] / $dbu}]
-set spacing [expr {$::env(PDN_TM2_PITCH) / 2.0}]
-set reach [expr {$::env(PDN_TM2_WIDTH) / 2.0 + 1.0}]
+set spacing [expr {$::env(FLK_PDN_TM2_PITCH) / 2.0}]
+set reach [expr {$::env(FLK_PDN_TM2_WIDTH) / 2.0 + 1.0}]
 set tm2_offset ""
 for {set step 0} {$step <= $spacing && $tm2_offset eq ""} {incr step} {
   foreach shift [list [expr {$step * 0.5}] [expr {-$step * 0.5}]] {
-    set offset [expr {$::env(PDN_TM2_OFFSET) + $shift}]
+    set offset [expr {$::env(FLK_PDN_TM2_OFFSET) + $shift}]
     set clear 1
     foreach box $streams {
       foreach edge [list [$box yMin] [$box yMax]] {
@@ -58,10 +58,10 @@ puts "pdn: TopMetal2 offset $tm2_offset um"
 # are the block's supply pins and are fed at their ends on the die edge
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) \
-  -pitch $::env(PDN_TM1_PITCH) -offset $::env(PDN_TM1_OFFSET)
-add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) \
-  -pitch $::env(PDN_TM2_PITCH) -offset $tm2_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(FLK_PDN_TM1_WIDTH) \
+  -pitch $::env(FLK_PDN_TM1_PITCH) -offset $::env(FLK_PDN_TM1_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(FLK_PDN_TM2_WIDTH) \
+  -pitch $::env(FLK_PDN_TM2_PITCH) -offset $tm2_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -87,8 +87,8 @@ add_pdn_connect -grid streams -layers {TopMetal1 TopMetal2}
 # FIFO slices, with Metal5 straps across their Metal4 supply pins
 define_pdn_grid -name fifo -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
   -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid fifo -layer Metal5 -width $::env(PDN_M5_WIDTH) \
-  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid fifo -layer Metal5 -width $::env(FLK_PDN_M5_WIDTH) \
+  -pitch $::env(FLK_PDN_M5_PITCH) -offset $::env(FLK_PDN_M5_OFFSET)
 add_pdn_connect -grid fifo -layers {Metal4 Metal5}
 add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}
 

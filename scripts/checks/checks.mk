@@ -3,9 +3,8 @@
 # ============================================================================
 
 # The timer and simulator commands, CHECK_PNR and CHECK_SIM, come from the
-# tools' make include
-export CHECK_PNR CHECK_SIM
-export PYTHONDONTWRITEBYTECODE = 1
+# tools' make include and reach the checks as FLK_CHECK_PNR and FLK_CHECK_SIM
+FLK_ENV += CHECK_PNR CHECK_SIM
 
 # ----------------------------------------------------------------------------
 # Inputs

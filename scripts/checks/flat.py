@@ -37,12 +37,12 @@ def main():
     parser.add_argument("--block-sdc", action="append", default=[])
     parser.add_argument("--tree-fanout", type=int, default=64)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--tool", default=os.environ.get("CHECK_PNR", ""))
+    parser.add_argument("--tool", default=os.environ.get("FLK_CHECK_PNR", ""))
     parser.add_argument("--set", action="append", default=[], help="NAME=VALUE for the script")
     args = parser.parse_args()
 
     if not args.tool:
-        sys.exit(f"{args.check}: no timing tool command (--tool or CHECK_PNR)")
+        sys.exit(f"{args.check}: no timing tool command (--tool or FLK_CHECK_PNR)")
     script = Path(__file__).with_name(args.check + ".tcl")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)

@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--reset", action="append", required=True, help="active-low reset port")
     parser.add_argument("--data", action="append", default=None, help="output allowed to stay unknown")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--simulator", default=os.environ.get("CHECK_SIM", ""))
+    parser.add_argument("--simulator", default=os.environ.get("FLK_CHECK_SIM", ""))
     args = parser.parse_args()
     data = args.data if args.data is not None else DATA_OUTPUTS
 
@@ -50,7 +50,7 @@ def main():
         print(f"{verdict:4s}  {name:44s} {figure:>12}  {detail}".rstrip())
 
     if not args.simulator:
-        item("FAIL", "reset simulation", "none", "no simulator command (--simulator or CHECK_SIM)")
+        item("FAIL", "reset simulation", "none", "no simulator command (--simulator or FLK_CHECK_SIM)")
         return 1
     try:
         top = netlist.Reader(args.netlist[:1]).modules[args.top]

@@ -65,7 +65,7 @@ def main():
     parser.add_argument("--high", action="append", default=[], help="input held at 1")
     parser.add_argument("--reset", action="append", default=[], help="active-low reset pulsed before the shift")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--simulator", default=os.environ.get("CHECK_SIM", ""))
+    parser.add_argument("--simulator", default=os.environ.get("FLK_CHECK_SIM", ""))
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -78,7 +78,7 @@ def main():
         print(f"{verdict:4s}  {name:44s} {figure:>12}  {detail}".rstrip())
 
     if not args.simulator:
-        item("FAIL", "scan shift", "none", "no simulator command (--simulator or CHECK_SIM)")
+        item("FAIL", "scan shift", "none", "no simulator command (--simulator or FLK_CHECK_SIM)")
         return 1
     try:
         cells = liberty.read_pins(args.lib)
