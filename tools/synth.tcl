@@ -5,8 +5,8 @@
 set_thread_count $::env(THREADS)
 
 # Libraries
-read_lef -tech $::env(TECH_LEF)
-read_liberty $::env(STD_LIB_SLOW)
+read_lef -tech $::env(FLK_TECH_LEF)
+read_liberty $::env(FLK_STD_LIB_SLOW)
 foreach lib $::env(MACRO_LIBS_SLOW) {
   read_liberty $lib
 }
