@@ -15,7 +15,8 @@ and budgets. Each finding was shown with a concrete failing case, and the
 plan was then fixed. A second review of the specification worked five
 further cases through it by reading, listed as S1 to S5, and its fixes are
 in Bansko-FLK ports and registers at the sections named. Nothing was run
-for either review. A finding raised by more than one pass is listed once.
+for either review. S6 and S7 came later, from simulation after release 1.0,
+and S7 is still open. A finding raised by more than one pass is listed once.
 A1 is a change of the floorplan that a trial global route called for, and
 it is listed so that the plan's review stays complete. The findings are
 given below, with the test or run that covers each. Later changes to the
@@ -123,6 +124,24 @@ S4    Medium    An AXI access accepted just before a          Every accepted acc
 S5    Medium    A reset of core_clk or tx_ls_clk alone        A count-valid flag travels with the Gray      Runs reset_core and reset_tx_axi.
                 produces a false Mvid from a sample that      count, and both Mvid ports read 0 until five
                 spans the reset.                              samples after either reset (section 3.6).
+
+S6    High      In release 1.0 a LINE or FRAME word that met  The unpacker marks the next line-start word   Run queue_line_drop, and the
+                a full input queue was dropped, and its line  that its queue takes, and the line buffer     model's tests of a lost LINE and a
+                was lost whole. The next line kept its        stores that line's first pair without the     lost FRAME word.
+                line-start flag, so the output ran one line   flag, unless a waiting output starts from it
+                behind from then on with no realignment       (section 3.5). The output then realigns and
+                event.                                        restarts at a frame. Release 1.1 applies the
+                                                              fix as an ECO of the routed partition.
+
+S7    Medium    Line 2 is cut by a DATA word at a full input  None yet, the case is open. Section 3.5 does  Run queue_double_cut, which fails
+                queue, line 3's LINE word is taken, and line  not cover it, and release 1.1 behaves as      and is kept out of the sign-off
+                3 is cut at once in the same way. When the    release 1.0 does.                             set, and the model's test of the
+                written pairs add up to exactly one line                                                    case.
+                (49 and 7 of the 56 pairs of a 112-pixel
+                line), the output line that reads line 2
+                ends where line 4 begins with every flag in
+                place, and the output stays one line behind
+                with no realignment.
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings
