@@ -32,10 +32,12 @@ SRAM_LEFS           := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIBS_SLOW      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIBS_FAST      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/$(m).lef)
-BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_slow.lib)
-BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)/$(m)_fast.lib)
-BLOCK_INSERTIONS := $(foreach m,$(BLOCKS),build/$(m)/$(m).insertion)
+# The top is laid out with the partition's views from before its
+# functional ECO (base/), and its GDS takes the partition's final layout
+BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/base/$(m).lef)
+BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/base/$(m)_slow.lib)
+BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)/base/$(m)_fast.lib)
+BLOCK_INSERTIONS := $(foreach m,$(BLOCKS),build/$(m)/base/$(m).insertion)
 
 MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
@@ -52,12 +54,19 @@ FLK_ENV += PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST ST
 STAMP           := python3 scripts/stamp.py
 PYTHON_EXE      ?= python3
 FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
-RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX)))
+# The layout stages are built from the RTL of release 1.0, whose copies of
+# the changed files stand in rtl/release_1_0. The fixed RTL is synthesized
+# beside them for sign-off and equivalence, and reaches the routed partition
+# by the functional ECO of stage 12_fix.
+BASE_RTL        := rtl/release_1_0
+RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py --base $(BASE_RTL) $(TOP) $(SYNTH_BLACKBOX)))
+FIX_RTL_FILES   := $(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX))
+FINAL_STAGE     := $(if $(FIX_SCRIPT),12_fix,11_eco)
 
 # pnr_stage STAGE SCRIPT INPUT_DB [SETTINGS]
 define pnr_stage
 	@echo "== $(LEVEL) $(1)"
-	@mkdir -p $(B)/logs $(B)/reports
+	@mkdir -p $(dir $(B)/logs/$(1)) $(B)/reports
 	@$(4) IN_DB=$(3) IN_SPEF=$(3:.odb=.spef) IN_DRC=$(B)/reports/$(notdir $(3:.odb=_drc.rpt)) \
 	  OUT=$(B)/$(1) REPORTS=$(B)/reports NETLIST=$(B)/1_synth.v \
 	  $(PNR_RUN) $(2) > $(B)/logs/$(1).log 2>&1 \
@@ -83,15 +92,28 @@ INPUTS_1_synth   = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(STD_LIB_SLOW) $(S
 SETTINGS_1_synth = $(SYNTH) $(TOP) $(SYNTH_BLACKBOX) $(SYNTH_DONT_USE)
 $(B)/1_synth.sig: $(INPUTS_1_synth)
 
-$(B)/1_synth.v: $(B)/1_synth.sig
-	@echo "== $(LEVEL) 1_synth"
+# synthesis STAGE RTL_FILES
+define synthesis
+	@echo "== $(LEVEL) $(1)"
 	@mkdir -p $(B)/logs $(B)/reports
-	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
+	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
 	  SYNTH_SDC=$(FLOW_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACRO_LIBS_SLOW="$(SRAM_LIBS_SLOW)" \
-	  SYNTH_NETLIST=$@ SYNTH_REPORT=$(B)/reports/1_synth_cells.txt THREADS=$(THREADS) \
-	  $(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 \
-	  || { tail -40 $(B)/logs/1_synth.log; exit 1; }
-	@python3 scripts/count_cells.py $@ | tee $(B)/reports/1_synth_count.txt
+	  SYNTH_NETLIST=$(B)/$(1).v SYNTH_REPORT=$(B)/reports/$(1)_cells.txt THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(B)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(B)/logs/$(1).log; exit 1; }
+	@python3 scripts/count_cells.py $(B)/$(1).v | tee $(B)/reports/$(1)_count.txt
+endef
+
+$(B)/1_synth.v: $(B)/1_synth.sig
+	$(call synthesis,1_synth,$(RTL_FILES))
+
+# The fixed RTL's netlist, which the ECO'd layout is proved equal to
+INPUTS_1_synth_fix   = $(FIX_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+SETTINGS_1_synth_fix = $(SETTINGS_1_synth)
+$(B)/1_synth_fix.sig: $(INPUTS_1_synth_fix)
+
+$(B)/1_synth_fix.v: $(B)/1_synth_fix.sig
+	$(call synthesis,1_synth_fix,$(FIX_RTL_FILES))
 
 synth: $(B)/1_synth.v
 
@@ -218,17 +240,36 @@ grt: $(B)/9_grt.odb
 route: $(B)/10_route.odb
 eco: $(B)/11_eco.odb
 
+# Functional ECO on the routed level: the netlist change placed beside its
+# fan-in and routed with every other cell held, hold checked at the fast
+# corner, and the reports at the slow corner
+ifneq ($(FIX_SCRIPT),)
+INPUTS_12_fix   = $(B)/11_eco.odb $(FIX_SCRIPT) $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
+SETTINGS_12_fix = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
+                  $(ECO_HOLD_ROUNDS)
+$(B)/12_fix.sig: $(INPUTS_12_fix)
+
+$(B)/12_fix.odb: $(B)/12_fix.sig
+	@rm -f $(B)/12_fix*.spef $(B)/reports/12_fix*_drc.rpt
+	$(call pnr_stage,12_fix_patch,$(FIX_SCRIPT),$(B)/11_eco.odb)
+	$(call pnr_stage,12_fix_hold,flow/common/eco_hold.tcl,$(B)/12_fix_patch.odb,\
+	  HOLD_PREFIX=hold_fix FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
+	$(call pnr_stage,12_fix,flow/common/eco_final.tcl,$(B)/12_fix_hold.odb)
+
+fix: $(B)/12_fix.odb $(B)/1_synth_fix.v
+endif
+
 # GDS of the routed level, with the cells', macros' and partitions' layouts
 GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
 GDS_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(m).gds) \
             $(foreach m,$(BLOCKS),build/$(m)/$(m).gds)
-INPUTS_12_gds = $(B)/11_eco.odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
+INPUTS_12_gds = $(B)/$(FINAL_STAGE).odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
 $(B)/12_gds.sig: $(INPUTS_12_gds)
 
 $(B)/$(TOP).gds: $(B)/12_gds.sig
 	@echo "== $(LEVEL) 12_gds"
-	@$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/11_eco.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/$(FINAL_STAGE).def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(GDS_LEFS) --gds $(GDS_GDS) --top $(TOP) -o $@ > $(B)/logs/12_gds.log 2>&1 \
 	  || { tail -20 $(B)/logs/12_gds.log; exit 1; }
 
@@ -240,11 +281,11 @@ $(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
 	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
 
 # Picture of the routed level
-$(B)/11_eco.png: $(B)/11_eco.odb flow/common/image.tcl
-	@IN_DEF=$(B)/11_eco.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
-	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/11_eco_image.log 2>&1
+$(B)/$(FINAL_STAGE).png: $(B)/$(FINAL_STAGE).odb flow/common/image.tcl
+	@IN_DEF=$(B)/$(FINAL_STAGE).def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
+	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/$(FINAL_STAGE)_image.log 2>&1
 
-image: $(B)/7_place.png $(B)/11_eco.png
+image: $(B)/7_place.png $(B)/$(FINAL_STAGE).png
 
 # A trial script on a saved stage, for experiments that are judged and not
 # kept: make LEVEL=... trial SCRIPT=... FROM=8_cts NAME=...
@@ -262,24 +303,35 @@ route-trial: $(B)/7_place.odb
 # Each corner's timing view is written in a session of its own, because one
 # session with both corners gives every view the slow clock-to-output. The
 # constraints are read without their driving cells, which the top provides.
-INPUTS_13_abstract = $(B)/11_eco.odb flow/common/abstract.tcl $(LOAD) \
-                    $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
-$(B)/13_abstract.sig: $(INPUTS_13_abstract)
+# The views of the routed layout before the functional ECO (base/) lay out
+# the top, and those of the final layout sign it off and are handed off.
+ABSTRACT_INPUTS = flow/common/abstract.tcl $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
 
-$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib $(B)/$(TOP).insertion &: $(B)/13_abstract.sig
-	@mkdir -p $(B)/13_abstract_sdc
-	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/13_abstract_sdc/$$(basename $$sdc); done
-	@$(MAKE) --no-print-directory abstract-corner CORNER=slow INSERTION_SDC=$(FLOW_SDC) \
-	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC))
-	@$(MAKE) --no-print-directory abstract-corner CORNER=typ \
+# abstract_views SIGNATURE FROM_STAGE FOLDER
+define abstract_views
+INPUTS_$(1) = $(B)/$(2).odb $(ABSTRACT_INPUTS)
+$(B)/$(1).sig: $$(INPUTS_$(1))
+
+$(3)/$(TOP).lef $(3)/$(TOP)_slow.lib $(3)/$(TOP)_typ.lib $(3)/$(TOP)_fast.lib $(3)/$(TOP).insertion &: $(B)/$(1).sig
+	@mkdir -p $(B)/13_abstract_sdc $(3)
+	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$$$sdc > $(B)/13_abstract_sdc/$$$$(basename $$$$sdc); done
+	@$(MAKE) --no-print-directory abstract-corner CORNER=slow ABSTRACT_FROM=$(2) ABSTRACT_OUT=$(3) \
+	  INSERTION_SDC=$(FLOW_SDC) FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC))
+	@$(MAKE) --no-print-directory abstract-corner CORNER=typ ABSTRACT_FROM=$(2) ABSTRACT_OUT=$(3) \
 	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
-	@$(MAKE) --no-print-directory abstract-corner CORNER=fast \
+	@$(MAKE) --no-print-directory abstract-corner CORNER=fast ABSTRACT_FROM=$(2) ABSTRACT_OUT=$(3) \
 	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
+endef
+
+$(eval $(call abstract_views,13_abstract,11_eco,$(B)/base))
+ifneq ($(FIX_SCRIPT),)
+$(eval $(call abstract_views,14_abstract,$(FINAL_STAGE),$(B)))
+endif
 
 abstract-corner:
-	$(call pnr_stage,13_abstract_$(CORNER),flow/common/abstract.tcl,$(B)/11_eco.odb)
+	$(call pnr_stage,$(patsubst $(B)/%,%,$(ABSTRACT_OUT)/$(ABSTRACT_FROM)_abstract_$(CORNER)),flow/common/abstract.tcl,$(B)/$(ABSTRACT_FROM).odb)
 
-abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds
+abstract: $(B)/base/$(TOP).lef $(if $(FIX_SCRIPT),$(B)/$(TOP).lef $(B)/1_synth_fix.v) $(B)/$(TOP).gds
 
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
@@ -324,7 +376,7 @@ signoff: flow
 # Router violations, unrouted nets and routed slack of both levels, against
 # the pending list
 route-check:
-	python3 scripts/check_route.py flk_stream --reports build/flk_stream/reports --pending tb/pending
+	python3 scripts/check_route.py flk_stream --stage 12_fix --reports build/flk_stream/reports --pending tb/pending
 	python3 scripts/check_route.py flk_top --reports build/flk_top/reports --pending tb/pending
 
 check:

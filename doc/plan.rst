@@ -583,6 +583,45 @@ The block holds 81,266 logic cells against the 130,000 of the first
 estimate, which section 11 explains. Later RTL changes need a reason from a
 report, a review finding or a failing test, named in the commit.
 
+7.7 Functional ECO of release 1.1
+---------------------------------
+
+Release 1.1 fixes the loss of a whole line at the unpacker's input queue
+(Bansko-FLK ports and registers, section 3.5, last paragraph, and review
+finding S6). The chip had started to integrate release 1.0, so the fix is
+made on the routed partition and the rest of the layout is kept. The RTL
+change and the cells that the ECO adds are given below.
+
+=================================  ==========================================  ===================
+Register or term                   Function                                    Cells of the ECO
+=================================  ==========================================  ===================
+u_unpacker.lost_q                  set when a LINE or FRAME word meets a       flop, and2, mux2
+                                   full queue, cleared by the next line-start
+                                   word the queue takes
+Queue entry, msa_first bit         carries lost_q on a line-start word         mux2
+u_unpacker.wr_line_lost            first pair of the marked line               flop, and2
+u_line_buffer.wr_line_lost_q       the same at the line buffer's inputs        flop
+line_flag                          cleared for the marked pair unless it       inv, or2, nand3,
+                                   anchors a waiting read side                 nand2, 2 x and2
+=================================  ==========================================  ===================
+
+The layout stages up to 11_eco are built from the RTL of release 1.0, so
+that they give release 1.0's layout exactly. The three files that release
+1.1 changes (flk_unpacker, flk_line_buffer and flk_stream) are kept in
+rtl/release_1_0 as they were released, and the layout stages' synthesis
+takes them in place of the files in rtl/. The fixed RTL in rtl/ is
+synthesized beside them (1_synth_fix), and that netlist is the one that
+sign-off proves the final layout equal to.
+
+Stage 12_fix (flow/flk_stream/fix.tcl) patches the routed netlist of
+11_eco by hand: each new cell is placed at the mean of the pins it joins,
+legalized with every other cell held, the fill is placed again, and only
+the nets whose pins changed are routed again. The new flops take the
+clock, reset and scan enable of a flop beside them and follow it on its
+scan chain. The top keeps its layout: it is built with the partition's
+views from 11_eco (build/flk_stream/base), and signed off and handed off
+with the views of 12_fix.
+
 8 Clock structure and offsets
 =============================
 

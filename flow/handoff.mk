@@ -7,7 +7,8 @@
 # apart from the stage rules, and make flow brings them up to date.
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_FROM      := $(CURDIR)/build
-HANDOFF_STAGE     := 11_eco
+HANDOFF_STAGE_flk_stream := 12_fix
+HANDOFF_STAGE_flk_top    := 11_eco
 HANDOFF_LEVELS    := flk_stream flk_top
 HANDOFF_TOP       := flk_top
 HANDOFF_BLOCK     := flk_stream
@@ -59,19 +60,19 @@ handoff_libs  = $(call handoff_cells,$(1),$(2)) \
                 $(foreach p,$(HANDOFF_PARTS_$(1)),$(HANDOFF_DIR)/$(p)/$(p)_$(2).lib)
 
 # Nominal parasitics serve the typical view
-handoff_spef = $(if $(HANDOFF_RC_$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef,$(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).spef)
+handoff_spef = $(if $(HANDOFF_RC_$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef,$(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).spef)
 
 # handoff_level LEVEL: the views of one level
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).odb: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).odb
+$(HANDOFF_DIR)/$(1)/$(1).odb: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).odb
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).def
+$(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -83,7 +84,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).spef scripts/handoff/spef_corner.py
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).spef scripts/handoff/spef_corner.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff/spef_corner.py $$< --capacitance $$(HANDOFF_CAP_$$*) -o $$@
 
@@ -108,7 +109,7 @@ $(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_%.sdc: constraints/$(1)_%.sdc
 # gets the slow clock-to-output
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).odb flow/common/handoff_liberty.tcl \
     $(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_flow.sdc $(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_crossings.sdc \
-    $(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).spef \
+    $(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).spef \
     $(call handoff_lefs,$(1)) $(foreach corner,slow typ fast,$(call handoff_libs,$(1),$(corner)))
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== $(1) $$* timing view"

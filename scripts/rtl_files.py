@@ -21,6 +21,11 @@ def children(text, modules):
 
 
 def main(argv):
+    # --base DIR: files of DIR stand in for the same-named RTL files
+    base = None
+    if argv[:1] == ["--base"]:
+        base = Path(argv[1])
+        argv = argv[2:]
     top = argv[0]
     boxes = set(argv[1:])
     modules = {path.stem: path for path in RTL.glob("*.sv") if path != PACKAGE}
@@ -40,6 +45,8 @@ def main(argv):
         pending += [child for child in children(text, modules) if child != name]
 
     files = [PACKAGE] + sorted(modules[name] for name in found)
+    if base is not None:
+        files = [base / path.name if (base / path.name).exists() else path for path in files]
     print(" ".join(str(path) for path in files))
 
 

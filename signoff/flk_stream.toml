@@ -8,10 +8,17 @@ design  = "designs/flk_stream.json"
 [vars]
 layout = "build/flk_stream"
 
+# The layout is release 1.0's with the functional ECO of release 1.1, and
+# the synthesized netlist that it is proved equal to is the fixed RTL's
 [files]
-synth = "$layout/1_synth.v"
-def   = "$layout/11_eco.def"
+synth = "$layout/1_synth_fix.v"
+def   = "$layout/12_fix.def"
 gds   = "$layout/flk_stream.gds"
+
+# Against release 1.0's routed layout, only the ECO's cells are new
+[frozen]
+start  = "$layout/11_eco.def"
+keep   = ["pins", "outline", "placement"]
 
 # ----------------------------------------------------------------------------
 # Modes

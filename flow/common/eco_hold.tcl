@@ -38,6 +38,11 @@ set before [hold_failing $::env(FLK_ECO_HOLD_MARGIN)]
 puts $report [format "%-8s %10s %8s  %s" when hold_ns under endpoint]
 puts $report [format "%-8s %10.3f %8d  %s" before $slack $before $endpoint]
 
+# Buffer names start with HOLD_PREFIX where a later ECO adds its own
+set prefix hold_eco
+if {[info exists ::env(HOLD_PREFIX)]} {
+  set prefix $::env(HOLD_PREFIX)
+}
 set count 0
 for {set round 0} {$round < $::env(FLK_ECO_HOLD_ROUNDS)} {incr round} {
   set ends {}
@@ -50,7 +55,7 @@ for {set round 0} {$round < $::env(FLK_ECO_HOLD_ROUNDS)} {incr round} {
   }
   eco_start
   foreach end $ends {
-    set name hold_eco_${round}_$count
+    set name ${prefix}_${round}_$count
     if {[$end is_top_level_port]} {
       insert_buffer -buffer_cell $::env(FLK_ECO_HOLD_BUFFER) -net [get_nets -of_objects $end] \
         -buffer_name $name -net_name ${name}_net
