@@ -23,7 +23,7 @@ EQUIV_SDC ?= $(wildcard $(dir $(FLOW_SDC))$(TOP)_*.sdc)
 # netlist. A placed database newer than the routed netlist has not been
 # routed yet, so the netlist written from it is the last one of the flow.
 EQUIV_PLACED  := $(EQUIV_DIR)/7_place.v
-EQUIV_OUTPUTS := $(wildcard $(B)/11_eco.v $(B)/10_route.v $(B)/7_place.odb $(B)/1_synth.v)
+EQUIV_OUTPUTS := $(wildcard $(B)/12_fix.v $(B)/11_eco.v $(B)/10_route.v $(B)/7_place.odb $(B)/1_synth.v)
 EQUIV_LAST    := $(if $(EQUIV_OUTPUTS),$(firstword $(shell ls -t $(EQUIV_OUTPUTS))))
 EQUIV_NETLIST ?= $(if $(filter %.odb,$(EQUIV_LAST)),$(EQUIV_PLACED),$(or $(EQUIV_LAST),$(EQUIV_PLACED)))
 
@@ -37,12 +37,12 @@ $(EQUIV_PLACED): FORCE
 # ----------------------------------------------------------------------------
 # Word-level RTL, with the SRAM macros and partitions as boxes compared at
 # their pins
-$(EQUIV_DIR)/reference.v: $(RTL_FILES) $(SRAM_LIBS_SLOW) tools/equiv.mk
+$(EQUIV_DIR)/reference.v: $(FIX_RTL_FILES) $(SRAM_LIBS_SLOW) tools/equiv.mk
 	@mkdir -p $(@D)
 	@$(SYNTH) ref --top $(TOP) --lib $(STD_LIB_SLOW) $(foreach lib,$(SRAM_LIBS_SLOW),--lib $(lib)) \
 	  $(foreach box,$(SYNTH_BLACKBOX),--blackbox $(box)) \
 	  $(foreach port,$(EQUIV_REMOVE_PORTS),--remove-port $(port)) \
-	  --findings $(EQUIV_DIR)/reference.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  --findings $(EQUIV_DIR)/reference.findings -o $@ $(FIX_RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -66,11 +66,17 @@ define equiv_prove
 	  test $$status -eq $(3) || { echo "== $(LEVEL) failed, see $(2)"; exit 1; }
 endef
 
-.PHONY: equiv equiv-fault
+.PHONY: equiv equiv-fault equiv-base
 
 equiv: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
 	@echo "== $(LEVEL) equiv"
 	$(call equiv_prove,$(EQUIV_NETLIST),$(EQUIV_DIR)/run,0)
+
+# The routed netlist of release 1.0, from before the functional ECO, differs
+# from the fixed RTL, which the proof must find (exit 1)
+equiv-base: $(EQUIV_DIR)/reference.v
+	@echo "== $(LEVEL) equiv-base"
+	$(call equiv_prove,$(B)/11_eco.v,$(EQUIV_DIR)/base,1)
 
 # One gate of the netlist changed, which the proof must find (exit 1)
 equiv-fault: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
