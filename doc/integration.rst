@@ -666,8 +666,13 @@ setup +0.697 ns (func, slow) and hold +0.059 ns (fast, func and shift).
 =======
 
 The runs that the figures come from are listed below. All of them time the
-same routed layouts: a clean checkout of commit 1c6f625 or of cf85529 builds
-routed DEFs equal at both levels to those of the work tree (same MD5).
+same routed layouts: a clean checkout of commit 1c6f625, cf85529 or 5e47ca2
+builds routed DEFs equal at both levels to those of the work tree (same
+MD5). Release 1.0.1 changes the build only: the Makefile passes its
+settings to the flow's scripts under the prefix FLK_ and no longer into the
+sign-off's simulation builds, so make signoff runs in full. Every view of
+1.0 is handed off unchanged, and the figures of this document hold for both
+releases.
 
 ====  ============================================================================
 Run   Content
@@ -682,6 +687,10 @@ R2    In a clean checkout of commit cf85529 beside the locked limits: signoff
       matched, then signoff run --record of the top: SIGNOFF PASS, 30 checks
       passed, and with its figures committed (e799038) signoff run --release
       of the top: SIGNOFF PASS, 31 checks passed. This is release 1.0
+R3    Release 1.0.1: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a
+      clean checkout of commit 5e47ca2 beside the locked limits, SIGNOFF PASS
+      at both levels (30 and 31 checks passed, record 16 of 16 each) and the
+      own checks 8 of 8 (runs/release_1_0_1.rst)
 M1    make schedule-margins on the sign-off results of the same layouts: the
       offset figures, path margins, loop and balanced registers, mean
       arrivals and port registers, flat, func, slow and fast

@@ -35,3 +35,5 @@ hierarchy-balance-clean,d3e3d34+,flk_stream signoff-slack,0.697,0.000,0.055,0,-,
 hierarchy-balance-clean,d3e3d34+,flk_top signoff-slack,0.755,0.000,0.097,0,-,723218.0,-
 signoff-r1,1c6f625,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
 signoff-r2,cf85529,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-1.0.1-r3,5e47ca2,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
+release-1.0.1-r3,5e47ca2,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
