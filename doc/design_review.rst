@@ -125,11 +125,11 @@ S5    Medium    A reset of core_clk or tx_ls_clk alone        A count-valid flag
                 produces a false Mvid from a sample that      count, and both Mvid ports read 0 until five
                 spans the reset.                              samples after either reset (section 3.6).
 
-S6    High      In release 1.0 a LINE or FRAME word that met  The unpacker marks the next line-start word   Run queue_line_drop, and the
-                a full input queue was dropped, and its line  that its queue takes, and the line buffer     model's tests of a lost LINE and a
-                was lost whole. The next line kept its        stores that line's first pair without the     lost FRAME word.
-                line-start flag, so the output ran one line   flag, unless a waiting output starts from it
-                behind from then on with no realignment       (section 3.5). The output then realigns and
+S6    High      In release 1.0 a LINE or FRAME word that met  The unpacker marks the next line-start word   Run reset_tx_axi (its lost-line
+                a full input queue was dropped, and its line  that its queue takes, and the line buffer     groups, also run alone as
+                was lost whole. The next line kept its        stores that line's first pair without the     queue_line_drop), and the model's
+                line-start flag, so the output ran one line   flag, unless a waiting output starts from it  tests of a lost LINE and a lost
+                behind from then on with no realignment       (section 3.5). The output then realigns and   FRAME word.
                 event.                                        restarts at a frame. Release 1.1 applies the
                                                               fix as an ECO of the routed partition.
 

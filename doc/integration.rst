@@ -27,10 +27,10 @@ Core of the top             (4.80, 3.78) to (3,246.72, 2,026.08) um
 Signal layers               Metal1 to TopMetal1
 Power layer                 TopMetal2
 Kit                         IHP SG13G2, 1.20 V core supply
-Logic cells                 86,944 (26,708 in the top, 15,059 in each partition),
-                            as synthesized (R1)
-Standard-cell area          723,218 um2 in the top, 353,621 um2 in each
-                            partition, routed (R1)
+Logic cells                 87,160 (26,708 in the top, 15,113 in each partition),
+                            as synthesized (R4)
+Standard-cell area          723,218 um2 in the top, 353,919 um2 in each
+                            partition, routed (R4)
 ==========================  ====================================================
 
 The outline is fixed at RTL freeze. The block uses every routing layer of
@@ -442,8 +442,8 @@ domain and the block contains no lockup latches, so all chains shift
 together. The reset synchronizer flops and the core reset flops at the
 partition boundaries are kept out of the chains, so shifting cannot reset a
 partition. The chains are given below, with their lengths from the scan
-shift simulation of run C1, which passed a pattern through every chain
-unchanged.
+shift simulation of run C2, which passed a pattern through every chain
+unchanged. Release 1.1 added 3 flops to each partition's core_clk chain.
 
 =====  ========  ==========================  ==============  ==========
 Chain  Ports     Flops of                    Shift clock         Length
@@ -451,17 +451,17 @@ Chain  Ports     Flops of                    Shift clock         Length
 0      bit 0     Top, core_clk               scan_clk_core        2,176
 1      bit 1     Top, aclk                   scan_clk_aclk           97
 2      bit 2     Top, rx_ls_clk              scan_clk_rx          4,258
-3      bit 3     u_stream0, core_clk         scan_clk_core        3,028
+3      bit 3     u_stream0, core_clk         scan_clk_core        3,031
 4      bit 4     u_stream0, tx_ls_clk        scan_clk_tx            310
-5      bit 5     u_stream1, core_clk         scan_clk_core        3,028
+5      bit 5     u_stream1, core_clk         scan_clk_core        3,031
 6      bit 6     u_stream1, tx_ls_clk        scan_clk_tx            310
-7      bit 7     u_stream2, core_clk         scan_clk_core        3,028
+7      bit 7     u_stream2, core_clk         scan_clk_core        3,031
 8      bit 8     u_stream2, tx_ls_clk        scan_clk_tx            310
-9      bit 9     u_stream3, core_clk         scan_clk_core        3,028
+9      bit 9     u_stream3, core_clk         scan_clk_core        3,031
 10     bit 10    u_stream3, tx_ls_clk        scan_clk_tx            310
 =====  ========  ==========================  ==============  ==========
 
-The chains hold 19,883 flops. The longest, chain 2 with the FIFO tags,
+The chains hold 19,895 flops. The longest, chain 2 with the FIFO tags,
 takes 213 us to load at 20 MHz.
 
 8 Resets
@@ -551,9 +551,9 @@ ends (section 14).
 9.3 Power
 ---------
 
-The block takes 162.0 mW at the typical corner on the activity of the
+The block takes 162.1 mW at the typical corner on the activity of the
 testbench's workload run with all four streams busy, of which each
-partition takes 33.66 mW (R1). No other corner has been measured.
+partition takes 33.69 mW (R4). No other corner has been measured.
 
 10 Antenna protection
 =====================
@@ -634,7 +634,7 @@ inside one clock.
 =========
 
 The worst slack of each level and of both levels timed flat is given below,
-from the timing summary of make handoff (H1), which times the hand-off
+from the timing summary of make handoff on release 1.1 (H2), which times the hand-off
 netlists with their SPEF at maximum RC (slow) and minimum RC (fast). TNS
 and the failing endpoints count setup and hold together. The sign-off's own
 timing of the same layouts (run R1) reads setup +0.697 ns and hold +0.055 ns
@@ -645,18 +645,18 @@ and removal pass at every corner.
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
-flk_stream  func   slow          0.601        0.215     0.000           0  H1
-flk_stream  func   fast          2.224        0.059     0.000           0  H1
-flk_stream  shift  slow          6.325        0.215     0.000           0  H1
-flk_stream  shift  fast          7.215        0.059     0.000           0  H1
-flk_top     func   slow          0.691        0.230     0.000           0  H1
-flk_top     func   fast          2.903        0.083     0.000           0  H1
-flk_top     shift  slow          3.140        0.230     0.000           0  H1
-flk_top     shift  fast          6.135        0.102     0.000           0  H1
-Flat        func   slow          0.601        0.207     0.000           0  H1
-Flat        func   fast          2.854        0.061     0.000           0  H1
-Flat        shift  slow          3.140        0.202     0.000           0  H1
-Flat        shift  fast          6.135        0.061     0.000           0  H1
+flk_stream  func   slow          0.601        0.215     0.000           0  H2
+flk_stream  func   fast          2.224        0.060     0.000           0  H2
+flk_stream  shift  slow          6.325        0.215     0.000           0  H2
+flk_stream  shift  fast          7.215        0.060     0.000           0  H2
+flk_top     func   slow          0.691        0.229     0.000           0  H2
+flk_top     func   fast          2.904        0.083     0.000           0  H2
+flk_top     shift  slow          3.140        0.229     0.000           0  H2
+flk_top     shift  fast          6.135        0.102     0.000           0  H2
+Flat        func   slow          0.601        0.206     0.000           0  H2
+Flat        func   fast          2.834        0.061     0.000           0  H2
+Flat        shift  slow          3.140        0.201     0.000           0  H2
+Flat        shift  fast          6.135        0.061     0.000           0  H2
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 
 The own flat-timing check of run C1, on the sign-off's extraction, gives
@@ -669,7 +669,7 @@ The runs that the figures come from are listed below. All of them time the
 same routed layouts: a clean checkout of commit 1c6f625, cf85529 or 5e47ca2
 builds routed DEFs equal at both levels to those of the work tree (same
 MD5). Release 1.0.1 changes the build only: the Makefile passes its
-settings to the flow's scripts under the prefix FLK_ and no longer into the
+settings to the flow's scripts under the prefix ``FLK_`` and no longer into the
 sign-off's simulation builds, so make signoff runs in full. Every view of
 1.0 is handed off unchanged, and the figures of this document hold for both
 releases.
@@ -698,13 +698,24 @@ H1    make handoff on the same layouts: views, timing summary and hold-buffer
       report
 A1    The stricter antenna deck of the sign-off's notes on the top's merged
       GDS (runs/antenna_strict.rst)
+R4    Release 1.1: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit 4c5fa42 beside the locked limits, SIGNOFF PASS at both
+      levels (runs/release_1_1.rst)
+C2    The project's own checks of run R4 (make signoff-checks inside it)
+H2    make handoff on the layouts of release 1.1: views, timing summary and
+      hold-buffer report
 ====  ============================================================================
+
+Runs R1 to A1 time release 1.0's layouts. Release 1.1 changes only the
+partition, by the 13 cells of its functional ECO (section 15), and the
+figures of sections 1 to 11 hold for it unless section 15 gives a new one.
 
 14 Open items
 =============
 
-Both levels are signed off: SIGNOFF PASS at the partition (R1, and with the release bars in R2) and at the top (R2), with every own check passing (C1). The items below remain open or are limits of what was
-measured.
+Both levels are signed off: SIGNOFF PASS at both levels with the release
+bars in run R4, with every own check passing (C2). The items below remain
+open or are limits of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
   TopMetal2 strap. The drop with the block fed only at its strap ends is not
@@ -720,6 +731,54 @@ measured.
   flat timing's, so the partitions' registers lie about 0.11 ns before the
   top's (section 6.1).
 - The power is measured at the typical corner only.
-- One testbench run, queue_line_drop, fails on the RTL: a LINE word lost
-  whole to an input-queue overflow shifts the output by a line. It is kept
-  out of the sign-off's runs and listed as an open item of the repository.
+- Two lines cut in a row at a full input queue whose written pairs add up
+  to exactly one line leave the output one line behind with no
+  realignment (design review S7). Bansko-FLK ports and registers, section
+  3.5, does not cover the case, and release 1.1 behaves as release 1.0
+  does. The testbench run queue_double_cut shows it and is kept out of the
+  sign-off's runs.
+
+15 Releases
+===========
+
+The releases and what each changed are given below.
+
+=======  =======  ============================================================
+Release  Run      Change
+=======  =======  ============================================================
+1.0      R2       First release
+1.0.1    R3       Build only. The Makefile no longer exports its settings
+                  into the sign-off's simulation builds. The layout and every
+                  view are those of 1.0
+1.1      R4       Functional ECO of the partition: a LINE or FRAME word lost
+                  at a full input queue now leaves the next line's first pair
+                  without its line-start flag, so the output realigns and
+                  restarts at a frame instead of running one line behind
+=======  =======  ============================================================
+
+Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
+lost at a full input queue shifted every later output line by one (design
+review S6, Bansko-FLK ports and registers, section 3.5). The fix was made
+on the routed partition, as the plan's section 7.7 describes: 3 flops and
+10 gates were added, no cell was removed, resized or moved, 48 nets were
+routed again, and the partition's pins and outline are unchanged. The top's
+layout is not rebuilt: it was laid out with the partition's views of
+release 1.0, and the views of release 1.1 differ from them by less than 1
+ps (the core_clk insertion reads 1.4709 ns against 1.4717 ns), so the top's
+routed database, DEF, netlist and SPEF are those of release 1.0. The views
+that change are given below.
+
+==========================  ============================================================
+View                        Change in release 1.1
+==========================  ============================================================
+flk_stream database, DEF    13 new cells and 48 routed nets
+flk_stream GDS              The same, and the top's GDS, which merges it
+flk_stream netlists         3 flops (u_unpacker.lost_q, u_unpacker.wr_line_lost,
+                            u_line_buffer.wr_line_lost_q) and 10 gates
+flk_stream SPEF             The 48 nets
+flk_stream Liberty          Arcs within 1 ps of release 1.0's
+flk_stream LEF              Unchanged
+Scan chains                 Each partition's core_clk chain gains the 3 flops
+flk_top views               Unchanged but the GDS and the timing views, which time
+                            the partitions through their Liberty
+==========================  ============================================================

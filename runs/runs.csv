@@ -37,3 +37,5 @@ signoff-r1,1c6f625,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
 signoff-r2,cf85529,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-1.0.1-r3,5e47ca2,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
 release-1.0.1-r3,5e47ca2,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-1.1-r4,4c5fa42,flk_stream signoff,0.697,0.000,0.056,0,0,353918.7,15113
+release-1.1-r4,4c5fa42,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
