@@ -68,8 +68,12 @@ The sign-off's frozen check compares the final partition with release
          pins 0 changes, outline 0 changes, placement 0 changes
    cells_added 13, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 48
 
-No instance of release 1.0 moved, fillers included. The cells added are
-u_unpacker.lost_q, u_unpacker.wr_line_lost and u_line_buffer.wr_line_lost_q
+The check leaves fill cells out. A comparison of the COMPONENTS sections
+of both DEFs (name, cell, status, position and orientation), run once
+outside the flow on R4's checkout, found the same for every other
+instance, and under the new cells 37 fill cells taken out, 19 placed and 4
+of another size. The cells added are u_unpacker.lost_q,
+u_unpacker.wr_line_lost and u_line_buffer.wr_line_lost_q
 (sg13g2_sdfrbpq_1), two and2, two mux2, an inverter, an or2, a nand3, a
 nand2 and two and2_2 at the line buffer's macro inputs. Each new flop
 follows its neighbour on that neighbour's core_clk scan chain.
