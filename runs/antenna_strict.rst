@@ -36,3 +36,17 @@ each partition at the top, and those of the router's antenna repair.
 The deck is the sign-off notes' substitution, not a check written here,
 and no known bad input was run through it, so its result rests on that
 copy of the deck as given.
+
+Release 1.1
+===========
+
+The deck was run again, as above, on the top's merged GDS of release 1.1,
+built in the clean checkout of run R4 (commit 4c5fa42), whose partitions
+carry the functional ECO.
+
+=================  ==============================================================
+Input              build/flk_top/flk_top.gds of run R4's checkout
+Rules              31 categories, as above
+Result             0 items in every category
+Time               23 min 6 s (one thread, 3.7 GB)
+=================  ==============================================================
