@@ -4,11 +4,17 @@
 
 LEVEL   ?= flk_stream
 THREADS ?= 4
-B       := build/$(LEVEL)
+
+# ECO=NAME builds the level's ECO in build/LEVEL_NAME, on the frozen
+# layout in build/LEVEL and the patched copy of the sources in build/NAME
+ECO     ?=
+FROZEN  := build/$(LEVEL)
+B       := $(FROZEN)$(if $(ECO),_$(ECO))
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 include scripts/checks/checks.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -32,12 +38,10 @@ SRAM_LEFS           := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIBS_SLOW      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIBS_FAST      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-# The top is laid out with the partition's views from before its
-# functional ECO (base/), and its GDS takes the partition's final layout
-BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)/base/$(m).lef)
-BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)/base/$(m)_slow.lib)
-BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)/base/$(m)_fast.lib)
-BLOCK_INSERTIONS := $(foreach m,$(BLOCKS),build/$(m)/base/$(m).insertion)
+BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m).lef)
+BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m)_slow.lib)
+BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m)_fast.lib)
+BLOCK_INSERTIONS    := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m).insertion)
 
 MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
@@ -54,19 +58,17 @@ FLK_ENV += PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST ST
 STAMP           := python3 scripts/stamp.py
 PYTHON_EXE      ?= python3
 FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
-# The layout stages are built from the RTL of release 1.0, whose copies of
-# the changed files stand in rtl/release_1_0. The fixed RTL is synthesized
-# beside them for sign-off and equivalence, and reaches the routed partition
-# by the functional ECO of stage 12_fix.
-BASE_RTL        := rtl/release_1_0
-RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py --base $(BASE_RTL) $(TOP) $(SYNTH_BLACKBOX)))
-FIX_RTL_FILES   := $(shell python3 scripts/rtl_files.py $(TOP) $(SYNTH_BLACKBOX))
-FINAL_STAGE     := $(if $(FIX_SCRIPT),12_fix,11_eco)
+RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(if $(ECO),--rtl build/$(ECO)/rtl) \
+                     $(TOP) $(SYNTH_BLACKBOX)))
+
+# The last routed stage: the frozen layout's, or an ECO's
+ECO_SCRIPT      := $(if $(ECO),$(ECO_SCRIPT_$(LEVEL)))
+FINAL           := $(B)/$(if $(ECO),12_fix,11_eco)
 
 # pnr_stage STAGE SCRIPT INPUT_DB [SETTINGS]
 define pnr_stage
 	@echo "== $(LEVEL) $(1)"
-	@mkdir -p $(dir $(B)/logs/$(1)) $(B)/reports
+	@mkdir -p $(B)/logs $(B)/reports
 	@$(4) IN_DB=$(3) IN_SPEF=$(3:.odb=.spef) IN_DRC=$(B)/reports/$(notdir $(3:.odb=_drc.rpt)) \
 	  OUT=$(B)/$(1) REPORTS=$(B)/reports NETLIST=$(B)/1_synth.v \
 	  $(PNR_RUN) $(2) > $(B)/logs/$(1).log 2>&1 \
@@ -75,7 +77,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE trial signoff route-check synth floorplan macros pins scan pdn place cts grt route gds image route-trial abstract abstract-corner \
-        flow flow-stream synth-top early check bench clean
+        flow flow-stream synth-top flow-top flow-stream-eco fix early check bench clean
 
 $(B)/%.sig: FORCE
 	@$(STAMP) $@ $(INPUTS_$*) -- "$(SETTINGS_$*)"
@@ -92,34 +94,24 @@ INPUTS_1_synth   = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(STD_LIB_SLOW) $(S
 SETTINGS_1_synth = $(SYNTH) $(TOP) $(SYNTH_BLACKBOX) $(SYNTH_DONT_USE)
 $(B)/1_synth.sig: $(INPUTS_1_synth)
 
-# synthesis STAGE RTL_FILES
-define synthesis
-	@echo "== $(LEVEL) $(1)"
-	@mkdir -p $(B)/logs $(B)/reports
-	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
-	  SYNTH_SDC=$(FLOW_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACRO_LIBS_SLOW="$(SRAM_LIBS_SLOW)" \
-	  SYNTH_NETLIST=$(B)/$(1).v SYNTH_REPORT=$(B)/reports/$(1)_cells.txt THREADS=$(THREADS) \
-	  $(SYNTH_RUN) > $(B)/logs/$(1).log 2>&1 \
-	  || { tail -40 $(B)/logs/$(1).log; exit 1; }
-	@python3 scripts/count_cells.py $(B)/$(1).v | tee $(B)/reports/$(1)_count.txt
-endef
-
 $(B)/1_synth.v: $(B)/1_synth.sig
-	$(call synthesis,1_synth,$(RTL_FILES))
-
-# The fixed RTL's netlist, which the ECO'd layout is proved equal to
-INPUTS_1_synth_fix   = $(FIX_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
-SETTINGS_1_synth_fix = $(SETTINGS_1_synth)
-$(B)/1_synth_fix.sig: $(INPUTS_1_synth_fix)
-
-$(B)/1_synth_fix.v: $(B)/1_synth_fix.sig
-	$(call synthesis,1_synth_fix,$(FIX_RTL_FILES))
+	@echo "== $(LEVEL) 1_synth"
+	@mkdir -p $(B)/logs $(B)/reports
+	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
+	  SYNTH_SDC=$(FLOW_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACRO_LIBS_SLOW="$(SRAM_LIBS_SLOW)" \
+	  SYNTH_NETLIST=$@ SYNTH_REPORT=$(B)/reports/1_synth_cells.txt THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(B)/logs/1_synth.log; exit 1; }
+	@python3 scripts/count_cells.py $@ | tee $(B)/reports/1_synth_count.txt
 
 synth: $(B)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Floorplan, macros and pins
 # ----------------------------------------------------------------------------
+# The stages up to the routed ECO build the frozen layout, and an ECO only
+# reads it
+ifeq ($(ECO),)
 INPUTS_2_floorplan   = $(B)/1_synth.v flow/common/floorplan.tcl $(LOAD)
 SETTINGS_2_floorplan = $(DIE_AREA) $(CORE_AREA)
 $(B)/2_floorplan.sig: $(INPUTS_2_floorplan)
@@ -240,53 +232,6 @@ grt: $(B)/9_grt.odb
 route: $(B)/10_route.odb
 eco: $(B)/11_eco.odb
 
-# Functional ECO on the routed level: the netlist change placed beside its
-# fan-in and routed with every other cell held, hold checked at the fast
-# corner, and the reports at the slow corner
-ifneq ($(FIX_SCRIPT),)
-INPUTS_12_fix   = $(B)/11_eco.odb $(FIX_SCRIPT) $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
-SETTINGS_12_fix = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
-                  $(ECO_HOLD_ROUNDS)
-$(B)/12_fix.sig: $(INPUTS_12_fix)
-
-$(B)/12_fix.odb: $(B)/12_fix.sig
-	@rm -f $(B)/12_fix*.spef $(B)/reports/12_fix*_drc.rpt
-	$(call pnr_stage,12_fix_patch,$(FIX_SCRIPT),$(B)/11_eco.odb)
-	$(call pnr_stage,12_fix_hold,flow/common/eco_hold.tcl,$(B)/12_fix_patch.odb,\
-	  HOLD_PREFIX=hold_fix FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
-	$(call pnr_stage,12_fix,flow/common/eco_final.tcl,$(B)/12_fix_hold.odb)
-
-fix: $(B)/12_fix.odb $(B)/1_synth_fix.v
-endif
-
-# GDS of the routed level, with the cells', macros' and partitions' layouts
-GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
-GDS_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-            $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(m).gds) \
-            $(foreach m,$(BLOCKS),build/$(m)/$(m).gds)
-INPUTS_12_gds = $(B)/$(FINAL_STAGE).odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
-$(B)/12_gds.sig: $(INPUTS_12_gds)
-
-$(B)/$(TOP).gds: $(B)/12_gds.sig
-	@echo "== $(LEVEL) 12_gds"
-	@$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/$(FINAL_STAGE).def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
-	  --lef $(GDS_LEFS) --gds $(GDS_GDS) --top $(TOP) -o $@ > $(B)/logs/12_gds.log 2>&1 \
-	  || { tail -20 $(B)/logs/12_gds.log; exit 1; }
-
-gds: $(B)/$(TOP).gds
-
-# Picture of the placed level, drawn by OpenROAD from the DEF
-$(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
-	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
-	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
-
-# Picture of the routed level
-$(B)/$(FINAL_STAGE).png: $(B)/$(FINAL_STAGE).odb flow/common/image.tcl
-	@IN_DEF=$(B)/$(FINAL_STAGE).def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
-	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/$(FINAL_STAGE)_image.log 2>&1
-
-image: $(B)/7_place.png $(B)/$(FINAL_STAGE).png
-
 # A trial script on a saved stage, for experiments that are judged and not
 # kept: make LEVEL=... trial SCRIPT=... FROM=8_cts NAME=...
 trial:
@@ -297,55 +242,118 @@ trial:
 route-trial: $(B)/7_place.odb
 	$(call pnr_stage,7_route_trial,flow/common/route_trial.tcl,$(B)/7_place.odb)
 
+# Picture of the placed level, drawn by OpenROAD from the DEF
+$(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
+	@IN_DEF=$(B)/7_place.def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
+	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/7_place_image.log 2>&1
+
+image: $(B)/7_place.png
+
+else
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The frozen layout is kept up to date by its own make
+$(FROZEN)/11_eco.odb $(FROZEN)/11_eco.def &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) ECO= eco
+
+# The ECO script edits the routed netlist and routes the nets that it
+# touched, with every other cell held. Hold is then checked at the fast
+# corner, and the reports are written at the slow corner.
+ifneq ($(ECO_SCRIPT),)
+ECO_SCRIPTS     = flow/common/eco_hold.tcl flow/common/eco_final.tcl flow/common/eco_route.tcl \
+                  flow/common/clock_procs.tcl flow/common/report.tcl flow/common/unrouted.tcl
+INPUTS_12_fix   = $(FROZEN)/11_eco.odb $(ECO_SCRIPT) $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
+SETTINGS_12_fix = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
+                  $(ECO_HOLD_ROUNDS)
+$(B)/12_fix.sig: $(INPUTS_12_fix)
+
+$(B)/12_fix.odb: $(B)/12_fix.sig
+	@rm -f $(B)/12_fix*.spef $(B)/reports/12_fix*_drc.rpt
+	$(call pnr_stage,12_fix_patch,$(ECO_SCRIPT),$(FROZEN)/11_eco.odb)
+	$(call pnr_stage,12_fix_hold,flow/common/eco_hold.tcl,$(B)/12_fix_patch.odb,\
+	  HOLD_PREFIX=hold_fix FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
+	$(call pnr_stage,12_fix,flow/common/eco_final.tcl,$(B)/12_fix_hold.odb)
+
+else
+# A level that the ECO leaves alone keeps the frozen layout as it is
+INPUTS_12_fix = $(foreach view,odb def v spef,$(FROZEN)/11_eco.$(view))
+$(B)/12_fix.sig: $(INPUTS_12_fix)
+
+$(B)/12_fix.odb: $(B)/12_fix.sig
+	@echo "== $(LEVEL) 12_fix, the frozen layout unchanged"
+	@for view in def v spef odb; do cp $(FROZEN)/11_eco.$$view $(B)/12_fix.$$view; done
+endif
+
+fix: $(B)/12_fix.odb
+endif
+
+# GDS of the routed level, with the cells', macros' and partitions' layouts
+GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
+GDS_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(m).gds) \
+            $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m).gds)
+INPUTS_12_gds = $(FINAL).odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
+$(B)/12_gds.sig: $(INPUTS_12_gds)
+
+$(B)/$(TOP).gds: $(B)/12_gds.sig
+	@echo "== $(LEVEL) 12_gds"
+	@mkdir -p $(B)/logs
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_GDS) --top $(TOP) -o $@ > $(B)/logs/12_gds.log 2>&1 \
+	  || { tail -20 $(B)/logs/12_gds.log; exit 1; }
+
+gds: $(B)/$(TOP).gds
+
+# Picture of the routed level
+$(B)/$(notdir $(FINAL)).png: $(FINAL).odb flow/common/image.tcl
+	@mkdir -p $(B)/logs
+	@IN_DEF=$(FINAL).def IMAGE=$@ IMAGE_RESOLUTION=3.3 \
+	  $(VIEWER_RUN) flow/common/image.tcl > $(B)/logs/$(notdir $(FINAL))_image.log 2>&1
+
+image: $(B)/$(notdir $(FINAL)).png
+
 # ----------------------------------------------------------------------------
 # Abstract of a partition
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because one
 # session with both corners gives every view the slow clock-to-output. The
 # constraints are read without their driving cells, which the top provides.
-# The views of the routed layout before the functional ECO (base/) lay out
-# the top, and those of the final layout sign it off and are handed off.
-ABSTRACT_INPUTS = flow/common/abstract.tcl $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
+INPUTS_13_abstract = $(FINAL).odb flow/common/abstract.tcl $(LOAD) \
+                    $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
+$(B)/13_abstract.sig: $(INPUTS_13_abstract)
 
-# abstract_views SIGNATURE FROM_STAGE FOLDER
-define abstract_views
-INPUTS_$(1) = $(B)/$(2).odb $(ABSTRACT_INPUTS)
-$(B)/$(1).sig: $$(INPUTS_$(1))
-
-$(3)/$(TOP).lef $(3)/$(TOP)_slow.lib $(3)/$(TOP)_typ.lib $(3)/$(TOP)_fast.lib $(3)/$(TOP).insertion &: $(B)/$(1).sig
-	@mkdir -p $(B)/13_abstract_sdc $(3)
-	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$$$sdc > $(B)/13_abstract_sdc/$$$$(basename $$$$sdc); done
-	@$(MAKE) --no-print-directory abstract-corner CORNER=slow ABSTRACT_FROM=$(2) ABSTRACT_OUT=$(3) \
-	  INSERTION_SDC=$(FLOW_SDC) FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC))
-	@$(MAKE) --no-print-directory abstract-corner CORNER=typ ABSTRACT_FROM=$(2) ABSTRACT_OUT=$(3) \
+$(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib $(B)/$(TOP).insertion &: $(B)/13_abstract.sig
+	@mkdir -p $(B)/13_abstract_sdc
+	@for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(B)/13_abstract_sdc/$$(basename $$sdc); done
+	@$(MAKE) --no-print-directory abstract-corner CORNER=slow INSERTION_SDC=$(FLOW_SDC) \
+	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC))
+	@$(MAKE) --no-print-directory abstract-corner CORNER=typ \
 	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_TYP) $(SRAM_LIBS_TYP)"
-	@$(MAKE) --no-print-directory abstract-corner CORNER=fast ABSTRACT_FROM=$(2) ABSTRACT_OUT=$(3) \
+	@$(MAKE) --no-print-directory abstract-corner CORNER=fast \
 	  FLOW_SDC=$(B)/13_abstract_sdc/$(notdir $(FLOW_SDC)) LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST)"
-endef
-
-$(eval $(call abstract_views,13_abstract,11_eco,$(B)/base))
-ifneq ($(FIX_SCRIPT),)
-$(eval $(call abstract_views,14_abstract,$(FINAL_STAGE),$(B)))
-endif
 
 abstract-corner:
-	$(call pnr_stage,$(patsubst $(B)/%,%,$(ABSTRACT_OUT)/$(ABSTRACT_FROM)_abstract_$(CORNER)),flow/common/abstract.tcl,$(B)/$(ABSTRACT_FROM).odb)
+	$(call pnr_stage,13_abstract_$(CORNER),flow/common/abstract.tcl,$(FINAL).odb)
 
-abstract: $(B)/base/$(TOP).lef $(if $(FIX_SCRIPT),$(B)/$(TOP).lef $(B)/1_synth_fix.v) $(B)/$(TOP).gds
+# An ECO's views come with the netlist of its patched RTL, which sign-off
+# proves the layout equal to
+abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(if $(ECO),$(B)/1_synth.v)
 
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) abstract
+	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) abstract
 endif
 
 # ----------------------------------------------------------------------------
 # Both levels, sign-off and checks
 # ----------------------------------------------------------------------------
 # The top's synthesis needs only the partition's ports, so it runs beside
-# the partition's layout under make -j2
-flow: flow-stream synth-top
-	@$(MAKE) --no-print-directory LEVEL=flk_top gds
+# the partition's layout under make -j2, and the ECO'd partition beside the
+# top's layout. The ECO's top GDS comes last.
+flow: flow-top flow-stream-eco
+	@$(MAKE) --no-print-directory LEVEL=flk_top ECO=$(ECO_NAME) gds
 
 flow-stream:
 	@$(MAKE) --no-print-directory LEVEL=flk_stream abstract
@@ -353,9 +361,15 @@ flow-stream:
 synth-top:
 	@$(MAKE) --no-print-directory LEVEL=flk_top synth
 
-# SIGNOFF_FLAGS passes --record or --release to both levels. The sign-off
-# runs without this make's own flags and variables, which a make inside it
-# would otherwise read.
+flow-top: flow-stream synth-top
+	@$(MAKE) --no-print-directory LEVEL=flk_top gds
+
+flow-stream-eco: flow-stream eco-copy
+	@$(MAKE) --no-print-directory LEVEL=flk_stream ECO=$(ECO_NAME) abstract
+
+# SIGNOFF_FLAGS passes --record or --release to every configuration. The
+# sign-off runs without this make's own flags and variables, which a make
+# inside it would otherwise read.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -363,31 +377,67 @@ early:
 	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def
 	$(SIGNOFF_RUN) signoff/flk_top.toml --early build/flk_top/7_place.def
 
-# Both levels to GDS, the sign-off of the partition and then of the top,
-# and the project's own checks on their results. Every part runs whatever
-# the others gave, and the target fails if any of them failed.
-signoff: flow
-	@status=0; \
-	$(SIGNOFF_RUN) signoff/flk_stream.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/flk_top.toml || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	exit $$status
+# ----------------------------------------------------------------------------
+# Sign-off of both releases
+# ----------------------------------------------------------------------------
+# Release 1.0's configurations sign off the frozen layout, and the ECO's
+# those of release 1.1. The runs go two at a time: the partitions side by
+# side, then the tops one after the other, each after its partition, since
+# a top's run reads its partition's and its DRC needs the most memory. The
+# own checks follow each release's top. Every part runs whatever the others
+# gave, and the target fails if any of them failed or left no status.
+SIGNOFF_LOGS  := build/signoff/logs
+SIGNOFF_PARTS := flk_stream flk_stream_$(ECO_NAME) flk_top flk_top_$(ECO_NAME) checks checks_$(ECO_NAME)
 
-# Router violations, unrouted nets and routed slack of both levels, against
-# the pending list
+signoff:
+	@$(MAKE) --no-print-directory -j2 flow
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || true
+	@failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo none); \
+	  echo "$$part: exit $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-run-flk_top: signoff-run-flk_stream
+signoff-run-flk_top_$(ECO_NAME): signoff-run-flk_stream_$(ECO_NAME) | signoff-run-flk_top
+signoff-run-checks: signoff-run-flk_top
+signoff-run-checks_$(ECO_NAME): signoff-run-flk_top_$(ECO_NAME)
+
+$(addprefix signoff-run-,$(filter flk_%,$(SIGNOFF_PARTS))): signoff-run-%:
+	@$(SIGNOFF_RUN) signoff/$*.toml > $(SIGNOFF_LOGS)/$*.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status
+	@cat $(SIGNOFF_LOGS)/$*.log
+
+signoff-run-checks:
+	@$(MAKE) --no-print-directory signoff-checks > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status
+	@echo "== own checks of release 1.0"; cat $(SIGNOFF_LOGS)/checks.log
+
+signoff-run-checks_$(ECO_NAME):
+	@$(MAKE) --no-print-directory signoff-checks ECO=$(ECO_NAME) > $(SIGNOFF_LOGS)/checks_$(ECO_NAME).log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_$(ECO_NAME).status
+	@echo "== own checks of $(ECO_NAME)"; cat $(SIGNOFF_LOGS)/checks_$(ECO_NAME).log
+
+# Router violations, unrouted nets and routed slack of both levels and of
+# the ECO, against the pending list
 route-check:
-	python3 scripts/check_route.py flk_stream --stage 12_fix --reports build/flk_stream/reports --pending tb/pending
+	python3 scripts/check_route.py flk_stream --reports build/flk_stream/reports --pending tb/pending
 	python3 scripts/check_route.py flk_top --reports build/flk_top/reports --pending tb/pending
+	python3 scripts/check_route.py flk_stream_$(ECO_NAME) --stage 12_fix \
+	  --reports build/flk_stream_$(ECO_NAME)/reports --pending $(ECO_COPY)/tb/pending
 
 check:
 	python3 scripts/check_floorplan.py flk_stream
 	python3 scripts/check_floorplan.py flk_top
 
 # The benches of both levels, or of BENCH_LEVELS, with the sign-off's
-# checks in BENCH_CHECKS
-BENCH_LEVELS ?= flk_stream flk_top
+# checks in BENCH_CHECKS. An ECO's configurations name their level with the
+# ECO's suffix (flk_stream_eco1).
+BENCH_LEVELS ?= flk_stream flk_top flk_stream_$(ECO_NAME) flk_top_$(ECO_NAME)
 BENCH_CHECKS ?= lock,design,bench
-bench:
+bench: eco-copy
 	@status=0; \
 	for level in $(BENCH_LEVELS); do \
 	  $(SIGNOFF_RUN) signoff/$$level.toml --only $(BENCH_CHECKS) || status=1; \
@@ -395,7 +445,7 @@ bench:
 	exit $$status
 
 clean:
-	rm -rf build/flk_stream build/flk_top
+	rm -rf build/flk_stream build/flk_top build/flk_stream_$(ECO_NAME) build/flk_top_$(ECO_NAME) $(ECO_COPY)
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk

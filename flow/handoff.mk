@@ -7,8 +7,13 @@
 # apart from the stage rules, and make flow brings them up to date.
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_FROM      := $(CURDIR)/build
-HANDOFF_STAGE_flk_stream := 12_fix
-HANDOFF_STAGE_flk_top    := 11_eco
+# The hand-off is the released layout: the partition after its ECO, and the
+# top's frozen layout with that partition in its GDS
+HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/12_fix
+HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top/11_eco
+HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/flk_stream.gds
+HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(ECO_NAME)/flk_top.gds
+HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/flk_stream.lef
 HANDOFF_LEVELS    := flk_stream flk_top
 HANDOFF_TOP       := flk_top
 HANDOFF_BLOCK     := flk_stream
@@ -60,23 +65,23 @@ handoff_libs  = $(call handoff_cells,$(1),$(2)) \
                 $(foreach p,$(HANDOFF_PARTS_$(1)),$(HANDOFF_DIR)/$(p)/$(p)_$(2).lib)
 
 # Nominal parasitics serve the typical view
-handoff_spef = $(if $(HANDOFF_RC_$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef,$(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).spef)
+handoff_spef = $(if $(HANDOFF_RC_$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef,$(HANDOFF_LAYOUT_$(1)).spef)
 
 # handoff_level LEVEL: the views of one level
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).odb: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).odb
+$(HANDOFF_DIR)/$(1)/$(1).odb: $(HANDOFF_LAYOUT_$(1)).odb
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).def
+$(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_LAYOUT_$(1)).def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_LAYOUT_$(1)).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_FROM)/$(1)/$(1).gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -84,7 +89,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).spef scripts/handoff/spef_corner.py
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_LAYOUT_$(1)).spef scripts/handoff/spef_corner.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff/spef_corner.py $$< --capacitance $$(HANDOFF_CAP_$$*) -o $$@
 
@@ -109,7 +114,7 @@ $(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_%.sdc: constraints/$(1)_%.sdc
 # gets the slow clock-to-output
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).odb flow/common/handoff_liberty.tcl \
     $(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_flow.sdc $(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_crossings.sdc \
-    $(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE_$(1)).spef \
+    $(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef $(HANDOFF_LAYOUT_$(1)).spef \
     $(call handoff_lefs,$(1)) $(foreach corner,slow typ fast,$(call handoff_libs,$(1),$(corner)))
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== $(1) $$* timing view"
@@ -126,7 +131,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # The partition's abstract from its own abstract stage
-$(HANDOFF_DIR)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).lef: $(HANDOFF_FROM)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).lef
+$(HANDOFF_DIR)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).lef: $(HANDOFF_BLOCK_LEF)
 	@mkdir -p $(@D)
 	cp $< $@
 

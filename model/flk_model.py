@@ -32,8 +32,6 @@ MVID_SYNC_TX     = 2
 
 REF_LEAD         = 4
 
-LB_PAIRS         = 512
-
 DEPTH_MIN        = 128
 DEPTH_MAX        = 896
 DEPTH_DEFAULT    = 512
@@ -636,103 +634,6 @@ class Unpacker:
         self.line.pixels = unpack_pixels(bytes(self.line_data), count, bpc)
         self.lines.append(self.line)
         self.line = None
-
-
-# ----------------------------------------------------------------------------
-# Line buffer
-# ----------------------------------------------------------------------------
-
-class LineBuffer:
-    """Stored pairs with their line-start flags, and the output's line checks.
-
-    Writes and reads are events in the order of the calls, so the fill and
-    any overflow follow that order. The output starts from the frame-start
-    pair once the fill reaches the depth target, and reads the active lines
-    of each frame.
-    """
-
-    def __init__(self, hwidth, vheight, depth_target=DEPTH_DEFAULT, capacity=LB_PAIRS):
-        self.line_pairs = hwidth // 2
-        self.vheight = vheight
-        self.depth_target = depth_target
-        self.capacity = capacity
-        self.pairs = deque()
-        self.waiting = True
-        self.anchored = False
-        self.dropping = False
-        self.realigned = False
-        self.output_line = 0
-        self.overflows = 0
-        self.underflows = 0
-        self.realignments = 0
-
-    @property
-    def fill(self):
-        return 2 * len(self.pairs)
-
-    def write(self, line):
-        """Writes the whole pairs of an unpacker line."""
-        for index in range(len(line.pixels) // 2):
-            first = index == 0
-            self._write_pair(tuple(line.pixels[2 * index:2 * index + 2]), first,
-                             first and line.frame_start, first and not line.flagged)
-
-    def _write_pair(self, pair, line_start, frame_start, lost):
-        if self.dropping and not line_start:
-            return
-
-        # Waiting output
-        if self.waiting and frame_start:
-            self.pairs = deque([(True, pair)])
-            self.anchored = True
-            self.dropping = False
-            return
-        if self.waiting and not self.anchored:
-            self.dropping = False
-            return
-
-        # Overflow
-        if len(self.pairs) == self.capacity:
-            self.dropping = True
-            self.overflows += 1
-            return
-
-        flag = line_start and not self.dropping and not lost
-        if line_start:
-            self.dropping = False
-        self.pairs.append((flag, pair))
-
-    def read_line(self):
-        """Pixels of the next output line, 0 for each empty read, or None
-        while the output waits."""
-        if self.waiting:
-            if not self.anchored or self.fill < self.depth_target:
-                return None
-            self.waiting = False
-            self.output_line = 0
-
-        pixels = []
-        for index in range(self.line_pairs):
-            if not self.pairs:
-                self.underflows += 1
-                pixels.extend((0, 0))
-                continue
-            flag, pair = self.pairs.popleft()
-            if index == 0 and not flag:
-                self.realignments += 1
-                self.realigned = True
-            pixels.extend(pair)
-
-        # Restart at the end of a frame that realigned
-        self.output_line += 1
-        if self.output_line == self.vheight:
-            self.output_line = 0
-            if self.realigned:
-                self.realigned = False
-                self.waiting = True
-                self.anchored = False
-                self.pairs.clear()
-        return pixels
 
 
 # ----------------------------------------------------------------------------

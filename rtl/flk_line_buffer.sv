@@ -12,7 +12,6 @@ module flk_line_buffer
   input  logic [2*PIXEL_W-1:0] wr_pixels,
   input  logic                 wr_line_start,
   input  logic                 wr_frame_start,
-  input  logic                 wr_line_lost,
 
   input  logic                 rd_enable,
   input  logic                 rd_line_first,
@@ -39,7 +38,6 @@ module flk_line_buffer
   logic [2*PIXEL_W-1:0] wr_pixels_q;
   logic                 wr_line_start_q;
   logic                 wr_frame_start_q;
-  logic                 wr_line_lost_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -47,13 +45,11 @@ module flk_line_buffer
       wr_pixels_q      <= '0;
       wr_line_start_q  <= 1'b0;
       wr_frame_start_q <= 1'b0;
-      wr_line_lost_q   <= 1'b0;
     end else begin
       wr_valid_q       <= wr_valid;
       wr_pixels_q      <= wr_pixels;
       wr_line_start_q  <= wr_line_start;
       wr_frame_start_q <= wr_frame_start;
-      wr_line_lost_q   <= wr_line_lost;
     end
   end
 
@@ -97,11 +93,10 @@ module flk_line_buffer
   assign wr_overflow = wr_valid_q && !drop_run && full && !anchor && !discard;
   assign word_parity = parity_q ^ wr_frame_start_q;
 
-  // A line start that ends a dropped run, or that follows a line lost whole
-  // at the unpacker's input queue, is stored without its flag, so a run of
-  // whole lines also realigns the output. The frame-start pair that a
-  // waiting read side starts from keeps its flag.
-  assign line_flag = wr_line_start_q && ((!dropping_q && !wr_line_lost_q) || anchor);
+  // A line start that ends a dropped run is stored without its flag, so a
+  // run of whole lines also realigns the output. The frame-start pair that
+  // a waiting read side starts from keeps its flag.
+  assign line_flag = wr_line_start_q && (!dropping_q || anchor);
 
   // Read accept
   assign rd_accept    = rd_enable && !empty;

@@ -10,7 +10,6 @@ from pathlib import Path
 # One module per file, named as the file, so a module's children are the
 # other file names that its text mentions
 RTL = Path("rtl")
-PACKAGE = RTL / "flk_pkg.sv"
 
 
 def children(text, modules):
@@ -21,16 +20,17 @@ def children(text, modules):
 
 
 def main(argv):
-    # --base DIR: files of DIR stand in for the same-named RTL files
-    base = None
-    if argv[:1] == ["--base"]:
-        base = Path(argv[1])
+    # --rtl DIR: the RTL of a patched copy in place of rtl/
+    rtl = RTL
+    if argv[:1] == ["--rtl"]:
+        rtl = Path(argv[1])
         argv = argv[2:]
+    package = rtl / "flk_pkg.sv"
     top = argv[0]
     boxes = set(argv[1:])
-    modules = {path.stem: path for path in RTL.glob("*.sv") if path != PACKAGE}
+    modules = {path.stem: path for path in rtl.glob("*.sv") if path != package}
     if top not in modules:
-        sys.exit(f"rtl_files.py: no {top}.sv in {RTL}")
+        sys.exit(f"rtl_files.py: no {top}.sv in {rtl}")
 
     found = []
     pending = [top]
@@ -44,9 +44,7 @@ def main(argv):
         text = modules[name].read_text()
         pending += [child for child in children(text, modules) if child != name]
 
-    files = [PACKAGE] + sorted(modules[name] for name in found)
-    if base is not None:
-        files = [base / path.name if (base / path.name).exists() else path for path in files]
+    files = [package] + sorted(modules[name] for name in found)
     print(" ".join(str(path) for path in files))
 
 

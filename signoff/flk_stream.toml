@@ -2,164 +2,13 @@
 # flk_stream.toml : sign-off configuration of the stream partition
 # ============================================================================
 
-include = "signoff/flk_stream.limits.toml"
+include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.common.toml"]
 design  = "designs/flk_stream.json"
 
 [vars]
 layout = "build/flk_stream"
 
-# The layout is release 1.0's with the functional ECO of release 1.1, and
-# the synthesized netlist that it is proved equal to is the fixed RTL's
 [files]
-synth = "$layout/1_synth_fix.v"
-def   = "$layout/12_fix.def"
+synth = "$layout/1_synth.v"
+def   = "$layout/11_eco.def"
 gds   = "$layout/flk_stream.gds"
-
-# Against release 1.0's routed layout, only the ECO's cells are new
-[frozen]
-start  = "$layout/11_eco.def"
-keep   = ["pins", "outline", "placement"]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/flk_stream_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/flk_stream_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# The partition is tested inside the top, whose crossing FIFO holds these
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# Every core_clk signal is registered on both sides of the boundary, so the
-# top takes 60% of the period. The pixel and Mvid ports add 1.0 ns of top
-# wiring to the top's own budgets. Shift keeps the same budgets. In func
-# the scan ports take the budget of their domain's other ports.
-
-[[timing.port]]
-name      = "in_*"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "ref_*"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "cfg_*"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "core_rst_n"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "sts_*"
-output_ns = [0.0, 4.6]
-
-[[timing.port]]
-name      = "pix_*"
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name      = "dptx_*"
-output_ns = [0.0, 6.9]
-
-[[timing.port]]
-name      = "scan_in[0]"
-modes     = ["func"]
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "scan_out[0]"
-modes     = ["func"]
-output_ns = [0.0, 4.6]
-
-[[timing.port]]
-name      = "scan_in[1]"
-modes     = ["func"]
-input_ns  = [0.0, 6.9]
-
-[[timing.port]]
-name      = "scan_out[1]"
-modes     = ["func"]
-output_ns = [0.0, 6.9]
-
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["shift"]
-input_ns  = [0.0, 21.0]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
-output_ns = [0.0, 21.0]
-
-[[timing.port]]
-name      = "*"
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, and scan_en holds them in capture"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["tx_rst_n"]
-modes  = ["func"]
-reason = "raw downstream reset, asserted asynchronously and released by the output stage's reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_output_stage.count_gray_q", "u_output_stage.phase_gray_q"]
-reason = "Gray-coded pixel count and phase counters into tx_ls_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_output_stage.count_valid_q"]
-reason = "count-valid level, which shows a core reset in the tx_ls_clk domain"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "flk_regenerator"
-text   = ["if (lock_count_q != 2'(LOCK_FRAMES)) begin"]
-reason = "the count reaches LOCK_FRAMES only together with locked, and a locked frame within the lock tolerance is also within the hold bound, so it takes the branch before this one"
-
-[[coverage.exclude]]
-module = "flk_reset_sync"
-text   = ["scan_mode ? rst_n"]
-reason = "scan_mode is held low in every functional run, and the scan shift simulation drives the bypass"
-
-[[coverage.exclude]]
-module = "flk_stream"
-text   = ["scan_mode ? core_rst_n"]
-reason = "scan_mode is held low in every functional run, and the scan shift simulation drives the bypass"

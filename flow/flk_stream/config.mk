@@ -120,9 +120,6 @@ ECO_HOLD_MARGIN    := 0.06
 ECO_HOLD_BUFFER    := sg13g2_buf_2
 ECO_HOLD_ROUNDS    := 3
 
-# Functional ECO of release 1.1 on the routed layout (stage 12_fix)
-FIX_SCRIPT         := flow/flk_stream/fix.tcl
-
 # The settings above reach the layout scripts as FLK_<name> (Makefile, Environment)
 FLK_ENV += TOP DIE_AREA CORE_AREA MACRO_HALO SRAM_GAP SRAM_EAST_GAP \
            SCAN_CHAINS SCAN_EXCLUDE PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET \

@@ -9,21 +9,26 @@ FLK_ENV += CHECK_PNR CHECK_SIM
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The final netlists, parasitics and DEFs of the sign-off runs by default;
-# any of them may be given on make's command line
-CHECKS         := build/checks
+# The final netlists, parasitics and DEFs of the sign-off runs by default,
+# those of an ECO's configurations with ECO=NAME; any of them may be given
+# on make's command line
+CHECK_SUFFIX   := $(if $(ECO),_$(ECO))
+CHECKS         := build/checks$(CHECK_SUFFIX)
 SIGNOFF_OUT    := build/signoff
 CORNER_SLOW    := slow_1p08V_125C
 CORNER_FAST    := fast_1p32V_m40C
+CHECK_TOP      := $(SIGNOFF_OUT)/flk_top$(CHECK_SUFFIX)
+CHECK_STREAM   := $(SIGNOFF_OUT)/flk_stream$(CHECK_SUFFIX)
 
-CHECK_TOP_NETLIST    ?= $(SIGNOFF_OUT)/flk_top/layout/final.v
-CHECK_STREAM_NETLIST ?= $(SIGNOFF_OUT)/flk_stream/layout/final.v
-CHECK_TOP_SPEF_SLOW    ?= $(SIGNOFF_OUT)/flk_top/parasitics/$(CORNER_SLOW).spef
-CHECK_TOP_SPEF_FAST    ?= $(SIGNOFF_OUT)/flk_top/parasitics/$(CORNER_FAST).spef
-CHECK_STREAM_SPEF_SLOW ?= $(SIGNOFF_OUT)/flk_stream/parasitics/$(CORNER_SLOW).spef
-CHECK_STREAM_SPEF_FAST ?= $(SIGNOFF_OUT)/flk_stream/parasitics/$(CORNER_FAST).spef
-CHECK_TOP_DEF        ?= $(SIGNOFF_OUT)/flk_top/layout/final.def
-CHECK_STREAM_DEF     ?= $(SIGNOFF_OUT)/flk_stream/layout/final.def
+CHECK_TOP_NETLIST      ?= $(CHECK_TOP)/layout/final.v
+CHECK_STREAM_NETLIST   ?= $(CHECK_STREAM)/layout/final.v
+CHECK_TOP_SPEF_SLOW    ?= $(CHECK_TOP)/parasitics/$(CORNER_SLOW).spef
+CHECK_TOP_SPEF_FAST    ?= $(CHECK_TOP)/parasitics/$(CORNER_FAST).spef
+CHECK_STREAM_SPEF_SLOW ?= $(CHECK_STREAM)/parasitics/$(CORNER_SLOW).spef
+CHECK_STREAM_SPEF_FAST ?= $(CHECK_STREAM)/parasitics/$(CORNER_FAST).spef
+CHECK_TOP_DEF          ?= $(CHECK_TOP)/layout/final.def
+CHECK_STREAM_DEF       ?= $(CHECK_STREAM)/layout/final.def
+CHECK_STREAM_LEF       ?= build/flk_stream$(CHECK_SUFFIX)/flk_stream.lef
 
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LEF       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -106,7 +111,17 @@ CHECK_hold_buffers = ( python3 scripts/checks/hold_buffers.py $(CHECK_STREAM_DEF
   $(addprefix --lib ,$(CHECK_LIBS_SLOW)); stream=$$?; \
   python3 scripts/checks/hold_buffers.py $(CHECK_TOP_DEF) --level flk_top \
   --max $(HOLD_AREA_MAX) --lef $(CELL_LEF) --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef \
-  --lef build/flk_stream/flk_stream.lef $(addprefix --lib ,$(CHECK_LIBS_SLOW)) && [ $$stream -eq 0 ] )
+  --lef $(CHECK_STREAM_LEF) $(addprefix --lib ,$(CHECK_LIBS_SLOW)) && [ $$stream -eq 0 ] )
+
+# An ECO that has no script at the top keeps release 1.0's top layout
+# byte for byte, which its sign-off can't judge by a frozen table
+CHECK_FROZEN_TOP_DEF ?= build/flk_top/11_eco.def
+CHECK_ECO_TOP_DEF    ?= build/flk_top$(CHECK_SUFFIX)/12_fix.def
+CHECK_frozen_top = if cmp -s $(CHECK_FROZEN_TOP_DEF) $(CHECK_ECO_TOP_DEF); then \
+    echo "PASS  top layout unchanged  $(CHECK_ECO_TOP_DEF) equals $(CHECK_FROZEN_TOP_DEF)"; \
+  else \
+    echo "FAIL  top layout unchanged  $(CHECK_ECO_TOP_DEF) differs from $(CHECK_FROZEN_TOP_DEF) or is missing"; false; \
+  fi
 
 # Figures of the offset schedule for the integration notes, not a check
 SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top_func.sdc
@@ -117,6 +132,7 @@ schedule-margins:
 	@$(SCHEDULE_MARGINS) | tee $(CHECKS)/schedule_margins.txt
 
 CHECK_NAMES := flat_timing scan_shift reset_sim utilization clock_tree clock_offsets hold_buffers clock_slew
+CHECK_NAMES += $(if $(ECO),frozen_top)
 
 # Every check is run to its end, whatever the others gave
 RUN_CHECKS = mkdir -p $(CHECKS); passed=0; failed=0; \
@@ -124,9 +140,9 @@ RUN_CHECKS = mkdir -p $(CHECKS); passed=0; failed=0; \
     if $(CHECK_$(check)); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
   echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: signoff-checks check-scripts checks-placed checks-placed-views $(addprefix check-,$(CHECK_NAMES))
+.PHONY: signoff-checks check-scripts checks-placed checks-placed-views $(addprefix check-,$(sort $(CHECK_NAMES) frozen_top))
 
-$(addprefix check-,$(CHECK_NAMES)): check-%:
+$(addprefix check-,$(sort $(CHECK_NAMES) frozen_top)): check-%:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_$*)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# fix.tcl : functional ECO of release 1.1 on the routed partition
+# flk_stream_fix.tcl : release 1.1 ECO on the routed partition
 # ============================================================================
 
 # A LINE or FRAME word lost at a full input queue must leave the next line's
