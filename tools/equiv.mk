@@ -37,12 +37,12 @@ $(EQUIV_PLACED): FORCE
 # ----------------------------------------------------------------------------
 # Word-level RTL, with the SRAM macros and partitions as boxes compared at
 # their pins
-$(EQUIV_DIR)/reference.v: $(FIX_RTL_FILES) $(SRAM_LIBS_SLOW) tools/equiv.mk
+$(EQUIV_DIR)/reference.v: $(RTL_FILES) $(SRAM_LIBS_SLOW) tools/equiv.mk
 	@mkdir -p $(@D)
 	@$(SYNTH) ref --top $(TOP) --lib $(STD_LIB_SLOW) $(foreach lib,$(SRAM_LIBS_SLOW),--lib $(lib)) \
 	  $(foreach box,$(SYNTH_BLACKBOX),--blackbox $(box)) \
 	  $(foreach port,$(EQUIV_REMOVE_PORTS),--remove-port $(port)) \
-	  --findings $(EQUIV_DIR)/reference.findings -o $@ $(FIX_RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  --findings $(EQUIV_DIR)/reference.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -72,11 +72,12 @@ equiv: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
 	@echo "== $(LEVEL) equiv"
 	$(call equiv_prove,$(EQUIV_NETLIST),$(EQUIV_DIR)/run,0)
 
-# The routed netlist of release 1.0, from before the functional ECO, differs
-# from the fixed RTL, which the proof must find (exit 1)
+# With ECO=NAME, the frozen routed netlist differs from the patched RTL,
+# which the proof must find (exit 1)
 equiv-base: $(EQUIV_DIR)/reference.v
 	@echo "== $(LEVEL) equiv-base"
-	$(call equiv_prove,$(B)/11_eco.v,$(EQUIV_DIR)/base,1)
+	@test -n "$(ECO)" || { echo "equiv-base compares an ECO's RTL: give ECO=NAME"; exit 1; }
+	$(call equiv_prove,$(FROZEN)/11_eco.v,$(EQUIV_DIR)/base,1)
 
 # One gate of the netlist changed, which the proof must find (exit 1)
 equiv-fault: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
