@@ -382,10 +382,10 @@ early:
 # ----------------------------------------------------------------------------
 # Release 1.0's configurations sign off the frozen layout, and the ECO's
 # those of release 1.1. The runs go two at a time: the partitions side by
-# side, then the tops one after the other, each after its partition, since
-# a top's run reads its partition's and its DRC needs the most memory. The
-# own checks follow each release's top. Every part runs whatever the others
-# gave, and the target fails if any of them failed or left no status.
+# side, then the tops, each after its partition, whose run it reads (two
+# tops together took 25 GB at most). The own checks follow each release's
+# top. Every part runs whatever the others gave, and the target fails if
+# any of them failed or left no status.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_PARTS := flk_stream flk_stream_$(ECO_NAME) flk_top flk_top_$(ECO_NAME) checks checks_$(ECO_NAME)
 
@@ -403,7 +403,7 @@ signoff:
 	exit $$failed
 
 signoff-run-flk_top: signoff-run-flk_stream
-signoff-run-flk_top_$(ECO_NAME): signoff-run-flk_stream_$(ECO_NAME) | signoff-run-flk_top
+signoff-run-flk_top_$(ECO_NAME): signoff-run-flk_stream_$(ECO_NAME)
 signoff-run-checks: signoff-run-flk_top
 signoff-run-checks_$(ECO_NAME): signoff-run-flk_top_$(ECO_NAME)
 

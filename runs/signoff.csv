@@ -13,6 +13,20 @@ flk_stream,setup_slack_ns,0.697351
 flk_stream,synth_cells,15059
 flk_stream,timed_endpoints,20340
 flk_stream,wire_length_um,1.19704e+06
+flk_stream_eco1,bench_pixel_rate_mpx_s,260
+flk_stream_eco1,cell_area_um2,353919
+flk_stream_eco1,core_area_um2,838454
+flk_stream_eco1,die_area_um2,856850
+flk_stream_eco1,excepted_endpoints,160
+flk_stream_eco1,exceptions,11
+flk_stream_eco1,hold_slack_ns,0.055504
+flk_stream_eco1,max_delays_ns,7.692
+flk_stream_eco1,period_ns,7.692
+flk_stream_eco1,power_mw,33.6865
+flk_stream_eco1,setup_slack_ns,0.697407
+flk_stream_eco1,synth_cells,15113
+flk_stream_eco1,timed_endpoints,20358
+flk_stream_eco1,wire_length_um,1.19976e+06
 flk_top,bench_pixel_rate_mpx_s,260
 flk_top,cell_area_um2,723218
 flk_top,core_area_um2,6.55613e+06
@@ -27,3 +41,17 @@ flk_top,setup_slack_ns,0.754681
 flk_top,synth_cells,26708
 flk_top,timed_endpoints,36429
 flk_top,wire_length_um,4.32832e+06
+flk_top_eco1,bench_pixel_rate_mpx_s,260
+flk_top_eco1,cell_area_um2,723218
+flk_top_eco1,core_area_um2,6.55613e+06
+flk_top_eco1,die_area_um2,6.59234e+06
+flk_top_eco1,excepted_endpoints,956
+flk_top_eco1,exceptions,23
+flk_top_eco1,hold_slack_ns,0.097134
+flk_top_eco1,max_delays_ns,7.692
+flk_top_eco1,period_ns,7.692
+flk_top_eco1,power_mw,162.075
+flk_top_eco1,setup_slack_ns,0.754681
+flk_top_eco1,synth_cells,26708
+flk_top_eco1,timed_endpoints,36429
+flk_top_eco1,wire_length_um,4.32832e+06
