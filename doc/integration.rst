@@ -634,8 +634,8 @@ inside one clock.
 =========
 
 The worst slack of each level and of both levels timed flat is given below,
-from the timing summary of make handoff on release 1.1 (H2), which times the hand-off
-netlists with their SPEF at maximum RC (slow) and minimum RC (fast). TNS
+from the timing summary of make handoff on release 1.1 (H2, and H3 equal
+to it), which times the hand-off netlists with their SPEF at maximum RC (slow) and minimum RC (fast). TNS
 and the failing endpoints count setup and hold together. The sign-off's own
 timing of the same layouts (run R1) reads setup +0.697 ns and hold +0.055 ns
 for the partition and setup +0.755 ns and hold +0.097 ns for the
@@ -702,6 +702,12 @@ R4    Release 1.1: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a clean
       checkout of commit 4c5fa42 beside the locked limits, SIGNOFF PASS at both
       levels (runs/release_1_1.rst)
 C2    The project's own checks of run R4 (make signoff-checks inside it)
+R5    Release 1.1.1: make signoff THREADS=7 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit d1c0a96 beside the locked limits, SIGNOFF PASS in
+      the four configurations (runs/release_1_1_1.rst)
+C3    The project's own checks of both releases in run R5
+H3    make handoff on the build of commit d1c0a96, which takes the ECO's
+      views: timing summary equal to H2's
 H2    make handoff on the layouts of release 1.1: views, timing summary and
       hold-buffer report
 ====  ============================================================================
@@ -709,12 +715,15 @@ H2    make handoff on the layouts of release 1.1: views, timing summary and
 Runs R1 to A1 time release 1.0's layouts. Release 1.1 changes only the
 partition, by the 13 cells of its functional ECO (section 15), and the
 figures of sections 1 to 11 hold for it unless section 15 gives a new one.
+Run R5 signs off the layouts of both releases, whose routed DEFs equal
+those of R3 and R4.
 
 14 Open items
 =============
 
-Both levels are signed off: SIGNOFF PASS at both levels with the release
-bars in run R4, with every own check passing (C2). The items below remain
+Both levels of both releases are signed off: SIGNOFF PASS in the four
+configurations with the release bars in run R5, with every own check of
+both releases passing (C3). The items below remain
 open or are limits of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
@@ -735,26 +744,38 @@ open or are limits of what was measured.
   to exactly one line leave the output one line behind with no
   realignment (design review S7). Bansko-FLK ports and registers, section
   3.5, does not cover the case, and release 1.1 behaves as release 1.0
-  does. The testbench run queue_double_cut shows it and is kept out of the
-  sign-off's runs.
+  does. The run queue_double_cut of the ECO's testbench shows it and is
+  kept out of the sign-off's runs.
+- The ECO's top configuration has no frozen table, because the sign-off's
+  frozen check refuses a start equal to the final layout. An own check
+  compares the top's DEF with release 1.0's instead.
 
 15 Releases
 ===========
 
-The releases and what each changed are given below.
+The releases and what each changed are given below. A release is named by
+the commit that its release run was made on, in a clean checkout, since a
+checkout of the repository carries no tags.
 
-=======  =======  ============================================================
-Release  Run      Change
-=======  =======  ============================================================
-1.0      R2       First release
-1.0.1    R3       Build only. The Makefile no longer exports its settings
-                  into the sign-off's simulation builds. The layout and every
-                  view are those of 1.0
-1.1      R4       Functional ECO of the partition: a LINE or FRAME word lost
-                  at a full input queue now leaves the next line's first pair
-                  without its line-start flag, so the output realigns and
-                  restarts at a frame instead of running one line behind
-=======  =======  ============================================================
+=======  ==========  ====  ======================================================
+Release  Built from  Run   Change
+=======  ==========  ====  ======================================================
+1.0      cf85529     R2    First release
+1.0.1    5e47ca2     R3    Build only. The Makefile no longer exports its
+                           settings into the sign-off's simulation builds. The
+                           layout and every view are those of 1.0
+1.1      4c5fa42     R4    Functional ECO of the partition: a LINE or FRAME word
+                           lost at a full input queue now leaves the next line's
+                           first pair without its line-start flag, so the output
+                           realigns and restarts at a frame instead of running
+                           one line behind
+1.1.1    d1c0a96     R5    The layouts of 1.1, kept as an ECO on the frozen
+                           design of 1.0, with sign-off configurations of its own
+=======  ==========  ====  ======================================================
+
+Each run's records were committed after it: those of 1.0 in e799038, of
+1.0.1 in ea1dcbc, of 1.1 in eda5c70, and of 1.1.1 in the commit that adds
+runs/release_1_1_1.rst.
 
 Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
 lost at a full input queue shifted every later output line by one (design
@@ -782,3 +803,12 @@ Scan chains                 Each partition's core_clk chain gains the 3 flops
 flk_top views               Unchanged but the GDS and the timing views, which time
                             the partitions through their Liberty
 ==========================  ============================================================
+
+From release 1.1.1 on, the repository keeps the fix in the form of an ECO.
+rtl/, tb/, model/ and tests/ hold release 1.0's design, and
+signoff/flk_stream.toml and signoff/flk_top.toml sign off its layout. The
+change stands in eco/ as patches, which make applies to a copy of the
+sources, and as the script of stage 12_fix. signoff/flk_stream_eco1.toml
+and signoff/flk_top_eco1.toml sign off the released layout: the partition
+of build/flk_stream_eco1 and the top's GDS of build/flk_top_eco1. The
+views above are those of the ECO, and make handoff takes them.

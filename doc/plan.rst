@@ -605,22 +605,32 @@ line_flag                          cleared for the marked pair unless it       i
                                    anchors a waiting read side                 nand2, 2 x and2
 =================================  ==========================================  ===================
 
-The layout stages up to 11_eco are built from the RTL of release 1.0, so
-that they give release 1.0's layout exactly. The three files that release
-1.1 changes (flk_unpacker, flk_line_buffer and flk_stream) are kept in
-rtl/release_1_0 as they were released, and the layout stages' synthesis
-takes them in place of the files in rtl/. The fixed RTL in rtl/ is
-synthesized beside them (1_synth_fix), and that netlist is the one that
-sign-off proves the final layout equal to.
+The design of release 1.0 stays frozen. rtl/, tb/, model/ and tests/ hold
+its files, and its configurations flk_stream and flk_top sign off its
+layout, which make rebuilds exactly. The change of release 1.1 stands in
+eco/ as patches of the RTL, the bench, the model with its tests, and the
+list of open items. make applies them to a copy in build/eco1 and stops if
+one does not apply exactly. The ECO's synthesis, bench, coverage, mutants
+and equivalence read only that copy.
 
-Stage 12_fix (flow/flk_stream/fix.tcl) patches the routed netlist of
-11_eco by hand: each new cell is placed at the mean of the pins it joins,
-legalized with every other cell held, the fill is placed again, and only
-the nets whose pins changed are routed again. The new flops take the
-clock, reset and scan enable of a flop beside them and follow it on its
-scan chain. The top keeps its layout: it is built with the partition's
-views from 11_eco (build/flk_stream/base), and signed off and handed off
-with the views of 12_fix.
+Stage 12_fix (eco/flk_stream_fix.tcl, with ECO=eco1) patches the routed
+netlist of release 1.0's 11_eco by hand: each new cell is placed at the
+mean of the pins it joins, legalized with every other cell held, the fill
+is placed again, and only the nets whose pins changed are routed again.
+The new flops take the clock, reset and scan enable of a flop beside them
+and follow it on its scan chain. The result, its views and its GDS stand
+in build/flk_stream_eco1. The top keeps its layout, which is built with
+release 1.0's partition views and copied unchanged as the ECO's 12_fix in
+build/flk_top_eco1, and its GDS there takes the ECO'd partition.
+
+The ECO has its own sign-off configurations, flk_stream_eco1 and
+flk_top_eco1, with the locked limits of their level. The partition's
+configuration compares its final layout with release 1.0's 11_eco.def
+(pins, outline and placement kept) and bounds the ECO's figures: 13 cells
+added, none removed, resized or moved, and 48 nets routed again at most.
+The top's layout equals release 1.0's byte for byte, which an own check
+compares, because the sign-off's frozen check refuses a start equal to
+the final layout.
 
 8 Clock structure and offsets
 =============================

@@ -28,7 +28,8 @@ msa_first bit. The first pair of that line carries wr_line_lost to the line
 buffer, which stores it without the flag unless a waiting output starts
 from it. The RTL change is 3 flops and a few gates (commit e0faeb7).
 
-Stage 12_fix (flow/flk_stream/fix.tcl, commit 6c1342c) writes the change
+Stage 12_fix (flow/flk_stream/fix.tcl, commit 6c1342c, and
+eco/flk_stream_fix.tcl from release 1.1.1 on) writes the change
 into 11_eco's routed netlist by hand, as the plan's section 7.7 describes.
 The 13 new cells were placed at the mean of their pins and legalized with
 every other cell locked, and only the nets whose pins changed were routed
