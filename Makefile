@@ -5,8 +5,9 @@
 LEVEL   ?= flk_stream
 THREADS ?= 4
 
-# ECO=NAME builds the level's ECO in build/LEVEL_NAME, on the frozen
-# layout in build/LEVEL and the patched copy of the sources in build/NAME
+# ECO=NAME builds the level's ECO in build/LEVEL_NAME, on the routed layout
+# of the ECO that it follows (release 1.0's in build/LEVEL for the first)
+# and the patched copy of the sources in build/NAME
 ECO     ?=
 FROZEN  := build/$(LEVEL)
 B       := $(FROZEN)$(if $(ECO),_$(ECO))
@@ -61,8 +62,11 @@ FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
 RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(if $(ECO),--rtl build/$(ECO)/rtl) \
                      $(TOP) $(SYNTH_BLACKBOX)))
 
-# The last routed stage: the frozen layout's, or an ECO's
-ECO_SCRIPT      := $(if $(ECO),$(ECO_SCRIPT_$(LEVEL)))
+# The last routed stage: the frozen layout's, or an ECO's. An ECO starts
+# from the routed layout of the ECO before it, or from the frozen one.
+ECO_SCRIPT      := $(if $(ECO),$(ECO_SCRIPT_$(LEVEL)_$(ECO)))
+ECO_BASE        := $(if $(ECO),$(ECO_BASE_$(ECO)))
+ECO_START       := $(if $(ECO_BASE),build/$(LEVEL)_$(ECO_BASE)/12_fix,$(FROZEN)/11_eco)
 FINAL           := $(B)/$(if $(ECO),12_fix,11_eco)
 
 # pnr_stage STAGE SCRIPT INPUT_DB [SETTINGS]
@@ -253,9 +257,9 @@ else
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# The frozen layout is kept up to date by its own make
-$(FROZEN)/11_eco.odb $(FROZEN)/11_eco.def &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) ECO= eco
+# The layout that the ECO starts from is kept up to date by its own make
+$(foreach view,odb def v spef,$(ECO_START).$(view)) &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) ECO=$(ECO_BASE) $(if $(ECO_BASE),fix,eco)
 
 # The ECO script edits the routed netlist and routes the nets that it
 # touched, with every other cell held. Hold is then checked at the fast
@@ -263,26 +267,27 @@ $(FROZEN)/11_eco.odb $(FROZEN)/11_eco.def &: FORCE
 ifneq ($(ECO_SCRIPT),)
 ECO_SCRIPTS     = flow/common/eco_hold.tcl flow/common/eco_final.tcl flow/common/eco_route.tcl \
                   flow/common/clock_procs.tcl flow/common/report.tcl flow/common/unrouted.tcl
-INPUTS_12_fix   = $(FROZEN)/11_eco.odb $(ECO_SCRIPT) $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
+INPUTS_12_fix   = $(ECO_START).odb $(ECO_SCRIPT) $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
 SETTINGS_12_fix = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
                   $(ECO_HOLD_ROUNDS)
 $(B)/12_fix.sig: $(INPUTS_12_fix)
 
 $(B)/12_fix.odb: $(B)/12_fix.sig
 	@rm -f $(B)/12_fix*.spef $(B)/reports/12_fix*_drc.rpt
-	$(call pnr_stage,12_fix_patch,$(ECO_SCRIPT),$(FROZEN)/11_eco.odb)
+	$(call pnr_stage,12_fix_patch,$(ECO_SCRIPT),$(ECO_START).odb)
 	$(call pnr_stage,12_fix_hold,flow/common/eco_hold.tcl,$(B)/12_fix_patch.odb,\
-	  HOLD_PREFIX=hold_fix FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
+	  HOLD_PREFIX=$(ECO_HOLD_PREFIX_$(ECO)) FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
 	$(call pnr_stage,12_fix,flow/common/eco_final.tcl,$(B)/12_fix_hold.odb)
 
 else
-# A level that the ECO leaves alone keeps the frozen layout as it is
-INPUTS_12_fix = $(foreach view,odb def v spef,$(FROZEN)/11_eco.$(view))
+# A level that the ECO leaves alone keeps its layout as it is
+INPUTS_12_fix = $(foreach view,odb def v spef,$(ECO_START).$(view))
 $(B)/12_fix.sig: $(INPUTS_12_fix)
 
 $(B)/12_fix.odb: $(B)/12_fix.sig
-	@echo "== $(LEVEL) 12_fix, the frozen layout unchanged"
-	@for view in def v spef odb; do cp $(FROZEN)/11_eco.$$view $(B)/12_fix.$$view; done
+	@echo "== $(LEVEL) 12_fix, the layout of $(ECO_START) unchanged"
+	@mkdir -p $(B)
+	@for view in def v spef odb; do cp $(ECO_START).$$view $(B)/12_fix.$$view; done
 endif
 
 fix: $(B)/12_fix.odb
@@ -350,10 +355,10 @@ endif
 # Both levels, sign-off and checks
 # ----------------------------------------------------------------------------
 # The top's synthesis needs only the partition's ports, so it runs beside
-# the partition's layout under make -j2, and the ECO'd partition beside the
-# top's layout. The ECO's top GDS comes last.
+# the partition's layout under make -j2, and the ECOs of the partition beside
+# the top's layout. The ECOs' top GDS come last.
 flow: flow-top flow-stream-eco
-	@$(MAKE) --no-print-directory LEVEL=flk_top ECO=$(ECO_NAME) gds
+	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_top ECO=$$eco gds || exit 1; done
 
 flow-stream:
 	@$(MAKE) --no-print-directory LEVEL=flk_stream abstract
@@ -365,7 +370,7 @@ flow-top: flow-stream synth-top
 	@$(MAKE) --no-print-directory LEVEL=flk_top gds
 
 flow-stream-eco: flow-stream eco-copy
-	@$(MAKE) --no-print-directory LEVEL=flk_stream ECO=$(ECO_NAME) abstract
+	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_stream ECO=$$eco abstract || exit 1; done
 
 # SIGNOFF_FLAGS passes --record or --release to every configuration. The
 # sign-off runs without this make's own flags and variables, which a make
@@ -378,16 +383,19 @@ early:
 	$(SIGNOFF_RUN) signoff/flk_top.toml --early build/flk_top/7_place.def
 
 # ----------------------------------------------------------------------------
-# Sign-off of both releases
+# Sign-off of every release
 # ----------------------------------------------------------------------------
-# Release 1.0's configurations sign off the frozen layout, and the ECO's
-# those of release 1.1. The runs go two at a time: the partitions side by
-# side, then the tops, each after its partition, whose run it reads (two
-# tops together took 25 GB at most). The own checks follow each release's
-# top. Every part runs whatever the others gave, and the target fails if
-# any of them failed or left no status.
-SIGNOFF_LOGS  := build/signoff/logs
-SIGNOFF_PARTS := flk_stream flk_stream_$(ECO_NAME) flk_top flk_top_$(ECO_NAME) checks checks_$(ECO_NAME)
+# Release 1.0's configurations sign off the frozen layout, and each ECO's
+# those of its release. The runs go two at a time: the partitions, then the
+# tops, each after its partition, whose run it reads (two tops together took
+# 25 GB at most). Each release's own checks follow its top. Every part runs
+# whatever the others gave, and the target fails if any of them failed or
+# left no status.
+SIGNOFF_LOGS     := build/signoff/logs
+SIGNOFF_RELEASES := $(addprefix _,$(ECOS))
+SIGNOFF_PARTS    := flk_stream $(addprefix flk_stream,$(SIGNOFF_RELEASES)) \
+                    flk_top $(addprefix flk_top,$(SIGNOFF_RELEASES)) \
+                    checks $(addprefix checks,$(SIGNOFF_RELEASES))
 
 signoff:
 	@$(MAKE) --no-print-directory -j2 flow
@@ -403,9 +411,9 @@ signoff:
 	exit $$failed
 
 signoff-run-flk_top: signoff-run-flk_stream
-signoff-run-flk_top_$(ECO_NAME): signoff-run-flk_stream_$(ECO_NAME)
 signoff-run-checks: signoff-run-flk_top
-signoff-run-checks_$(ECO_NAME): signoff-run-flk_top_$(ECO_NAME)
+$(foreach release,$(SIGNOFF_RELEASES),$(eval signoff-run-flk_top$(release): signoff-run-flk_stream$(release)))
+$(foreach release,$(SIGNOFF_RELEASES),$(eval signoff-run-checks$(release): signoff-run-flk_top$(release)))
 
 $(addprefix signoff-run-,$(filter flk_%,$(SIGNOFF_PARTS))): signoff-run-%:
 	@$(SIGNOFF_RUN) signoff/$*.toml > $(SIGNOFF_LOGS)/$*.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status
@@ -415,18 +423,21 @@ signoff-run-checks:
 	@$(MAKE) --no-print-directory signoff-checks > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status
 	@echo "== own checks of release 1.0"; cat $(SIGNOFF_LOGS)/checks.log
 
-signoff-run-checks_$(ECO_NAME):
-	@$(MAKE) --no-print-directory signoff-checks ECO=$(ECO_NAME) > $(SIGNOFF_LOGS)/checks_$(ECO_NAME).log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/checks_$(ECO_NAME).status
-	@echo "== own checks of $(ECO_NAME)"; cat $(SIGNOFF_LOGS)/checks_$(ECO_NAME).log
+$(addprefix signoff-run-checks_,$(ECOS)): signoff-run-checks_%:
+	@$(MAKE) --no-print-directory signoff-checks ECO=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
+	@echo "== own checks of $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
 
 # Router violations, unrouted nets and routed slack of both levels and of
-# the ECO, against the pending list
+# each ECO, against the pending list of its release
 route-check:
 	python3 scripts/check_route.py flk_stream --reports build/flk_stream/reports --pending tb/pending
 	python3 scripts/check_route.py flk_top --reports build/flk_top/reports --pending tb/pending
-	python3 scripts/check_route.py flk_stream_$(ECO_NAME) --stage 12_fix \
-	  --reports build/flk_stream_$(ECO_NAME)/reports --pending $(ECO_COPY)/tb/pending
+	@for eco in $(ECOS); do \
+	  echo "python3 scripts/check_route.py flk_stream_$$eco --stage 12_fix ..."; \
+	  python3 scripts/check_route.py flk_stream_$$eco --stage 12_fix \
+	    --reports build/flk_stream_$$eco/reports --pending build/$$eco/tb/pending || exit 1; \
+	done
 
 check:
 	python3 scripts/check_floorplan.py flk_stream
@@ -434,8 +445,8 @@ check:
 
 # The benches of both levels, or of BENCH_LEVELS, with the sign-off's
 # checks in BENCH_CHECKS. An ECO's configurations name their level with the
-# ECO's suffix (flk_stream_eco1).
-BENCH_LEVELS ?= flk_stream flk_top flk_stream_$(ECO_NAME) flk_top_$(ECO_NAME)
+# ECO's suffix (flk_stream_eco2).
+BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS)) $(addprefix flk_top_,$(ECOS))
 BENCH_CHECKS ?= lock,design,bench
 bench: eco-copy
 	@status=0; \
@@ -445,7 +456,7 @@ bench: eco-copy
 	exit $$status
 
 clean:
-	rm -rf build/flk_stream build/flk_top build/flk_stream_$(ECO_NAME) build/flk_top_$(ECO_NAME) $(ECO_COPY)
+	rm -rf build/flk_stream build/flk_top $(foreach eco,$(ECOS),build/flk_stream_$(eco) build/flk_top_$(eco) build/$(eco))
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk

@@ -3,36 +3,51 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Release 1.1
+# Releases
 # ----------------------------------------------------------------------------
-# The sources' changes stand in patches, applied in name order to a copy of
-# the sources in build/ECO_NAME. The routed partition gets the change by its
-# ECO script, and the top keeps its layout.
-ECO_NAME              := eco1
-ECO_SOURCES           := rtl tb model tests
-ECO_PATCHES           := $(sort $(wildcard eco/*.patch))
-ECO_SCRIPT_flk_stream := eco/flk_stream_fix.tcl
+# Each ECO stands in a folder of its own: patches of the sources, applied in
+# name order after those of the ECO it builds on, and a script that changes
+# the routed partition of that ECO (release 1.0's for the first). The top
+# keeps its layout. The last ECO is the one that ships.
+ECOS        := eco1
+ECO_NAME    := $(lastword $(ECOS))
+ECO_SOURCES := rtl tb model tests
+
+# Release 1.1: a line lost whole at the input queue
+ECO_BASE_eco1              :=
+ECO_SCRIPT_flk_stream_eco1 := eco/eco1/flk_stream_fix.tcl
+ECO_HOLD_PREFIX_eco1       := hold_fix
+
+# An ECO's patches, and its chain of ECOs from the first on
+ECO_PATCHES        = $(or $(ECO_PATCHES_$(1)),$(sort $(wildcard eco/$(1)/*.patch)))
+ECO_CHAIN          = $(if $(1),$(call ECO_CHAIN,$(ECO_BASE_$(1))) $(1))
+ECO_CHAIN_PATCHES  = $(foreach eco,$(call ECO_CHAIN,$(1)),$(call ECO_PATCHES,$(eco)))
 
 # ----------------------------------------------------------------------------
-# Patched copy
+# Patched copies
 # ----------------------------------------------------------------------------
-# A patch must apply exactly: no fuzz, no offset and no reversed hunk
-ECO_COPY := build/$(ECO_NAME)
+# build/NAME holds the sources with the patches of NAME's chain applied. A
+# patch must apply exactly: no fuzz, no offset and no reversed hunk.
+define eco_copy_rules
+build/$(1).sig: FORCE
+	@$$(STAMP) $$@ $$(shell find $(ECO_SOURCES) -type f | sort) $$(call ECO_CHAIN_PATCHES,$(1))
 
-$(ECO_COPY).sig: FORCE
-	@$(STAMP) $@ $(shell find $(ECO_SOURCES) -type f | sort) $(ECO_PATCHES)
-
-$(ECO_COPY)/patched: $(ECO_COPY).sig
-	@echo "== $(ECO_NAME) patched copy"
-	@rm -rf $(ECO_COPY)
-	@mkdir -p $(ECO_COPY)
-	@cp -r $(ECO_SOURCES) $(ECO_COPY)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_COPY) -p1 -F0 --forward --batch --no-backup-if-mismatch < $$patch > $(ECO_COPY).log 2>&1 \
-	    && ! grep -q 'with fuzz\|(offset' $(ECO_COPY).log \
-	    || { cat $(ECO_COPY).log; echo "== $$patch does not apply cleanly"; rm -rf $(ECO_COPY); exit 1; }; \
+build/$(1)/patched: build/$(1).sig
+	@echo "== $(1) patched copy"
+	@rm -rf build/$(1)
+	@mkdir -p build/$(1)
+	@cp -r $(ECO_SOURCES) build/$(1)/
+	@for patch in $$(call ECO_CHAIN_PATCHES,$(1)); do \
+	  patch -d build/$(1) -p1 -F0 --forward --batch --no-backup-if-mismatch < $$$$patch > build/$(1).log 2>&1 \
+	    && ! grep -q 'with fuzz\|(offset' build/$(1).log \
+	    || { cat build/$(1).log; echo "== $$$$patch does not apply cleanly"; rm -rf build/$(1); exit 1; }; \
 	done
-	@touch $@
+	@touch $$@
+endef
+$(foreach eco,$(ECOS),$(eval $(call eco_copy_rules,$(eco))))
+
+# The copy of the ECO that make builds, or of every ECO
+ECO_COPY := build/$(or $(ECO),$(ECO_NAME))
 
 .PHONY: eco-copy
-eco-copy: $(ECO_COPY)/patched
+eco-copy: $(foreach eco,$(or $(ECO),$(ECOS)),build/$(eco)/patched)

@@ -13,7 +13,7 @@ mkdir -p "$WORK"
 # print the patch tool's complaint
 attempt() {
   local name=$1 patch=$2 pattern=$3
-  make --no-print-directory eco-copy ECO_NAME=$COPY ECO_PATCHES="$patch" > "$WORK/$name.log" 2>&1
+  make --no-print-directory eco-copy ECOS=$COPY ECO_PATCHES_$COPY="$patch" > "$WORK/$name.log" 2>&1
   local status=$?
   rm -rf build/$COPY build/$COPY.sig build/$COPY.log
   if [ $status -eq 0 ]; then
@@ -29,11 +29,11 @@ attempt() {
 
 # The release 1.1 RTL patch with its first hunk three lines off, which the
 # patch tool would apply at an offset
-sed '0,/^@@ -12,6 +12,7 @@/s//@@ -15,6 +15,7 @@/' eco/1_rtl.patch > "$WORK/offset.patch"
+sed '0,/^@@ -12,6 +12,7 @@/s//@@ -15,6 +15,7 @@/' eco/eco1/1_rtl.patch > "$WORK/offset.patch"
 
 # The same patch with one context line that the RTL does not have
 sed '0,/^   input  logic                 wr_frame_start,$/s//   input  logic                 wr_frame_begin,/' \
-  eco/1_rtl.patch > "$WORK/context.patch"
+  eco/eco1/1_rtl.patch > "$WORK/context.patch"
 
 status=0
 attempt offset "$WORK/offset.patch" "offset" || status=1
