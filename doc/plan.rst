@@ -613,7 +613,7 @@ list of open items. make applies them to a copy in build/eco1 and stops if
 one does not apply exactly. The ECO's synthesis, bench, coverage, mutants
 and equivalence read only that copy.
 
-Stage 12_fix (eco/flk_stream_fix.tcl, with ECO=eco1) patches the routed
+Stage 12_fix (eco/eco1/flk_stream_fix.tcl, with ECO=eco1) patches the routed
 netlist of release 1.0's 11_eco by hand: each new cell is placed at the
 mean of the pins it joins, legalized with every other cell held, the fill
 is placed again, and only the nets whose pins changed are routed again.
@@ -631,6 +631,47 @@ added, none removed, resized or moved, and 48 nets routed again at most.
 The top's layout equals release 1.0's byte for byte, which an own check
 compares, because the sign-off's frozen check refuses a start equal to
 the final layout.
+
+7.8 Functional ECO of release 1.2
+---------------------------------
+
+Release 1.2 fixes two cut lines in a row whose written pairs add up to one
+line (Bansko-FLK ports and registers, section 3.5, and review finding S7).
+The line buffer reports a realignment for any pair read whose line-start
+flag does not match its place in the output line, where releases 1.0 and
+1.1 check the first pair only. Two candidates were weighed. Marking the
+next line start after every input-queue overflow would change only the
+write side, but a single cut whose rest is read from an empty buffer would
+then lose a frame to a realignment that it does not need. The check on the
+read side catches every drift of the line boundaries, whatever wrote it,
+and leaves such a cut alone. It is also the smaller change, because the
+flag of every read pair already reaches the realign register.
+
+The RTL change and the cells that the ECO adds are given below.
+
+=================================  ==========================================  ===================
+Register or term                   Function                                    Cells of the ECO
+=================================  ==========================================  ===================
+u_line_buffer.realign              also set by a flagged pair read off the     nor2b, a21o
+                                   first place of an output line
+=================================  ==========================================  ===================
+
+Release 1.2 builds on release 1.1. Its patches stand in eco/eco2 and are
+applied after release 1.1's in eco/eco1 to a copy in build/eco2. Stage
+12_fix (eco/eco2/flk_stream_fix.tcl, with ECO=eco2) starts from release
+1.1's routed partition in build/flk_stream_eco1 and adds the two cells in
+free sites beside the realign register, with every other cell held. The
+realign register's D pin moves to the new a21o, whose B1 input keeps
+release 1.1's term, and only the six nets whose pins changed are routed
+again. The result stands in build/flk_stream_eco2, and the top keeps
+release 1.0's layout in build/flk_top_eco2.
+
+The configurations flk_stream_eco2 and flk_top_eco2 sign off release 1.2.
+The partition's compares its final layout with release 1.1's 12_fix.def
+(pins, outline and placement kept) and bounds the ECO's figures from the
+netlist difference: 2 cells added, none removed, resized or moved, and 13
+nets routed again at most, the six whose pins change and one neighbour for
+each of the 7 pins of the new cells.
 
 8 Clock structure and offsets
 =============================

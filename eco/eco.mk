@@ -9,7 +9,7 @@
 # name order after those of the ECO it builds on, and a script that changes
 # the routed partition of that ECO (release 1.0's for the first). The top
 # keeps its layout. The last ECO is the one that ships.
-ECOS        := eco1
+ECOS        := eco1 eco2
 ECO_NAME    := $(lastword $(ECOS))
 ECO_SOURCES := rtl tb model tests
 
@@ -17,6 +17,11 @@ ECO_SOURCES := rtl tb model tests
 ECO_BASE_eco1              :=
 ECO_SCRIPT_flk_stream_eco1 := eco/eco1/flk_stream_fix.tcl
 ECO_HOLD_PREFIX_eco1       := hold_fix
+
+# Release 1.2: two lines cut in a row at the input queue
+ECO_BASE_eco2              := eco1
+ECO_SCRIPT_flk_stream_eco2 := eco/eco2/flk_stream_fix.tcl
+ECO_HOLD_PREFIX_eco2       := hold_eco2
 
 # An ECO's patches, and its chain of ECOs from the first on
 ECO_PATCHES        = $(or $(ECO_PATCHES_$(1)),$(sort $(wildcard eco/$(1)/*.patch)))

@@ -1,0 +1,136 @@
+Release 1.2 model: a pair read realigns when its flag and its place disagree, with tests of a single cut, with a stored and an empty next line, and of the double cut
+
+diff --git a/model/flk_model.py b/model/flk_model.py
+index db7ea6c..0ec1c2f 100644
+--- a/model/flk_model.py
++++ b/model/flk_model.py
+@@ -648,7 +648,8 @@ class LineBuffer:
+     Writes and reads are events in the order of the calls, so the fill and
+     any overflow follow that order. The output starts from the frame-start
+     pair once the fill reaches the depth target, and reads the active lines
+-    of each frame.
++    of each frame. A pair read realigns when its line-start flag does not
++    match its place: an unflagged first pair, or a flagged pair elsewhere.
+     """
+ 
+     def __init__(self, hwidth, vheight, depth_target=DEPTH_DEFAULT, capacity=LB_PAIRS):
+@@ -718,7 +719,7 @@ class LineBuffer:
+                 pixels.extend((0, 0))
+                 continue
+             flag, pair = self.pairs.popleft()
+-            if index == 0 and not flag:
++            if flag != (index == 0):
+                 self.realignments += 1
+                 self.realigned = True
+             pixels.extend(pair)
+diff --git a/tests/test_model.py b/tests/test_model.py
+index 5e69700..30acaee 100644
+--- a/tests/test_model.py
++++ b/tests/test_model.py
+@@ -473,36 +473,86 @@ def test_line_buffer_overflow():
+     assert buffer.realignments == 1 and buffer.underflows == 0
+ 
+ 
+-def test_double_cut():
+-    """The case that Bansko-FLK ports and registers, section 3.5, does not
+-    cover, still open: two cut lines in a row whose written pairs add up to
+-    exactly one line. Line 2 is cut by a DATA word at a full queue after 14
+-    words (49 pairs), and line 3, whose LINE word is taken, is cut at once
+-    after 2 words (7 pairs). Every line start keeps its flag, so the output
+-    line that reads line 2 ends where line 4 begins, no realignment is
+-    reported, and every later output line shows the source line after its
+-    own. The test passes on this behaviour, which is not the one wanted."""
++def cut_lines(pairs, count, cuts):
++    """Lines of 2 x pairs pixels, frame start first, with the pairs kept of
++    each cut line in cuts (index to pairs)."""
++    lines = []
++    for index in range(count):
++        kept = cuts.get(index, pairs)
++        pixels = [1000 * index + column for column in range(2 * kept)]
++        lines.append(flk.Line(index == 0, pixels, True))
++    return lines
++
++
++def test_single_cut_next_line_stored():
++    """A DATA word of line 2 meets a full queue after 49 of its 56 pairs.
++    The buffer holds line 3 by then, so its flagged first pair is read at
++    the 50th place of the output line that reads line 2, which realigns at
++    once. The output restarts after that frame, with every line in place."""
+     msa = LOSS_MSA
+-    pairs = msa.hwidth // 2
+-
+-    # One cut line realigns at the next output line
+-    _, buffer, shown = play(msa, 3, {(1, 2): 14})
++    _, buffer, shown = play(msa, 5, {(1, 2): 14})
+     names = [name for name, _ in shown]
+     first = names.index((1, 1))
+-    assert names[first + 1] is None and not shown[first + 1][1]
+-    assert shown[first + 2][1]
++    assert names[first + 1] is None and shown[first + 1][1]
++    assert not any(flag for _, flag in shown[:first + 1])
++    assert buffer.underflows == 0 and buffer.overflows == 0
++    restart = names.index((3, 0))
++    assert names[restart:] == [(3 + v // msa.vheight, v % msa.vheight) for v in range(len(names) - restart)]
++    assert not any(flag for _, flag in shown[restart:])
++    assert whole_frames(shown, msa.vheight) == [3]
++
++
++def test_single_cut_empty_buffer():
++    """The same cut with the output close behind the input: the buffer is
++    empty when the output line has read line 2's 49 pairs, so the rest is
++    sent as zero with 7 underflows, line 3's flagged first pair starts the
++    next output line, and no realignment is reported."""
++    pairs = 56
++    lines = cut_lines(pairs, 6, {2: 49})
++    buffer = flk.LineBuffer(2 * pairs, 6, depth_target=2)
++    shown = []
++    for line in lines:
++        buffer.write(line)
++        shown.append(buffer.read_line())
++    assert shown[2] == lines[2].pixels + [0] * 14
++    assert shown[:2] + shown[3:] == [line.pixels for line in lines[:2] + lines[3:]]
++    assert buffer.underflows == 7 and buffer.realignments == 0
++    assert not buffer.waiting
+ 
+-    # Two cuts that add up to one line do not
+-    unpacker, buffer, shown = play(msa, 3, {(1, 2): 14, (1, 3): 2})
++
++def test_double_cut():
++    """Review finding S7: two cut lines in a row whose written pairs add up
++    to exactly one line. Line 2 is cut by a DATA word at a full queue after
++    14 words (49 pairs), and line 3, whose LINE word is taken, is cut at
++    once after 2 words (7 pairs). Line 4's flagged first pair then starts an
++    output line, but line 3's was read at the 50th place of the output line
++    that reads line 2, which realigns. The output restarts after that
++    frame, and no whole-line shift follows."""
++    msa = LOSS_MSA
++    pairs = msa.hwidth // 2
++    unpacker, buffer, shown = play(msa, 5, {(1, 2): 14, (1, 3): 2})
+     cut = unpacker.lines[msa.vheight + 2:msa.vheight + 4]
+     assert [len(line.pixels) // 2 for line in cut] == [49, 7]
+     assert sum(len(line.pixels) // 2 for line in cut) == pairs
+     assert all(line.flagged for line in unpacker.lines)
+-    assert buffer.realignments == 0 and buffer.overflows == 0 and buffer.underflows == 0
++    assert buffer.realignments == 1 and buffer.overflows == 0 and buffer.underflows == 0
+     names = [name for name, _ in shown]
+     first = names.index((1, 1))
+-    assert names[first + 1] is None
+-    assert names[first + 2:first + 6] == [(1, 4), (1, 5), (2, 0), (2, 1)]
++    assert names[first + 1] is None and shown[first + 1][1]
++    restart = names.index((3, 0))
++    assert restart == 2 * msa.vheight
++    assert names[restart:] == [(3 + v // msa.vheight, v % msa.vheight) for v in range(len(names) - restart)]
++    assert whole_frames(shown, msa.vheight) == [3]
++
++    # The same pairs through the buffer alone
++    lines = cut_lines(pairs, 6, {2: 49, 3: 7})
++    buffer = flk.LineBuffer(2 * pairs, 6)
++    for line in lines:
++        buffer.write(line)
++    shown = [buffer.read_line() for _ in range(5)]
++    assert shown[2] == lines[2].pixels + lines[3].pixels
++    assert shown[3] == lines[4].pixels
++    assert buffer.realignments == 1 and buffer.realigned
+ 
+ 
+ # ----------------------------------------------------------------------------
