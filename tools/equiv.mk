@@ -72,12 +72,13 @@ equiv: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
 	@echo "== $(LEVEL) equiv"
 	$(call equiv_prove,$(EQUIV_NETLIST),$(EQUIV_DIR)/run,0)
 
-# With ECO=NAME, the frozen routed netlist differs from the patched RTL,
-# which the proof must find (exit 1)
+# With ECO=NAME, the routed netlist that the ECO starts from (the ECO
+# before it, or the frozen layout) differs from the patched RTL, which the
+# proof must find (exit 1)
 equiv-base: $(EQUIV_DIR)/reference.v
 	@echo "== $(LEVEL) equiv-base"
 	@test -n "$(ECO)" || { echo "equiv-base compares an ECO's RTL: give ECO=NAME"; exit 1; }
-	$(call equiv_prove,$(FROZEN)/11_eco.v,$(EQUIV_DIR)/base,1)
+	$(call equiv_prove,$(ECO_START).v,$(EQUIV_DIR)/base,1)
 
 # One gate of the netlist changed, which the proof must find (exit 1)
 equiv-fault: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
