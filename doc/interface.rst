@@ -500,26 +500,29 @@ and inc the increment in use at the frame start:
 A pixel pair that arrives while the line buffer holds 1,024 pixels is
 dropped, as is every pixel up to the next line start, and an overflow event
 is reported. A pair that is read while the buffer is empty is sent as zero
-and an underflow event is reported. A pair read whose line-start flag does
-not match its place in the output line reports a realignment event: the
-first pair of an output line without the flag, or a flagged pair at any
-other place of an output line. The output then stops at the end of its
-frame and restarts as in section 3.2. Releases 1.0 and 1.1 check the flag
-of the first pair only, and release 1.2 adds the check of every other pair.
-The overflow event is reported once for each dropped run, at its first
-pair. A read of an empty buffer leaves the read pointer where it is, and
-only pairs actually read are checked for the line-start flag. No overflow
-is reported for a frame-start pair written while the output waits (section
-3.2), because that pair always replaces what the buffer held.
+and an underflow event is reported. A pair read that is not where the
+output line expects it reports a realignment event: the first pair of an
+output line without the line-start flag, or a line-start pair, with or
+without its flag, at any other place of an output line. The buffer keeps a
+mark with each line-start pair that it stores without the flag for this.
+The output then stops at the end of its frame and restarts as in section
+3.2. The rest of that frame is shown as it was read, and the output is in
+place from the frame that it restarts at. Releases 1.0 and 1.1 check the
+first pair of an output line only, and release 1.2 adds the check of every
+other pair. The overflow event is reported once for each dropped run, at
+its first pair. A read of an empty buffer leaves the read pointer where it
+is, and only pairs actually read are checked. No overflow is reported for a
+frame-start pair written while the output waits (section 3.2), because that
+pair always replaces what the buffer held.
 
-The line-start pair that ends a dropped run is stored without its
-line-start flag, unless it is the frame-start pair that a waiting output
-starts from. A run can end exactly at a line boundary when the buffer fills
-between lines, and the lines that follow would then keep every flag in its
-place while the output stays shifted by whole lines. The output line that
-begins at the unflagged pair reports the realignment instead. A line-start
-pair that arrives while the buffer is still full is dropped and starts a
-new run with its own overflow event.
+A dropped run ends at the next line start that finds room, and that pair is
+stored without its line-start flag, unless it is the frame-start pair that
+a waiting output starts from. Where the run began at a line start, it has
+dropped whole lines, and the output line that begins at the unflagged pair
+reports the realignment. Where it began inside a line, the unflagged pair
+is read inside an output line and realigns there. A line-start pair that
+arrives while the buffer is still full is dropped and starts a new run with
+its own overflow event.
 
 The input queue of the unpacker drops a word that arrives when it is full
 and reports an input-queue overflow. It then discards every DATA word up to
@@ -528,43 +531,45 @@ FRAME word that the queue takes ends the discarding, so an overflow in the
 last line of a frame leaves the next frame whole even when no MSA comes
 between them. The line in which the overflow falls is written up to its
 last whole pair (section 2.5), and the output line that reads it goes on
-past its end:
+past its end. Two outcomes are possible, and which one is seen depends only
+on when the next line's first pair is stored against the output's reads:
 
-- When the next line's first pair is in the buffer by then, that flagged
-  pair is read inside the output line, which reports a realignment at once,
-  and the output stops at the end of that frame and restarts as in section
-  3.2.
-- When the buffer stays empty up to the end of that output line, the rest
-  of the line is sent as zero pairs with underflow events, and the next
-  output line starts at the next line's flagged first pair. The output is
-  still in its place, and no realignment is reported. If the next line's
-  first pair comes while the rest is being sent, or after the next output
-  line has begun, it is read off the first place and realigns.
-- A second cut that follows at once is judged in the same way. Line 2 cut
-  after 49 of its 56 pairs and line 3 cut after 7 pairs add up to exactly
-  one output line, so line 4's flagged first pair comes to the first place
-  of an output line. Line 3's flagged first pair was read at the 50th place
-  of the output line before it, though, which reports the realignment, and
-  no whole-line shift follows. Releases 1.0 and 1.1 report nothing in that
-  case, and their output stays one line behind.
+- The output line reads the next line's flagged first pair at a place
+  other than its first, which realigns. This is the case when the buffer
+  holds that pair before the output line ends, or when it comes only after
+  the next output line has begun.
+- The buffer is empty for the rest of the output line, which is sent as
+  zero pairs with underflow events, and the next line's first pair is
+  stored before the next output line's first read. That output line starts
+  at the flagged pair, the output is in place, and no realignment is
+  reported.
+
+Either outcome leaves no shift after the restart. A second cut that
+follows at once is judged in the same way. Line 2 cut after 49 of its 56
+pairs and line 3 cut after 7 pairs add up to exactly one output line, so
+line 4's flagged first pair comes to the first place of an output line,
+but line 3's flagged first pair was read at the 50th place of the output
+line before it and realigned. Releases 1.0 and 1.1 report nothing in that
+case, and their output stays one line behind.
 
 A LINE or FRAME word that arrives while the queue is full is dropped like
 any other word, and the line that it starts is lost whole. The first pair
 of the next line that is written is then stored without its line-start
-flag, unless it is the frame-start pair that a waiting output starts from.
-The output line that begins at that pair reports a realignment, and the
-output stops at the end of its frame and restarts as in section 3.2, so
-that no whole-line shift follows the loss.
+flag, unless it is the frame-start pair that a waiting output starts from,
+and the output line that reads it realigns, wherever it is read. The lost
+line realigns even when its place in the output was sent as underflow and
+the output is still in place, and for a frame's last line the mark goes to
+the next frame's FRAME word, whose first output line then realigns.
 
-The loss is carried by the next line-start word that the queue takes, and
-a word that the unpacker skips takes its mark with it. The unpacker skips a
-LINE word while it waits for a FRAME word after cfg_enable is set or the
-MSA timing changes, and a FRAME word while cfg_enable is clear or before
-the first valid MSA after a core reset (section 2.5). In each of these
-cases the output has already stopped, or has not started (section 3.2). It starts again from the next frame-start
-pair that is written, which keeps its flag as the pair a waiting output
-starts from, and the dropped mark loses nothing: no realignment is reported
-for it and no later line loses its flag.
+The loss is carried by the next line-start word that the queue takes. The
+unpacker skips a LINE word while it waits for a FRAME word after cfg_enable
+is set or the MSA timing changes, and a FRAME word while cfg_enable is
+clear or before the first valid MSA after a core reset (section 2.5). A
+skipped word takes its mark with it, so the next frame-start pair that is
+written keeps its flag, and no realignment is reported for the mark. The
+output has stopped in each of these cases, or has not started (section
+3.2). A core reset clears the loss, the discarding of both the queue and
+the buffer, and every stored mark.
 
 3.6 Mvid measurement
 --------------------

@@ -637,41 +637,49 @@ the final layout.
 
 Release 1.2 fixes two cut lines in a row whose written pairs add up to one
 line (Bansko-FLK ports and registers, section 3.5, and review finding S7).
-The line buffer reports a realignment for any pair read whose line-start
-flag does not match its place in the output line, where releases 1.0 and
-1.1 check the first pair only. Two candidates were weighed. Marking the
+The line buffer reports a realignment for any pair read that is not where
+the output line expects it, where releases 1.0 and 1.1 check the first
+pair of each output line only. Two candidates were weighed. Marking the
 next line start after every input-queue overflow would change only the
 write side, but a single cut whose rest is read from an empty buffer would
 then lose a frame to a realignment that it does not need. The check on the
-read side catches every drift of the line boundaries, whatever wrote it,
-and leaves such a cut alone. It is also the smaller change, because the
-flag of every read pair already reaches the realign register.
+read side sees the drift of the line boundaries where it shows, whatever
+wrote it, and leaves such a cut alone. A line start that lost its flag
+(after a dropped run or a lost line) would still pass unseen off the first
+place of an output line (review finding S8), so the odd bank's bit 31,
+which release 1.1 wrote as a copy of the flag and never read, now marks
+such a pair, and a marked pair read anywhere but at the first place
+realigns as well.
 
 The RTL change and the cells that the ECO adds are given below.
 
 =================================  ==========================================  ===================
 Register or term                   Function                                    Cells of the ECO
 =================================  ==========================================  ===================
-u_line_buffer.realign              also set by a flagged pair read off the     nor2b, a21o
-                                   first place of an output line
+line_mark (odd bank, bit 31)       a line start stored without its flag        nor2b
+u_line_buffer.odd_mark_q           the mark of the pair read                   flop
+u_line_buffer.realign              also set by a line start, flagged or        nor2b, or2, a21o
+                                   marked, read off the first place
 =================================  ==========================================  ===================
 
 Release 1.2 builds on release 1.1. Its patches stand in eco/eco2 and are
 applied after release 1.1's in eco/eco1 to a copy in build/eco2. Stage
 12_fix (eco/eco2/flk_stream_fix.tcl, with ECO=eco2) starts from release
-1.1's routed partition in build/flk_stream_eco1 and adds the two cells in
-free sites beside the realign register, with every other cell held. The
-realign register's D pin moves to the new a21o, whose B1 input keeps
-release 1.1's term, and only the six nets whose pins changed are routed
-again. The result stands in build/flk_stream_eco2, and the top keeps
-release 1.0's layout in build/flk_top_eco2.
+1.1's routed partition in build/flk_stream_eco1 and adds the five cells in
+free sites beside the cells they join, with every other cell held. The new
+flop takes the clock, reset and scan enable of the nearest read capture
+flop of the odd bank that can take one more load on each, and follows it
+on its scan chain. The realign register's D pin moves to the new a21o,
+whose B1 input keeps release 1.1's term, and only the 16 nets whose pins
+changed are routed again. The result stands in build/flk_stream_eco2, and
+the top keeps release 1.0's layout in build/flk_top_eco2.
 
 The configurations flk_stream_eco2 and flk_top_eco2 sign off release 1.2.
 The partition's compares its final layout with release 1.1's 12_fix.def
 (pins, outline and placement kept) and bounds the ECO's figures from the
-netlist difference: 2 cells added, none removed, resized or moved, and 13
-nets routed again at most, the six whose pins change and one neighbour for
-each of the 7 pins of the new cells.
+netlist difference: 5 cells added, none removed, resized or moved, and 35
+nets routed again at most, the 16 whose pins change and one neighbour for
+each of the 19 pins of the new cells.
 
 8 Clock structure and offsets
 =============================
