@@ -15,8 +15,12 @@ and budgets. Each finding was shown with a concrete failing case, and the
 plan was then fixed. A second review of the specification worked five
 further cases through it by reading, listed as S1 to S5, and its fixes are
 in Bansko-FLK ports and registers at the sections named. Nothing was run
-for either review. S6 and S7 came later, from simulation after release 1.0,
-and S7 is still open. A finding raised by more than one pass is listed once.
+for either review. S6 and S7 came later, from simulation after release 1.0.
+S8 to S14 came from the review of release 1.2's rule for S7, which worked
+cases by reading through the requirements, the changed section 3.5 of
+Bansko-FLK ports and registers, the plan's section 7 and the RTL of the
+line buffer, the unpacker and the output stage, and nothing else. A finding
+raised by more than one pass is listed once.
 A1 is a change of the floorplan that a trial global route called for, and
 it is listed so that the plan's review stays complete. The findings are
 given below, with the test or run that covers each. Later changes to the
@@ -133,15 +137,47 @@ S6    High      In release 1.0 a LINE or FRAME word that met  The unpacker marks
                 event.                                        restarts at a frame. Release 1.1 applies the
                                                               fix as an ECO of the routed partition.
 
-S7    Medium    Line 2 is cut by a DATA word at a full input  None yet, the case is open. Section 3.5 does  Run queue_double_cut, which fails
-                queue, line 3's LINE word is taken, and line  not cover it, and release 1.1 behaves as      and is kept out of the sign-off
-                3 is cut at once in the same way. When the    release 1.0 does.                             set, and the model's test of the
-                written pairs add up to exactly one line                                                    case.
-                (49 and 7 of the 56 pairs of a 112-pixel
+S7    Medium    Line 2 is cut by a DATA word at a full input  Release 1.2 realigns on a flagged pair read   Run reset_tx_axi (its group "no
+                queue, line 3's LINE word is taken, and line  off the first place of an output line         shift after two cuts", also run
+                3 is cut at once in the same way. When the    (section 3.5), so line 3's first pair at the  alone as queue_double_cut), which
+                written pairs add up to exactly one line      50th place realigns. Applied as an ECO of     fails on release 1.1's RTL, and
+                (49 and 7 of the 56 pairs of a 112-pixel      release 1.1's routed partition.               the model's test of the double cut.
                 line), the output line that reads line 2
                 ends where line 4 begins with every flag in
                 place, and the output stays one line behind
                 with no realignment.
+
+S8    Medium    A line start stored without its flag, after   The odd bank's bit 31 marks each line start   The model's test of both cases,
+                a dropped run or a lost line, passes unseen   stored without the flag, and a marked pair    which fails on release 1.1's
+                off the first place of an output line when    read anywhere but at the first place          model. No bench run makes the
+                the pairs around it add up to whole lines: a  realigns (section 3.5, plan section 7.8).     line-buffer overflow and the cut
+                line-buffer overflow at pair 8 of a line and                                                meet.
+                a cut of the next line after 49 pairs, or a
+                cut of 49, a lost line and a cut of 7.
+
+S9    Medium    A lost line realigns even when its place in   None: release 1.1's rule stands, since the    The model's tests of a lost LINE
+                the output was sent as underflow and the      read side cannot tell a lost line from a cut  and a lost FRAME word, unchanged.
+                output is in place, and a frame's lost last   one. Section 3.5 now says so.
+                line marks the next frame's FRAME word.
+
+S10   Low       Section 3.5 gave the outcome of a cut in      Section 3.5 gives both outcomes and says      The model's tests of a single cut
+                terms of the buffer's state, with the case    that either leaves no shift after the         with the next line stored and with
+                between the two in the wrong bullet.          restart.                                      an empty buffer.
+
+S11   Low       "No whole-line shift follows" holds only      Section 3.5 says that the rest of the frame   The model's tests of the double
+                from the restart on.                          is shown as read and the output is in place   cut and of S8, which check every
+                                                              from the frame it restarts at.                line after the restart.
+
+S12   Low       The sentences on dropped runs did not say     Section 3.5 says where each kind of run       Reading only.
+                that a run which begins inside a line         realigns.
+                realigns inside an output line.
+
+S13   Low       The reason given for a skipped mark rested    Section 3.5 gives the reason (the mark        Run reset_tx_axi (its group "mark
+                on the output waiting, which the line buffer  leaves with the skipped word) and cites       dropped with its word").
+                alone does not show.                          section 3.2 for the stop.
+
+S14   Low       Section 3.5 did not say what a core reset     Section 3.5 says that a core reset clears     Reading only: no run resets
+                does to the loss state.                       the loss, both discards and every mark.       core_clk inside a marked line.
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings
