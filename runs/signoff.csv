@@ -27,6 +27,20 @@ flk_stream_eco1,setup_slack_ns,0.697407
 flk_stream_eco1,synth_cells,15113
 flk_stream_eco1,timed_endpoints,20358
 flk_stream_eco1,wire_length_um,1.19976e+06
+flk_stream_eco2,bench_pixel_rate_mpx_s,260
+flk_stream_eco2,cell_area_um2,354022
+flk_stream_eco2,core_area_um2,838454
+flk_stream_eco2,die_area_um2,856850
+flk_stream_eco2,excepted_endpoints,160
+flk_stream_eco2,exceptions,11
+flk_stream_eco2,hold_slack_ns,0.055549
+flk_stream_eco2,max_delays_ns,7.692
+flk_stream_eco2,period_ns,7.692
+flk_stream_eco2,power_mw,33.7029
+flk_stream_eco2,setup_slack_ns,0.697406
+flk_stream_eco2,synth_cells,15165
+flk_stream_eco2,timed_endpoints,20364
+flk_stream_eco2,wire_length_um,1.20214e+06
 flk_top,bench_pixel_rate_mpx_s,260
 flk_top,cell_area_um2,723218
 flk_top,core_area_um2,6.55613e+06
@@ -55,3 +69,17 @@ flk_top_eco1,setup_slack_ns,0.754681
 flk_top_eco1,synth_cells,26708
 flk_top_eco1,timed_endpoints,36429
 flk_top_eco1,wire_length_um,4.32832e+06
+flk_top_eco2,bench_pixel_rate_mpx_s,260
+flk_top_eco2,cell_area_um2,723218
+flk_top_eco2,core_area_um2,6.55613e+06
+flk_top_eco2,die_area_um2,6.59234e+06
+flk_top_eco2,excepted_endpoints,956
+flk_top_eco2,exceptions,23
+flk_top_eco2,hold_slack_ns,0.097134
+flk_top_eco2,max_delays_ns,7.692
+flk_top_eco2,period_ns,7.692
+flk_top_eco2,power_mw,162.14
+flk_top_eco2,setup_slack_ns,0.754681
+flk_top_eco2,synth_cells,26708
+flk_top_eco2,timed_endpoints,36429
+flk_top_eco2,wire_length_um,4.32832e+06
