@@ -442,8 +442,9 @@ domain and the block contains no lockup latches, so all chains shift
 together. The reset synchronizer flops and the core reset flops at the
 partition boundaries are kept out of the chains, so shifting cannot reset a
 partition. The chains are given below, with their lengths from the scan
-shift simulation of run C2, which passed a pattern through every chain
-unchanged. Release 1.1 added 3 flops to each partition's core_clk chain.
+shift simulation of run C4 on release 1.2, which passed a pattern through
+every chain unchanged. Release 1.1 added 3 flops to each partition's
+core_clk chain and release 1.2 one more.
 
 =====  ========  ==========================  ==============  ==========
 Chain  Ports     Flops of                    Shift clock         Length
@@ -451,17 +452,17 @@ Chain  Ports     Flops of                    Shift clock         Length
 0      bit 0     Top, core_clk               scan_clk_core        2,176
 1      bit 1     Top, aclk                   scan_clk_aclk           97
 2      bit 2     Top, rx_ls_clk              scan_clk_rx          4,258
-3      bit 3     u_stream0, core_clk         scan_clk_core        3,031
+3      bit 3     u_stream0, core_clk         scan_clk_core        3,032
 4      bit 4     u_stream0, tx_ls_clk        scan_clk_tx            310
-5      bit 5     u_stream1, core_clk         scan_clk_core        3,031
+5      bit 5     u_stream1, core_clk         scan_clk_core        3,032
 6      bit 6     u_stream1, tx_ls_clk        scan_clk_tx            310
-7      bit 7     u_stream2, core_clk         scan_clk_core        3,031
+7      bit 7     u_stream2, core_clk         scan_clk_core        3,032
 8      bit 8     u_stream2, tx_ls_clk        scan_clk_tx            310
-9      bit 9     u_stream3, core_clk         scan_clk_core        3,031
+9      bit 9     u_stream3, core_clk         scan_clk_core        3,032
 10     bit 10    u_stream3, tx_ls_clk        scan_clk_tx            310
 =====  ========  ==========================  ==============  ==========
 
-The chains hold 19,895 flops. The longest, chain 2 with the FIFO tags,
+The chains hold 19,899 flops. The longest, chain 2 with the FIFO tags,
 takes 213 us to load at 20 MHz.
 
 8 Resets
@@ -634,33 +635,34 @@ inside one clock.
 =========
 
 The worst slack of each level and of both levels timed flat is given below,
-from the timing summary of make handoff on release 1.1 (H2, and H3 equal
-to it), which times the hand-off netlists with their SPEF at maximum RC (slow) and minimum RC (fast). TNS
-and the failing endpoints count setup and hold together. The sign-off's own
-timing of the same layouts (run R1) reads setup +0.697 ns and hold +0.055 ns
-for the partition and setup +0.755 ns and hold +0.097 ns for the
-top, with its own extraction, at every corner and in both modes; recovery
-and removal pass at every corner.
+from the timing summary of make handoff on release 1.2 (H4), which times
+the hand-off netlists with their SPEF at maximum RC (slow) and minimum RC
+(fast). TNS and the failing endpoints count setup and hold together. The
+sign-off's own timing of release 1.2 (run R6) reads setup +0.697 ns and
+hold +0.056 ns for the partition and setup +0.755 ns and hold +0.097 ns for
+the top, with its own extraction, at every corner and in both modes;
+recovery and removal pass at every corner.
 
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
-flk_stream  func   slow          0.601        0.215     0.000           0  H2
-flk_stream  func   fast          2.224        0.060     0.000           0  H2
-flk_stream  shift  slow          6.325        0.215     0.000           0  H2
-flk_stream  shift  fast          7.215        0.060     0.000           0  H2
-flk_top     func   slow          0.691        0.229     0.000           0  H2
-flk_top     func   fast          2.904        0.083     0.000           0  H2
-flk_top     shift  slow          3.140        0.229     0.000           0  H2
-flk_top     shift  fast          6.135        0.102     0.000           0  H2
-Flat        func   slow          0.601        0.206     0.000           0  H2
-Flat        func   fast          2.834        0.061     0.000           0  H2
-Flat        shift  slow          3.140        0.201     0.000           0  H2
-Flat        shift  fast          6.135        0.061     0.000           0  H2
+flk_stream  func   slow          0.601        0.215     0.000           0  H4
+flk_stream  func   fast          2.232        0.060     0.000           0  H4
+flk_stream  shift  slow          6.325        0.215     0.000           0  H4
+flk_stream  shift  fast          7.215        0.060     0.000           0  H4
+flk_top     func   slow          0.691        0.229     0.000           0  H4
+flk_top     func   fast          2.901        0.083     0.000           0  H4
+flk_top     shift  slow          3.140        0.229     0.000           0  H4
+flk_top     shift  fast          6.135        0.102     0.000           0  H4
+Flat        func   slow          0.601        0.207     0.000           0  H4
+Flat        func   fast          2.852        0.061     0.000           0  H4
+Flat        shift  slow          3.140        0.201     0.000           0  H4
+Flat        shift  fast          6.135        0.061     0.000           0  H4
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 
-The own flat-timing check of run C1, on the sign-off's extraction, gives
-setup +0.697 ns (func, slow) and hold +0.059 ns (fast, func and shift).
+The own flat-timing check of run C4 on release 1.2, on the sign-off's
+extraction, gives setup +0.697 ns (func, slow) and hold +0.059 ns (fast,
+func and shift).
 
 13 Runs
 =======
@@ -710,21 +712,27 @@ H3    make handoff on the build of commit d1c0a96, which takes the ECO's
       views: timing summary equal to H2's
 H2    make handoff on the layouts of release 1.1: views, timing summary and
       hold-buffer report
+R6    Release 1.2: make signoff THREADS=7 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit b584b1f beside the locked limits, SIGNOFF PASS in
+      the six configurations (runs/release_1_2.rst)
+C4    The project's own checks of the three releases in run R6
+H4    make handoff on the build of commit b584b1f, which takes release 1.2's
+      views: views, timing summary and hold-buffer report
 ====  ============================================================================
 
-Runs R1 to A1 time release 1.0's layouts. Release 1.1 changes only the
-partition, by the 13 cells of its functional ECO (section 15), and the
-figures of sections 1 to 11 hold for it unless section 15 gives a new one.
-Run R5 signs off the layouts of both releases, whose routed DEFs equal
-those of R3 and R4.
+Runs R1 to A1 time release 1.0's layouts. Releases 1.1 and 1.2 change only
+the partition, by the 13 and 5 cells of their functional ECOs (section
+15), and the figures of sections 1 to 11 hold for them unless section 15
+or the run named gives a new one. Run R6 signs off the layouts of all three
+releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 
 14 Open items
 =============
 
-Both levels of both releases are signed off: SIGNOFF PASS in the four
-configurations with the release bars in run R5, with every own check of
-both releases passing (C3). The items below remain
-open or are limits of what was measured.
+Both levels of all three releases are signed off: SIGNOFF PASS in the six
+configurations with the release bars in run R6, with every own check of
+the three releases passing (C4). The items below remain open or are limits
+of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
   TopMetal2 strap. The drop with the block fed only at its strap ends is not
@@ -740,15 +748,14 @@ open or are limits of what was measured.
   flat timing's, so the partitions' registers lie about 0.11 ns before the
   top's (section 6.1).
 - The power is measured at the typical corner only.
-- Two lines cut in a row at a full input queue whose written pairs add up
-  to exactly one line leave the output one line behind with no
-  realignment (design review S7). Bansko-FLK ports and registers, section
-  3.5, does not cover the case, and release 1.1 behaves as release 1.0
-  does. The run queue_double_cut of the ECO's testbench shows it and is
-  kept out of the sign-off's runs.
-- The ECO's top configuration has no frozen table, because the sign-off's
-  frozen check refuses a start equal to the final layout. An own check
-  compares the top's DEF with release 1.0's instead.
+- A lost line realigns even when the output is still in place, and a
+  frame's lost last line makes the next frame realign (design review S9,
+  Bansko-FLK ports and registers, section 3.5). Releases 1.0 and 1.1 also
+  leave two lines cut in a row whose pairs add up to one line one line
+  behind (S7), which release 1.2 fixes.
+- The ECOs' top configurations have no frozen table, because the
+  sign-off's frozen check refuses a start equal to the final layout. An own
+  check compares each ECO's top DEF with release 1.0's instead.
 
 15 Releases
 ===========
@@ -771,11 +778,16 @@ Release  Built from  Run   Change
                            one line behind
 1.1.1    d1c0a96     R5    The layouts of 1.1, kept as an ECO on the frozen
                            design of 1.0, with sign-off configurations of its own
+1.2      b584b1f     R6    Second functional ECO of the partition, on 1.1's: a
+                           pair read that is not where the output line expects
+                           it realigns, so two lines cut in a row whose pairs
+                           add up to one line no longer leave the output one
+                           line behind
 =======  ==========  ====  ======================================================
 
 Each run's records were committed after it: those of 1.0 in e799038, of
-1.0.1 in ea1dcbc, of 1.1 in eda5c70, and of 1.1.1 in the commit that adds
-runs/release_1_1_1.rst.
+1.0.1 in ea1dcbc, of 1.1 in eda5c70, of 1.1.1 in 0b291fa, and of 1.2 in the
+commit that adds runs/release_1_2.rst.
 
 Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
 lost at a full input queue shifted every later output line by one (design
@@ -811,4 +823,35 @@ change stands in eco/ as patches, which make applies to a copy of the
 sources, and as the script of stage 12_fix. signoff/flk_stream_eco1.toml
 and signoff/flk_top_eco1.toml sign off the released layout: the partition
 of build/flk_stream_eco1 and the top's GDS of build/flk_top_eco1. The
-views above are those of the ECO, and make handoff takes them.
+views above are those of that ECO.
+
+Release 1.2 closes design review S7 and S8 (Bansko-FLK ports and registers,
+section 3.5). The line buffer realigns on any pair read that is not where
+the output line expects it, and it marks each line start that it stores
+without the flag in the odd bank's bit 31. The change was made on release
+1.1's routed partition, as the plan's section 7.8 describes: 5 cells were
+added, no cell was removed, resized or moved, 16 nets were routed again,
+and the partition's pins, outline and LEF are unchanged. The top's layout
+is again release 1.0's, and its sign-off with release 1.2's partition views
+passes (run R6). The views that change are given below.
+
+==========================  ============================================================
+View                        Change in release 1.2
+==========================  ============================================================
+flk_stream database, DEF    5 new cells and 16 routed nets
+flk_stream GDS              The same, and the top's GDS, which merges it
+flk_stream netlists         1 flop (u_line_buffer.odd_mark_q) and 4 gates
+flk_stream SPEF             The 16 nets
+flk_stream Liberty          Written from the new layout; the core_clk insertion
+                            reads 1.4711 ns against 1.4709 ns
+flk_stream LEF              Unchanged
+Scan chains                 Each partition's core_clk chain gains the new flop
+flk_top views               Unchanged but the GDS and the timing views, which time
+                            the partitions through their Liberty
+==========================  ============================================================
+
+Release 1.2's patches stand in eco/eco2 and are applied after release
+1.1's, and its script of stage 12_fix starts from release 1.1's routed
+partition. signoff/flk_stream_eco2.toml and signoff/flk_top_eco2.toml sign
+off the released layout: the partition of build/flk_stream_eco2 and the
+top's GDS of build/flk_top_eco2. make handoff takes these views.

@@ -43,3 +43,9 @@ release-1.1.1-r5,d1c0a96,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
 release-1.1.1-r5,d1c0a96,flk_stream_eco1 signoff,0.697,0.000,0.056,0,0,353918.7,15113
 release-1.1.1-r5,d1c0a96,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-1.1.1-r5,d1c0a96,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-1.2-r6,b584b1f,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
+release-1.2-r6,b584b1f,flk_stream_eco1 signoff,0.697,0.000,0.056,0,0,353918.7,15113
+release-1.2-r6,b584b1f,flk_stream_eco2 signoff,0.697,0.000,0.056,0,0,354022.1,15165
+release-1.2-r6,b584b1f,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-1.2-r6,b584b1f,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-1.2-r6,b584b1f,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,26708
