@@ -9,8 +9,13 @@ THREADS ?= 4
 # of the ECO that it follows (release 1.0's in build/LEVEL for the first)
 # and the patched copy of the sources in build/NAME
 ECO     ?=
+
+# OUTLINE=compact lays out the RTL of the last ECO anew on release 2.0's
+# compact outline, in build/LEVEL_compact (scripts/outline.py)
+OUTLINE ?=
+SUFFIX  := $(if $(ECO),_$(ECO))$(if $(OUTLINE),_$(OUTLINE))
 FROZEN  := build/$(LEVEL)
-B       := $(FROZEN)$(if $(ECO),_$(ECO))
+B       := $(FROZEN)$(SUFFIX)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
@@ -39,15 +44,15 @@ SRAM_LEFS           := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIBS_SLOW      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIBS_FAST      := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 SRAM_LIBS_TYP       := $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m).lef)
-BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m)_slow.lib)
-BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m)_fast.lib)
-BLOCK_INSERTIONS    := $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m).insertion)
+BLOCK_LEFS          := $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m).lef)
+BLOCK_LIBS_SLOW     := $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m)_slow.lib)
+BLOCK_LIBS_FAST     := $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m)_fast.lib)
+BLOCK_INSERTIONS    := $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m).insertion)
 
 MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
 
-FLK_ENV += PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
+FLK_ENV += OUTLINE PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
            BLOCK_INSERTIONS MACRO_LEFS LIBS FLOW_SDC
 
 # ----------------------------------------------------------------------------
@@ -59,7 +64,8 @@ FLK_ENV += PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST ST
 STAMP           := python3 scripts/stamp.py
 PYTHON_EXE      ?= python3
 FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
-RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(if $(ECO),--rtl build/$(ECO)/rtl) \
+SOURCE_COPY     := $(if $(ECO),build/$(ECO),$(if $(OUTLINE),build/$(ECO_NAME)))
+RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(if $(SOURCE_COPY),--rtl $(SOURCE_COPY)/rtl) \
                      $(TOP) $(SYNTH_BLACKBOX)))
 
 # The last routed stage: the frozen layout's, or an ECO's. An ECO starts
@@ -135,7 +141,7 @@ SETTINGS_4_pins =
 $(B)/4_pins.sig: $(INPUTS_4_pins)
 
 $(B)/4_pins.odb: $(B)/4_pins.sig
-	@python3 scripts/pins.py --level $(LEVEL) --def $(B)/3_macros.def \
+	@FLK_OUTLINE=$(OUTLINE) python3 scripts/pins.py --level $(LEVEL) --def $(B)/3_macros.def \
 	  $(if $(BLOCK_LEFS),--block-lef $(BLOCK_LEFS)) -o $(B)/4_pins_places.tcl
 	$(call pnr_stage,4_pins,flow/common/pins.tcl,$(B)/3_macros.odb)
 
@@ -297,7 +303,7 @@ endif
 GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
 GDS_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(foreach m,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(m).gds) \
-            $(foreach m,$(BLOCKS),build/$(m)$(if $(ECO),_$(ECO))/$(m).gds)
+            $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m).gds)
 INPUTS_12_gds = $(FINAL).odb scripts/gds_merge.py $(GDS_LEFS) $(GDS_GDS)
 $(B)/12_gds.sig: $(INPUTS_12_gds)
 
@@ -343,12 +349,12 @@ abstract-corner:
 
 # An ECO's views come with the netlist of its patched RTL, which sign-off
 # proves the layout equal to
-abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(if $(ECO),$(B)/1_synth.v)
+abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(if $(ECO)$(OUTLINE),$(B)/1_synth.v)
 
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) abstract
+	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) OUTLINE=$(OUTLINE) abstract
 endif
 
 # ----------------------------------------------------------------------------
@@ -356,8 +362,9 @@ endif
 # ----------------------------------------------------------------------------
 # The top's synthesis needs only the partition's ports, so it runs beside
 # the partition's layout under make -j2, and the ECOs of the partition beside
-# the top's layout. The ECOs' top GDS come last.
-flow: flow-top flow-stream-eco
+# the top's layout. The ECOs' top GDS come next, and release 2.0's compact
+# layouts beside them.
+flow: flow-top flow-stream-eco flow-compact
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_top ECO=$$eco gds || exit 1; done
 
 flow-stream:
@@ -372,6 +379,10 @@ flow-top: flow-stream synth-top
 flow-stream-eco: flow-stream eco-copy
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_stream ECO=$$eco abstract || exit 1; done
 
+flow-compact: eco-copy
+	@$(MAKE) --no-print-directory LEVEL=flk_stream OUTLINE=compact abstract
+	@$(MAKE) --no-print-directory LEVEL=flk_top OUTLINE=compact gds
+
 # SIGNOFF_FLAGS passes --record or --release to every configuration. The
 # sign-off runs without this make's own flags and variables, which a make
 # inside it would otherwise read.
@@ -381,6 +392,8 @@ SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) 
 early:
 	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def
 	$(SIGNOFF_RUN) signoff/flk_top.toml --early build/flk_top/7_place.def
+	$(SIGNOFF_RUN) signoff/flk_stream_compact.toml --early build/flk_stream_compact/7_place.def
+	$(SIGNOFF_RUN) signoff/flk_top_compact.toml --early build/flk_top_compact/7_place.def
 
 # ----------------------------------------------------------------------------
 # Sign-off of every release
@@ -392,7 +405,7 @@ early:
 # whatever the others gave, and the target fails if any of them failed or
 # left no status.
 SIGNOFF_LOGS     := build/signoff/logs
-SIGNOFF_RELEASES := $(addprefix _,$(ECOS))
+SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact)
 SIGNOFF_PARTS    := flk_stream $(addprefix flk_stream,$(SIGNOFF_RELEASES)) \
                     flk_top $(addprefix flk_top,$(SIGNOFF_RELEASES)) \
                     checks $(addprefix checks,$(SIGNOFF_RELEASES))
@@ -423,6 +436,11 @@ signoff-run-checks:
 	@$(MAKE) --no-print-directory signoff-checks > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status
 	@echo "== own checks of release 1.0"; cat $(SIGNOFF_LOGS)/checks.log
 
+signoff-run-checks_compact:
+	@$(MAKE) --no-print-directory signoff-checks OUTLINE=compact > $(SIGNOFF_LOGS)/checks_compact.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_compact.status
+	@echo "== own checks of release 2.0"; cat $(SIGNOFF_LOGS)/checks_compact.log
+
 $(addprefix signoff-run-checks_,$(ECOS)): signoff-run-checks_%:
 	@$(MAKE) --no-print-directory signoff-checks ECO=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
@@ -438,15 +456,19 @@ route-check:
 	  python3 scripts/check_route.py flk_stream_$$eco --stage 12_fix \
 	    --reports build/flk_stream_$$eco/reports --pending build/$$eco/tb/pending || exit 1; \
 	done
+	python3 scripts/check_route.py flk_stream_compact --reports build/flk_stream_compact/reports \
+	  --pending build/$(ECO_NAME)/tb/pending
+	python3 scripts/check_route.py flk_top_compact --reports build/flk_top_compact/reports \
+	  --pending build/$(ECO_NAME)/tb/pending
 
 check:
-	python3 scripts/check_floorplan.py flk_stream
-	python3 scripts/check_floorplan.py flk_top
+	FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_stream
+	FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_top
 
 # The benches of both levels, or of BENCH_LEVELS, with the sign-off's
 # checks in BENCH_CHECKS. An ECO's configurations name their level with the
 # ECO's suffix (flk_stream_eco2).
-BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS)) $(addprefix flk_top_,$(ECOS))
+BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS) compact) $(addprefix flk_top_,$(ECOS) compact)
 BENCH_CHECKS ?= lock,design,bench
 bench: eco-copy
 	@status=0; \
@@ -456,7 +478,8 @@ bench: eco-copy
 	exit $$status
 
 clean:
-	rm -rf build/flk_stream build/flk_top $(foreach eco,$(ECOS),build/flk_stream_$(eco) build/flk_top_$(eco) build/$(eco))
+	rm -rf build/flk_stream build/flk_top $(foreach eco,$(ECOS),build/flk_stream_$(eco) build/flk_top_$(eco) build/$(eco)) \
+	  build/flk_stream_compact build/flk_top_compact
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk

@@ -17,7 +17,7 @@ import outline
 # Targets of the plan
 # ----------------------------------------------------------------------------
 # Partition: both line-buffer banks R0 along the north edge in the east part,
-# 66% utilization after routing. Top: a rectangle near 1.6:1 within 7 mm2, a
+# 66% utilization after routing. Top: a rectangle near 1.6:1 within its outline's area, a
 # column in the west, four partitions stacked in the east with u_stream0 at
 # the north and channels of at most 40 um, the FIFO slices R90 in two
 # columns against the west edge below the link pins, with their pins facing
@@ -59,7 +59,7 @@ TARGETS = {
     },
 }
 # Near 1.6:1 is taken as within 5% of it
-OUTLINE = {"aspect": (1.52, 1.68), "area_max_mm2": 7.0}
+OUTLINE = {"aspect": (1.52, 1.68), "area_max_mm2": outline.AREA_MAX_MM2}
 
 # The unpacker and its input queue hold about 40% of the partition's
 # registers and fill the full height of the west part beside the input
@@ -555,12 +555,12 @@ def main():
 
     target = TARGETS[args.level]
     settings = read_config(args.level)
-    def_file = args.def_file or f"build/{args.level}/7_place.def"
+    def_file = args.def_file or f"build/{args.level}{outline.SUFFIX}/7_place.def"
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
     sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
     lefs = [platform / "sg13g2_stdcell.lef", sram / f"{LINE_BUFFER['master']}.lef"]
     if args.level == "flk_top":
-        lefs += [sram / f"{FIFO['master']}.lef", Path("build/flk_stream/flk_stream.lef")]
+        lefs += [sram / f"{FIFO['master']}.lef", Path(f"build/flk_stream{outline.SUFFIX}/flk_stream.lef")]
 
     report = Report()
     for path in [Path(def_file)] + lefs:

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import math
+import os
 import sys
 
 # ----------------------------------------------------------------------------
@@ -14,15 +15,27 @@ ROW = 3.78
 TRACK = 0.42
 
 # ----------------------------------------------------------------------------
-# Sizes (um)
+# Outlines (um)
 # ----------------------------------------------------------------------------
-# The partition holds its routed cells at 66% beside the two line-buffer
-# banks, in 123 rows. The column takes the rest of a 1.6:1 die, which its
-# wires need (plan, section 7). The east strip holds the top's pixel and
-# Mvid port buffers, and the edge margins put the partitions on the track
-# grid.
-STREAM_SIZE = (1813.44, 472.50)
-COLUMN_WIDTH = 1380.00
+# Release 1.0's outline: the partition holds its routed cells at 66% beside
+# the two line-buffer banks in 123 rows, and the column takes the rest of a
+# 1.6:1 die, which its wires needed (plan, section 7.1). The compact outline
+# of release 2.0 stacks partitions of 112 rows in a die of at most 5.6 mm2
+# (plan, section 7.9). FLK_OUTLINE selects one; make sets it from OUTLINE.
+OUTLINES = {
+    "release": {"stream": (1813.44, 472.50), "column": 1380.00, "area_max_mm2": 7.0, "suffix": ""},
+    "compact": {"stream": (1991.04, 430.92), "column": 936.48, "area_max_mm2": 5.6, "suffix": "_compact"},
+}
+NAME = os.environ.get("FLK_OUTLINE") or "release"
+if NAME not in OUTLINES:
+    raise SystemExit(f"outline.py: no outline {NAME}")
+STREAM_SIZE = OUTLINES[NAME]["stream"]
+COLUMN_WIDTH = OUTLINES[NAME]["column"]
+AREA_MAX_MM2 = OUTLINES[NAME]["area_max_mm2"]
+SUFFIX = OUTLINES[NAME]["suffix"]
+
+# The east strip holds the top's pixel and Mvid port buffers, and the edge
+# margins put the partitions on the track grid.
 CHANNEL = 40.0
 EAST_STRIP = 14.40
 EDGE_MARGIN = 10.08

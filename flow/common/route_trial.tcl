@@ -10,3 +10,6 @@ set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
 # report lists every gcell edge over its capacity with the nets on it.
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS)/route_trial_congestion.rpt
+
+# Guides, for counting the nets across a cut
+write_guides $::env(REPORTS)/route_trial.guide

@@ -14,8 +14,8 @@ MACRO_CELLS           := RM_IHPSG13_2P_512x32_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Die and core from the outline of both levels; rows lie on multiples of
 # their height from the die origin
-DIE_AREA       := $(shell python3 scripts/outline.py flk_stream die)
-CORE_AREA      := $(shell python3 scripts/outline.py flk_stream core)
+DIE_AREA       := $(shell FLK_OUTLINE=$(OUTLINE) python3 scripts/outline.py flk_stream die)
+CORE_AREA      := $(shell FLK_OUTLINE=$(OUTLINE) python3 scripts/outline.py flk_stream core)
 
 # ----------------------------------------------------------------------------
 # Macros

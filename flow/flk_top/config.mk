@@ -15,8 +15,8 @@ BLOCKS                := flk_stream
 # ----------------------------------------------------------------------------
 # Die and core from the outline of both levels. The core reaches to 0.56 um
 # of the east edge, so that the port buffers find rows beside the partitions.
-DIE_AREA       := $(shell python3 scripts/outline.py flk_top die)
-CORE_AREA      := $(shell python3 scripts/outline.py flk_top core)
+DIE_AREA       := $(shell FLK_OUTLINE=$(OUTLINE) python3 scripts/outline.py flk_top die)
+CORE_AREA      := $(shell FLK_OUTLINE=$(OUTLINE) python3 scripts/outline.py flk_top core)
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -24,8 +24,8 @@ CORE_AREA      := $(shell python3 scripts/outline.py flk_top core)
 # Partitions stacked in the east, u_stream0 at the north, origins on the
 # 0.48 um and 0.42 um track grids, so that the partitions' pins lie on the
 # top's tracks
-STREAM_X       := $(shell python3 scripts/outline.py flk_top stream_x)
-STREAM_Y       := $(shell python3 scripts/outline.py flk_top stream_y)
+STREAM_X       := $(shell FLK_OUTLINE=$(OUTLINE) python3 scripts/outline.py flk_top stream_x)
+STREAM_Y       := $(shell FLK_OUTLINE=$(OUTLINE) python3 scripts/outline.py flk_top stream_y)
 
 # Crossing FIFO slices turned R90 in two columns of two against the west
 # edge, below the link pins, with a channel for the western column's pins

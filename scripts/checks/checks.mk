@@ -11,8 +11,8 @@ FLK_ENV += CHECK_PNR CHECK_SIM
 # ----------------------------------------------------------------------------
 # The final netlists, parasitics and DEFs of the sign-off runs by default,
 # those of an ECO's configurations with ECO=NAME; any of them may be given
-# on make's command line
-CHECK_SUFFIX   := $(if $(ECO),_$(ECO))
+# on make's command line. OUTLINE=compact takes those of release 2.0.
+CHECK_SUFFIX   := $(if $(ECO),_$(ECO))$(if $(OUTLINE),_$(OUTLINE))
 CHECKS         := build/checks$(CHECK_SUFFIX)
 SIGNOFF_OUT    := build/signoff
 CORNER_SLOW    := slow_1p08V_125C
@@ -123,6 +123,10 @@ CHECK_frozen_top = if cmp -s $(CHECK_FROZEN_TOP_DEF) $(CHECK_ECO_TOP_DEF); then 
     echo "FAIL  top layout unchanged  $(CHECK_ECO_TOP_DEF) differs from $(CHECK_FROZEN_TOP_DEF) or is missing"; false; \
   fi
 
+# The placed layouts against the floorplan and scan targets of the plan
+CHECK_floorplan = FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_stream \
+  && FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_top
+
 # Figures of the offset schedule for the integration notes, not a check
 SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top_func.sdc
 
@@ -131,7 +135,7 @@ schedule-margins:
 	@mkdir -p $(CHECKS)
 	@$(SCHEDULE_MARGINS) | tee $(CHECKS)/schedule_margins.txt
 
-CHECK_NAMES := flat_timing scan_shift reset_sim utilization clock_tree clock_offsets hold_buffers clock_slew
+CHECK_NAMES := floorplan flat_timing scan_shift reset_sim utilization clock_tree clock_offsets hold_buffers clock_slew
 CHECK_NAMES += $(if $(ECO),frozen_top)
 
 # Every check is run to its end, whatever the others gave
