@@ -19,6 +19,7 @@ B       := $(FROZEN)$(SUFFIX)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
+-include $(if $(OUTLINE),flow/$(LEVEL)/$(OUTLINE).mk)
 include scripts/checks/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
@@ -129,12 +130,13 @@ $(B)/2_floorplan.sig: $(INPUTS_2_floorplan)
 $(B)/2_floorplan.odb: $(B)/2_floorplan.sig
 	$(call pnr_stage,2_floorplan,flow/common/floorplan.tcl,)
 
-INPUTS_3_macros   = $(B)/2_floorplan.odb flow/$(LEVEL)/macros.tcl $(LOAD)
+MACROS_TCL       ?= flow/$(LEVEL)/macros.tcl
+INPUTS_3_macros   = $(B)/2_floorplan.odb $(MACROS_TCL) $(LOAD)
 SETTINGS_3_macros = $(MACRO_SETTINGS)
 $(B)/3_macros.sig: $(INPUTS_3_macros)
 
 $(B)/3_macros.odb: $(B)/3_macros.sig
-	$(call pnr_stage,3_macros,flow/$(LEVEL)/macros.tcl,$(B)/2_floorplan.odb)
+	$(call pnr_stage,3_macros,$(MACROS_TCL),$(B)/2_floorplan.odb)
 
 INPUTS_4_pins   = $(B)/3_macros.odb scripts/pins.py flow/common/pins.tcl $(BLOCK_LEFS) $(LOAD)
 SETTINGS_4_pins =

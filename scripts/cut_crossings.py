@@ -10,6 +10,8 @@ from collections import Counter, defaultdict
 
 VERTICAL = {"Metal2", "Metal4", "TopMetal1"}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|antenna)")
+UNITS = {"u_framer": "framer", "u_xfifo": "FIFO", "u_dist": "distributor", "u_regs": "register file",
+         "u_ref_timer": "reference timer"}
 
 # ----------------------------------------------------------------------------
 # DEF reading
@@ -122,15 +124,14 @@ def kind_of(endpoints, masters):
             return "FIFO address and control"
     if any(pin in ("CLK", "GATE") for _, pin in endpoints):
         return "clock"
-    units = Counter(inst.split(".")[0] for inst, _ in endpoints if not inst.startswith("_")
-                    and "." in inst)
-    if "u_dist" in units:
-        return "distributor"
-    if "u_regs" in units:
-        return "register file"
+    units = Counter(inst.split(".")[0] for inst, _ in endpoints if "." in inst)
+    for unit in ("u_dist", "u_regs"):
+        if unit in units:
+            return f"{UNITS[unit]} registers"
     if units:
-        return units.most_common(1)[0][0]
-    return "other logic"
+        unit = units.most_common(1)[0][0]
+        return f"{UNITS.get(unit, unit)} registers"
+    return None
 
 
 def endpoints_of(name, nets, masters, driver_nets):
@@ -164,7 +165,56 @@ def kind_of_crossing(name, cut, nets, masters, places, driver_nets):
         heights = [places[inst][1] for inst in other]
         if heights and (max(heights) < cut or min(heights) > cut):
             return "scan chain link"
-    return kind_of(endpoints_of(name, nets, masters, driver_nets), masters)
+    kind = kind_of(endpoints_of(name, nets, masters, driver_nets), masters)
+    return kind or unit_nearby(name, nets, driver_nets)
+
+
+def unit_nearby(name, nets, driver_nets, depth=4):
+    """Unit of the named cells nearest to a net between unnamed gates, found
+    through up to four levels of cells, as logic of that unit."""
+    seen = {name}
+    frontier = [name]
+    for _ in range(depth):
+        units = Counter()
+        following = []
+        for net in frontier:
+            for inst, _ in nets[net]["pins"]:
+                if "." in inst and inst.startswith("u_"):
+                    units[inst.split(".")[0]] += 1
+                    continue
+                for other in driver_nets.get(inst, ()):
+                    if other not in seen:
+                        seen.add(other)
+                        following.append(other)
+        if units:
+            unit = units.most_common(1)[0][0]
+            return f"{UNITS.get(unit, unit)} logic"
+        frontier = following
+    return "other logic"
+
+
+def report_boundary(nets, masters, count):
+    """Routed length of the nets that end on a partition pin, longest first,
+    with the longest of each pin group."""
+    lengths = []
+    for name, net in nets.items():
+        pins = [(inst, pin) for inst, pin in net["pins"] if masters.get(inst) == "flk_stream"]
+        if not pins:
+            continue
+        length = sum(abs(x1 - x0) + abs(y1 - y0) for _, x0, y0, x1, y1 in net["wires"])
+        inst, pin = pins[0]
+        lengths.append((length, name, f"{inst}/{pin}", len(pins)))
+    lengths.sort(reverse=True)
+    print(f"nets to partition pins: {len(lengths)}")
+    for length, name, pin, fanout in lengths[:count]:
+        print(f"  {length:8.1f} um  {pin}  ({name}, {fanout} partition pin{'s' if fanout > 1 else ''})")
+    groups = {}
+    for length, name, pin, _ in lengths:
+        group = re.sub(r"\[\d+\]$", "", pin.split("/")[1]).split("[")[0]
+        groups.setdefault(group, (length, pin))
+    print("longest net of each pin group:")
+    for group, (length, pin) in sorted(groups.items(), key=lambda item: -item[1][0]):
+        print(f"  {length:8.1f} um  {group:20s} {pin}")
 
 
 # ----------------------------------------------------------------------------
@@ -178,6 +228,8 @@ def main():
                         help="the column's span (um)")
     parser.add_argument("--cut", type=float, action="append", required=True, help="height of a cut (um)")
     parser.add_argument("--top", type=int, default=12, help="kinds listed for each cut")
+    parser.add_argument("--boundary", type=int, default=0, metavar="N",
+                        help="list the N longest routed nets to the partitions' pins")
     args = parser.parse_args()
 
     masters, places, nets, units = read_def(args.def_file)
@@ -195,6 +247,9 @@ def main():
     for name, net in nets.items():
         for inst, _ in net["pins"]:
             driver_nets[inst].append(name)
+
+    if args.boundary:
+        report_boundary(nets, masters, args.boundary)
 
     x0, x1 = args.x
     for cut in args.cut:
