@@ -103,7 +103,12 @@ dict for {name next} $follower {
 }
 
 # Order by location in bands of rows, west to east and back
+# Release 1.0's layouts sorted by the key last, which orders each chain by x
+# over the whole height (SCAN_ORDER columns), and keep that order. The
+# compact outline sorts by band last (SCAN_ORDER rows), which keeps every
+# link but one a band within a band's height.
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set order_by_rows [expr {[info exists ::env(FLK_SCAN_ORDER)] && $::env(FLK_SCAN_ORDER) eq "rows"}]
 dict for {chain root} $::env(FLK_SCAN_CHAINS) {
   if {![dict exists $members $root]} {
     error "chain $chain: no scan flop on $root"
@@ -119,7 +124,12 @@ dict for {chain root} $::env(FLK_SCAN_CHAINS) {
     lappend heads [list $row $key $inst]
   }
   set order {}
-  foreach head [lsort -integer -index 1 [lsort -integer -index 0 $heads]] {
+  if {$order_by_rows} {
+    set heads [lsort -integer -index 0 [lsort -integer -index 1 $heads]]
+  } else {
+    set heads [lsort -integer -index 1 [lsort -integer -index 0 $heads]]
+  }
+  foreach head $heads {
     set inst [lindex $head 2]
     lappend order $inst
     while {[dict exists $follower [$inst getName]]} {

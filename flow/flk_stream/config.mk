@@ -34,6 +34,8 @@ MACRO_SETTINGS        := $(MACRO_HALO) $(SRAM_GAP) $(SRAM_EAST_GAP)
 # Chain number and clock port, one chain per domain
 SCAN_CHAINS    := 0 core_clk 1 tx_ls_clk
 SCAN_EXCLUDE   := rst_boundary_q* *u_rst_sync_*
+# Chain order by location: columns, release 1.0's, or rows (scan_stitch.tcl)
+SCAN_ORDER     := columns
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -122,7 +124,7 @@ ECO_HOLD_ROUNDS    := 3
 
 # The settings above reach the layout scripts as FLK_<name> (Makefile, Environment)
 FLK_ENV += TOP DIE_AREA CORE_AREA MACRO_HALO SRAM_GAP SRAM_EAST_GAP \
-           SCAN_CHAINS SCAN_EXCLUDE PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET \
+           SCAN_CHAINS SCAN_EXCLUDE SCAN_ORDER PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET \
            PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PLACE_DENSITY PLACE_KEEP_RESIZE \
            ROUTING_LAYERS SETUP_MARGIN CTS_MAX_SKEW CTS_BUFFERS EARLY_CLOCK_OFFSET \
            EARLY_CLOCK_BUFFER EARLY_CLOCK_STEP EARLY_CLOCK_TOLERANCE \

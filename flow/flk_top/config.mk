@@ -42,6 +42,8 @@ MACRO_SETTINGS        := $(STREAM_X) $(STREAM_Y) $(FIFO_WEST) $(FIFO_SOUTH) $(FI
 # The top's own chains; the partitions' chains pass through to the ports
 SCAN_CHAINS    := 0 u_cmux_core 1 u_cmux_aclk 2 u_cmux_rx
 SCAN_EXCLUDE   := rst_boundary_q* *u_rst_sync_*
+# Chain order by location: columns, release 1.0's, or rows (scan_stitch.tcl)
+SCAN_ORDER     := columns
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -160,7 +162,7 @@ ECO_HOLD_ROUNDS    := 5
 
 # The settings above reach the layout scripts as FLK_<name> (Makefile, Environment)
 FLK_ENV += TOP DIE_AREA CORE_AREA STREAM_X STREAM_Y FIFO_WEST FIFO_SOUTH \
-           FIFO_CHANNEL FIFO_GAP MACRO_HALO SCAN_CHAINS SCAN_EXCLUDE PDN_TM1_WIDTH \
+           FIFO_CHANNEL FIFO_GAP MACRO_HALO SCAN_CHAINS SCAN_EXCLUDE SCAN_ORDER PDN_TM1_WIDTH \
            PDN_TM1_PITCH PDN_TM1_OFFSET PDN_TM2_WIDTH PDN_TM2_PITCH PDN_TM2_OFFSET \
            PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PLACE_DENSITY PLACE_KEEP_RESIZE \
            ROUTING_LAYERS SETUP_MARGIN CTS_MAX_SKEW CTS_BUFFERS EARLY_CLOCK_OFFSET \
