@@ -681,6 +681,173 @@ netlist difference: 5 cells added, none removed, resized or moved, and 35
 nets routed again at most, the 16 whose pins change and one neighbour for
 each of the 19 pins of the new cells.
 
+7.9 Compact outline of release 2.0
+----------------------------------
+
+Release 2.0 is a derivative die for the same function: release 1.2's RTL,
+both levels laid out anew on an outline of at most 5.6 mm2 near 1.6:1. The
+partitions keep their shape rules (66% after routing, pins on the west and
+east edges, both line-buffer banks along the north edge), so the die
+height follows from four partitions of fewer rows, and the column takes
+what is left of the width. The column's width was set by its wires in
+release 1.0 (section 7.1), so its demand was measured before the outline
+was fixed, and again on the layouts of the trials D1 to D4 (run
+compact_outline).
+
+**Wire demand of the column.** The nets that cross a horizontal cut of the
+top column were counted by kind with scripts/cut_crossings.py, from the
+routed wires of release 1.0's top and from the guides of a trial global
+route of the compact top after placement. A net is counted once at a cut
+where a Metal2, Metal4 or TopMetal1 wire or guide crosses it inside the
+column. Logic between unnamed gates is named by the unit of the nearest
+named cells, and a flop's output net counts as a scan link where only its
+next scan flop lies across the cut. The busiest cut of each layout is
+given below: release 1.0, the compact top with release 1.0's scan order
+(trial D3) and with the chains in bands of rows (trial D4).
+
+======================================  ===============  ===============  ===============
+Kind of net                             Release 1.0,     D3, trial        D4, trial
+                                        routed,          route,           route,
+                                        y = 1,270 um     y = 696 um       y = 1,167 um
+======================================  ===============  ===============  ===============
+Framer registers and logic                        1,121              664            1,021
+Partition inputs (in_*)                             182              253                2
+Partition configuration (cfg_*)                     124              157               92
+Partition status (sts_*)                             58               97                2
+Partition reference (ref_*)                          38               58               12
+Distributor registers                               133              156              149
+Register file registers and logic                   162              253              162
+FIFO registers and logic                             25              247                1
+FIFO write data                                      72               42               23
+Scan links between flops                            161              178               24
+Clock nets                                           63               87                4
+Other kinds                                         127               94               65
+Total                                             2,266            2,286            1,557
+======================================  ===============  ===============  ===============
+
+Release 1.0's scan stitching sorted the chains by x over the whole
+height, so each link between two flops of a chain crossed a random part
+of the column. The links then pulled the flops apart in the timing-driven
+placement, and every bus and unit spread over the height with them.
+Ordered in bands of rows (SCAN_ORDER rows), only 24 links cross the
+busiest cut, the buses to the partitions nearly vanish from it, and the
+trial route's demand falls from 807,899 to 408,579 gcell tracks. The
+framer's own nets are then the main kind, because the framer stands
+beside the link pins above the FIFO and reaches down to its slices.
+Release 1.0 keeps its order (SCAN_ORDER columns), so its layouts do not
+change.
+
+**Capacity at the busiest cut.** The FIFO slices close Metal1 to Metal4
+from x = 14 to 338 um over y = 24 to 1,459 um (halo included), apart from
+the 40 um channel between the two columns. At a cut through the slices the
+compact column therefore offers Metal2 and Metal4 over about 678 um and
+TopMetal1 over its full 936 um, whose power straps take about a fifth. The
+capacity and the routed demand of the compact top (trial D4) are given
+below.
+
+=========  ============  ============  ===================  ============
+Layer      Pitch (um)    Tracks        Nets at y = 1,167    Use (%)
+=========  ============  ============  ===================  ============
+Metal2     0.48          1,412                         448            32
+Metal4     0.48          1,412                         925            66
+TopMetal1  2.28            347                          72            21
+=========  ============  ============  ===================  ============
+
+Metal2 also serves the cells' pins, so Metal4 binds, with a third of its
+tracks still free, and the trial route reports no overflow. Two further
+changes were weighed and not taken. Fences beside each partition for the
+distributor's registers and the top's port registers of that partition
+(trial D5) cut the area over the router's fill limit from 1.3% to 0.3% of
+the die, but the busiest cut stayed at 1,556 nets, and the tree stage
+could not find a node early enough for the partitions' clock pins. Long
+vertical buses on TopMetal1 would use the 275 tracks that it has free.
+
+**Channels.** The channels between partitions hold no cell, because no top
+net ends in them: every partition pin lies on a west or east edge. In the
+first compact layout (trial D1) the placer put 180 of the top's logic
+cells there, so placement blockages cover the three channels
+(flow/flk_top/compact.mk).
+
+**Outline.** The outline is derived below. The partition keeps its core
+area for 66% after routing (section 7.5) in 112 rows, which puts four
+partitions, three channels and the edge margins within a die height whose
+1.6:1 width leaves the column 936 um.
+
+==================================================  ============  =============
+Item                                                Width (um)    Height (um)
+==================================================  ============  =============
+Top column                                              936.48       1,863.54
+Channel, column to partitions                            39.84
+Partition                                              1,991.04         430.92
+Four partitions and three channels of 39.90 um                       1,843.38
+Strip for the port buffers at the east edge               14.40
+Margins to the north and south edges                                    20.16
+Outline                                                2,981.76       1,863.54
+==================================================  ============  =============
+
+The outline is 5.557 mm2 with an aspect ratio of 1.600:1, 1.03 mm2 less
+than release 1.2's. The partition's core is 1,980.96 x 423.36 um, 838,654
+um2 or 537,359 um2 without the banks, against 537,200 um2 in release 1.0.
+The banks stand R0 against the core's north-east corner at x = 595.20 and
+1,285.92 um, y = 207.06 um, 30% and 65% of the width from the west edge,
+which leaves the unpacker 590 um at the west end. The west edge's 313
+pins lie two tracks (0.84 um) apart over 263 um of the 391 um that the
+edge offers inside its 20 um end margins, and the east edge's 112 pins
+eight tracks apart over 376 um, as in release 1.0. The partitions' origins
+are x = 976.32 um and y = 1,422.54, 951.72, 480.90 and 10.08 um. The FIFO
+slices keep their places (section 7.4): their group spans y = 24 to
+1,449 um, which leaves 414 um of the west edge above it for the 144 link
+pins at three tracks (181 um). The top's cells take 0.70 mm2 after
+routing, about 52% of the column's core less the slices, and the partition's
+cells 65.6% of its core less the banks (trial D4).
+
+**Power grid and IR drop.** Both levels keep the grids of section 9 with
+the same widths and pitches, and the 3% static drop per rail keeps its
+shares of 1.5% in the top and 1.5% in each partition. The partition's
+TopMetal1 straps, which are its supply pins, run across its 431 um height,
+and its Metal5 straps run along its 1,991 um width, 10% longer than in
+release 1.0, where the partition dropped 0.04%. The top's TopMetal2 straps
+run across a die 8% narrower, fed at both ends, where release 1.0's top
+dropped 0.90%. Both stay well within their shares.
+
+**Clock tree.** The top's core_clk tree runs from the clock mux under the
+north pins to the top's registers and to the four partition pins, of which
+u_stream0's is the nearest and u_stream3's the farthest. Each pin hangs on
+a node that leads the top's registers by the partition's insertion below
+its pin (section 8.1). The figures of trial D4, from the flow's
+slow-corner timing, are given below.
+
+==================================================  ================  ============
+Figure (slow corner)                                Value (ns)        Limit (ns)
+==================================================  ================  ============
+Mean arrival at the top's core_clk registers                   2.966
+Partition pin arrival, u_stream0 to u_stream3         1.466 to 1.502
+Insertion below a partition pin (view)                         1.473           2.7
+Partition pin lead on the top's registers             1.464 to 1.500
+Insertion from the block port, partition registers    2.94 to 2.98             5.1
+FIFO macro clock offsets                              0.999 to 1.058    1.0 +- 0.1
+==================================================  ================  ============
+
+The pins' leads lie within 0.027 ns of the partition's insertion, so the
+partitions' registers meet the top's as in release 1.0, whose skew through
+the hierarchy was 0.315 ns against 0.8.
+
+**Port budgets.** The partition port budgets of section 6.3 assume a top
+wire of up to 1.5 mm. In the compact top the longest boundary net is 2.01
+mm (u_stream3's cfg_nco_inc, trial D4), because the register file stands
+in the column's north half and u_stream3 is the farthest partition. The
+distributor's registers stand beside the partitions that they serve. At 0.6 ns
+per mm the outside of a cfg_* path then uses 0.60 + 1.21 + 0.80 = 2.61 ns
+of its 4.60, and a sts_* path of the same length 1.21 + 0.80 + 0.25 = 2.26
+ns, so both keep about 2 ns of reserve and the budgets stand. The pixel
+and Mvid ports keep their 14 um stubs to the east edge.
+
+**Hold at the fast corner.** The top's wires are shorter on the whole, so
+the boundary paths, which the port registers bound on both sides, lose
+delay at the fast corner. The top's hold repair on the global routes and
+in the routed ECO covers them at one buffer an end (section 8.2 and run
+hierarchy_balance), and the hold-buffer area stays under 2% at each level.
+
 8 Clock structure and offsets
 =============================
 
