@@ -391,11 +391,16 @@ flow-compact: eco-copy
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# Each early run has a folder of its own, since a run empties its folder
+EARLY_LEVELS := flk_stream flk_top flk_stream_compact flk_top_compact
 early:
-	$(SIGNOFF_RUN) signoff/flk_stream.toml --early build/flk_stream/7_place.def
-	$(SIGNOFF_RUN) signoff/flk_top.toml --early build/flk_top/7_place.def
-	$(SIGNOFF_RUN) signoff/flk_stream_compact.toml --early build/flk_stream_compact/7_place.def
-	$(SIGNOFF_RUN) signoff/flk_top_compact.toml --early build/flk_top_compact/7_place.def
+	@status=0; \
+	for level in $(EARLY_LEVELS); do \
+	  echo "$(SIGNOFF_RUN) signoff/$$level.toml --early build/$$level/7_place.def"; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml --early build/$$level/7_place.def --out build/signoff/early/$$level \
+	    || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off of every release
@@ -475,7 +480,7 @@ BENCH_CHECKS ?= lock,design,bench
 bench: eco-copy
 	@status=0; \
 	for level in $(BENCH_LEVELS); do \
-	  $(SIGNOFF_RUN) signoff/$$level.toml --only $(BENCH_CHECKS) || status=1; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml --only $(BENCH_CHECKS) --out build/signoff/bench/$$level || status=1; \
 	done; \
 	exit $$status
 

@@ -7,13 +7,23 @@
 # apart from the stage rules, and make flow brings them up to date.
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_FROM      := $(CURDIR)/build
-# The hand-off is the released layout: the partition after its ECO, and the
-# top's frozen layout with that partition in its GDS
+# The hand-off is release 2.0's compact die by default. HANDOFF_OUTLINE=
+# (empty) hands off release 1.2: the partition after its ECO, and the top's
+# frozen layout with that partition in its GDS.
+HANDOFF_OUTLINE ?= compact
+ifneq ($(HANDOFF_OUTLINE),)
+HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/11_eco
+HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top_$(HANDOFF_OUTLINE)/11_eco
+HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/flk_stream.gds
+HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(HANDOFF_OUTLINE)/flk_top.gds
+HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/flk_stream.lef
+else
 HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/12_fix
 HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top/11_eco
 HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/flk_stream.gds
 HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(ECO_NAME)/flk_top.gds
 HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/flk_stream.lef
+endif
 HANDOFF_LEVELS    := flk_stream flk_top
 HANDOFF_TOP       := flk_top
 HANDOFF_BLOCK     := flk_stream
@@ -189,14 +199,32 @@ $(HANDOFF_DIR)/hold_buffers.txt: scripts/handoff/hold_report.py scripts/checks/l
 	  --link 'rx_symbols*' --crossing aclk,core_clk --max $(HOLD_AREA_MAX) -o $@
 
 # ----------------------------------------------------------------------------
+# Offset schedule
+# ----------------------------------------------------------------------------
+# The scheduled clock offsets in routed timing, both levels flat at the slow
+# corner, by the own check of the offset schedule on the hand-off's views
+$(HANDOFF_DIR)/offset_schedule.txt: $(H_TOP).v $(H_PART).v $(H_TOP)_max.spef $(H_TOP)_min.spef \
+    $(H_PART)_max.spef $(H_PART)_min.spef scripts/checks/flat.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "== offset schedule"
+	@$(MAKE) --no-print-directory check-clock_offsets CHECKS=$(HANDOFF_DIR)/checks \
+	  CHECK_TOP_NETLIST=$(H_TOP).v CHECK_STREAM_NETLIST=$(H_PART).v \
+	  CHECK_TOP_SPEF_SLOW=$(H_TOP)_max.spef CHECK_TOP_SPEF_FAST=$(H_TOP)_min.spef \
+	  CHECK_STREAM_SPEF_SLOW=$(H_PART)_max.spef CHECK_STREAM_SPEF_FAST=$(H_PART)_min.spef > $@ 2>&1 \
+	  || { cat $@; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_buffers.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_buffers.txt \
+    $(HANDOFF_DIR)/offset_schedule.txt
 	@cat $(HANDOFF_DIR)/timing_summary.txt
 	@echo
 	@cat $(HANDOFF_DIR)/hold_buffers.txt
+	@echo
+	@cat $(HANDOFF_DIR)/offset_schedule.txt
 
 # A missing routed result stops the hand-off
 $(HANDOFF_FROM)/%::
