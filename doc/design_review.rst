@@ -21,6 +21,13 @@ cases by reading through the requirements, the changed section 3.5 of
 Bansko-FLK ports and registers, the plan's section 7 and the RTL of the
 line buffer, the unpacker and the output stage, and nothing else. A finding
 raised by more than one pass is listed once.
+P1 to P6 came from the review of release 2.0's compact outline (plan,
+section 7.9), which worked cases by reading through the requirements and
+the plan's sections 6 to 8 alone: the busiest cut against its tracks, the
+pin pitch, the FIFO slices in the shorter column, the longest boundary
+wire, IR drop, insertion delay and hold at the fast corner. It found the
+outline's arithmetic, pin pitch, port budgets, IR shares and clock figures
+sound.
 A1 is a change of the floorplan that a trial global route called for, and
 it is listed so that the plan's review stays complete. The findings are
 given below, with the test or run that covers each. Later changes to the
@@ -178,6 +185,36 @@ S13   Low       The reason given for a skipped mark rested    Section 3.5 gives 
 
 S14   Low       Section 3.5 did not say what a core reset     Section 3.5 says that a core reset clears     Reading only: no run resets
                 does to the loss state.                       the loss, both discards and every mark.       core_clk inside a marked line.
+
+P1    Medium    Section 7.9 claimed a third of Metal4 free    Capacity is stated from the slices' halo to   Trial D4 routed in detail with no
+                at the busiest cut, from a width that         the partitions' edge, TopMetal1 net of its    router violation before the
+                counted the channel beside the partitions,    straps (329 tracks), and the table gives      outline was fixed, and the CI flow
+                and the trial route's 1,557 nets put Metal4   routed wires (925 of 1,412 Metal4 tracks).    routes both compact levels in
+                and TopMetal1 near 89% of their tracks.       D4 was routed in detail first.                detail in every run.
+
+P2    Medium    The capacity table's layer counts (448, 925,  The table now takes all its counts from the   Run compact_outline, from
+                72) summed to 112 fewer than the cut's        routed wires of D4 (1,422 nets), and names    one run of cut_crossings.py on
+                1,557 nets, which came from the guides.       the guides' 1,557 apart.                      D4's routed DEF.
+
+P3    Medium    The framer was said to stand above the        Section 7.9 places the framer east of the     Trial D4 routed with no router
+                FIFO, whose 0.38 mm2 cannot hold it, while    slices, y = 643 to 1,811 um, and names a      violation, and the release run's
+                its 1,021 nets cross the column 292 um below  placement region above the slices as the     sign-off of flk_top_compact.
+                the slices' top.                              next change if the demand grows.
+
+P4    Medium    Hold at the fast corner and the hold-buffer   Section 7.9 gives D4's figures: worst hold    Own check hold_buffers and
+                budget were claimed without a figure, with    +0.051 ns flat, hold buffers 0.23% of the     flat_timing of release 2.0, and
+                about 1,220 registered boundary ends at the   partition's and 1.21% of the top's cell       the sign-off's timing at the fast
+                top.                                          area.                                         corner.
+
+P5    Medium    The outline changed after RTL freeze with no  Section 7.9 fixes release 2.0's outline and   Lock and design of
+                configuration named that signs it off.        names flk_stream_compact and                  flk_stream_compact and
+                                                              flk_top_compact, which include the locked     flk_top_compact in CI and the
+                                                              limits and the 5.6 mm2 goal.                  release run.
+
+P6    Low       Section 6.2 gave the edges of an earlier      Section 6.2 gives both releases' edges and    Floorplan check of both outlines
+                860 um outline, and said that three tracks    the placed pins' pitch and span, and limits   (pin sides), and the placed pins
+                per pin would not fit the partition's west    the three-track remark to release 2.0.        of both releases.
+                edge, which in release 1.0 they would.
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings

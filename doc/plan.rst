@@ -328,26 +328,29 @@ East   dptx{n}_mvid, dptx{n}_nvid               tx_ls_clk   Output 5.9
 6.2 Pin counts
 --------------
 
-Pin counts per edge are given below. Pins on the west and east edges use
-the horizontal layers Metal3 and Metal5 (0.42 um pitch), those on the north
-and south edges Metal2 and Metal4 (0.48 um pitch). The top's north and
-south pins lie over the top column.
+Pin counts per edge are given below, with the edge lengths of release
+1.0's outline and of release 2.0's compact one (section 7.9) and the pitch
+and span of the placed pins, which both releases share. Pins on the west
+and east edges lie on Metal3 (0.42 um tracks), those on the north and
+south edges on Metal2 (0.48 um tracks). The top's north and south pins lie
+over the top column, and its west pins above the FIFO slices.
 
-===================  ====  ===========  ============  ================
-Level and edge       Pins  Edge (um)    um per pin    Tracks per pin
-===================  ====  ===========  ============  ================
-Top, west             144        1,864          12.9   30 (Metal3)
-Top, north            118          860           7.3   15 (Metal2)
-Top, south             22          860          39.1   81 (Metal2)
-Top, east             448        1,864           4.2    9 (Metal3)
-Partition, west       313          431           1.4    3 (Metal3)
-Partition, east       112          431           3.8    9 (Metal3)
-===================  ====  ===========  ============  ================
+===================  ====  ============  ============  ==========  ==============  ==========
+Level and edge       Pins  Edge, 1.0     Edge, 2.0     Pitch (um)  Tracks per pin  Span (um)
+                           (um)          (um)
+===================  ====  ============  ============  ==========  ==============  ==========
+Top, west             144      2,029.86      1,863.54        1.26  3 (Metal3)           180.2
+Top, north            118      1,380.00        936.48        1.44  3 (Metal2)           181.4
+Top, south             22      1,380.00        936.48        1.44  3 (Metal2)            30.2
+Top, east             448      2,029.86      1,863.54        3.36  8 (Metal3)     4 x 373.8
+Partition, west       313        472.50        430.92        0.84  2 (Metal3)           278.0
+Partition, east       112        472.50        430.92        3.36  8 (Metal3)           373.8
+===================  ====  ============  ============  ==========  ==============  ==========
 
 The partition's west edge is the densest. Its 313 pins lie on Metal3 alone,
-two tracks (0.84 um) apart, and Metal5 is left for the power straps. Three
-tracks per pin would need 413 um in six groups, more than the 391 um that
-the edge offers inside its 20 um end margins. The east pins lie eight
+two tracks (0.84 um) apart in six groups, and Metal5 is left for the power
+straps. Release 2.0's edge offers 391 um inside its 20 um end margins, so
+three tracks per pin (413 um) would not fit there. The east pins lie eight
 tracks (3.36 um) apart, so that each of the top's port buffers in the strip
 beside them finds a row.
 
@@ -732,35 +735,42 @@ placement, and every bus and unit spread over the height with them.
 Ordered in bands of rows (SCAN_ORDER rows), only 24 links cross the
 busiest cut, the buses to the partitions nearly vanish from it, and the
 trial route's demand falls from 807,899 to 408,579 gcell tracks. The
-framer's own nets are then the main kind, because the framer stands
-beside the link pins above the FIFO and reaches down to its slices.
-Release 1.0 keeps its order (SCAN_ORDER columns), so its layouts do not
-change.
+framer's own nets are then the main kind. Its 2,441 cells stand east of
+the slices from y = 643 to 1,811 um, between the link pins and the FIFO's
+write side, so its internal nets cross the column's upper cuts. Release
+1.0 keeps its order (SCAN_ORDER columns), so its layouts do not change.
 
 **Capacity at the busiest cut.** The FIFO slices close Metal1 to Metal4
 from x = 14 to 338 um over y = 24 to 1,459 um (halo included), apart from
 the 40 um channel between the two columns. At a cut through the slices the
-compact column therefore offers Metal2 and Metal4 over about 678 um and
-TopMetal1 over its full 936 um, whose power straps take about a fifth. The
-capacity and the routed demand of the compact top (trial D4) are given
-below.
+top therefore offers Metal2 and Metal4 over about 678 um (from the slices'
+halo to the partitions' west edge, the 40 um channel beside the partitions
+included, and the channel between the slice columns) and TopMetal1 over
+the column's 936 um, whose power straps take about a fifth. The capacity
+and the routed wires of the compact top (trial D4) are given below. A net
+that crosses on two layers is counted on each, and 1,422 nets cross in
+all, against 1,557 in the trial route's guides, which are wider than the
+wires.
 
 =========  ============  ============  ===================  ============
 Layer      Pitch (um)    Tracks        Nets at y = 1,167    Use (%)
 =========  ============  ============  ===================  ============
 Metal2     0.48          1,412                         448            32
 Metal4     0.48          1,412                         925            66
-TopMetal1  2.28            347                          72            21
+TopMetal1  2.28            329                          72            22
 =========  ============  ============  ===================  ============
 
 Metal2 also serves the cells' pins, so Metal4 binds, with a third of its
-tracks still free, and the trial route reports no overflow. Two further
-changes were weighed and not taken. Fences beside each partition for the
+tracks still free. Trial D4 was routed in detail with no router violation
+before this outline was fixed, and the flow routes both compact levels in
+detail in every CI run. Two further changes were weighed and not taken. Fences beside each partition for the
 distributor's registers and the top's port registers of that partition
 (trial D5) cut the area over the router's fill limit from 1.3% to 0.3% of
 the die, but the busiest cut stayed at 1,556 nets, and the tree stage
 could not find a node early enough for the partitions' clock pins. Long
-vertical buses on TopMetal1 would use the 275 tracks that it has free.
+vertical buses on TopMetal1 would use the 257 tracks that it has free. A
+placement region for the framer above the slices is the next change if
+the top's demand grows.
 
 **Channels.** The channels between partitions hold no cell, because no top
 net ends in them: every partition pin lies on a west or east edge. In the
@@ -768,7 +778,12 @@ first compact layout (trial D1) the placer put 180 of the top's logic
 cells there, so placement blockages cover the three channels
 (flow/flk_top/compact.mk).
 
-**Outline.** The outline is derived below. The partition keeps its core
+**Outline.** Release 2.0's outline is fixed by this section. The
+configurations flk_stream_compact and flk_top_compact sign it off with the
+locked limits of each level, whose die-area bounds (867,300 um2 for the
+partition, 6,592,400 um2 for the top) it keeps, and with the top's goal of
+at most 5,600,000 um2. The RTL is release 1.2's, built from the patched
+copy of eco/eco2 (section 7.8). The outline is derived below. The partition keeps its core
 area for 66% after routing (section 7.5) in 112 rows, which puts four
 partitions, three channels and the edge margins within a die height whose
 1.6:1 width leaves the column 936 um.
@@ -845,8 +860,22 @@ and Mvid ports keep their 14 um stubs to the east edge.
 **Hold at the fast corner.** The top's wires are shorter on the whole, so
 the boundary paths, which the port registers bound on both sides, lose
 delay at the fast corner. The top's hold repair on the global routes and
-in the routed ECO covers them at one buffer an end (section 8.2 and run
-hierarchy_balance), and the hold-buffer area stays under 2% at each level.
+in the routed ECO covers them at one buffer an end (run
+hierarchy_balance). A trial hand-off of D4 gave the figures below, with
+both levels timed flat and each level by itself.
+
+==================================================  ==========  ==========
+Figure (trial D4, hand-off views)                   Partition   Top
+==================================================  ==========  ==========
+Worst hold, fast corner, func (ns)                       0.058       0.107
+Worst hold, flat, fast corner, func and shift (ns)          0.051
+Hold buffers (cells)                                        88         935
+Hold-buffer area, share of cell area (%)                  0.23        1.21
+==================================================  ==========  ==========
+
+Of the top's 935 hold buffers, 270 serve the link inputs and 46 the
+partitions' inputs, and 521 lie on paths from the partitions' outputs.
+Both levels stay under the 2% budget.
 
 8 Clock structure and offsets
 =============================

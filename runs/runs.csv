@@ -49,3 +49,8 @@ release-1.2-r6,b584b1f,flk_stream_eco2 signoff,0.697,0.000,0.056,0,0,354022.1,15
 release-1.2-r6,b584b1f,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-1.2-r6,b584b1f,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-1.2-r6,b584b1f,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+compact-d1,3dcde77,flk_stream route,0.713,0.000,0.232,0,0,353962.0,-
+compact-d1,3dcde77,flk_top route,0.842,0.000,0.187,0,0,728049.8,-
+compact-d3,1451bef,flk_top route,0.606,0.000,0.291,0,0,745357.3,-
+compact-d4,687678c,flk_stream route,0.699,0.000,0.195,0,0,352291.2,-
+compact-d4,687678c,flk_top route,1.308,0.000,0.244,0,0,700579.8,-
