@@ -13,6 +13,20 @@ flk_stream,setup_slack_ns,0.697351
 flk_stream,synth_cells,15059
 flk_stream,timed_endpoints,20340
 flk_stream,wire_length_um,1.19704e+06
+flk_stream_compact,bench_pixel_rate_mpx_s,260
+flk_stream_compact,cell_area_um2,352291
+flk_stream_compact,core_area_um2,838659
+flk_stream_compact,die_area_um2,857979
+flk_stream_compact,excepted_endpoints,160
+flk_stream_compact,exceptions,11
+flk_stream_compact,hold_slack_ns,0.058367
+flk_stream_compact,max_delays_ns,7.692
+flk_stream_compact,period_ns,7.692
+flk_stream_compact,power_mw,33.6264
+flk_stream_compact,setup_slack_ns,0.685842
+flk_stream_compact,synth_cells,15165
+flk_stream_compact,timed_endpoints,20364
+flk_stream_compact,wire_length_um,1.02342e+06
 flk_stream_eco1,bench_pixel_rate_mpx_s,260
 flk_stream_eco1,cell_area_um2,353919
 flk_stream_eco1,core_area_um2,838454
@@ -55,6 +69,20 @@ flk_top,setup_slack_ns,0.754681
 flk_top,synth_cells,26708
 flk_top,timed_endpoints,36429
 flk_top,wire_length_um,4.32832e+06
+flk_top_compact,bench_pixel_rate_mpx_s,260
+flk_top_compact,cell_area_um2,700580
+flk_top_compact,core_area_um2,5.5234e+06
+flk_top_compact,die_area_um2,5.55663e+06
+flk_top_compact,excepted_endpoints,956
+flk_top_compact,exceptions,23
+flk_top_compact,hold_slack_ns,0.095787
+flk_top_compact,max_delays_ns,7.692
+flk_top_compact,period_ns,7.692
+flk_top_compact,power_mw,159.979
+flk_top_compact,setup_slack_ns,0.947565
+flk_top_compact,synth_cells,26708
+flk_top_compact,timed_endpoints,36429
+flk_top_compact,wire_length_um,3.14406e+06
 flk_top_eco1,bench_pixel_rate_mpx_s,260
 flk_top_eco1,cell_area_um2,723218
 flk_top_eco1,core_area_um2,6.55613e+06
