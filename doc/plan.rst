@@ -427,7 +427,8 @@ logic in a column on the west, the four partitions stacked in the east with
 their pixel pins on the die's east edge. The partition is sized for 66%
 after routing (section 7.5), the partitions' stack sets the die height,
 and the column takes the width that brings the die to 1.6:1. The outline is
-fixed at RTL freeze (section 7.6) and derived below.
+fixed at RTL freeze (section 7.6) and derived below for releases 1.0 to
+1.2. Release 2.0's compact outline is derived in section 7.9.
 
 ==================================================  ============  =============
 Item                                                Width (um)    Height (um)
@@ -814,7 +815,10 @@ slices keep their places (section 7.4): their group spans y = 24 to
 1,449 um, which leaves 414 um of the west edge above it for the 144 link
 pins at three tracks (181 um). The top's cells take 0.70 mm2 after
 routing, about 52% of the column's core less the slices, and the partition's
-cells 65.6% of its core less the banks (trial D4).
+cells 65.6% of its core less the banks (trial D4). The routed compact top is shown below.
+
+.. image:: flk_top_compact_routed.png
+   :width: 100%
 
 **Power grid and IR drop.** Both levels keep the grids of section 9 with
 the same widths and pitches, and the 3% static drop per rail keeps its
