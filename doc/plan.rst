@@ -764,14 +764,14 @@ TopMetal1  2.28            329                          72            22
 Metal2 also serves the cells' pins, so Metal4 binds, with a third of its
 tracks still free. Trial D4 was routed in detail with no router violation
 before this outline was fixed, and the flow routes both compact levels in
-detail in every CI run. Two further changes were weighed and not taken. Fences beside each partition for the
-distributor's registers and the top's port registers of that partition
-(trial D5) cut the area over the router's fill limit from 1.3% to 0.3% of
-the die, but the busiest cut stayed at 1,556 nets, and the tree stage
-could not find a node early enough for the partitions' clock pins. Long
-vertical buses on TopMetal1 would use the 257 tracks that it has free. A
-placement region for the framer above the slices is the next change if
-the top's demand grows.
+detail in every CI run. Two further changes were weighed and not taken.
+Fences beside each partition for the distributor's registers and the top's
+port registers of that partition (trial D5) cut the area over the router's
+fill limit from 1.3% to 0.3% of the die, but the busiest cut stayed at
+1,556 nets, and the tree stage could not find a node early enough for the
+partitions' clock pins. Long vertical buses on TopMetal1 would use the 257
+tracks that it has free. A placement region for the framer above the slices
+is the next change if the top's demand grows.
 
 **Channels.** The channels between partitions hold no cell, because no top
 net ends in them: every partition pin lies on a west or east edge. In the
@@ -784,10 +784,10 @@ configurations flk_stream_compact and flk_top_compact sign it off with the
 locked limits of each level, whose die-area bounds (867,300 um2 for the
 partition, 6,592,400 um2 for the top) it keeps, and with the top's goal of
 at most 5,600,000 um2. The RTL is release 1.2's, built from the patched
-copy of eco/eco2 (section 7.8). The outline is derived below. The partition keeps its core
-area for 66% after routing (section 7.5) in 112 rows, which puts four
-partitions, three channels and the edge margins within a die height whose
-1.6:1 width leaves the column 936 um.
+copy of eco/eco2 (section 7.8). The outline is derived below. The partition
+keeps its core area for 66% after routing (section 7.5) in 112 rows, which
+puts four partitions, three channels and the edge margins within a die
+height whose 1.6:1 width leaves the column 936 um.
 
 ==================================================  ============  =============
 Item                                                Width (um)    Height (um)
@@ -801,21 +801,22 @@ Margins to the north and south edges                                    20.16
 Outline                                                2,981.76       1,863.54
 ==================================================  ============  =============
 
-The outline is 5.557 mm2 with an aspect ratio of 1.600:1, 1.03 mm2 less
-than release 1.2's. The partition's core is 1,980.96 x 423.36 um, 838,654
-um2 or 537,359 um2 without the banks, against 537,200 um2 in release 1.0.
-The banks stand R0 against the core's north-east corner at x = 595.20 and
-1,285.92 um, y = 207.06 um, 30% and 65% of the width from the west edge,
-which leaves the unpacker 590 um at the west end. The west edge's 313
-pins lie two tracks (0.84 um) apart over 263 um of the 391 um that the
-edge offers inside its 20 um end margins, and the east edge's 112 pins
-eight tracks apart over 376 um, as in release 1.0. The partitions' origins
-are x = 976.32 um and y = 1,422.54, 951.72, 480.90 and 10.08 um. The FIFO
-slices keep their places (section 7.4): their group spans y = 24 to
-1,449 um, which leaves 414 um of the west edge above it for the 144 link
-pins at three tracks (181 um). The top's cells take 0.70 mm2 after
-routing, about 52% of the column's core less the slices, and the partition's
-cells 65.6% of its core less the banks (trial D4). The routed compact top is shown below.
+The outline is 5.557 mm2 with an aspect ratio of 1.600:1, 1.036 mm2 (15.7%)
+less than release 1.2's. The partition's core is 1,980.96 x 423.36 um,
+838,654 um2 or 537,359 um2 without the banks, against 537,200 um2 in
+release 1.0. The banks stand R0 against the core's north-east corner at x =
+595.20 and 1,285.92 um, y = 207.06 um, 30% and 65% of the width from the
+west edge, which leaves the unpacker 590 um at the west end. The west
+edge's 313 pins lie two tracks (0.84 um) apart in groups that span 278 um
+of the 391 um that the edge offers inside its 20 um end margins, and the
+east edge's 112 pins eight tracks apart over 376 um, as in release 1.0. The
+partitions' origins are x = 976.32 um and y = 1,422.54, 951.72, 480.90 and
+10.08 um. The FIFO slices keep their places (section 7.4): their group
+spans y = 24 to 1,449 um, which leaves 414 um of the west edge above it for
+the 144 link pins at three tracks (181 um). The top's cells take 0.70 mm2
+after routing, about 52% of the column's core less the slices, and the
+partition's cells 65.6% of its core less the banks (trial D4). The routed
+compact top is shown below.
 
 .. image:: flk_top_compact_routed.png
    :width: 100%
@@ -853,13 +854,13 @@ the hierarchy was 0.315 ns against 0.8.
 
 **Port budgets.** The partition port budgets of section 6.3 assume a top
 wire of up to 1.5 mm. In the compact top the longest boundary net is 2.01
-mm (u_stream3's cfg_nco_inc, trial D4), because the register file stands
-in the column's north half and u_stream3 is the farthest partition. The
-distributor's registers stand beside the partitions that they serve. At 0.6 ns
-per mm the outside of a cfg_* path then uses 0.60 + 1.21 + 0.80 = 2.61 ns
-of its 4.60, and a sts_* path of the same length 1.21 + 0.80 + 0.25 = 2.26
-ns, so both keep about 2 ns of reserve and the budgets stand. The pixel
-and Mvid ports keep their 14 um stubs to the east edge.
+mm (u_stream3's cfg_nco_inc, trial D4), because the register file stands in
+the column's north half and u_stream3 is the farthest partition. The
+distributor's registers stand beside the partitions that they serve. At 0.6
+ns per mm the outside of a cfg_* path then uses 0.60 + 1.21 + 0.80 = 2.61
+ns of its 4.60, and a sts_* path of the same length 1.21 + 0.80 + 0.25 =
+2.26 ns, so both keep about 2 ns of reserve and the budgets stand. The
+pixel and Mvid ports keep their 14 um stubs to the east edge.
 
 **Hold at the fast corner.** The top's wires are shorter on the whole, so
 the boundary paths, which the port registers bound on both sides, lose
