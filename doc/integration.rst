@@ -14,8 +14,10 @@ stream partitions (u_stream0 to u_stream3, module flk_stream) and 12 SRAM
 macros. It has no pads. Its ports, link format and registers are specified
 in Bansko-FLK ports and registers, and its floorplan and clocking in
 Bansko-FLK plan. Every measured figure in these notes is marked with the run
-that gave it, and the runs are listed in section 13. The block is described
-below.
+that gave it, and the runs are listed in section 13. Sections 1 to 15
+describe the die of releases 1.0 to 1.2. Release 2.0, which ships, puts the
+same function on a compact die of 5.557 mm2, and section 16 gives what
+changes for it. The block of releases 1.0 to 1.2 is described below.
 
 ==========================  ====================================================
 Item                        Value
@@ -574,7 +576,9 @@ chip's router must take into account for the wires that it adds.
 =================
 
 The views below are built by make handoff from the routed and extracted
-databases of both levels, into one folder per level. None of them is
+databases of both levels, into one folder per level. make handoff takes
+release 2.0's layouts (section 16), and make handoff HANDOFF_OUTLINE= takes
+release 1.2's, whose figures this section gives. None of them is
 committed. The top's views hold the partitions as blocks, and the
 partition's views describe one flk_stream, which stands four times in the
 top.
@@ -718,6 +722,18 @@ R6    Release 1.2: make signoff THREADS=7 SIGNOFF_FLAGS=--release in a clean
 C4    The project's own checks of the three releases in run R6
 H4    make handoff on the build of commit b584b1f, which takes release 1.2's
       views: views, timing summary and hold-buffer report
+D4    Trial D4 of the compact outline, the layouts that release 2.0 keeps
+      (runs/compact_outline.rst)
+R7    Release 2.0: make signoff THREADS=7 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit 6761f54 beside the locked limits, SIGNOFF PASS in
+      the eight configurations (runs/release_2_0.rst)
+C5    The project's own checks of the four releases in run R7
+H5    make handoff on the build of commit 6761f54, which takes release 2.0's
+      views: views, timing summary, hold-buffer report and offset schedule
+M2    make schedule-margins OUTLINE=compact on the sign-off results of
+      release 2.0's layouts
+A2    The stricter antenna deck of run A1 on release 2.0's merged top GDS,
+      0 items in 31 categories (runs/antenna_strict.rst)
 ====  ============================================================================
 
 Runs R1 to A1 time release 1.0's layouts. Releases 1.1 and 1.2 change only
@@ -729,9 +745,9 @@ releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 14 Open items
 =============
 
-Both levels of all three releases are signed off: SIGNOFF PASS in the six
-configurations with the release bars in run R6, with every own check of
-the three releases passing (C4). The items below remain open or are limits
+Both levels of all four releases are signed off: SIGNOFF PASS in the eight
+configurations with the release bars in run R7, with every own check of
+the four releases passing (C5). The items below remain open or are limits
 of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
@@ -756,6 +772,8 @@ of what was measured.
 - The ECOs' top configurations have no frozen table, because the
   sign-off's frozen check refuses a start equal to the final layout. An own
   check compares each ECO's top DEF with release 1.0's instead.
+- Release 2.0's FIFO A_CLK offset is the nearest to its bound (1.070 ns
+  against 1.0 +- 0.1 ns).
 
 15 Releases
 ===========
@@ -783,11 +801,17 @@ Release  Built from  Run   Change
                            it realigns, so two lines cut in a row whose pairs
                            add up to one line no longer leave the output one
                            line behind
+2.0      6761f54     R7    Derivative die: release 1.2's RTL laid out anew at
+                           both levels on a compact outline of 5.557 mm2
+                           (section 16)
 =======  ==========  ====  ======================================================
 
 Each run's records were committed after it: those of 1.0 in e799038, of
-1.0.1 in ea1dcbc, of 1.1 in eda5c70, of 1.1.1 in 0b291fa, and of 1.2 in the
-commit that adds runs/release_1_2.rst.
+1.0.1 in ea1dcbc, of 1.1 in eda5c70, of 1.1.1 in 0b291fa, of 1.2 in the
+commit that adds runs/release_1_2.rst, and of 2.0 in the commit that adds
+runs/release_2_0.rst. Release 2.0's recorded figures were written before
+its release run, by signoff run --record on the same layouts (commit
+6761f54).
 
 Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
 lost at a full input queue shifted every later output line by one (design
@@ -855,3 +879,130 @@ Release 1.2's patches stand in eco/eco2 and are applied after release
 partition. signoff/flk_stream_eco2.toml and signoff/flk_top_eco2.toml sign
 off the released layout: the partition of build/flk_stream_eco2 and the
 top's GDS of build/flk_top_eco2. make handoff takes these views.
+
+16 Release 2.0
+==============
+
+16.1 Die
+--------
+
+Release 2.0 puts release 1.2's RTL on a compact die. Both levels are laid
+out anew from synthesis. The function, ports, registers, clocks, modes,
+resets and scan chains are those of release 1.2, and sections 5, 7 and 8
+apply unchanged. The die is described below (R7).
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Outline                     2,981.76 x 1,863.54 um, origin at the lower left
+Area                        5.557 mm2, 1.036 mm2 (15.7%) less than release 1.2
+Aspect ratio                1.600:1
+Core of the top             (4.80, 3.78) to (2,980.80, 1,859.76) um
+Partition                   1,991.04 x 430.92 um, core 1,980.96 x 423.36 um
+Partition origins           x = 976.32 um; y = 1,422.54 (u_stream0), 951.72,
+                            480.90 and 10.08 um (u_stream3)
+FIFO slices                 R90 at x = 14.40 and 191.04 um, y = 23.52 and
+                            746.34 um, as in release 1.2
+Signal layers               Metal1 to TopMetal1
+Power layer                 TopMetal2
+Logic cells                 87,368 (26,708 in the top, 15,165 in each partition),
+                            as synthesized
+Standard-cell area          700,580 um2 in the top, 352,291 um2 in each
+                            partition, routed
+==========================  ====================================================
+
+The channels between partitions are 39.90 um and hold no cell, and the
+channel between the top's column and the partitions is 39.84 um.
+
+16.2 Pins
+---------
+
+The block's pins keep their layers, order and pitch (section 3.1) on the
+shorter edges. The pin groups of release 2.0 are given below (R7).
+
+======  ======  ==============================================  ========================  ==========
+Edge    Layer   Ports                                           Span (um)                 Pitch (um)
+======  ======  ==============================================  ========================  ==========
+West    Metal3  rx_symbols[143:0]                               y 1,483.44 to 1,663.62          1.26
+North   Metal2  s_axi_*, from s_axi_awaddr to s_axi_rvalid      x 373.92 to 528.00              1.44
+North   Metal2  master_vsync, resets, scan_mode, scan_en,       x 531.84 to 555.36              1.44
+                clocks
+South   Metal2  scan_in[10:0]                                   x 453.12 to 467.52              1.44
+South   Metal2  scan_out[10:0]                                  x 468.96 to 483.36              1.44
+East    Metal3  pix0_*, dptx0_*                                 y 1,452.78 to 1,826.58          3.36
+East    Metal3  pix1_*, dptx1_*                                 y 981.96 to 1,355.76            3.36
+East    Metal3  pix2_*, dptx2_*                                 y 511.14 to 884.94              3.36
+East    Metal3  pix3_*, dptx3_*                                 y 40.32 to 414.12               3.36
+======  ======  ==============================================  ========================  ==========
+
+The single control pins on the north edge keep their order at x = 531.84
+(master_vsync), 535.68, 537.12, 538.56 and 540.00 (core_rst_n, aresetn,
+rx_rst_n, tx_rst_n), 544.32 and 545.76 (scan_mode, scan_en), and 549.60,
+551.04, 552.48, 553.92 and 555.36 um (core_clk, aclk, rx_ls_clk,
+tx_ls_clk, scan_clk). The partition's pins, in partition coordinates, are
+given below.
+
+======  ==========================================  ========================
+Edge    Ports                                       Span (um)
+======  ==========================================  ========================
+West    in_valid, in_tag, in_data                   y 244.86 to 356.58
+West    core_clk, core_rst_n, tx_ls_clk, tx_rst_n   y 238.14 to 240.66
+West    scan_mode, scan_en, scan_in, scan_out       y 230.16 to 234.36
+West    ref_strobe, ref_count                       y 205.80 to 225.96
+West    cfg_*                                       y 151.62 to 202.02
+West    sts_*                                       y 78.54 to 147.42
+East    pix_*                                       y 192.36 to 404.04
+East    dptx_mvid, dptx_nvid                        y 30.24 to 188.16
+======  ==========================================  ========================
+
+16.3 Views and timing
+---------------------
+
+make handoff builds release 2.0's views, the same set as section 11, with
+the offset schedule beside them (H5). Its timing summary is given below,
+from the hand-off netlists with their SPEF at maximum RC (slow) and
+minimum RC (fast).
+
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+flk_stream  func   slow          0.591        0.211     0.000           0  H5
+flk_stream  func   fast          2.388        0.058     0.000           0  H5
+flk_stream  shift  slow          6.913        0.211     0.000           0  H5
+flk_stream  shift  fast          7.382        0.058     0.000           0  H5
+flk_top     func   slow          0.947        0.202     0.000           0  H5
+flk_top     func   fast          3.158        0.107     0.000           0  H5
+flk_top     shift  slow          4.273        0.238     0.000           0  H5
+flk_top     shift  fast          6.463        0.099     0.000           0  H5
+Flat        func   slow          0.591        0.068     0.000           0  H5
+Flat        func   fast          3.156        0.053     0.000           0  H5
+Flat        shift  slow          4.273        0.066     0.000           0  H5
+Flat        shift  fast          6.463        0.051     0.000           0  H5
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+
+The sign-off's own timing of release 2.0 (R7) reads setup +0.686 ns and
+hold +0.058 ns for the partition and setup +0.948 ns and hold +0.096 ns for
+the top, at every corner and in both modes. The own flat-timing check (C5)
+gives setup +0.685 ns (func, slow) and hold +0.062 ns (fast, func and
+shift).
+
+The scheduled offsets lie between 0.953 and 1.070 ns at the slow corner on
+the sign-off's extraction (C5, M2), all within 0.10 ns of 1.0 ns. The
+FIFO slices' A_CLK pins are nearest the bound, at 1.070 ns (C5) and at
+1.085 ns on the hand-off's maximum RC (H5). The aclk registers lead the
+register file's core_clk registers by 0.493 ns at the slow corner, and the
+partitions' mean core_clk arrival lies 0.20 to 0.26 ns before the top's
+(M2). The hold buffers take 88 cells (0.23% of the cell area) in the
+partition and 935 (1.21%) in the top, of which 270 serve the link inputs
+(H5).
+
+16.4 Supply
+-----------
+
+The grids of section 9 are kept with the same widths and pitches. The
+sign-off measures a static drop of 0.04% in the partition and 0.71% in the
+top, fed at every top strap, and a workload power of 33.6 mW a partition
+and 160.0 mW in the top at the typical corner (R7).
+
+The sign-off's antenna check passes at both levels (R7), and the stricter
+deck of section 10 finds no item on the merged top GDS (A2).

@@ -50,3 +50,18 @@ Rules              31 categories, as above
 Result             0 items in every category
 Time               23 min 6 s (one thread, 3.7 GB)
 =================  ==============================================================
+
+Release 2.0
+===========
+
+The deck was run again, as above, on the top's merged GDS of release 2.0's
+compact die, built in the work tree at commit 6761f54, whose routed DEFs
+equal those of the clean checkout of run R7 (MD5 af5a733e at the top,
+a62f1d79 in the partition).
+
+=================  ==============================================================
+Input              build/flk_top_compact/flk_top.gds
+Rules              31 categories, as above
+Result             0 items in every category
+Time               15 min 37 s (one thread, 3.0 GB)
+=================  ==============================================================

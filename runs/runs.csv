@@ -54,3 +54,11 @@ compact-d1,3dcde77,flk_top route,0.842,0.000,0.187,0,0,728049.8,-
 compact-d3,1451bef,flk_top route,0.606,0.000,0.291,0,0,745357.3,-
 compact-d4,687678c,flk_stream route,0.699,0.000,0.195,0,0,352291.2,-
 compact-d4,687678c,flk_top route,1.308,0.000,0.244,0,0,700579.8,-
+release-2.0-r7,6761f54,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
+release-2.0-r7,6761f54,flk_stream_eco1 signoff,0.697,0.000,0.056,0,0,353918.7,15113
+release-2.0-r7,6761f54,flk_stream_eco2 signoff,0.697,0.000,0.056,0,0,354022.1,15165
+release-2.0-r7,6761f54,flk_stream_compact signoff,0.686,0.000,0.058,0,0,352291.2,15165
+release-2.0-r7,6761f54,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-2.0-r7,6761f54,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-2.0-r7,6761f54,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-2.0-r7,6761f54,flk_top_compact signoff,0.948,0.000,0.096,0,0,700579.8,26708
