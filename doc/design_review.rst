@@ -192,14 +192,14 @@ P1    Medium    Section 7.9 claimed a third of Metal4 free    Capacity is stated
                 and the trial route's 1,557 nets put Metal4   routed wires (925 of 1,412 Metal4 tracks).    routes both compact levels in
                 and TopMetal1 near 89% of their tracks.       D4 was routed in detail first.                detail in every run.
 
-P2    Medium    The capacity table's layer counts (448, 925,  The table now takes all its counts from the   Run compact_outline, from
-                72) summed to 112 fewer than the cut's        routed wires of D4 (1,422 nets), and names    one run of cut_crossings.py on
-                1,557 nets, which came from the guides.       the guides' 1,557 apart.                      D4's routed DEF.
+P2    Medium    The capacity table's layer counts (448, 925,  The table now takes all its counts from the   Run compact_outline, from one run
+                72) summed to 112 fewer than the cut's 1,557  routed wires of D4 (1,422 nets), and names    of cut_crossings.py on D4's routed
+                nets, which came from the guides.             the guides' 1,557 apart.                      DEF.
 
-P3    Medium    The framer was said to stand above the        Section 7.9 places the framer east of the     Trial D4 routed with no router
-                FIFO, whose 0.38 mm2 cannot hold it, while    slices, y = 643 to 1,811 um, and names a      violation, and the release run's
-                its 1,021 nets cross the column 292 um below  placement region above the slices as the     sign-off of flk_top_compact.
-                the slices' top.                              next change if the demand grows.
+P3    Medium    The framer was said to stand above the FIFO,  Section 7.9 places the framer east of the     Trial D4 routed with no router
+                whose 0.38 mm2 cannot hold it, while its      slices, y = 643 to 1,811 um, and names a      violation, and the release run's
+                1,021 nets cross the column 292 um below the  placement region above the slices as the      sign-off of flk_top_compact.
+                slices' top.                                  next change if the demand grows.
 
 P4    Medium    Hold at the fast corner and the hold-buffer   Section 7.9 gives D4's figures: worst hold    Own check hold_buffers and
                 budget were claimed without a figure, with    +0.051 ns flat, hold buffers 0.23% of the     flat_timing of release 2.0, and
@@ -211,10 +211,10 @@ P5    Medium    The outline changed after RTL freeze with no  Section 7.9 fixes 
                                                               flk_top_compact, which include the locked     flk_top_compact in CI and the
                                                               limits and the 5.6 mm2 goal.                  release run.
 
-P6    Low       Section 6.2 gave the edges of an earlier      Section 6.2 gives both releases' edges and    Floorplan check of both outlines
-                860 um outline, and said that three tracks    the placed pins' pitch and span, and limits   (pin sides), and the placed pins
-                per pin would not fit the partition's west    the three-track remark to release 2.0.        of both releases.
-                edge, which in release 1.0 they would.
+P6    Low       Section 6.2 gave the edges of an earlier 860  Section 6.2 gives both releases' edges and    Floorplan check of both outlines
+                um outline, and said that three tracks per    the placed pins' pitch and span, and limits   (pin sides), and the placed pins
+                pin would not fit the partition's west edge,  the three-track remark to release 2.0.        of both releases.
+                which in release 1.0 they would.
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings

@@ -335,17 +335,17 @@ and east edges lie on Metal3 (0.42 um tracks), those on the north and
 south edges on Metal2 (0.48 um tracks). The top's north and south pins lie
 over the top column, and its west pins above the FIFO slices.
 
-===================  ====  ============  ============  ==========  ==============  ==========
+===================  ====  ============  ============  ==========  ==============  ============
 Level and edge       Pins  Edge, 1.0     Edge, 2.0     Pitch (um)  Tracks per pin  Span (um)
                            (um)          (um)
-===================  ====  ============  ============  ==========  ==============  ==========
-Top, west             144      2,029.86      1,863.54        1.26  3 (Metal3)           180.2
-Top, north            118      1,380.00        936.48        1.44  3 (Metal2)           181.4
-Top, south             22      1,380.00        936.48        1.44  3 (Metal2)            30.2
-Top, east             448      2,029.86      1,863.54        3.36  8 (Metal3)     4 x 373.8
-Partition, west       313        472.50        430.92        0.84  2 (Metal3)           278.0
-Partition, east       112        472.50        430.92        3.36  8 (Metal3)           373.8
-===================  ====  ============  ============  ==========  ==============  ==========
+===================  ====  ============  ============  ==========  ==============  ============
+Top, west             144      2,029.86      1,863.54        1.26  3 (Metal3)             180.2
+Top, north            118      1,380.00        936.48        1.44  3 (Metal2)             181.4
+Top, south             22      1,380.00        936.48        1.44  3 (Metal2)              30.2
+Top, east             448      2,029.86      1,863.54        3.36  8 (Metal3)         4 x 373.8
+Partition, west       313        472.50        430.92        0.84  2 (Metal3)             278.0
+Partition, east       112        472.50        430.92        3.36  8 (Metal3)             373.8
+===================  ====  ============  ============  ==========  ==============  ============
 
 The partition's west edge is the densest. Its 313 pins lie on Metal3 alone,
 two tracks (0.84 um) apart in six groups, and Metal5 is left for the power
@@ -869,14 +869,15 @@ in the routed ECO covers them at one buffer an end (run
 hierarchy_balance). A trial hand-off of D4 gave the figures below, with
 both levels timed flat and each level by itself.
 
-==================================================  ==========  ==========
-Figure (trial D4, hand-off views)                   Partition   Top
-==================================================  ==========  ==========
-Worst hold, fast corner, func (ns)                       0.058       0.107
-Worst hold, flat, fast corner, func and shift (ns)          0.051
-Hold buffers (cells)                                        88         935
-Hold-buffer area, share of cell area (%)                  0.23        1.21
-==================================================  ==========  ==========
+==================================================  ==========
+Figure (trial D4, hand-off views)                   Value
+==================================================  ==========
+Worst hold, partition alone, fast, func (ns)             0.058
+Worst hold, top alone, fast, func (ns)                   0.107
+Worst hold, flat, fast, func and shift (ns)              0.051
+Hold buffers, partition (cells, % of cell area)      88, 0.23
+Hold buffers, top (cells, % of cell area)           935, 1.21
+==================================================  ==========
 
 Of the top's 935 hold buffers, 270 serve the link inputs and 46 the
 partitions' inputs, and 521 lie on paths from the partitions' outputs.

@@ -25,27 +25,27 @@ given below. None touches rtl/, tb/, model/, tests/ or eco/, and release
 1.0's layouts, and through them those of the ECOs, rebuild with their DEF
 MD5s.
 
-==============================  ===================================================
-Part                            Change
-==============================  ===================================================
-scripts/outline.py              A second outline, compact, selected by FLK_OUTLINE
-                                (make sets it from OUTLINE): partitions of 1,991.04
-                                x 430.92 um in 112 rows, a 936.48 um column, a die
-                                of 2,981.76 x 1,863.54 um
-Makefile, flow/*/compact.mk     OUTLINE=compact builds both levels from the patched
-                                copy of the last ECO into build/LEVEL_compact, and
-                                make flow, signoff, route-check, early, bench and
-                                check take release 2.0 in
-flow/flk_top/macros_compact.tcl Placement blockages over the channels between the
-                                partitions
-flow/common/scan_stitch.tcl     SCAN_ORDER: columns keeps release 1.0's order by
-                                x, rows orders the chains in bands of rows at both
-                                compact levels
-signoff/flk_*_compact.toml      Both levels with the locked limits, and the top's
-                                goal die_area_um2 of at most 5,600,000
-.ci/run, flow/handoff.mk        Release 2.0 in CI, and the hand-off of its views
-                                with the offset schedule
-==============================  ===================================================
+================================  ===================================================
+Part                              Change
+================================  ===================================================
+scripts/outline.py                A second outline, compact, selected by FLK_OUTLINE
+                                  (make sets it from OUTLINE): partitions of 1,991.04
+                                  x 430.92 um in 112 rows, a 936.48 um column, a die
+                                  of 2,981.76 x 1,863.54 um
+Makefile, compact.mk of a level   OUTLINE=compact builds both levels from the patched
+                                  copy of the last ECO into build/LEVEL_compact, and
+                                  make flow, signoff, route-check, early, bench and
+                                  check take release 2.0 in
+flow/flk_top/macros_compact.tcl   Placement blockages over the channels between the
+                                  partitions
+flow/common/scan_stitch.tcl       SCAN_ORDER: columns keeps release 1.0's order by
+                                  x, rows orders the chains in bands of rows at both
+                                  compact levels
+signoff/flk_*_compact.toml        Both levels with the locked limits, and the top's
+                                  goal die_area_um2 of at most 5,600,000
+.ci/run, flow/handoff.mk          Release 2.0 in CI, and the hand-off of its views
+                                  with the offset schedule
+================================  ===================================================
 
 The top's configuration carries the die-area goal that the requirement of
 this release set at 5.6 mm2. Its file was written after trial D1, the
@@ -111,22 +111,22 @@ flk_top_compact 11_eco.def      af5a733e  Release 2.0, new (trial D4)
 The figures of release 2.0 in R7 are given below beside release 1.2's in
 R6, whose figures R7 repeats.
 
-==============================  ==================  ==================  ==================  ==================
-Figure                          flk_stream_eco2     flk_stream_compact  flk_top_eco2        flk_top_compact
-                                (R6)                (R7)                (R6)                (R7)
-==============================  ==================  ==================  ==================  ==================
-Die (um)                        1,813.44 x 472.50   1,991.04 x 430.92   3,247.68 x 2,029.86 2,981.76 x 1,863.54
-Die area (um2)                  856,850             857,979             6,592,336           5,556,629
-Setup, slow, func (ns)          +0.697              +0.686              +0.755              +0.948
-Hold, fast (ns)                 +0.056              +0.058              +0.097              +0.096
-Bench runs, pixel rate          12, 260             12, 260             12, 260             12, 260
-Lines, branches (%)             99.2, 98.4          99.2, 98.4          99.5, 98.6          99.5, 98.6
-Mutants, control mutants (%)    86.7, 80.0          86.7, 80.0          86.7, 100.0         86.7, 100.0
-Cell area, routed (um2)         354,022             352,291             723,218             700,580
-Wire length (mm)                1,202               1,023               4,328               3,144
-Static IR drop (%)              0.04                0.04                0.90                0.71
-Power, workload (mW)            33.70               33.63               162.14              159.98
-==============================  ==================  ==================  ==================  ==================
+==============================  ====================  ====================  ====================  ====================
+Figure                          flk_stream_eco2       flk_stream_compact    flk_top_eco2          flk_top_compact
+                                (R6)                  (R7)                  (R6)                  (R7)
+==============================  ====================  ====================  ====================  ====================
+Die (um)                        1,813.44 x 472.50     1,991.04 x 430.92     3,247.68 x 2,029.86   2,981.76 x 1,863.54
+Die area (um2)                  856,850               857,979               6,592,336             5,556,629
+Setup, slow, func (ns)          +0.697                +0.686                +0.755                +0.948
+Hold, fast (ns)                 +0.056                +0.058                +0.097                +0.096
+Bench runs, pixel rate          12, 260               12, 260               12, 260               12, 260
+Lines, branches (%)             99.2, 98.4            99.2, 98.4            99.5, 98.6            99.5, 98.6
+Mutants, control mutants (%)    86.7, 80.0            86.7, 80.0            86.7, 100.0           86.7, 100.0
+Cell area, routed (um2)         354,022               352,291               723,218               700,580
+Wire length (mm)                1,202                 1,023                 4,328                 3,144
+Static IR drop (%)              0.04                  0.04                  0.90                  0.71
+Power, workload (mW)            33.70                 33.63                 162.14                159.98
+==============================  ====================  ====================  ====================  ====================
 
 The own checks of release 2.0 (C5) gave: both floorplan checks passing
 (28 and 54 items), flat timing setup +0.685 ns (slow) and hold +0.062 ns
