@@ -141,6 +141,12 @@ The surviving mutants are those of release 1.2 (top 11, 13, 20 and 25;
 partition 2, 6, 11, 12, 95, 103, 107 and 111), whose reasons stand in
 release 1.2's list, and the draws pass their bars.
 
+CI (.ci/run) passed 36 of 36 steps in 963 s on a clean clone of commit
+d8583ba with an empty HOME, release 2.0's lock, design and bench, its flow
+through GDS at both levels, route checks, equivalence, early run and
+floorplan checks among them. An earlier clean clone of b3470bc passed the
+same 36 in 1,322 s beside a sign-off run.
+
 6 Not checked
 =============
 
