@@ -3,13 +3,25 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+# 130 MHz, unless a speed grade's constraints have set the period, its
+# setup uncertainty and the top's share of it before reading this file
+if {![info exists core_period]} {
+  set core_period      7.692
+  set core_uncertainty 0.231
+  set core_budget      4.6
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk  -period  7.692 [get_ports core_clk]
+create_clock -name core_clk  -period $core_period [get_ports core_clk]
 create_clock -name tx_ls_clk -period 14.814 [get_ports tx_ls_clk]
 
-set_clock_uncertainty -setup 0.231 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.445 [get_clocks tx_ls_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks {core_clk tx_ls_clk}]
 
@@ -41,9 +53,9 @@ source /opt/signoff/sdc.tcl
 set core      [at_mean_arrival core_clk]
 set core_in   [get_ports {in_* ref_* cfg_* core_rst_n}]
 
-set_input_delay  {*}$core -max 4.6 $core_in
+set_input_delay  {*}$core -max $core_budget $core_in
 set_input_delay  {*}$core -min 0.0 $core_in
-set_output_delay {*}$core -max 4.6 [get_ports sts_*]
+set_output_delay {*}$core -max $core_budget [get_ports sts_*]
 set_output_delay {*}$core -min 0.0 [get_ports sts_*]
 set_output_delay {*}$core -max 4.5 [get_ports pix_*]
 set_output_delay {*}$core -min 0.0 [get_ports pix_*]
@@ -59,7 +71,7 @@ set_output_delay {*}$tx   -min 0.0 [get_ports dptx_*]
 
 # tx_rst_n is the raw downstream reset, asserted asynchronously and released
 # through the synchronizer in the output stage, so its delay is bounded.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports tx_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports tx_rst_n]
 set_false_path -hold -from [get_ports tx_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -69,9 +81,9 @@ set_false_path -hold -from [get_ports tx_rst_n]
 # Each chain's ports are timed on the chain's own functional clock with the
 # budget of that domain's other ports, as in the functional mode, so that
 # the chain ends get the same repair as the rest of the chain.
-set_input_delay  {*}$core -max 4.6 [get_ports {scan_in[0]}]
+set_input_delay  {*}$core -max $core_budget [get_ports {scan_in[0]}]
 set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max 4.6 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -max $core_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0]}]
 set_input_delay  {*}$tx   -max 6.9 [get_ports {scan_in[1]}]
 set_input_delay  {*}$tx   -min 0.0 [get_ports {scan_in[1]}]

@@ -3,6 +3,18 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+# 130 MHz, unless a speed grade's constraints have set the period, its
+# setup uncertainty and the top's share of it before reading this file
+if {![info exists core_period]} {
+  set core_period      7.692
+  set core_uncertainty 0.231
+  set core_budget      4.6
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -47,9 +59,9 @@ source /opt/signoff/sdc.tcl
 set core      [at_mean_arrival scan_clk_core]
 set core_in   [get_ports {in_* ref_* cfg_* core_rst_n}]
 
-set_input_delay  {*}$core -max  4.6 $core_in
+set_input_delay  {*}$core -max $core_budget $core_in
 set_input_delay  {*}$core -min  0.0 $core_in
-set_output_delay {*}$core -max  4.6 [get_ports sts_*]
+set_output_delay {*}$core -max $core_budget [get_ports sts_*]
 set_output_delay {*}$core -min  0.0 [get_ports sts_*]
 set_output_delay {*}$core -max  4.5 [get_ports pix_*]
 set_output_delay {*}$core -min  0.0 [get_ports pix_*]

@@ -3,19 +3,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+# 130 MHz, unless a speed grade's constraints have set the period and the
+# setup uncertainties before reading this file
+if {![info exists core_period]} {
+  set core_period      7.692
+  set core_uncertainty 0.231
+  set aclk_uncertainty 0.462
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
 # aclk is the hub PLL's core clock divided by 2 outside the block and enters
 # edge aligned on its own port, so it is generated from core_clk on that
 # port and its paths to core_clk are timed.
-create_clock           -name core_clk  -period  7.692 [get_ports core_clk]
+create_clock           -name core_clk  -period $core_period [get_ports core_clk]
 create_generated_clock -name aclk      -source [get_ports core_clk] -divide_by 2 [get_ports aclk]
 create_clock           -name rx_ls_clk -period 14.814 [get_ports rx_ls_clk]
 create_clock           -name tx_ls_clk -period 14.814 [get_ports tx_ls_clk]
 
-set_clock_uncertainty -setup 0.231 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.462 [get_clocks aclk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $aclk_uncertainty [get_clocks aclk]
 set_clock_uncertainty -setup 0.445 [get_clocks {rx_ls_clk tx_ls_clk}]
 set_clock_uncertainty -hold  0.050 [get_clocks {core_clk aclk rx_ls_clk tx_ls_clk}]
 
@@ -90,9 +102,9 @@ set_output_delay {*}$tx   -min 0.0 [get_ports dptx*]
 # synchronizer in their own domain (tx_rst_n in each partition), and
 # master_vsync enters a two-flop synchronizer. Their delay is bounded to
 # one core_clk period and their hold is not checked.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports master_vsync]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports master_vsync]
 set_false_path -hold -from [get_ports master_vsync]
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,18 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+# 130 MHz, unless a speed grade's constraints have set the period and the
+# setup uncertainties before reading this file
+if {![info exists core_period]} {
+  set core_period      7.692
+  set core_uncertainty 0.231
+  set aclk_uncertainty 0.462
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -79,7 +91,7 @@ set_output_delay {*}$tx   -min  0.0 [get_ports dptx*]
 set_case_analysis 1 [get_ports {core_rst_n aresetn rx_rst_n tx_rst_n}]
 
 # master_vsync still enters its two-flop synchronizer, bounded as in func.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports master_vsync]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports master_vsync]
 set_false_path -hold -from [get_ports master_vsync]
 
 # ----------------------------------------------------------------------------
