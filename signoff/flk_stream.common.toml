@@ -1,18 +1,6 @@
 # ============================================================================
-# flk_stream.common.toml : partition sign-off settings of both releases
+# flk_stream.common.toml : partition sign-off settings of every release
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/flk_stream_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/flk_stream_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -29,48 +17,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every core_clk signal is registered on both sides of the boundary, so the
-# top takes 60% of the period. The pixel and Mvid ports add 1.0 ns of top
-# wiring to the top's own budgets. Shift keeps the same budgets. In func
-# the scan ports take the budget of their domain's other ports.
-
-[[timing.port]]
-name      = "in_*"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "ref_*"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "cfg_*"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "core_rst_n"
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "sts_*"
-output_ns = [0.0, 4.6]
-
-[[timing.port]]
-name      = "pix_*"
-output_ns = [0.0, 4.5]
+# The core_clk ports' budgets depend on the period and stand in the clocks
+# file of each grade. The Mvid ports add 1.0 ns of top wiring to the top's
+# own 5.9 ns. Shift keeps the same budgets. In func the scan ports take the
+# budget of their domain's other ports.
 
 [[timing.port]]
 name      = "dptx_*"
 output_ns = [0.0, 6.9]
-
-[[timing.port]]
-name      = "scan_in[0]"
-modes     = ["func"]
-input_ns  = [0.0, 4.6]
-
-[[timing.port]]
-name      = "scan_out[0]"
-modes     = ["func"]
-output_ns = [0.0, 4.6]
 
 [[timing.port]]
 name      = "scan_in[1]"

@@ -2,7 +2,7 @@
 # flk_stream.toml : sign-off configuration of the stream partition
 # ============================================================================
 
-include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.common.toml"]
+include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.clocks.toml", "signoff/flk_stream.common.toml"]
 design  = "designs/flk_stream.json"
 
 [vars]

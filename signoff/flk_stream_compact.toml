@@ -2,7 +2,7 @@
 # flk_stream_compact.toml : partition sign-off of release 2.0
 # ============================================================================
 
-include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.common.toml"]
+include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.clocks.toml", "signoff/flk_stream.common.toml"]
 design  = "designs/flk_stream_eco2.json"
 
 # Release 1.2's RTL, laid out anew on the compact outline

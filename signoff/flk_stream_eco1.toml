@@ -2,7 +2,7 @@
 # flk_stream_eco1.toml : sign-off of the partition's release 1.1 ECO
 # ============================================================================
 
-include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.common.toml"]
+include = ["signoff/flk_stream.limits.toml", "signoff/flk_stream.clocks.toml", "signoff/flk_stream.common.toml"]
 design  = "designs/flk_stream_eco1.json"
 
 [vars]

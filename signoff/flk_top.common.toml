@@ -1,18 +1,6 @@
 # ============================================================================
-# flk_top.common.toml : top sign-off settings of both releases
+# flk_top.common.toml : top sign-off settings of every release
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/flk_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/flk_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

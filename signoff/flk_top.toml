@@ -2,7 +2,7 @@
 # flk_top.toml : sign-off configuration of the Bansko-FLK top
 # ============================================================================
 
-include = ["signoff/flk_top.limits.toml", "signoff/flk_top.common.toml"]
+include = ["signoff/flk_top.limits.toml", "signoff/flk_top.clocks.toml", "signoff/flk_top.common.toml"]
 design  = "designs/flk_top.json"
 
 [vars]

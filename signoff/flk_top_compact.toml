@@ -2,7 +2,7 @@
 # flk_top_compact.toml : top sign-off of release 2.0
 # ============================================================================
 
-include = ["signoff/flk_top.limits.toml", "signoff/flk_top.common.toml"]
+include = ["signoff/flk_top.limits.toml", "signoff/flk_top.clocks.toml", "signoff/flk_top.common.toml"]
 design  = "designs/flk_top_eco2.json"
 
 # Release 1.2's RTL, laid out anew on the compact outline

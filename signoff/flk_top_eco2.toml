@@ -2,7 +2,7 @@
 # flk_top_eco2.toml : sign-off of the top with the release 1.2 partition
 # ============================================================================
 
-include = ["signoff/flk_top.limits.toml", "signoff/flk_top.common.toml"]
+include = ["signoff/flk_top.limits.toml", "signoff/flk_top.clocks.toml", "signoff/flk_top.common.toml"]
 design  = "designs/flk_top_eco2.json"
 
 [vars]
