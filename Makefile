@@ -12,14 +12,19 @@ ECO     ?=
 
 # OUTLINE=compact lays out the RTL of the last ECO anew on release 2.0's
 # compact outline, in build/LEVEL_compact (scripts/outline.py)
-OUTLINE ?=
-SUFFIX  := $(if $(ECO),_$(ECO))$(if $(OUTLINE),_$(OUTLINE))
+# GRADE=150 lays out the 150 MHz speed grade's RTL (release 3.0) on the
+# compact outline, in build/LEVEL_150
+GRADE   ?=
+OUTLINE ?= $(if $(GRADE),compact)
+SUFFIX  := $(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE),$(if $(OUTLINE),_$(OUTLINE)))
+SDC_GRADE := $(if $(GRADE),_$(GRADE))
 FROZEN  := build/$(LEVEL)
 B       := $(FROZEN)$(SUFFIX)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 -include $(if $(OUTLINE),flow/$(LEVEL)/$(OUTLINE).mk)
+-include $(if $(GRADE),flow/$(LEVEL)/grade$(GRADE).mk)
 include scripts/checks/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
@@ -53,7 +58,7 @@ BLOCK_INSERTIONS    := $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m).insertion)
 MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
 
-FLK_ENV += OUTLINE PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
+FLK_ENV += OUTLINE GRADE PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
            BLOCK_INSERTIONS MACRO_LEFS LIBS FLOW_SDC
 
 # ----------------------------------------------------------------------------
@@ -64,8 +69,8 @@ FLK_ENV += OUTLINE PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB
 # or RTL files in a trial.
 STAMP           := python3 scripts/stamp.py
 PYTHON_EXE      ?= python3
-FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)_flow.sdc)
-SOURCE_COPY     := $(if $(ECO),build/$(ECO),$(if $(OUTLINE),build/$(ECO_NAME)))
+FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)$(SDC_GRADE)_flow.sdc)
+SOURCE_COPY     := $(if $(ECO),build/$(ECO),$(if $(GRADE),build/grade_$(GRADE),$(if $(OUTLINE),build/$(ECO_NAME))))
 RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(if $(SOURCE_COPY),--rtl $(SOURCE_COPY)/rtl) \
                      $(TOP) $(SYNTH_BLACKBOX)))
 
@@ -356,7 +361,7 @@ abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(if $(ECO)$(OUTLINE),$(B)/1_synth.v)
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) OUTLINE=$(OUTLINE) abstract
+	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) OUTLINE=$(OUTLINE) GRADE=$(GRADE) abstract
 endif
 
 # ----------------------------------------------------------------------------
@@ -364,9 +369,9 @@ endif
 # ----------------------------------------------------------------------------
 # The top's synthesis needs only the partition's ports, so it runs beside
 # the partition's layout under make -j2, and the ECOs of the partition beside
-# the top's layout. The ECOs' top GDS come next, and release 2.0's compact
-# layouts beside them.
-flow: flow-top flow-stream-eco flow-compact
+# the top's layout. The ECOs' top GDS come next, and the layouts of release
+# 2.0 and of the speed grades beside them.
+flow: flow-top flow-stream-eco flow-compact flow-grade
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_top ECO=$$eco gds || exit 1; done
 
 flow-stream:
@@ -385,6 +390,12 @@ flow-compact: eco-copy
 	@$(MAKE) --no-print-directory LEVEL=flk_stream OUTLINE=compact abstract
 	@$(MAKE) --no-print-directory LEVEL=flk_top OUTLINE=compact gds
 
+flow-grade: grade-copy
+	@for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory LEVEL=flk_stream GRADE=$$grade abstract || exit 1; \
+	  $(MAKE) --no-print-directory LEVEL=flk_top GRADE=$$grade gds || exit 1; \
+	done
+
 # SIGNOFF_FLAGS passes --record or --release to every configuration. The
 # sign-off runs without this make's own flags and variables, which a make
 # inside it would otherwise read.
@@ -392,7 +403,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Each early run has a folder of its own, since a run empties its folder
-EARLY_LEVELS := flk_stream flk_top flk_stream_compact flk_top_compact
+EARLY_LEVELS := flk_stream flk_top flk_stream_compact flk_top_compact \
+                $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade))
 early:
 	@status=0; \
 	for level in $(EARLY_LEVELS); do \
@@ -412,7 +424,7 @@ early:
 # whatever the others gave, and the target fails if any of them failed or
 # left no status.
 SIGNOFF_LOGS     := build/signoff/logs
-SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact)
+SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact $(GRADES))
 SIGNOFF_PARTS    := flk_stream $(addprefix flk_stream,$(SIGNOFF_RELEASES)) \
                     flk_top $(addprefix flk_top,$(SIGNOFF_RELEASES)) \
                     checks $(addprefix checks,$(SIGNOFF_RELEASES))
@@ -448,6 +460,11 @@ signoff-run-checks_compact:
 	  echo $$? > $(SIGNOFF_LOGS)/checks_compact.status
 	@echo "== own checks of release 2.0"; cat $(SIGNOFF_LOGS)/checks_compact.log
 
+$(addprefix signoff-run-checks_,$(GRADES)): signoff-run-checks_%:
+	@$(MAKE) --no-print-directory signoff-checks GRADE=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
+	@echo "== own checks of grade $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
+
 $(addprefix signoff-run-checks_,$(ECOS)): signoff-run-checks_%:
 	@$(MAKE) --no-print-directory signoff-checks ECO=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
@@ -467,17 +484,23 @@ route-check:
 	  --pending build/$(ECO_NAME)/tb/pending
 	python3 scripts/check_route.py flk_top_compact --reports build/flk_top_compact/reports \
 	  --pending build/$(ECO_NAME)/tb/pending
+	@for grade in $(GRADES); do for level in flk_stream flk_top; do \
+	  echo "python3 scripts/check_route.py $${level}_$$grade ..."; \
+	  python3 scripts/check_route.py $${level}_$$grade --reports build/$${level}_$$grade/reports \
+	    --pending build/grade_$$grade/tb/pending || exit 1; \
+	done; done
 
 check:
-	FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_stream
-	FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_top
+	FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_stream
+	FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_top
 
 # The benches of both levels, or of BENCH_LEVELS, with the sign-off's
 # checks in BENCH_CHECKS. An ECO's configurations name their level with the
 # ECO's suffix (flk_stream_eco2).
-BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS) compact) $(addprefix flk_top_,$(ECOS) compact)
+BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS) compact $(GRADES)) \
+                $(addprefix flk_top_,$(ECOS) compact $(GRADES))
 BENCH_CHECKS ?= lock,design,bench
-bench: eco-copy
+bench: eco-copy grade-copy
 	@status=0; \
 	for level in $(BENCH_LEVELS); do \
 	  $(SIGNOFF_RUN) signoff/$$level.toml --only $(BENCH_CHECKS) --out build/signoff/bench/$$level || status=1; \
@@ -486,7 +509,8 @@ bench: eco-copy
 
 clean:
 	rm -rf build/flk_stream build/flk_top $(foreach eco,$(ECOS),build/flk_stream_$(eco) build/flk_top_$(eco) build/$(eco)) \
-	  build/flk_stream_compact build/flk_top_compact
+	  build/flk_stream_compact build/flk_top_compact \
+	  $(foreach grade,$(GRADES),build/flk_stream_$(grade) build/flk_top_$(grade) build/grade_$(grade))
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk

@@ -23,6 +23,20 @@ ECO_BASE_eco2              := eco1
 ECO_SCRIPT_flk_stream_eco2 := eco/eco2/flk_stream_fix.tcl
 ECO_HOLD_PREFIX_eco2       := hold_eco2
 
+# The 150 MHz speed grade (release 3.0): release 1.2's sources with the
+# grade's own patches, which stand apart from the ECOs in grade/150
+GRADES                := 150
+ECO_BASE_grade_150    := eco2
+ECO_PATCHES_grade_150  = $(sort $(wildcard grade/150/*.patch))
+
+# The core clock of each grade, for the simulations of the own checks
+CORE_PERIOD_150 := 6.667
+CORE_HALF_150   := 3.3335
+ACLK_PERIOD_150 := 13.334
+CORE_PERIOD     := $(if $(GRADE),$(CORE_PERIOD_$(GRADE)),7.692)
+CORE_HALF       := $(if $(GRADE),$(CORE_HALF_$(GRADE)),3.846)
+ACLK_PERIOD     := $(if $(GRADE),$(ACLK_PERIOD_$(GRADE)),15.384)
+
 # An ECO's patches, and its chain of ECOs from the first on
 ECO_PATCHES        = $(or $(ECO_PATCHES_$(1)),$(sort $(wildcard eco/$(1)/*.patch)))
 ECO_CHAIN          = $(if $(1),$(call ECO_CHAIN,$(ECO_BASE_$(1))) $(1))
@@ -49,10 +63,12 @@ build/$(1)/patched: build/$(1).sig
 	done
 	@touch $$@
 endef
-$(foreach eco,$(ECOS),$(eval $(call eco_copy_rules,$(eco))))
+$(foreach eco,$(ECOS) $(addprefix grade_,$(GRADES)),$(eval $(call eco_copy_rules,$(eco))))
 
 # The copy of the ECO that make builds, or of every ECO
 ECO_COPY := build/$(or $(ECO),$(ECO_NAME))
 
-.PHONY: eco-copy
+.PHONY: eco-copy grade-copy
 eco-copy: $(foreach eco,$(or $(ECO),$(ECOS)),build/$(eco)/patched)
+
+grade-copy: $(foreach grade,$(or $(GRADE),$(GRADES)),build/grade_$(grade)/patched)

@@ -22,6 +22,8 @@ TRACK = 0.42
 # 1.6:1 die, which its wires needed (plan, section 7.1). The compact outline
 # of release 2.0 stacks partitions of 112 rows in a die of at most 5.6 mm2
 # (plan, section 7.9). FLK_OUTLINE selects one; make sets it from OUTLINE.
+# A speed grade (FLK_GRADE, from GRADE) keeps its outline in folders of its
+# own.
 OUTLINES = {
     "release": {"stream": (1813.44, 472.50), "column": 1380.00, "area_max_mm2": 7.0, "suffix": ""},
     "compact": {"stream": (1991.04, 430.92), "column": 936.48, "area_max_mm2": 5.6, "suffix": "_compact"},
@@ -32,7 +34,8 @@ if NAME not in OUTLINES:
 STREAM_SIZE = OUTLINES[NAME]["stream"]
 COLUMN_WIDTH = OUTLINES[NAME]["column"]
 AREA_MAX_MM2 = OUTLINES[NAME]["area_max_mm2"]
-SUFFIX = OUTLINES[NAME]["suffix"]
+GRADE = os.environ.get("FLK_GRADE") or ""
+SUFFIX = f"_{GRADE}" if GRADE else OUTLINES[NAME]["suffix"]
 
 # The east strip holds the top's pixel and Mvid port buffers, and the edge
 # margins put the partitions on the track grid.

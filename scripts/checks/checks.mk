@@ -11,8 +11,9 @@ FLK_ENV += CHECK_PNR CHECK_SIM
 # ----------------------------------------------------------------------------
 # The final netlists, parasitics and DEFs of the sign-off runs by default,
 # those of an ECO's configurations with ECO=NAME; any of them may be given
-# on make's command line. OUTLINE=compact takes those of release 2.0.
-CHECK_SUFFIX   := $(if $(ECO),_$(ECO))$(if $(OUTLINE),_$(OUTLINE))
+# on make's command line. OUTLINE=compact takes those of release 2.0, and
+# GRADE=150 those of the speed grade, with its constraints.
+CHECK_SUFFIX   := $(SUFFIX)
 CHECKS         := build/checks$(CHECK_SUFFIX)
 SIGNOFF_OUT    := build/signoff
 CORNER_SLOW    := slow_1p08V_125C
@@ -71,21 +72,21 @@ FLAT = python3 scripts/checks/flat.py $(1) --work $(CHECKS)/flat \
   --top-spef slow=$(CHECK_TOP_SPEF_SLOW) --top-spef fast=$(CHECK_TOP_SPEF_FAST) \
   --block-spef slow=$(CHECK_STREAM_SPEF_SLOW) --block-spef fast=$(CHECK_STREAM_SPEF_FAST) \
   --libs slow="$(CHECK_LIBS_SLOW)" --libs fast="$(CHECK_LIBS_FAST)" \
-  --block-sdc constraints/flk_stream_crossings.sdc \
+  --block-sdc constraints/flk_stream$(SDC_GRADE)_crossings.sdc \
   --set plan=doc/plan.rst --set schedule_title="$(SCHEDULE_TITLE)"
 
 CHECK_flat_timing = $(call FLAT,flat_timing) \
-  --mode func=constraints/flk_top_func.sdc --mode shift=constraints/flk_top_shift.sdc
+  --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc --mode shift=constraints/flk_top$(SDC_GRADE)_shift.sdc
 
-CHECK_clock_tree = $(call FLAT,clock_tree) --mode func=constraints/flk_top_func.sdc \
+CHECK_clock_tree = $(call FLAT,clock_tree) --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc \
   --set insertion_block=$(INSERTION_BLOCK_NS) --set insertion_pin=$(INSERTION_PIN_NS) \
   --set skew_partition=$(SKEW_PARTITION_NS) --set skew_hierarchy=$(SKEW_HIERARCHY_NS)
 
-CHECK_clock_offsets = $(call FLAT,clock_offsets) --mode func=constraints/flk_top_func.sdc \
+CHECK_clock_offsets = $(call FLAT,clock_offsets) --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc \
   --set schedule_corner=slow --set offset_tolerance=$(OFFSET_TOLERANCE)
 
 CHECK_clock_slew = $(call FLAT,clock_slew) \
-  --mode func=constraints/flk_top_func.sdc --mode shift=constraints/flk_top_shift.sdc
+  --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc --mode shift=constraints/flk_top$(SDC_GRADE)_shift.sdc
 
 CHECK_scan_shift = python3 scripts/checks/scan_shift.py --work $(CHECKS)/scan \
   --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_STREAM_NETLIST) \
@@ -98,7 +99,7 @@ CHECK_scan_shift = python3 scripts/checks/scan_shift.py --work $(CHECKS)/scan \
 CHECK_reset_sim = python3 scripts/checks/reset_sim.py --work $(CHECKS)/reset \
   --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_STREAM_NETLIST) \
   $(addprefix --model ,$(CHECK_MODELS)) \
-  --clock core_clk=7.692@3.846 --clock aclk=15.384@0 \
+  --clock core_clk=$(CORE_PERIOD)@$(CORE_HALF) --clock aclk=$(ACLK_PERIOD)@0 \
   --clock rx_ls_clk=14.814@1.3 --clock tx_ls_clk=14.814@2.9 \
   --reset core_rst_n --reset aresetn --reset rx_rst_n --reset tx_rst_n
 
@@ -124,11 +125,11 @@ CHECK_frozen_top = if cmp -s $(CHECK_FROZEN_TOP_DEF) $(CHECK_ECO_TOP_DEF); then 
   fi
 
 # The placed layouts against the floorplan and scan targets of the plan
-CHECK_floorplan = FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_stream \
-  && FLK_OUTLINE=$(OUTLINE) python3 scripts/check_floorplan.py flk_top
+CHECK_floorplan = FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_stream \
+  && FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_top
 
 # Figures of the offset schedule for the integration notes, not a check
-SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top_func.sdc
+SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc
 
 .PHONY: schedule-margins
 schedule-margins:
