@@ -104,13 +104,18 @@ dict for {group pins} $groups {
     }
     set mean [mean_arrival $sinks]
     set best [best_node $buffer $nets [expr {$mean - $offset_target}] $pins $centre]
-    if {$best eq ""} {
+    if {$best ne ""} {
+      set offset [expr {$mean - [lindex $best 3]}]
+      puts "early_clock: $net_name root delay $delay, offset [format %.3f $offset] from [[lindex $best 0] getName]"
+      if {$offset >= $offset_target - $::env(FLK_EARLY_CLOCK_TOLERANCE) || $delay >= $::env(FLK_EARLY_CLOCK_ROOT_DELAY)} {
+        break
+      }
+    } elseif {$delay >= $::env(FLK_EARLY_CLOCK_ROOT_DELAY)} {
       error "early_clock: no tree node times the pins of $net_name"
-    }
-    set offset [expr {$mean - [lindex $best 3]}]
-    puts "early_clock: $net_name root delay $delay, offset [format %.3f $offset] from [[lindex $best 0] getName]"
-    if {$offset >= $offset_target - $::env(FLK_EARLY_CLOCK_TOLERANCE) || $delay >= $::env(FLK_EARLY_CLOCK_ROOT_DELAY)} {
-      break
+    } else {
+      # Every node, the root included, arrives after the aim: delay the
+      # registers as for a root that is too late
+      puts "early_clock: $net_name root delay $delay, no node ahead of [format %.3f [expr {$mean - $offset_target}]]"
     }
     set delay_buffer [odb::dbInst_create $block [$database findMaster $::env(FLK_EARLY_CLOCK_ROOT_BUFFER)] \
       early_clock_${index}_delay_$delay]
