@@ -6,7 +6,9 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-set core_period      6.667
+# 150 MHz, half a picosecond under the specification's 6.667 ns, so that
+# aclk at twice the period stays within its 13.333 ns
+set core_period      6.6665
 set core_uncertainty 0.200
 set core_budget      4.0
 
