@@ -175,7 +175,7 @@ $(B)/6_pdn.odb: $(B)/6_pdn.sig
 
 INPUTS_7_place   = $(B)/6_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
                    flow/common/report.tcl $(LOAD)
-SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_ORDER)
+SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(PORT_BUFFERS_KEPT) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_ORDER)
 $(B)/7_place.sig: $(INPUTS_7_place)
 
 $(B)/7_place.odb: $(B)/7_place.sig

@@ -13,12 +13,17 @@ source flow/common/scan_stitch.tcl
 
 # Timing-driven placement with the chains in place
 # A level may keep the placer's own buffering out of the netlist, and is then
-# buffered by repair_design from the final places alone.
+# buffered by repair_design from the final places alone. PORT_BUFFERS_KEPT
+# holds the input ports' buffers, which setup repair at 150 MHz had taken
+# off tx_rst_n, whose port then met logic directly.
 set keep_resize 1
 if {[info exists ::env(FLK_PLACE_KEEP_RESIZE)]} {
   set keep_resize $::env(FLK_PLACE_KEEP_RESIZE)
 }
 buffer_ports
+if {$::env(FLK_PORT_BUFFERS_KEPT)} {
+  set_dont_touch [get_cells -of_objects [get_nets -of_objects [all_inputs -no_clocks]] -filter "ref_name =~ sg13g2_buf*"]
+}
 global_placement -timing_driven -keep_resize_below_overflow $keep_resize -density $::env(FLK_PLACE_DENSITY)
 
 # Electrical and setup repair at the slow corner

@@ -11,3 +11,10 @@
 # by 0.08 ns and only lag buffers tune the routed offset afterwards.
 EARLY_CLOCK_OFFSET := 1.2
 CLOCK_TUNE_BIAS    := -0.10
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Setup repair took the buffer off tx_rst_n, whose 2 mm path to the output
+# stage's reset synchronizer is bounded to one core period
+PORT_BUFFERS_KEPT  := 1
