@@ -62,7 +62,7 @@
   "model": "build/grade_150/model/flk_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flk_stream/config.mk", "sdc": ["constraints/flk_stream_flow.sdc"]},
+  "flow": {"config": "flow/flk_stream/config.mk", "sdc": ["constraints/flk_stream_150_flow.sdc"]},
   "goal": {"figure": "bench_pixel_rate_mpx_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

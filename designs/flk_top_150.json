@@ -66,7 +66,7 @@
   "model": "build/grade_150/model/flk_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "flk_stream"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flk_top/config.mk", "sdc": ["constraints/flk_top_flow.sdc"]},
+  "flow": {"config": "flow/flk_top/config.mk", "sdc": ["constraints/flk_top_150_flow.sdc"]},
   "goal": {"figure": "bench_pixel_rate_mpx_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -52,14 +52,16 @@ CHECK_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Limits
 # ----------------------------------------------------------------------------
 # Clock limits of the plan, section 8.1, and the offset schedule of
-# section 8.4. The utilization band runs from 66% down to the figure at
-# which the partition is 5% larger than it needs to be (plan, section 7.5).
+# section 8.4, or of section 16.8 for the 150 MHz grade. The utilization
+# band runs from 66% down to the figure at which the partition is 5% larger
+# than it needs to be (plan, section 7.5).
 INSERTION_BLOCK_NS := 5.1
 INSERTION_PIN_NS   := 2.7
 SKEW_PARTITION_NS  := 0.6
 SKEW_HIERARCHY_NS  := 0.8
 OFFSET_TOLERANCE   := 0.10
-SCHEDULE_TITLE     := 8.4 Offset check
+SCHEDULE_TITLE_150 := 16.8 Offset check
+SCHEDULE_TITLE     := $(or $(SCHEDULE_TITLE_$(GRADE)),8.4 Offset check)
 UTILIZATION_MAX    := 66.0
 UTILIZATION_MIN    := 62.9
 HOLD_AREA_MAX      := 2.0
