@@ -28,6 +28,14 @@ pin pitch, the FIFO slices in the shorter column, the longest boundary
 wire, IR drop, insertion delay and hold at the fast corner. It found the
 outline's arithmetic, pin pitch, port budgets, IR shares and clock figures
 sound.
+P7 to P14 came from the review of the 150 MHz grade (plan, section 16),
+which worked cases by reading through the requirements and the plan's
+sections 6 to 8 and 16 alone: the 512x32 read to its capture flop, B_ADDR
+with the macro clock early, the phase accumulator's carry, macro data hold
+at the fast corner, a pix_* path against its budget, paths between aclk and
+core_clk, the hold-buffer area and IR drop. It found each of these cases
+met on the plan's figures, two of them only with the conditions of P7 and
+P8.
 A1 is a change of the floorplan that a trial global route called for, and
 it is listed so that the plan's review stays complete. The findings are
 given below, with the test or run that covers each. Later changes to the
@@ -215,6 +223,45 @@ P6    Low       Section 6.2 gave the edges of an earlier 860  Section 6.2 gives 
                 um outline, and said that three tracks per    the placed pins' pitch and span, and limits   (pin sides), and the placed pins
                 pin would not fit the partition's west edge,  the three-track remark to release 2.0.        of both releases.
                 which in release 1.0 they would.
+
+P7    Medium    The offset check measures B_CLK against the   Section 16.4 states that the check holds the  Sign-off slack of flk_stream_150
+                partition's mean register arrival, while the  schedule and that the read path's own slack,  at the slow corner, and the own
+                read path ends at the capture flops: at 1.10  with the capture flops' arrival, is the       check clock_offsets of the grade.
+                ns against the mean, with the capture flops   sign-off's setup check. The check is kept as
+                0.20 ns early, the read keeps 0.90 ns of      the requirements define an offset.
+                offset and fails by about 0.02 ns while the
+                check passes.
+
+P8    Medium    The loops have no offset and their placed     Section 16.5 states that the routed slack is  Sign-off slack of flk_stream_150,
+                slack is +0.109 to +0.222 ns, so a skew of    read with the built tree and its skew, and    and the routed worst path of each
+                0.13 ns against the carry path, a fifth of    that the sign-off's setup check covers the    loop in run grade_150_trials.
+                the 0.6 ns limit, would fail it.              loops. No skew group is added.
+
+P9    Low       Section 16.2 took the setup uncertainty off   Corrected to 1.65 ns (input) and 1.30 ns      Reading only.
+                the inside share twice, giving 1.45 and 1.10  (output).
+                ns of reserve.
+
+P10   Low       Section 16.6 gave the partition's hold        Section 16.6 gives G3's figures at both       Own check hold_buffers of the
+                buffers as 0.38% from another layout than     levels (0.26% and 1.84%) beside run R7's.     grade in the release run.
+                the top's figure, against release 2.0's
+                0.23%.
+
+P11   Low       Section 16.3 called 9/10 the rate per pixel   Section 16.3 states the constant per pixel,   Reading only; the model's tests
+                pair, where it is per pixel (9/5 link         with 27/26 at 130 MHz.                        check the increments.
+                symbols per core cycle).
+
+P12   Low       The partition routes at 64.8% against the     Kept: a drop-in keeps release 2.0's           Own check utilization (band 62.9%
+                66% target, 8,166 um2 of free area more than  partition and pins, and 64.8% lies within     to 66%).
+                needed.                                       the 5% of oversize of section 7.5. The
+                                                              reason is in section 16.7.
+
+P13   Low       Calling the grade a drop-in ignored the 0.55  Section 16.6 limits the drop-in to the die,   Integration notes, section 17, and
+                ns later clock at the top's registers, which  pins and port budgets, and the integration    the grade's hand-off views.
+                the chip's balance must allow for.            notes give the grade's insertion.
+
+P14   Low       The aim past the offset was said to come      Section 16.4 separates the tune's 0.08 ns     Run grade_150_trials.
+                from a 0.08 ns shortfall, where G1's routed   from the routed 0.10 ns and derives the aim
+                offset fell 0.10 ns short.                    from the routed shortfall.
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings

@@ -819,3 +819,37 @@ Address     Name          Type  Fields
 
 Every other register resets to 0. Slot 0 carries the MTP header, so
 VCPT_PEND[0] and VCPT_ACT[0] read 0 and ignore writes.
+
+6 Speed grade of 150 MHz
+========================
+
+In the 150 MHz speed grade (release 3.0), core_clk runs at 150 MHz and
+aclk at 75 MHz. The ports, registers and every count in core cycles are
+unchanged, so a count in core cycles lasts 13% less time. The NCO's nominal
+increment becomes:
+
+  inc_nominal = floor(Mvid / Nvid x 270 / (150 x PIXELS_PER_CYCLE) x 2^40)
+
+An increment of 2^40 - 1 then gives 300 Mpx/s. The figures that software
+sees differently are listed below.
+
+=========================================  ===================  ==========================
+Figure                                     130 MHz              150 MHz
+=========================================  ===================  ==========================
+Pixel rate of an increment of 2^40 - 1     260 Mpx/s            300 Mpx/s
+inc_nominal, Mvid/Nvid 179/180             2^40 - 1             984,062,906,859
+(268.5 MHz, 2560 x 1600 at 60 Hz)
+inc_nominal, Mvid/Nvid 161/180             1,021,277,146,568    885,106,860,359
+(241.5 MHz)
+Mvid/Nvid that gives 2^40 - 1              26/27 and above      10/9 and above
+REF_PERIOD at 60 Hz                        2,166,667            2,500,000
+Longest period in REF_PERIOD               129.06 ms            111.85 ms
+sts_phase_error step (S_PHASE)             7.692 ns             6.667 ns
+Pixel rate change of one pixel of fill     3,967 Hz             4,578 Hz
+error at the reset gains
+dptx{n}_mvid at the highest pixel rate     31,554 (260 MHz)     36,409 (300 MHz)
+Pixel enable to pixel at the port          30.8 ns              26.7 ns
+=========================================  ===================  ==========================
+
+dptx{n}_nvid (32,768), the Mvid window of 8,192 tx_ls_clk cycles and the
+first valid Mvid, 40,960 tx_ls_clk cycles after a reset, do not change.

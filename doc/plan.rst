@@ -1305,3 +1305,258 @@ Floorplan check (CI)              Outline, aspect ratio and area, placed
                                   keep-outs, pin sides, macro placement and
                                   orientation, chains, layers
 ================================  ===============================================
+
+16 Speed grade of 150 MHz
+=========================
+
+Release 3.0 is the 150 MHz speed grade of the block. It is release 1.2's
+design with core_clk at 150 MHz, so 2 pixels a cycle carry 300 Mpx/s a
+stream, which 2560 x 1600 at 60 Hz with reduced blanking (268.5 MHz, 8 bpc
+in 48 of the link's 64 slots) needs and release 2.0's 260 Mpx/s cannot
+carry. aclk runs at 75 MHz, the same PLL divided by 2. rx_ls_clk,
+tx_ls_clk, the 20 MHz scan shift and every port budget of the block stay
+as in sections 2 and 6. Both levels are laid out on release 2.0's compact
+die with its pin positions (section 7.9), so the grade is a drop-in for the
+chip. Its configurations are flk_stream_150 and flk_top_150, built into
+build/flk_stream_150 and build/flk_top_150.
+
+The figures of this section come from the trials G1 to G3 of the grade
+(run grade_150_trials): synthesis, placement and routing at 6.667 ns of
+release 2.0's floorplan scripts with the schedule of section 8.2 (G1), with
+the line-buffer macros 1.2 ns early (G2), and with the port buffers held
+(G3).
+
+16.1 Clocks
+-----------
+
+The clocks of the func mode are listed below.
+
+==========  ===========  =========================  ===========================
+Clock       Period (ns)  Setup uncertainty (ns)     Relation
+==========  ===========  =========================  ===========================
+core_clk          6.667                      0.200  Main clock, 150 MHz
+aclk             13.333                      0.400  core_clk divided by 2
+rx_ls_clk        14.814                      0.445  Unchanged
+tx_ls_clk        14.814                      0.445  Unchanged
+==========  ===========  =========================  ===========================
+
+The constraints declare core_clk at 6.6665 ns. aclk is generated from it
+with a ratio of 2, and 6.667 ns would make aclk 13.334 ns, longer than its
+13.333 ns. The grade's constraint files set the period, the uncertainties
+and the partition's outside share as variables and then read release 2.0's
+files, which default to 130 MHz, so both grades keep one set of exceptions
+and budgets.
+
+16.2 Port budgets
+-----------------
+
+The partition keeps the split of section 6.3, with 60% of the period
+outside for every core_clk signal across the boundary. The budgets at 6.667
+ns are listed below.
+
+================================  ==========  ===========  =============================
+Ports                             Clock       Delay (ns)   Derivation
+================================  ==========  ===========  =============================
+in_*, ref_*, cfg_*, core_rst_n    core_clk    Input 4.0    60% of 6.667
+sts_*                             core_clk    Output 4.0   60% of 6.667
+pix_*                             core_clk    Output 4.5   3.5 at the block port + 1.0
+dptx_*                            tx_ls_clk   Output 6.9   5.9 at the block port + 1.0
+scan_in, scan_out                 scan_clk    Shift 21.0   20.0 at the block port + 1.0
+================================  ==========  ===========  =============================
+
+With the figures of section 6.3, whose inside figures include the setup
+uncertainty, an input leaves 4.0 - 2.30 = 1.70 ns of reserve outside and
+6.667 - 4.0 - 1.02 = 1.65 ns inside, and an output 4.0 - 1.95 = 2.05 ns
+outside and 6.667 - 4.0 - 1.37 = 1.30 ns inside. The
+longest boundary net of the compact top, 2.01 mm to u_stream3's
+configuration pins, takes 1.21 ns of wire instead of the 0.90 ns allowed
+for, so it keeps 1.39 ns. A pix_* path has 6.667 - 0.200 - 4.5 = 1.97 ns
+inside the partition, of which it uses 1.17 ns. At the block ports the
+AXI4-Lite ports keep 6.9 ns outside a 13.333 ns period, which leaves 6.03
+ns inside instead of 8.02 ns, and their deepest path in G3 is 13 cells of
+the register file. A path from an aclk register to a core_clk register is
+timed over one core period, since aclk rises with every other core_clk edge.
+
+16.3 RTL, model and testbench
+-----------------------------
+
+The grade's sources are release 1.2's with the patches in grade/150, which
+make applies to a copy (build/grade_150) as it does the ECOs' patches. The
+core clock is a setting of the RTL (flk_pkg::CORE_CLK_MHZ) and of the model
+(CORE_MHZ). A search of the RTL, model and testbench for constants that
+assume 130 MHz found one in the RTL: the clock recovery's rate constant
+270 / (f_core x PIXELS_PER_CYCLE), the link symbols per pixel of a full
+enable rate, which becomes 9/10 (27/26 at 130 MHz), or 9/5 link symbols
+per core cycle. Every other count is kept in cycles of its own clock or holds a
+larger value. The limits that were checked are listed below.
+
+==============================  ======================================================
+Item                            At 150 MHz
+==============================  ======================================================
+Input queue, 7 words            The worst run (6 bpc at 300 MHz, 40 slots) leaves 3.75
+                                words of excess, 5 when rounded to words, as at 130
+                                MHz, beside the word under expansion and one word of
+                                pointer jitter
+Mvid crossing                   Each counter moves at most once a core cycle, so
+                                2.22 core cycles a tx_ls_clk cycle cannot alias, and
+                                dptx_mvid stays within 1 (36,409 at 300 MHz)
+REF_PERIOD, 24 bits             Holds 111.85 ms of 150 MHz cycles (frame rates down
+                                to 8.94 Hz), 2,500,000 cycles at 60 Hz
+Lock window and clip            4 and 8 pixel times, at most 2 pixel times a core
+                                cycle as before. The clip of 4,095 cycles is 27.3 us
+AXI handshake                   3 aclk cycles, with the aclk to core_clk ratio of 2
+==============================  ======================================================
+
+What software sees differently (REF_PERIOD and the reference counts in 150
+MHz cycles, the NCO increment of a given Mvid and Nvid, a full-scale rate
+of 300 Mpx/s) is given in Bansko-FLK ports and registers, section 6. No RTL
+change was made for timing, since no placed path of the grade called for
+one (section 16.5). The grade's testbench patch changes only the core clock,
+the figures computed from it (the pixel-rate figure and its goal, the
+fewest cycles between pixel enables and the nominal increment), and the
+workload source, which feeds 300 Mpx/s. One run carries 2560 x 1600 at 60
+Hz with reduced blanking with the loop closed and framelock on (run
+grade_150_bench).
+
+16.4 Offset schedule
+--------------------
+
+The 512x32 read decides the schedule. At 6.667 ns, with the 1.0 ns early
+macro clock of section 8.2, it keeps about 0.27 ns, and in G1 its routed
+slack was -0.015 ns, because the routed offset stopped at 0.90 ns. The
+line-buffer macros are therefore clocked 1.2 ns early. The FIFO macros
+keep 1.0 ns, since their 5.32 ns read keeps 1.6 ns. Neither loop needs an
+offset (section 16.5). The schedule is listed below.
+
+===============================  ==========  ==========  =============================================
+Clock pins                       Slow (ns)   Fast (ns)   Path that needs it
+===============================  ==========  ==========  =============================================
+A_CLK, line-buffer macros             -1.2   about -0.6  Hold of A_DIN and A_ADDR from the write
+                                                         registers, without hold buffers
+B_CLK, line-buffer macros             -1.2   about -0.6  B_DOUT (6.62 ns) to the read capture flops
+A_CLK, FIFO macros                    -1.0   about -0.5  Hold of A_DIN and A_ADDR from the framer's
+                                                         write registers on rx_ls_clk
+B_CLK, FIFO macros                    -1.0   about -0.5  B_DOUT (5.32 ns) to the distributor's capture,
+                                                         and hold of B_ADDR from the read pointer
+Read-pointer loop registers      None        None        Meets the period from the first placement
+Phase accumulator registers      None        None        Meets the period from the first placement
+===============================  ==========  ==========  =============================================
+
+The margins follow from the figures of section 8.2 (0.60 ns clock to
+output at the slow corner, 0.35 ns after the early derate, 0.15 ns at the
+fast corner, 0.25 ns setup, 5% derate on the macro's read) and are listed
+below.
+
+===================================  ==========================================  ===========
+Path                                 Sum (ns)                                    Margin (ns)
+===================================  ==========================================  ===========
+Logic and wire into a line macro     6.667 - 1.2 - 0.200 - 0.60                         4.67
+Line macro data hold, slow           1.2 + 0.35 - 1.03 - 0.05                           0.47
+Line macro data hold, fast           0.6 + 0.15 - 0.40 - 0.05                           0.30
+512x32 read to capture               6.667 + 1.2 - 0.200 - 0.25 - 6.62 - 0.33           0.47
+512x32 read, 1.0 ns offset           6.667 + 1.0 - 0.200 - 0.25 - 6.62 - 0.33           0.27
+256x32 read to capture               6.667 + 1.0 - 0.200 - 0.25 - 5.32 - 0.27           1.63
+===================================  ==========================================  ===========
+
+The B_ADDR path from the read-pointer registers has 3 cells and kept 4.14
+ns in G3, so the extra 0.2 ns that it gives up costs nothing. The write
+pins kept 1.86 ns. The 1.2 ns offset is made as release 2.0's: the macro
+pins hang on an earlier node, and where no node is early enough the
+registers' tree gets root buffers. In G1 the routed offset came out 0.10
+ns short of its 1.0 ns, because the tune on the global routes kept a step
+that fell 0.08 ns short and the routes lost the rest, while the routed ECO
+only adds lag buffers and so cannot bring an offset back. The global routes
+therefore aim 0.1 ns past the offset, and the routed offset was 1.185 ns in
+G3. The offset check of section 16.8 measures each macro pin against the
+partition's mean register arrival. The read path itself ends at the
+capture flops, and its routed slack, which includes their own arrival, is
+the sign-off's setup check.
+
+16.5 Loops and the worst placed paths
+-------------------------------------
+
+The worst setup path into each unit and loop was read from the placed
+partition at 6.667 ns with ideal clocks (flow/common/unit_paths.tcl) and
+again from the routed partition. They are listed below for G3.
+
+======================  ======  =======  =======  ===============================================
+Group                   Cells   Placed   Routed   Fix
+                                (ns)     (ns)
+======================  ======  =======  =======  ===============================================
+Phase accumulator           30   +0.109   +0.446  None, the 40-bit add stays in one cycle
+Pixel enable (carry)        30   +0.129   +0.446  None
+Read-pointer loop           34   +0.222   +0.840  None, the fill compare, bank select and
+                                                  address stay in one cycle
+SRAM read address            3   +5.699   +4.135  None
+SRAM write pins              6   +2.577   +1.864  None
+SRAM read to capture         1   -0.769   +0.253  Offset of 1.2 ns (section 16.4). Placement
+                                                  has no clock offset
+Unpacker                    25   +0.926   +1.257  None
+Regenerator                 30   +0.293   +0.396  None
+Output stage                32   +0.230   +0.436  None
+======================  ======  =======  =======  ===============================================
+
+The routed figures are the sign-off's kind of timing with the built tree,
+so they include whatever skew the tree gives between a loop's registers.
+No skew is scheduled on the loops, and their registers are held to the
+partition's skew limit like any other, so the sign-off's setup check on
+the routed layout is what covers them. The placed slack with ideal clocks
+(+0.109 ns on the carry chain) is the margin that a skew of the tree
+against the loop may take.
+
+At the top the deepest placed paths are the reference timer's average (33
+cells, +0.517 ns) and the register file's decode (13 cells, +0.961 ns),
+and the FIFO read keeps +0.434 ns before its offset. Only the SRAM read
+failed at placement, and its cause is the clock schedule, so no RTL change
+was made and every latency of section 4 stands.
+
+16.6 Clock trees, hold buffers, power and IR
+--------------------------------------------
+
+A 1.2 ns offset needs the partition's registers 1.2 ns plus the early
+buffer's delay behind the node that the macros hang on, so the routed
+insertion below the partition's pin rises from release 2.0's 1.47 ns to
+1.83 ns (limit 2.7 ns). The top's core_clk registers follow at 3.52 ns from
+the port (limit 5.1 ns), and aclk is balanced to them. The longer trees
+carry more on-chip variation on the paths between aclk and core_clk and at
+the pixel ports, so the top's hold buffers rose to 1.84% of its cell area
+in G3 (release 2.0, run R7: 1.21%, limit 2%). The partition's were 0.26%
+in G3 (release 2.0: 0.23%). The clocks reach the top's registers 0.55 ns
+later than in release 2.0, so the grade is a drop-in for the die, its pins
+and its port budgets, while the chip's own clock balance must allow for the
+insertion that the grade's timing views give (Bansko-FLK integration
+notes).
+
+Power is estimated from release 2.0's run R7 (33.63 mW a partition and
+159.98 mW at the top at 130 MHz) as scaling with the clock, which gives
+38.8 mW and 184.6 mW. The drop of each level then scales the same way,
+from 0.04% and 0.71% to about 0.05% and 0.82%, within each level's 1.5%.
+The sign-off's own figures on the grade's workload replace these.
+
+16.7 Outline
+------------
+
+The grade keeps release 2.0's die of 2,981.76 x 1,863.54 um, the
+partition of 1,991.04 x 430.92 um and every pin position. At 6.667 ns the
+partition's cells take 64.8% of its free area after routing in G3
+(release 2.0: 65.6%), within the 66% budget, so no larger partition is
+needed. The partition is not narrowed to reach 66% again, because a drop-in
+keeps release 2.0's partition and pin positions, and 64.8% lies within the
+5% of oversize that section 7.5 allows. Synthesis at the shorter period gave 13,556 logic cells, against
+14,483 at 7.692 ns.
+
+16.8 Offset check
+-----------------
+
+The offsets of section 16.4 are measured as in section 8.4, with the
+grade's constraints. The checked offsets are listed below.
+
+====================================================  =========  =========  =========  ===================================
+Clock pins                                            Clock      Level      Slow (ns)  Path that needs it
+====================================================  =========  =========  =========  ===================================
+``u_stream*/u_line_buffer.u_sram_*.u_macro/A_CLK``    core_clk   partition       -1.2  Write data and address hold
+``u_stream*/u_line_buffer.u_sram_*.u_macro/B_CLK``    core_clk   partition       -1.2  B_DOUT into the read capture flops
+``u_xfifo.gen_slice*.u_macro/A_CLK``                  rx_ls_clk  top             -1.0  Write data and address hold
+``u_xfifo.gen_slice*.u_macro/B_CLK``                  core_clk   top             -1.0  B_DOUT into the distributor's
+                                                                                       capture and read address hold
+====================================================  =========  =========  =========  ===================================
