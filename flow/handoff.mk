@@ -5,13 +5,21 @@
 # The routed levels are taken as they stand and never rebuilt here, so that
 # a hand-off can't race a flow run in build/. Their full paths keep them
 # apart from the stage rules, and make flow brings them up to date.
-HANDOFF_DIR       ?= build/handoff
+HANDOFF_DIR       ?= build/handoff$(SDC_GRADE)
 HANDOFF_FROM      := $(CURDIR)/build
-# The hand-off is release 2.0's compact die by default. HANDOFF_OUTLINE=
-# (empty) hands off release 1.2: the partition after its ECO, and the top's
-# frozen layout with that partition in its GDS.
+# The hand-off is release 2.0's compact die by default, followed by each
+# speed grade's in build/handoff_GRADE. GRADE=150 hands off the 150 MHz
+# grade alone. HANDOFF_OUTLINE= (empty) hands off release 1.2: the
+# partition after its ECO, and the top's frozen layout with that partition
+# in its GDS.
 HANDOFF_OUTLINE ?= compact
-ifneq ($(HANDOFF_OUTLINE),)
+ifneq ($(GRADE),)
+HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(GRADE)/11_eco
+HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top_$(GRADE)/11_eco
+HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(GRADE)/flk_stream.gds
+HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(GRADE)/flk_top.gds
+HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(GRADE)/flk_stream.lef
+else ifneq ($(HANDOFF_OUTLINE),)
 HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/11_eco
 HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top_$(HANDOFF_OUTLINE)/11_eco
 HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/flk_stream.gds
@@ -77,6 +85,10 @@ handoff_libs  = $(call handoff_cells,$(1),$(2)) \
 # Nominal parasitics serve the typical view
 handoff_spef = $(if $(HANDOFF_RC_$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef,$(HANDOFF_LAYOUT_$(1)).spef)
 
+# A grade's constraints read release 2.0's beside them, which the hand-off
+# inlines into one file a mode
+handoff_sdc = $(if $(GRADE),python3 scripts/handoff/sdc_inline.py $(1) -o $(2),cp $(1) $(2))
+
 # handoff_level LEVEL: the views of one level
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).odb: $(HANDOFF_LAYOUT_$(1)).odb
@@ -95,9 +107,9 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)$(SDC_GRADE)_%.sdc scripts/handoff/sdc_inline.py
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$$(call handoff_sdc,$$<,$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_LAYOUT_$(1)).spef scripts/handoff/spef_corner.py
 	@mkdir -p $$(@D)
@@ -116,7 +128,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_pg.v $(if $(HANDOFF_PARTS_$(1)),$(HANDOFF_DIR)/$(1)/$(1
 
 # Constraints of the timing views, without the driving cells that the
 # level above provides
-$(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_%.sdc: constraints/$(1)_%.sdc
+$(HANDOFF_DIR)/$(1)/liberty_sdc/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
@@ -207,7 +219,7 @@ $(HANDOFF_DIR)/offset_schedule.txt: $(H_TOP).v $(H_PART).v $(H_TOP)_max.spef $(H
     $(H_PART)_max.spef $(H_PART)_min.spef scripts/checks/flat.py
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== offset schedule"
-	@$(MAKE) --no-print-directory check-clock_offsets CHECKS=$(HANDOFF_DIR)/checks \
+	@$(MAKE) --no-print-directory check-clock_offsets GRADE=$(GRADE) CHECKS=$(HANDOFF_DIR)/checks \
 	  CHECK_TOP_NETLIST=$(H_TOP).v CHECK_STREAM_NETLIST=$(H_PART).v \
 	  CHECK_TOP_SPEF_SLOW=$(H_TOP)_max.spef CHECK_TOP_SPEF_FAST=$(H_TOP)_min.spef \
 	  CHECK_STREAM_SPEF_SLOW=$(H_PART)_max.spef CHECK_STREAM_SPEF_FAST=$(H_PART)_min.spef > $@ 2>&1 \
@@ -225,6 +237,12 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_
 	@cat $(HANDOFF_DIR)/hold_buffers.txt
 	@echo
 	@cat $(HANDOFF_DIR)/offset_schedule.txt
+ifeq ($(GRADE)$(filter-out compact,$(HANDOFF_OUTLINE)),)
+	@for grade in $(GRADES); do \
+	  echo; echo "== grade $$grade"; \
+	  $(MAKE) --no-print-directory handoff GRADE=$$grade || exit 1; \
+	done
+endif
 
 # A missing routed result stops the hand-off
 $(HANDOFF_FROM)/%::
