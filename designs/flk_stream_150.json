@@ -15,7 +15,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk",  "period_ns": 6.667,  "target_ns": 6.667},
+    {"port": "core_clk",  "period_ns": 6.6665, "target_ns": 6.6665},
     {"port": "tx_ls_clk", "period_ns": 14.814, "target_ns": 14.814}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

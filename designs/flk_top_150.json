@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk",  "period_ns": 6.667,  "target_ns": 6.667},
+    {"port": "core_clk",  "period_ns": 6.6665, "target_ns": 6.6665},
     {"port": "aclk",      "period_ns": 13.333, "target_ns": 13.333},
     {"port": "rx_ls_clk", "period_ns": 14.814, "target_ns": 14.814},
     {"port": "tx_ls_clk", "period_ns": 14.814, "target_ns": 14.814},

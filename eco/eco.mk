@@ -30,9 +30,9 @@ ECO_BASE_grade_150    := eco2
 ECO_PATCHES_grade_150  = $(sort $(wildcard grade/150/*.patch))
 
 # The core clock of each grade, for the simulations of the own checks
-CORE_PERIOD_150 := 6.667
-CORE_HALF_150   := 3.3335
-ACLK_PERIOD_150 := 13.334
+CORE_PERIOD_150 := 6.6665
+CORE_HALF_150   := 3.33325
+ACLK_PERIOD_150 := 13.333
 CORE_PERIOD     := $(if $(GRADE),$(CORE_PERIOD_$(GRADE)),7.692)
 CORE_HALF       := $(if $(GRADE),$(CORE_HALF_$(GRADE)),3.846)
 ACLK_PERIOD     := $(if $(GRADE),$(ACLK_PERIOD_$(GRADE)),15.384)

@@ -62,3 +62,9 @@ release-2.0-r7,6761f54,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-2.0-r7,6761f54,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-2.0-r7,6761f54,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-2.0-r7,6761f54,flk_top_compact signoff,0.948,0.000,0.096,0,0,700579.8,26708
+grade-150-g1,50c67e0+,flk_stream_150 signoff --only,0.010,0.000,0.058,0,0,347112.9,14581
+grade-150-g2,3b40b84,flk_stream_150 signoff --only,0.320,0.000,0.052,0,0,348114.4,14245
+grade-150-g2,3b40b84,flk_top_150 signoff --only,0.749,0.000,0.059,0,0,710760.0,26811
+grade-150-g3,236bb98,flk_stream_150 signoff --only,0.254,0.000,0.040,0,0,347060.0,14230
+grade-150-g3,236bb98,flk_top_150 signoff --only,0.632,0.000,0.015,0,0,711250.0,26638
+grade-150-g3,39e3ddb,flk_stream_150 signoff --only,0.266,0.000,0.057,0,0,348920.0,14230
