@@ -5,6 +5,10 @@
 include = ["signoff/flk_top_150.limits.toml", "signoff/flk_top_150.clocks.toml", "signoff/flk_top.common.toml"]
 design  = "designs/flk_top_150.json"
 
+# The 2560 x 1600 run carries whole frames of 16.7 ms, which take about half
+# an hour at gate level against the 20 minutes that a run is given
+patience = 3
+
 # Release 3.0's RTL on release 2.0's compact outline
 [vars]
 layout = "build/flk_top_150"
