@@ -423,11 +423,14 @@ early:
 # 25 GB at most). Each release's own checks follow its top. Every part runs
 # whatever the others gave, and the target fails if any of them failed or
 # left no status.
+# The speed grades' parts come first, because their gate-level runs of
+# whole 2560 x 1600 frames make theirs the longest chain.
 SIGNOFF_LOGS     := build/signoff/logs
 SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact $(GRADES))
-SIGNOFF_PARTS    := flk_stream $(addprefix flk_stream,$(SIGNOFF_RELEASES)) \
-                    flk_top $(addprefix flk_top,$(SIGNOFF_RELEASES)) \
-                    checks $(addprefix checks,$(SIGNOFF_RELEASES))
+SIGNOFF_PARTS    := $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade) checks_$(grade)) \
+                    flk_stream $(addprefix flk_stream,$(addprefix _,$(ECOS) compact)) \
+                    flk_top $(addprefix flk_top,$(addprefix _,$(ECOS) compact)) \
+                    checks $(addprefix checks,$(addprefix _,$(ECOS) compact))
 
 signoff:
 	@$(MAKE) --no-print-directory -j2 flow
