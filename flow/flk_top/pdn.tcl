@@ -80,6 +80,30 @@ add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 1.0 -pitch 100.0 \
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 
+# Channel between the FIFO slice columns
+# Only a VDD TopMetal1 strap lands in the 40 um channel, since the VSS ones
+# fall on the slices, so the channel's VSS rails were fed through the
+# slices' own pins (1.69% of drop at 150 MHz). PDN_FIFO_CHANNEL_PAIR puts a
+# Metal4 pair there, joined to the rails and to TopMetal2, clear of the
+# TopMetal1 strap.
+if {$::env(FLK_PDN_FIFO_CHANNEL_PAIR)} {
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+      set box [$inst getBBox]
+      dict set columns [$box xMin] [$box xMax]
+    }
+  }
+  set edges [lsort -integer [dict keys $columns]]
+  set channel_west [expr {[dict get $columns [lindex $edges 0]] / $dbu}]
+  set channel_east [expr {[lindex $edges end] / $dbu}]
+  if {[llength $edges] != 2 || $channel_east - $channel_west < 20.0} {
+    error "pdn: no channel between two FIFO slice columns"
+  }
+  add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 1.0 -pitch 100.0 \
+    -offset [expr {$channel_west + 8.0 - $core_x}] -number_of_straps 1
+}
+
 # Partitions, joined from TopMetal2 to their TopMetal1 supply pins
 define_pdn_grid -name streams -macro -cells flk_stream -grid_over_boundary -voltage_domains CORE
 add_pdn_connect -grid streams -layers {TopMetal1 TopMetal2}
