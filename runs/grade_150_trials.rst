@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. grade_150_trials.rst : trials G1 to G3 of the 150 MHz grade
+.. grade_150_trials.rst : trials G1 to G4 of the 150 MHz grade
 .. ==========================================================================
 
 ==================================
-150 MHz grade, trials G1 to G3
+150 MHz grade, trials G1 to G4
 ==================================
 
 1 Cause
@@ -68,6 +68,27 @@ its port buffer out. PORT_BUFFERS_KEPT holds the input port buffers with
 set_dont_touch from buffer_ports on (commit 39e3ddb), and the
 rebuilt partition's tx_rst_n drives its buffer alone. The top's run on G3
 gave setup +0.632 ns and hold +0.015 ns.
+
+**G4, a supply pair between the FIFO slice columns.** The top's first
+whole sign-off run with the grade's bench failed static IR drop on VSS:
+
+::
+
+  fail drop/VSS: 1.6887 % (at most 1.5), 20.3 mV at clkbuf_6_6__f__00607_ (175.44, 956.729)
+
+Every node of the rows at x = 153.6 to 189.1 um between the two columns of
+FIFO slices read about 20 mV, against 0.34 mV on average. The top's
+TopMetal1 straps alternate VDD and VSS every 30 um, and in that 40 um
+channel only a VDD strap lands (x = 174.8 um), while the VSS straps at
+144.8 and 204.8 um lie on the slices, where no via reaches a rail. The
+channel's VSS rails were therefore fed through the slices' own pins.
+Release 2.0 has the same weakness, with 0.71% at the same place (run R7).
+At 150 MHz the channel holds the read-data flops and a core_clk leaf
+buffer, which more than doubled the drop. PDN_FIFO_CHANNEL_PAIR puts a 1 um Metal4
+pair 8 um into the channel, joined to the rails and to TopMetal2 as the
+east strip's is, for the grade only (commit 1259a6d). Release
+2.0's layout keeps its grid. The top's drop then read 0.15% on VSS and
+0.07% on VDD.
 
 3 Figures
 =========
