@@ -37,7 +37,8 @@ core_clk, the hold-buffer area and IR drop. It found each of these cases
 met on the plan's figures, two of them only with the conditions of P7 and
 P8.
 A1 is a change of the floorplan that a trial global route called for, and
-it is listed so that the plan's review stays complete. The findings are
+A3 a change of the 150 MHz top's grid that its sign-off called for. They
+are listed so that the plan's review stays complete. The findings are
 given below, with the test or run that covers each. Later changes to the
 architecture are reviewed in the same way.
 
@@ -262,6 +263,13 @@ P13   Low       Calling the grade a drop-in ignored the 0.55  Section 16.6 limit
 P14   Low       The aim past the offset was said to come      Section 16.4 separates the tune's 0.08 ns     Run grade_150_trials.
                 from a 0.08 ns shortfall, where G1's routed   from the routed 0.10 ns and derives the aim
                 offset fell 0.10 ns short.                    from the routed shortfall.
+
+A3    Medium    At 150 MHz the top's VSS drop read 1.69%      The grade's top has a Metal4 supply pair in   Sign-off ir of flk_top_150 (trial
+                against its 1.5%, on the rails of the 40 um   that channel, joined to the rails and to      G4 and the release run).
+                channel between the FIFO slice columns,       TopMetal2 (PDN_FIFO_CHANNEL_PAIR), and reads
+                where only a VDD TopMetal1 strap lands and    0.15%. Release 2.0 keeps its grid, within
+                the VSS rails were fed through the slices'    its share.
+                pins (0.71% in release 2.0).
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings

@@ -1529,9 +1529,14 @@ notes).
 
 Power is estimated from release 2.0's run R7 (33.63 mW a partition and
 159.98 mW at the top at 130 MHz) as scaling with the clock, which gives
-38.8 mW and 184.6 mW. The drop of each level then scales the same way,
-from 0.04% and 0.71% to about 0.05% and 0.82%, within each level's 1.5%.
-The sign-off's own figures on the grade's workload replace these.
+38.8 mW and 184.6 mW, and the sign-off measured 39.9 mW and 189.2 mW on
+the grade's workload. The drop was estimated to scale the same way, from
+0.04% and 0.71% to about 0.05% and 0.82%. The top's 0.71% of release 2.0,
+however, lies on the VSS rails of the 40 um channel between the FIFO slice
+columns, where only a VDD TopMetal1 strap lands, and at 150 MHz the
+read-data flops and a clock buffer there took it to 1.69%, over the top's
+1.5% (trial G4). The grade's top therefore has a Metal4 supply pair in that
+channel, joined to the rails and to TopMetal2, and its drop is 0.15%.
 
 16.7 Outline
 ------------
