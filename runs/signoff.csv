@@ -84,19 +84,19 @@ flk_top,synth_cells,26708
 flk_top,timed_endpoints,36429
 flk_top,wire_length_um,4.32832e+06
 flk_top_150,bench_pixel_rate_mpx_s,300.03
-flk_top_150,cell_area_um2,715841
+flk_top_150,cell_area_um2,712466
 flk_top_150,core_area_um2,5.5234e+06
 flk_top_150,die_area_um2,5.55663e+06
 flk_top_150,excepted_endpoints,954
 flk_top_150,exceptions,23
-flk_top_150,hold_slack_ns,0.080336
+flk_top_150,hold_slack_ns,0.07453
 flk_top_150,max_delays_ns,6.6665
 flk_top_150,period_ns,6.6665
-flk_top_150,power_mw,189.204
-flk_top_150,setup_slack_ns,0.45969
+flk_top_150,power_mw,189.153
+flk_top_150,setup_slack_ns,0.458996
 flk_top_150,synth_cells,26638
 flk_top_150,timed_endpoints,36428
-flk_top_150,wire_length_um,3.43069e+06
+flk_top_150,wire_length_um,3.4273e+06
 flk_top_compact,bench_pixel_rate_mpx_s,260
 flk_top_compact,cell_area_um2,700580
 flk_top_compact,core_area_um2,5.5234e+06
