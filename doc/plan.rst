@@ -1520,7 +1520,11 @@ insertion below the partition's pin rises from release 2.0's 1.47 ns to
 the port (limit 5.1 ns), and aclk is balanced to them. The longer trees
 carry more on-chip variation on the paths between aclk and core_clk and at
 the pixel ports, so the top's hold buffers rose to 1.84% of its cell area
-in G3 (release 2.0, run R7: 1.21%, limit 2%). The partition's were 0.26%
+in G3 (release 2.0, run R7: 1.21%, limit 2%), and to 2.12% with the supply
+pair of trial G4. The grade's top therefore repairs hold in its routed ECO
+to a margin of 0.08 ns instead of 0.11 ns, which still covers the 44 ps by
+which flat timing reads the partitions' reset pins under the sign-off's
+views, and its hold buffers take 1.66% (trial G5). The partition's were 0.26%
 in G3 (release 2.0: 0.23%). The clocks reach the top's registers 0.55 ns
 later than in release 2.0, so the grade is a drop-in for the die, its pins
 and its port budgets, while the chip's own clock balance must allow for the

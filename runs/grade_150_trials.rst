@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. grade_150_trials.rst : trials G1 to G4 of the 150 MHz grade
+.. grade_150_trials.rst : trials G1 to G5 of the 150 MHz grade
 .. ==========================================================================
 
 ==================================
-150 MHz grade, trials G1 to G4
+150 MHz grade, trials G1 to G5
 ==================================
 
 1 Cause
@@ -89,6 +89,22 @@ pair 8 um into the channel, joined to the rails and to TopMetal2 as the
 east strip's is, for the grade only (commit 1259a6d). Release
 2.0's layout keeps its grid. The top's drop then read 0.15% on VSS and
 0.07% on VDD.
+
+**G5, the top's hold margin.** With the supply pair, the top's own check
+of the hold-buffer area failed:
+
+::
+
+  FAIL  flk_top hold buffers pct                             2.12  limit 2.0, 1674 cells of 15187 um2 in 715841 um2 of standard cells
+
+The routed ECO's hold stage, with release 2.0's margin of 0.11 ns, found
+433 endpoints under it, most of them the register file's core_clk
+registers fed from the aclk access registers, and added 843 buffers. The
+margin covers the 44 ps by which flat timing reads the partitions' reset
+pins under the sign-off's views (run hierarchy_balance) with about 65 ps to
+spare. A margin of 0.08 ns (flow/flk_top/grade150.mk, commit 38b03bb) left
+279 endpoints under it and 471 buffers, 1.66% of the top's cell area, and
+the sign-off's fast-corner hold stayed at +0.075 ns.
 
 3 Figures
 =========

@@ -68,3 +68,5 @@ grade-150-g2,3b40b84,flk_top_150 signoff --only,0.749,0.000,0.059,0,0,710760.0,2
 grade-150-g3,236bb98,flk_stream_150 signoff --only,0.254,0.000,0.040,0,0,347060.0,14230
 grade-150-g3,236bb98,flk_top_150 signoff --only,0.632,0.000,0.015,0,0,711250.0,26638
 grade-150-g3,39e3ddb,flk_stream_150 signoff --only,0.266,0.000,0.057,0,0,348920.0,14230
+grade-150-g4,1259a6d,flk_top_150 signoff --only,0.460,0.000,0.080,0,0,715840.0,26638
+grade-150-g5,38b03bb,flk_top_150 signoff --only,0.459,0.000,0.075,0,0,712466.0,26638
