@@ -423,20 +423,26 @@ early:
 # 25 GB at most). Each release's own checks follow its top. Every part runs
 # whatever the others gave, and the target fails if any of them failed or
 # left no status.
-# The speed grades' parts come first, because their gate-level runs of
-# whole 2560 x 1600 frames make theirs the longest chain.
+# The parts run in two lanes, each in its own order, so that two run at a
+# time. The first takes the speed grades' chain, whose gate-level runs of
+# whole 2560 x 1600 frames make it the longest, and then release 2.0's; the
+# second takes releases 1.0 to 1.2. make -j2 over one list had started the
+# grade's top only after every other part (run R8).
 SIGNOFF_LOGS     := build/signoff/logs
 SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact $(GRADES))
-SIGNOFF_PARTS    := $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade) checks_$(grade)) \
-                    flk_stream $(addprefix flk_stream,$(addprefix _,$(ECOS) compact)) \
-                    flk_top $(addprefix flk_top,$(addprefix _,$(ECOS) compact)) \
-                    checks $(addprefix checks,$(addprefix _,$(ECOS) compact))
+SIGNOFF_LANE_1   := $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade) checks_$(grade)) \
+                    flk_stream_compact flk_top_compact checks_compact
+SIGNOFF_LANE_2   := flk_stream $(addprefix flk_stream_,$(ECOS)) flk_top $(addprefix flk_top_,$(ECOS)) \
+                    checks $(addprefix checks_,$(ECOS))
+SIGNOFF_PARTS    := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
 
 signoff:
 	@$(MAKE) --no-print-directory -j2 flow
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || true
+	@$(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_1)) & \
+	  $(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_2)); \
+	  wait
 	@failed=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	  status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo none); \
