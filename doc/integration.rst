@@ -577,7 +577,8 @@ chip's router must take into account for the wires that it adds.
 
 The views below are built by make handoff from the routed and extracted
 databases of both levels, into one folder per level. make handoff takes
-release 2.0's layouts (section 16), and make handoff HANDOFF_OUTLINE= takes
+release 2.0's layouts (section 16) and then the 150 MHz grade's (section
+17), and make handoff HANDOFF_OUTLINE= takes
 release 1.2's, whose figures this section gives. None of them is
 committed. The top's views hold the partitions as blocks, and the
 partition's views describe one flk_stream, which stands four times in the
@@ -734,6 +735,19 @@ M2    make schedule-margins OUTLINE=compact on the sign-off results of
       release 2.0's layouts
 A2    The stricter antenna deck of run A1 on release 2.0's merged top GDS,
       0 items in 31 categories (runs/antenna_strict.rst)
+G5    Trial G5 of the 150 MHz grade, the layouts that release 3.0 keeps
+      (runs/grade_150_trials.rst)
+R8    Release 3.0: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit c71c44f beside the locked limits, SIGNOFF PASS in
+      nine configurations; flk_top_150 run by hand in the same checkout
+      with the same command, SIGNOFF PASS (runs/release_3_0.rst)
+C6    The project's own checks of the five releases in run R8, those of
+      releases 2.0 and 3.0 by hand in its checkout
+H6    make handoff GRADE=150 on the layouts of trial G5, which R8 rebuilds
+      with the same MD5: the grade's views, timing summary, hold-buffer
+      report and offset schedule
+M3    make schedule-margins GRADE=150 on the sign-off results of the grade's
+      record runs, on the same layouts
 ====  ============================================================================
 
 Runs R1 to A1 time release 1.0's layouts. Releases 1.1 and 1.2 change only
@@ -745,9 +759,9 @@ releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 14 Open items
 =============
 
-Both levels of all four releases are signed off: SIGNOFF PASS in the eight
-configurations with the release bars in run R7, with every own check of
-the four releases passing (C5). The items below remain open or are limits
+Both levels of all five releases are signed off: SIGNOFF PASS in the ten
+configurations with the release bars in run R8, the grade's top by hand in
+its checkout, with every own check of the five releases passing (C6). The items below remain open or are limits
 of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
@@ -774,6 +788,11 @@ of what was measured.
   check compares each ECO's top DEF with release 1.0's instead.
 - Release 2.0's FIFO A_CLK offset is the nearest to its bound (1.070 ns
   against 1.0 +- 0.1 ns).
+- Release 3.0's core_clk reaches the top's registers 0.67 ns later than
+  release 2.0's, its aclk registers lead the register file's core_clk
+  registers by 0.717 ns, and its top's hold buffers take 1.66% of the
+  cell area (section 17). The hand-off's flat session reads a hold miss
+  at the scan_in[0] port that the sign-off does not (section 17.3).
 
 15 Releases
 ===========
@@ -804,14 +823,18 @@ Release  Built from  Run   Change
 2.0      6761f54     R7    Derivative die: release 1.2's RTL laid out anew at
                            both levels on a compact outline of 5.557 mm2
                            (section 16)
+3.0      c71c44f     R8    150 MHz speed grade of release 1.2's design, 300
+                           Mpx/s a stream, on release 2.0's die and pins
+                           (section 17)
 =======  ==========  ====  ======================================================
 
 Each run's records were committed after it: those of 1.0 in e799038, of
 1.0.1 in ea1dcbc, of 1.1 in eda5c70, of 1.1.1 in 0b291fa, of 1.2 in the
 commit that adds runs/release_1_2.rst, and of 2.0 in the commit that adds
-runs/release_2_0.rst. Release 2.0's recorded figures were written before
-its release run, by signoff run --record on the same layouts (commit
-6761f54).
+runs/release_2_0.rst, and of 3.0 in the commit that adds
+runs/release_3_0.rst. The recorded figures of releases 2.0 and 3.0 were
+written before their release runs, by signoff run --record on the same
+layouts (commits 6761f54 and c71c44f).
 
 Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
 lost at a full input queue shifted every later output line by one (design
@@ -1006,3 +1029,134 @@ and 160.0 mW in the top at the typical corner (R7).
 
 The sign-off's antenna check passes at both levels (R7), and the stricter
 deck of section 10 finds no item on the merged top GDS (A2).
+
+17 Release 3.0, the 150 MHz grade
+=================================
+
+17.1 Clocks
+-----------
+
+Release 3.0 is the 150 MHz speed grade of release 1.2's design, laid out on
+release 2.0's die (Bansko-FLK plan, section 16). The die, the pins, the
+partition's outline and pins, the supply pins and every port budget of the
+block are those of section 16. The clocks that change are given below, and
+rx_ls_clk, tx_ls_clk and scan_clk keep theirs.
+
+==========  =====================  ======================  ======================
+Clock       Period (ns)            Setup uncertainty (ns)  Release 2.0 (ns)
+==========  =====================  ======================  ======================
+core_clk    6.667 (150 MHz)        0.200                   7.692
+aclk        13.333 (core_clk / 2)  0.400                   15.384
+==========  =====================  ======================  ======================
+
+The grade's constraints declare core_clk at 6.6665 ns so that aclk, twice
+that period, stays within 13.333 ns, and the testbench runs core_clk at
+6.666 ns. Inside the partition the core_clk ports are budgeted at 4.0 ns
+outside (60% of the period), and pix_* at 4.5 ns as before.
+
+The grade's clocks arrive later than release 2.0's, because the line-buffer
+macros are clocked 1.2 ns early, and the partition's registers must then lie
+1.2 ns plus an early buffer behind the node that the macros hang on. The
+insertion delays at the slow corner are given below (C6).
+
+===============================================  ===========  ===========
+Figure (ns)                                      Release 3.0  Release 2.0
+===============================================  ===========  ===========
+core_clk from the block port, latest register          3.812        3.146
+core_clk from a partition pin, latest register         1.747        1.396
+aclk from the block port                               3.004        2.593
+Skew through the hierarchy, core_clk                   0.398        0.378
+Skew within a partition, core_clk                      0.091        0.094
+===============================================  ===========  ===========
+
+A chip that balanced its clock to release 2.0 must allow for the later
+arrival: the timing views of the grade give the partitions' insertion, and
+the top's registers sit 0.67 ns later at the slow corner. The aclk
+registers lead the register file's core_clk registers by 0.717 ns at the
+slow corner (M3), against 0.493 ns in release 2.0, which the hold buffers
+on those paths cover.
+
+17.2 Software
+-------------
+
+Every count in core cycles is kept, so it lasts 13% less time. What
+software sees differently (the NCO increment for a given Mvid and Nvid,
+REF_PERIOD in 150 MHz cycles, a full-scale rate of 300 Mpx/s) is given in
+Bansko-FLK ports and registers, section 6. A 2560 x 1600 stream at 60 Hz
+with reduced blanking (268.5 MHz, 8 bpc in 48 slots) runs with the loop
+closed and framelock on (run grade_150_bench).
+
+17.3 Views and timing
+---------------------
+
+make handoff builds the grade's views, the same set as section 11 with the
+offset schedule, in build/handoff_150 after release 2.0's (H6). Each
+mode's constraints are handed off as one file, with the grade's settings
+ahead of release 2.0's constraints. The timing summary is given below.
+
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+flk_stream  func   slow          0.261        0.194     0.000           0  H6
+flk_stream  func   fast          1.537        0.052     0.000           0  H6
+flk_stream  shift  slow          5.826        0.194     0.000           0  H6
+flk_stream  shift  fast          6.343        0.052     0.000           0  H6
+flk_top     func   slow          0.530        0.132     0.000           0  H6
+flk_top     func   fast          2.177        0.076     0.000           0  H6
+flk_top     shift  slow          2.923        0.191     0.000           0  H6
+flk_top     shift  fast          5.355        0.072     0.000           0  H6
+Flat        func   slow          0.261       -0.031    -0.031           1  H6
+Flat        func   fast          2.147        0.012     0.000           0  H6
+Flat        shift  slow          2.923       -0.038    -0.038           1  H6
+Flat        shift  fast          5.355        0.010     0.000           0  H6
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+
+The one flat hold miss is the path from the scan_in[0] port into the scan
+data pin of u_xfifo.rd_data[100], the first flop of the top's core_clk
+chain. The hand-off's flat session takes the port's delay from the mean
+core_clk arrival over the whole hierarchy, which the partitions' registers
+pull 0.16 to 0.23 ns earlier than the top's own mean (M3), so the port's
+window moves by that much. The sign-off's timing of the top, which takes
+the top's registers alone, reads hold +0.075 ns, and the own flat-timing
+check +0.085 ns on this path at the slow corner and +0.057 ns worst at the
+fast corner (C6). The chip must time scan_in[0] against the top's own mean
+arrival, as the port budget of section 6 states.
+
+The sign-off's own timing of release 3.0 (R8) reads setup +0.266 ns and
+hold +0.057 ns for the partition and setup +0.459 ns and hold +0.075 ns for
+the top, at every corner and in both modes.
+
+17.4 Offsets and hold buffers
+-----------------------------
+
+The offsets of the grade's schedule (Bansko-FLK plan, section 16.4) are
+given below at the slow corner, on the sign-off's extraction (C6) and on
+the hand-off's maximum RC (H6).
+
+================================  =========  ==================  ==================
+Clock pins                        Schedule   Sign-off (C6)       Hand-off (H6)
+================================  =========  ==================  ==================
+A_CLK, B_CLK, line-buffer macros       -1.2  -1.151 to -1.156    -1.189 to -1.190
+A_CLK, FIFO macros                     -1.0  -1.003 to -1.007    -1.012 to -1.015
+B_CLK, FIFO macros                     -1.0  -0.995 to -1.002    -1.032 to -1.036
+================================  =========  ==================  ==================
+
+The read from a line-buffer macro into its capture flops keeps 0.235 to
+0.259 ns at the slow corner, and the macros' input pins keep 0.41 ns of
+hold or more (M3). The read-pointer loop's and the phase accumulator's
+registers lie within 0.03 ns of their partition's mean arrival. The hold
+buffers take 101 cells (0.26% of the cell area) in the partition and 1,302
+(1.66%) in the top, of which 260 serve the link inputs, 157 the paths
+between aclk and core_clk and 426 the paths from the partitions to the
+block's pixel and Mvid ports (H6).
+
+17.5 Supply
+-----------
+
+The grids of section 9 are kept, and the top adds a Metal4 supply pair in
+the 40 um channel between the FIFO slice columns, joined to the rails and
+to TopMetal2, because no VSS TopMetal1 strap lands there. The sign-off
+measures a workload power of 39.9 mW a partition and 189.2 mW in the top at
+the typical corner, and a static drop of 0.06% in the partition and
+0.15% in the top (R8), against 0.71% in release 2.0's top without the
+pair.
