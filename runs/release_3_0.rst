@@ -185,8 +185,9 @@ list (grade/150/4_pending.patch).
 CI (.ci/run) passed 46 of 46 steps on a clean clone of commit 1259a6d with
 an empty HOME, in 3,152 s, at the lowest priority beside this release run;
 its benches took 2,422 s, the grade's partition mutants the longest of
-them. The threads of its bench chains were then shifted to the grade's
-(commit 978df2a), which no CI run had used by the time of this record.
+them. With the threads of its bench chains shifted to the grade's (commit
+978df2a), CI passed 46 of 46 steps in 1,538 s on a clean clone of commit
+0a516fe with an empty HOME and nothing else running.
 
 6 Not checked
 =============
@@ -204,6 +205,3 @@ them. The threads of its bench chains were then shifted to the grade's
 - The aclk registers lead the register file's core_clk registers by 0.717
   ns at the slow corner, and the top's core_clk arrives 0.67 ns later than
   release 2.0's (integration notes, section 17.1).
-- CI's time with its final thread counts was not measured; the clone above
-  took 53 minutes beside the release run, against the 30 minutes that CI
-  aims at.
