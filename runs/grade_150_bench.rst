@@ -173,6 +173,42 @@ correct frame within six frames of the change to the cut-line format
 (group "format of 118-pixel lines") with total widths of 334 to 398.
 Total widths of 322 to 332 passed that group.
 
+A later probe found the cause in the testbench's link source. The source
+schedules line n of a stream at n x htotal + hstart from the stream's
+start, and keeps its line count when it takes a format with another
+total. In reset_tx_axi the change comes at line 1025 after lines of 320,
+so a total T moves the next line (T - 320) x 1025 + 40 pixel times away,
+and the source sends only stuffing until then. The design takes the new
+MSA, stops its output and waits for the next FRAME word, as Bansko-FLK
+ports and registers, section 3.2, requires. It gives a whole correct
+frame 1.39 frames after the first line that comes back, at every total
+tried. The probe ran reset_tx_axi at RTL in the four-state simulator with
+seed 1, the grade at 6.666 ns, in a copy of the bench with the total and
+the wait as options, which is not kept in the repository. The table gives
+the gap and the first correct frame, counted from the change.
+
+=====  ==============  ===================  ========  =========  ===========
+Total  Gap (frames)    First correct frame  6 frames  30 frames  No gap
+                       (us)
+=====  ==============  ===================  ========  =========  ===========
+332    4.65            53.50                pass      not run    not run
+334    5.39            60.41                fail      pass       pass
+340    7.55            81.13                fail      pass       pass
+360    14.25           150.19               fail      pass       pass
+398    25.12           281.41               fail      pass       pass
+=====  ==============  ===================  ========  =========  ===========
+
+The column "No gap" is the same copy with a source that keeps its place in
+the line when the total changes, which passes within 1.41 frames. The
+group's window ends at 53.62 us with the grade's total of 332, so the
+group passes by 0.12 us, and only because the earlier groups leave the
+change at line 1025, which is line 1 of a frame in the new format. The
+fault is the bench's, not the design's. Release 1.2's bench at 7.692 ns
+behaves alike. Lines of 118 in totals of 332 to 398 fail within six
+frames there, 334 and 398 pass within 30, and 332 and 398 pass with no
+gap. The source is left as it is in release 3.0, whose bench runs were
+made with it.
+
 5 Return of master_vsync
 ========================
 
@@ -265,5 +301,11 @@ and scratch output folders passed again (lock, design and bench at both levels, 
 - The stand-alone runs queue_double_cut and queue_line_drop, which are not
   in the sign-off set, passed once in the sign-off's bench build (the
   double cut at the second attempt), outside the sign-off.
-- The format change of section 4 with total widths of 334 and above was
-  not investigated further.
+- The group "format of 118-pixel lines" passes by 0.12 us, a margin that
+  the link source's gap at a change of total sets (section 4). The source
+  is not fixed. The probe of section 4 ran reset_tx_axi alone at RTL, did
+  not run totals of 322 to 330 or 336 to 396 or a lower total, and ran
+  seeds 2 and 3 only at 332, 334 and 398.
+- After a change of total, the source's next MSA falls in the blanking just
+  before active line 1, not after active video, because its MSA line keeps
+  the old count. The design accepts it with no restart or event.
