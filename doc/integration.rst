@@ -748,6 +748,11 @@ H6    make handoff GRADE=150 on the layouts of trial G5, which R8 rebuilds
       report and offset schedule
 M3    make schedule-margins GRADE=150 on the sign-off results of the grade's
       record runs, on the same layouts
+R9    Release 3.0: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit 612513b beside the locked limits, SIGNOFF PASS in
+      the ten configurations, every figure equal to R8's
+      (runs/release_3_0.rst)
+C7    The project's own checks of the five releases in run R9, equal to C6
 ====  ============================================================================
 
 Runs R1 to A1 time release 1.0's layouts. Releases 1.1 and 1.2 change only
@@ -760,8 +765,8 @@ releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 =============
 
 Both levels of all five releases are signed off: SIGNOFF PASS in the ten
-configurations with the release bars in run R8, the grade's top by hand in
-its checkout, with every own check of the five releases passing (C6). The items below remain open or are limits
+configurations with the release bars in run R9, with every own check of
+the five releases passing (C7). The items below remain open or are limits
 of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
@@ -823,16 +828,17 @@ Release  Built from  Run   Change
 2.0      6761f54     R7    Derivative die: release 1.2's RTL laid out anew at
                            both levels on a compact outline of 5.557 mm2
                            (section 16)
-3.0      c71c44f     R8    150 MHz speed grade of release 1.2's design, 300
+3.0      612513b     R9    150 MHz speed grade of release 1.2's design, 300
                            Mpx/s a stream, on release 2.0's die and pins
-                           (section 17)
+                           (section 17). Run R8 on c71c44f gave the same
+                           layouts and figures, with the grade's top by hand
 =======  ==========  ====  ======================================================
 
 Each run's records were committed after it: those of 1.0 in e799038, of
 1.0.1 in ea1dcbc, of 1.1 in eda5c70, of 1.1.1 in 0b291fa, of 1.2 in the
 commit that adds runs/release_1_2.rst, and of 2.0 in the commit that adds
 runs/release_2_0.rst, and of 3.0 in the commit that adds
-runs/release_3_0.rst. The recorded figures of releases 2.0 and 3.0 were
+runs/release_3_0.rst and in the one that adds run R9 to it. The recorded figures of releases 2.0 and 3.0 were
 written before their release runs, by signoff run --record on the same
 layouts (commits 6761f54 and c71c44f).
 
@@ -1122,7 +1128,7 @@ check +0.085 ns on this path at the slow corner and +0.057 ns worst at the
 fast corner (C6). The chip must time scan_in[0] against the top's own mean
 arrival, as the port budget of section 6 states.
 
-The sign-off's own timing of release 3.0 (R8) reads setup +0.266 ns and
+The sign-off's own timing of release 3.0 (R8, R9) reads setup +0.266 ns and
 hold +0.057 ns for the partition and setup +0.459 ns and hold +0.075 ns for
 the top, at every corner and in both modes.
 

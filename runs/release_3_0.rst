@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release_3_0.rst : the 150 MHz grade and its release run (run R8)
+.. release_3_0.rst : the 150 MHz grade and its release runs
 .. ==========================================================================
 
 ======================================
-Release 3.0, run R8
+Release 3.0, runs R8 and R9
 ======================================
 
 1 Cause
@@ -85,72 +85,86 @@ tree on the layouts of trial G5, with every group but coverage, mutants and
 gatesim (which give no recorded figure), wrote their rows in
 runs/signoff.csv, which commit c71c44f holds.
 
-4 Run
-=====
+4 Runs
+======
 
 R8 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean
 checkout of commit c71c44f placed beside the locked limits. make flow
-built every release's layouts, and the configurations ran two at a time
-under make -j2, each release's own checks after its top. make started the
-grade's partition first, but deferred the grade's top, which waits for it,
-until every other part had started, so that the top would have run last,
-after about 100 minutes of the others, and past the end of the working
-session. The grade's top was therefore run by hand in the same checkout,
-with the same command and flags into a folder of its own, while the other
-tops ran, and its own checks by hand on that folder
-(``make signoff-checks GRADE=150 CHECK_TOP=build/signoff/flk_top_150_hand``).
-make signoff's own run of the grade's top was stopped, so make signoff
-itself ended with that part and the grade's checks failed. The Makefile
-now runs the parts in two lanes, with the grade's chain first (commit
-086225f), which no release run has used yet.
+built every release's layouts, and make -j2 ran the configurations two at
+a time. It started the grade's partition first but deferred the grade's
+top, which waits for it, until every other part had started. The grade's
+top was therefore run by hand in the same checkout with the same command,
+and gave SIGNOFF PASS, and make signoff's own run of it was stopped, so
+make signoff itself failed on that part and on the grade's own checks.
+The Makefile then took the two lanes of commit 086225f: the grades' chain
+and release 2.0's in one, releases 1.0 to 1.2 in the other, each part
+after the one it reads.
+
+R9 is the same command in a clean checkout of commit 612513b beside the
+locked limits, with an empty HOME. It ran every part itself and exited 0:
 
 .. code-block:: text
 
    SIGNOFF PASS flk_stream: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS flk_stream_150: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-   SIGNOFF PASS flk_stream_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS flk_stream_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS flk_stream_150: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS flk_stream_eco2: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS flk_top: 31 passed; not applicable: frozen, rebuilt, faults
-   SIGNOFF PASS flk_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS flk_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   == own checks of grade 150: 28, 54 and 9 passed, 0 failed
+   SIGNOFF PASS flk_stream_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS flk_top_eco1: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS flk_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   == own checks of release 2.0: 28, 54 and 9 passed, 0 failed
    SIGNOFF PASS flk_top_eco2: 31 passed; not applicable: frozen, rebuilt, faults
-   SIGNOFF PASS flk_top_150: 31 passed; not applicable: frozen, rebuilt, faults   (by hand)
-   own checks of release 1.0: 9 passed, 0 failed
-   own checks of eco1: 10 passed, 0 failed
-   own checks of eco2: 10 passed, 0 failed
-   own checks of release 2.0: 9 passed, 0 failed   (by hand)
-   own checks of grade 150: 9 passed, 0 failed     (by hand)
+   == own checks of release 1.0: 28, 54 and 9 passed, 0 failed
+   == own checks of eco1: 28, 54 and 10 passed, 0 failed
+   == own checks of eco2: 28, 54 and 10 passed, 0 failed
 
-Every configuration compared every recorded figure and the lock. make
-flow and the first nine configurations ran from 17:51 to 19:33, and the
-grade's top by hand from 18:47 to 19:36 (48 min 55 s), while up to three
-tops ran side by side. The gate-level runs of the grade's top took 2,657
-s; its 2560 x 1600 run took about 34 minutes on the final netlist and 4
-on the synthesized one, from each start.
+The own-check lines are shortened here: each release gives its two
+floorplan checks (28 and 54 items) and then its own list. Every
+configuration compared every recorded figure and the lock. The parts of
+the first lane and the last two of the second ended at the times below.
 
-The routed DEFs of the checkout equal those of the work tree:
+=====================  ====================  ========
+Lane                   Part                  Ended
+=====================  ====================  ========
+Grades and 2.0         flk_stream_150        21:16:35
+Grades and 2.0         flk_top_150           21:51:56
+Grades and 2.0         checks_150            21:53:05
+Grades and 2.0         flk_stream_compact    22:06:23
+Grades and 2.0         flk_top_compact       22:25:47
+Grades and 2.0         checks_compact        22:27:09
+Releases 1.0 to 1.2    flk_top_eco2          22:30:37
+Releases 1.0 to 1.2    checks_eco2           22:34:42
+=====================  ====================  ========
+
+R9 took 1 h 51 min (6,683 s) from 20:43 to 22:34. The gate-level runs of
+the grade's top took 1,832 s, against 2,657 s in R8 beside two other tops.
+The figures and own-check results of every configuration equal R8's, and
+so do its rows in runs/runs.csv. The routed DEFs of both checkouts equal those of the work
+tree:
 
 ==============================  ========  ===================================
 DEF                             MD5       Equal to
 ==============================  ========  ===================================
-flk_stream 11_eco.def           8beef3ad  Release 1.0 (R3 to R7)
-flk_top 11_eco.def              482fea51  Release 1.0 (R3 to R7)
-flk_stream_eco1 12_fix.def      ec89dd95  Release 1.1 (R4 to R7)
-flk_stream_eco2 12_fix.def      add5f1cb  Release 1.2 (R6, R7)
+flk_stream 11_eco.def           8beef3ad  Release 1.0 (R3 to R9)
+flk_top 11_eco.def              482fea51  Release 1.0 (R3 to R9)
+flk_stream_eco1 12_fix.def      ec89dd95  Release 1.1 (R4 to R9)
+flk_stream_eco2 12_fix.def      add5f1cb  Release 1.2 (R6 to R9)
 flk_top_eco1 12_fix.def         482fea51  Release 1.0's top DEF
 flk_top_eco2 12_fix.def         482fea51  Release 1.0's top DEF
-flk_stream_compact 11_eco.def   a62f1d79  Release 2.0 (R7)
-flk_top_compact 11_eco.def      af5a733e  Release 2.0 (R7)
-flk_stream_150 11_eco.def       6f7b4465  Release 3.0, new (trials G3 to G5)
-flk_top_150 11_eco.def          610a8c3d  Release 3.0, new (trial G5)
+flk_stream_compact 11_eco.def   a62f1d79  Release 2.0 (R7 to R9)
+flk_top_compact 11_eco.def      af5a733e  Release 2.0 (R7 to R9)
+flk_stream_150 11_eco.def       6f7b4465  Release 3.0 (trials G3 to G5, R8, R9)
+flk_top_150 11_eco.def          610a8c3d  Release 3.0 (trial G5, R8, R9)
 ==============================  ========  ===================================
 
 5 Figures
 =========
 
-The figures of release 3.0 in R8 are given below beside release 2.0's in
-the same run, which equal R7's.
+The figures of release 3.0 in R8 and R9 are given below beside release
+2.0's in the same runs, which equal R7's.
 
 ==============================  ====================  ====================  ====================  ====================
 Figure                          flk_stream_compact    flk_stream_150        flk_top_compact       flk_top_150
@@ -192,9 +206,12 @@ them. With the threads of its bench chains shifted to the grade's (commit
 6 Not checked
 =============
 
-- make signoff did not run the grade's top itself: it deferred the part,
-  which was stopped, and the part ran by hand with the same command. The
-  two-lane Makefile of commit 086225f has not made a release run.
+- R8's make signoff did not run the grade's top itself, which ran by hand
+  in its checkout. R9 ran every part inside make signoff.
+- The bench's group "format of 118-pixel lines" passes by 0.12 us, a
+  margin that the link source's stuffing gap at a change of line total
+  sets, and the source is not fixed (run record grade_150_bench, section
+  4).
 - The hand-off's flat session reads hold -0.031 ns (func) and -0.038 ns
   (shift) at the slow corner from the scan_in[0] port, against the
   sign-off's +0.075 ns and the own flat check's +0.085 ns (integration
