@@ -201,7 +201,8 @@ an empty HOME, in 3,152 s, at the lowest priority beside this release run;
 its benches took 2,422 s, the grade's partition mutants the longest of
 them. With the threads of its bench chains shifted to the grade's (commit
 978df2a), CI passed 46 of 46 steps in 1,538 s on a clean clone of commit
-0a516fe with an empty HOME and nothing else running.
+0a516fe with an empty HOME and nothing else running, and in 1,563 s on a
+clean clone of commit 4b573db, after run R9.
 
 6 Not checked
 =============
