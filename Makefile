@@ -14,9 +14,15 @@ ECO     ?=
 # compact outline, in build/LEVEL_compact (scripts/outline.py)
 # GRADE=150 lays out the 150 MHz speed grade's RTL (release 3.0) on the
 # compact outline, in build/LEVEL_150
-GRADE   ?=
+# REL=31 lays out release 3.1: the 150 MHz grade's sources, constraints,
+# outline and settings, with the spare cells and clock settings of
+# flow/LEVEL/rel31.mk, in build/LEVEL_31
+REL     ?=
+RELEASES     := 31
+REL_GRADE_31 := 150
+GRADE   ?= $(REL_GRADE_$(REL))
 OUTLINE ?= $(if $(GRADE),compact)
-SUFFIX  := $(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE),$(if $(OUTLINE),_$(OUTLINE)))
+SUFFIX  := $(if $(ECO),_$(ECO))$(if $(REL),_$(REL),$(if $(GRADE),_$(GRADE),$(if $(OUTLINE),_$(OUTLINE))))
 SDC_GRADE := $(if $(GRADE),_$(GRADE))
 FROZEN  := build/$(LEVEL)
 B       := $(FROZEN)$(SUFFIX)
@@ -25,6 +31,7 @@ include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 -include $(if $(OUTLINE),flow/$(LEVEL)/$(OUTLINE).mk)
 -include $(if $(GRADE),flow/$(LEVEL)/grade$(GRADE).mk)
+-include $(if $(REL),flow/$(LEVEL)/rel$(REL).mk)
 include scripts/checks/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
@@ -58,7 +65,7 @@ BLOCK_INSERTIONS    := $(foreach m,$(BLOCKS),build/$(m)$(SUFFIX)/$(m).insertion)
 MACRO_LEFS   := $(SRAM_LEFS) $(BLOCK_LEFS)
 LIBS         := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(BLOCK_LIBS_SLOW)
 
-FLK_ENV += OUTLINE GRADE PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
+FLK_ENV += OUTLINE GRADE REL PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SLOW STD_LIB_FAST STD_LIB_TYP \
            BLOCK_INSERTIONS MACRO_LEFS LIBS FLOW_SDC
 
 # ----------------------------------------------------------------------------
@@ -173,9 +180,10 @@ $(B)/6_pdn.sig: $(INPUTS_6_pdn)
 $(B)/6_pdn.odb: $(B)/6_pdn.sig
 	$(call pnr_stage,6_pdn,flow/$(LEVEL)/pdn.tcl,$(B)/5_scan.odb)
 
+# A level with spare cells (SPARE_MIX) reads their script and settings
 INPUTS_7_place   = $(B)/6_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
-                   flow/common/report.tcl $(LOAD)
-SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(PORT_BUFFERS_KEPT) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_ORDER)
+                   flow/common/report.tcl $(LOAD)$(if $(SPARE_MIX), flow/common/spares.tcl)
+SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(PORT_BUFFERS_KEPT) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_ORDER)$(if $(SPARE_MIX), $(SPARE_SETTINGS))
 $(B)/7_place.sig: $(INPUTS_7_place)
 
 $(B)/7_place.odb: $(B)/7_place.sig
@@ -229,13 +237,14 @@ $(B)/10_route.odb: $(B)/10_route.sig
 # each with an incremental route, and the reports at the slow corner
 ECO_SCRIPTS     = flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_final.tcl \
                   flow/common/eco_route.tcl flow/common/clock_procs.tcl flow/common/report.tcl \
-                  flow/common/offsets.tcl flow/common/unrouted.tcl
+                  flow/common/offsets.tcl flow/common/unrouted.tcl $(if $(ECO_BALANCE),flow/common/eco_balance.tcl)
 INPUTS_11_eco   = $(B)/10_route.odb $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) \
                   $(BLOCK_LIBS_FAST)
 SETTINGS_11_eco = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(EARLY_CLOCK_OFFSET) \
                   $(EARLY_CLOCK_BUFFER) $(ECO_TOLERANCE) $(ECO_AIM) $(ECO_ROUNDS) $(ECO_MAX_LAGS) \
                   $(ECO_LAG_BUFFER) $(ECO_LAG_SIZES) $(ECO_FEED_BUFFER) $(ECO_FEED_SPAN) $(ECO_FEED_SLEW) $(ECO_REG_DELAY) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
-                  $(ECO_HOLD_ROUNDS) $(BLOCK_EARLY_PINS)
+                  $(ECO_HOLD_ROUNDS) $(BLOCK_EARLY_PINS)$(if $(ECO_BALANCE), $(ECO_BALANCE) $(ECO_BALANCE_OFFSET) \
+                  $(ECO_BALANCE_TOLERANCE) $(BALANCE_BUFFER) $(BALANCE_MAX_BUFFERS))
 $(B)/11_eco.sig: $(INPUTS_11_eco)
 
 $(B)/11_eco.odb: $(B)/11_eco.sig
@@ -361,7 +370,7 @@ abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(if $(ECO)$(OUTLINE),$(B)/1_synth.v)
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) OUTLINE=$(OUTLINE) GRADE=$(GRADE) abstract
+	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) OUTLINE=$(OUTLINE) GRADE=$(GRADE) REL=$(REL) abstract
 endif
 
 # ----------------------------------------------------------------------------
@@ -371,7 +380,7 @@ endif
 # the partition's layout under make -j2, and the ECOs of the partition beside
 # the top's layout. The ECOs' top GDS come next, and the layouts of release
 # 2.0 and of the speed grades beside them.
-flow: flow-top flow-stream-eco flow-compact flow-grade
+flow: flow-top flow-stream-eco flow-compact flow-grade flow-release
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_top ECO=$$eco gds || exit 1; done
 
 flow-stream:
@@ -396,6 +405,13 @@ flow-grade: grade-copy
 	  $(MAKE) --no-print-directory LEVEL=flk_top GRADE=$$grade gds || exit 1; \
 	done
 
+# Release 3.1 and later lay out a grade's sources again, after that grade
+flow-release: flow-grade
+	@for rel in $(RELEASES); do \
+	  $(MAKE) --no-print-directory LEVEL=flk_stream REL=$$rel abstract || exit 1; \
+	  $(MAKE) --no-print-directory LEVEL=flk_top REL=$$rel gds || exit 1; \
+	done
+
 # SIGNOFF_FLAGS passes --record or --release to every configuration. The
 # sign-off runs without this make's own flags and variables, which a make
 # inside it would otherwise read.
@@ -404,7 +420,8 @@ SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) 
 
 # Each early run has a folder of its own, since a run empties its folder
 EARLY_LEVELS := flk_stream flk_top flk_stream_compact flk_top_compact \
-                $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade))
+                $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade)) \
+                $(foreach rel,$(RELEASES),flk_stream_$(rel) flk_top_$(rel))
 early:
 	@status=0; \
 	for level in $(EARLY_LEVELS); do \
@@ -423,24 +440,27 @@ early:
 # 25 GB at most). Each release's own checks follow its top. Every part runs
 # whatever the others gave, and the target fails if any of them failed or
 # left no status.
-# The parts run in two lanes, each in its own order, so that two run at a
-# time. The first takes the speed grades' chain, whose gate-level runs of
+# The parts run in three lanes, each in its own order, so that three run at
+# a time. The first takes the speed grades' chain, whose gate-level runs of
 # whole 2560 x 1600 frames make it the longest, and then release 2.0's; the
-# second takes releases 1.0 to 1.2. make -j2 over one list had started the
+# second takes releases 1.0 to 1.2, and the third the later releases of the
+# grade, which run the same frames. make -j2 over one list had started the
 # grade's top only after every other part (run R8).
 SIGNOFF_LOGS     := build/signoff/logs
-SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact $(GRADES))
+SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact $(GRADES) $(RELEASES))
 SIGNOFF_LANE_1   := $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade) checks_$(grade)) \
                     flk_stream_compact flk_top_compact checks_compact
 SIGNOFF_LANE_2   := flk_stream $(addprefix flk_stream_,$(ECOS)) flk_top $(addprefix flk_top_,$(ECOS)) \
                     checks $(addprefix checks_,$(ECOS))
-SIGNOFF_PARTS    := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
+SIGNOFF_LANE_3   := $(foreach rel,$(RELEASES),flk_stream_$(rel) flk_top_$(rel) checks_$(rel))
+SIGNOFF_PARTS    := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3)
 
 signoff:
 	@$(MAKE) --no-print-directory -j2 flow
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_1)) & \
+	  $(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_3)) & \
 	  $(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_2)); \
 	  wait
 	@failed=0; \
@@ -474,6 +494,11 @@ $(addprefix signoff-run-checks_,$(GRADES)): signoff-run-checks_%:
 	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
 	@echo "== own checks of grade $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
 
+$(addprefix signoff-run-checks_,$(RELEASES)): signoff-run-checks_%:
+	@$(MAKE) --no-print-directory signoff-checks REL=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
+	@echo "== own checks of release $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
+
 $(addprefix signoff-run-checks_,$(ECOS)): signoff-run-checks_%:
 	@$(MAKE) --no-print-directory signoff-checks ECO=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
@@ -498,6 +523,11 @@ route-check:
 	  python3 scripts/check_route.py $${level}_$$grade --reports build/$${level}_$$grade/reports \
 	    --pending build/grade_$$grade/tb/pending || exit 1; \
 	done; done
+	@$(foreach rel,$(RELEASES),for level in flk_stream flk_top; do \
+	  echo "python3 scripts/check_route.py $${level}_$(rel) ..."; \
+	  python3 scripts/check_route.py $${level}_$(rel) --reports build/$${level}_$(rel)/reports \
+	    --pending build/grade_$(REL_GRADE_$(rel))/tb/pending || exit 1; \
+	done;)
 
 check:
 	FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_stream
@@ -506,8 +536,8 @@ check:
 # The benches of both levels, or of BENCH_LEVELS, with the sign-off's
 # checks in BENCH_CHECKS. An ECO's configurations name their level with the
 # ECO's suffix (flk_stream_eco2).
-BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS) compact $(GRADES)) \
-                $(addprefix flk_top_,$(ECOS) compact $(GRADES))
+BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS) compact $(GRADES) $(RELEASES)) \
+                $(addprefix flk_top_,$(ECOS) compact $(GRADES) $(RELEASES))
 BENCH_CHECKS ?= lock,design,bench
 bench: eco-copy grade-copy
 	@status=0; \
@@ -519,7 +549,8 @@ bench: eco-copy grade-copy
 clean:
 	rm -rf build/flk_stream build/flk_top $(foreach eco,$(ECOS),build/flk_stream_$(eco) build/flk_top_$(eco) build/$(eco)) \
 	  build/flk_stream_compact build/flk_top_compact \
-	  $(foreach grade,$(GRADES),build/flk_stream_$(grade) build/flk_top_$(grade) build/grade_$(grade))
+	  $(foreach grade,$(GRADES),build/flk_stream_$(grade) build/flk_top_$(grade) build/grade_$(grade)) \
+	  $(foreach rel,$(RELEASES),build/flk_stream_$(rel) build/flk_top_$(rel))
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk

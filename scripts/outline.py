@@ -23,7 +23,7 @@ TRACK = 0.42
 # of release 2.0 stacks partitions of 112 rows in a die of at most 5.6 mm2
 # (plan, section 7.9). FLK_OUTLINE selects one; make sets it from OUTLINE.
 # A speed grade (FLK_GRADE, from GRADE) keeps its outline in folders of its
-# own.
+# own, as does a later release of it (FLK_REL, from REL).
 OUTLINES = {
     "release": {"stream": (1813.44, 472.50), "column": 1380.00, "area_max_mm2": 7.0, "suffix": ""},
     "compact": {"stream": (1991.04, 430.92), "column": 936.48, "area_max_mm2": 5.6, "suffix": "_compact"},
@@ -35,7 +35,8 @@ STREAM_SIZE = OUTLINES[NAME]["stream"]
 COLUMN_WIDTH = OUTLINES[NAME]["column"]
 AREA_MAX_MM2 = OUTLINES[NAME]["area_max_mm2"]
 GRADE = os.environ.get("FLK_GRADE") or ""
-SUFFIX = f"_{GRADE}" if GRADE else OUTLINES[NAME]["suffix"]
+REL = os.environ.get("FLK_REL") or ""
+SUFFIX = f"_{REL}" if REL else f"_{GRADE}" if GRADE else OUTLINES[NAME]["suffix"]
 
 # The east strip holds the top's pixel and Mvid port buffers, and the edge
 # margins put the partitions on the track grid.

@@ -350,5 +350,10 @@ dict for {name error} $errors {
 }
 close $tune_report
 
+# Balanced clocks, after the offsets
+if {[info exists ::env(FLK_ECO_BALANCE)] && $::env(FLK_ECO_BALANCE) ne ""} {
+  source flow/common/eco_balance.tcl
+}
+
 eco_pass $stage
 source flow/common/save.tcl

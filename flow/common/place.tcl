@@ -33,6 +33,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(FLK_SETUP_MARGIN)
 detailed_placement
+
+# Spare cell groups, where the level has them (release 3.1)
+if {[info exists ::env(FLK_SPARE_MIX)] && $::env(FLK_SPARE_MIX) ne ""} {
+  source flow/common/spares.tcl
+}
 check_placement
 
 estimate_parasitics -placement
