@@ -208,7 +208,7 @@ def check_outline(report, design, target, level):
                      f"{area:.3f} mm2, limit {OUTLINE['area_max_mm2']}")
 
 
-def check_utilization(report, design, lef, target):
+def check_utilization(report, design, lef, target, spare):
     # Core is the rows' extent, before the cuts around macros
     x0 = min(x for x, _, _ in design["rows"])
     y0 = min(y for _, y, _ in design["rows"])
@@ -217,16 +217,22 @@ def check_utilization(report, design, lef, target):
     core_area = (x1 - x0) * (y1 - y0)
     cell_area = 0.0
     macro_area = 0.0
-    for component in design["components"].values():
+    spares = 0
+    spare_area = 0.0
+    for name, component in design["components"].items():
         macro = lef[component["master"]]
         area = macro["size"][0] * macro["size"][1]
         if macro["class"] == "BLOCK":
             macro_area += area
         elif not re.match(r"sg13g2_(fill|decap)", component["master"]):
             cell_area += area
+            if spare.match(name):
+                spares += 1
+                spare_area += area
     utilization = 100.0 * cell_area / (core_area - macro_area)
+    counted = f", spares {spares} cells of {spare_area:.0f} um2 counted" if spares else ""
     print(f"INFO  standard-cell area {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2"
-          f" of core less macros, utilization {utilization:.2f}%")
+          f" of core less macros, utilization {utilization:.2f}%{counted}")
     if target["utilization_pct"] is not None:
         low, high = target["utilization_pct"]
         report.check(low <= utilization <= high, "placed utilization",
@@ -429,7 +435,7 @@ def check_layers(report, design, settings, target):
                  f"{' '.join(sorted(l for l in supply_pins if l))}, plan {target['supply_pin_layer']}")
 
 
-def check_chains(report, design, lef, target):
+def check_chains(report, design, lef, target, spare):
     components = design["components"]
     pin_net = defaultdict(dict)
     loads = defaultdict(list)
@@ -487,7 +493,10 @@ def check_chains(report, design, lef, target):
                 return None
         return None
 
+    # Spare flops are scan flops that belong on no chain
     scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    spare_flops = {n for n in scan_flops if spare.match(n)}
+    scan_flops -= spare_flops
     plain_flops = {n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])}
     misplaced = [n for n in scan_flops if any(fnmatch.fnmatchcase(n, p) for p in SCAN_EXCLUDED)]
     report.check(not misplaced, "boundary and reset synchronizer flops out of the chains",
@@ -528,8 +537,12 @@ def check_chains(report, design, lef, target):
             first_stage = "u_sync_" in last and any(
                 pin == "D" and "u_sync_" in inst for inst, pin, _ in q_loads)
             report.check(not first_stage, f"chain {chain} does not end on a synchronizer's first stage", last)
-    report.check(stitched == scan_flops, "every scan flop in a chain",
+    report.check(stitched - spare_flops == scan_flops, "every scan flop in a chain",
                  f"{len(scan_flops - stitched)} left out")
+    if spare_flops:
+        chained = sorted(spare_flops & stitched)
+        report.check(not chained, "spare flops off every chain",
+                     f"{len(spare_flops)} spare flops, {len(chained)} on a chain {chained[:3]}")
 
     # A synchronizer stage feeds the next stage and nothing else
     shared = []
@@ -551,6 +564,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", default=None)
+    parser.add_argument("--spare-prefix", default="spare_g")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -577,7 +591,8 @@ def main():
 
     check_outline(report, design, target, args.level)
     check_placed(report, design)
-    check_utilization(report, design, lef, target)
+    spare = re.compile(re.escape(args.spare_prefix) + r"\d{3}_")
+    check_utilization(report, design, lef, target, spare)
     if args.level == "flk_top":
         report_column(design, lef)
     check_keepouts(report, design, lef, halo)
@@ -588,7 +603,7 @@ def main():
         check_top_macros(report, design, lef)
         check_port_buffers(report, design, lef)
     check_layers(report, design, settings, target)
-    check_chains(report, design, lef, target)
+    check_chains(report, design, lef, target, spare)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -30,6 +30,8 @@ CHECK_STREAM_SPEF_FAST ?= $(CHECK_STREAM)/parasitics/$(CORNER_FAST).spef
 CHECK_TOP_DEF          ?= $(CHECK_TOP)/layout/final.def
 CHECK_STREAM_DEF       ?= $(CHECK_STREAM)/layout/final.def
 CHECK_STREAM_LEF       ?= build/flk_stream$(CHECK_SUFFIX)/flk_stream.lef
+CHECK_TOP_PLACED       ?= build/flk_top$(CHECK_SUFFIX)/7_place.def
+CHECK_STREAM_PLACED    ?= build/flk_stream$(CHECK_SUFFIX)/7_place.def
 
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LEF       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -116,6 +118,17 @@ CHECK_hold_buffers = ( python3 scripts/checks/hold_buffers.py $(CHECK_STREAM_DEF
   --max $(HOLD_AREA_MAX) --lef $(CELL_LEF) --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef \
   --lef $(CHECK_STREAM_LEF) $(addprefix --lib ,$(CHECK_LIBS_SLOW)) && [ $$stream -eq 0 ] )
 
+# Spare groups of a release that has them, against the placement that
+# inserted them. Each level's plan is read from its own settings file,
+# since make holds the settings of one level only.
+SPARES = python3 scripts/checks/spares.py $(1) --placed $(2) --level $(3) \
+  --settings flow/$(3)/rel$(REL).mk --lef $(CELL_LEF) $(addprefix --lef ,$(4))
+
+CHECK_spares = ( $(call SPARES,$(CHECK_STREAM_DEF),$(CHECK_STREAM_PLACED),flk_stream,$(KIT_REF)/sg13g2_sram/lef/$(SRAM_LINE).lef); \
+  stream=$$?; \
+  $(call SPARES,$(CHECK_TOP_DEF),$(CHECK_TOP_PLACED),flk_top,$(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef $(CHECK_STREAM_LEF)) \
+  && [ $$stream -eq 0 ] )
+
 # An ECO that has no script at the top keeps release 1.0's top layout
 # byte for byte, which its sign-off can't judge by a frozen table
 CHECK_FROZEN_TOP_DEF ?= build/flk_top/11_eco.def
@@ -140,6 +153,7 @@ schedule-margins:
 
 CHECK_NAMES := floorplan flat_timing scan_shift reset_sim utilization clock_tree clock_offsets hold_buffers clock_slew
 CHECK_NAMES += $(if $(ECO),frozen_top)
+CHECK_NAMES += $(if $(REL),spares)
 
 # Every check is run to its end, whatever the others gave
 RUN_CHECKS = mkdir -p $(CHECKS); passed=0; failed=0; \

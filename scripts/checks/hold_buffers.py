@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--spare-prefix", default="spare_g")
     parser.add_argument("--max", type=float, required=True, help="percent of the standard-cell area")
     parser.add_argument("--tree-fanout", type=int, default=64)
     args = parser.parse_args()
@@ -28,6 +29,7 @@ def main():
         cells = liberty.read_pins(args.lib)
         layout = Layout(args.def_file, with_nets=True)
         standard, _ = layout.areas(masters)
+        spares, spare_area = layout.spare_area(masters, args.spare_prefix)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  {name:44s} {'none':>12s}  {error}")
         return 1
@@ -50,13 +52,19 @@ def main():
             width, height, _ = masters[master]
             hold += width * height
             found += 1
+
+    # Spare cells are no logic until an ECO uses them, so they stay out of
+    # the area that the hold buffers are measured against
+    standard -= spare_area
     if standard <= 0:
         print(f"FAIL  {name:44s} {'none':>12s}  no standard cells")
         return 1
     percent = 100.0 * hold / standard
     verdict = "PASS" if percent <= args.max else "FAIL"
-    print(f"{verdict:4s}  {name:44s} {percent:12.2f}  limit {args.max:.1f}, {found} cells of "
-          f"{hold:.0f} um2 in {standard:.0f} um2 of standard cells")
+    detail = f"limit {args.max:.1f}, {found} cells of {hold:.0f} um2 in {standard:.0f} um2 of standard cells"
+    if spares:
+        detail += f", spares {spares} cells of {spare_area:.0f} um2 not counted"
+    print(f"{verdict:4s}  {name:44s} {percent:12.2f}  {detail}")
     return 0 if verdict == "PASS" else 1
 
 

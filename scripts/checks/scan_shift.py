@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--clock", default="scan_clk")
     parser.add_argument("--high", action="append", default=[], help="input held at 1")
     parser.add_argument("--reset", action="append", default=[], help="active-low reset pulsed before the shift")
+    parser.add_argument("--spare-prefix", default="spare_g")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", default=os.environ.get("FLK_CHECK_SIM", ""))
     args = parser.parse_args()
@@ -140,6 +141,7 @@ def main():
                     key=lambda bit: int(bit.split("[")[1].rstrip("]")))
     chains = []
     on_chains = 0
+    stitched = set()
     for bit in inputs:
         number = int(bit.split("[")[1].rstrip("]"))
         elements = next_elements([(None, args.top)], bit, False)
@@ -160,6 +162,7 @@ def main():
                 item("FAIL", f"chain {number} trace", length, f"loops at {key}")
                 break
             visited.add(key)
+            stitched.add(key)
             length += 1
             level = levels[path[-1][1]]
             cell = next(c for i, c, _ in level.module.instances if i == name)
@@ -179,15 +182,35 @@ def main():
         chains.append((number, length, end[1]))
         on_chains += length
 
-    # Every scan flop on a chain
+    # Every scan flop on a chain, except the spares, which must be on none
+    spare = re.compile(re.escape(args.spare_prefix) + r"\d{3}_")
     total = 0
+    spares = []
     for instance, cell, pins in top.instances:
         if cell in modules:
-            total += sum(1 for _, c, _ in modules[cell].instances if scan_pin.get(c))
+            for name, inner, _ in modules[cell].instances:
+                if not scan_pin.get(inner):
+                    continue
+                if spare.match(name.lstrip("\\")):
+                    spares.append(f"{instance}/{name}")
+                else:
+                    total += 1
         elif scan_pin.get(cell):
-            total += 1
+            if spare.match(instance.lstrip("\\")):
+                spares.append(f"/{instance}")
+            else:
+                total += 1
     verdict = "PASS" if on_chains == total and total > 0 else "FAIL"
-    item(verdict, "scan flops on a chain", on_chains, f"of {total} scan flops in the netlists")
+    detail = f"of {total} scan flops in the netlists"
+    if spares:
+        detail += f", {len(spares)} spare flops aside"
+    item(verdict, "scan flops on a chain", on_chains, detail)
+    if spares:
+        chained = [name for name in spares if name in stitched]
+        detail = f"of {len(spares)} spare flops"
+        if chained:
+            detail += f", {len(chained)} on a chain, first {chained[0]}"
+        item("PASS" if not chained else "FAIL", "spare flops off every chain", len(spares) - len(chained), detail)
     if not chains or failed:
         print("scan_shift: FAIL")
         return 1

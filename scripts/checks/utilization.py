@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--level", default="flk_stream")
     parser.add_argument("--max", type=float, required=True, help="percent")
     parser.add_argument("--min", type=float, required=True, help="percent")
+    parser.add_argument("--spare-prefix", default="spare_g")
     args = parser.parse_args()
 
     try:
@@ -23,14 +24,17 @@ def main():
         layout = Layout(args.def_file)
         core = layout.core_area()
         cells, macros = layout.areas(masters)
+        spares, spare_area = layout.spare_area(masters, args.spare_prefix)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  {args.level + ' utilization pct':44s} {'none':>12s}  {error}")
         return 1
 
     percent = 100.0 * cells / (core - macros)
     state = "routed" if layout.routed else "not routed, so the figure is not final"
+    # Spare cells take rows like any other cell, so they count
+    spared = f", spares {spares} cells of {spare_area:.0f} um2 counted" if spares else ""
     detail = (f"band {args.min:.1f} to {args.max:.1f}, {cells:.0f} um2 of cells in "
-              f"{core - macros:.0f} um2, {state}")
+              f"{core - macros:.0f} um2{spared}, {state}")
     verdict = "PASS" if args.min <= percent <= args.max and layout.routed else "FAIL"
     print(f"{verdict:4s}  {args.level + ' utilization pct':44s} {percent:12.2f}  {detail}")
     return 0 if verdict == "PASS" else 1

@@ -178,7 +178,10 @@ def ends(found):
 
 
 def report(level, layout, masters, cells, partitions, args):
+    # Spare cells stay out of the area, as in the hold-buffer check
     standard, _ = layout.areas(masters)
+    spares = layout.spare_area(masters, args.spare_prefix)
+    standard -= spares[1]
     if standard <= 0:
         raise ValueError(f"{level}: no standard cells")
     netlist = Netlist(layout, cells, masters, partitions)
@@ -204,7 +207,7 @@ def report(level, layout, masters, cells, partitions, args):
         if name == "other":
             pair = (ends(sources), ends(sinks))
             pairs[pair] = pairs.get(pair, 0) + 1
-    return standard, counts, pairs
+    return standard, counts, pairs, spares
 
 
 def main():
@@ -213,6 +216,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--spare-prefix", default="spare_g")
     parser.add_argument("--link", default="rx_symbols*", help="pattern of the link input ports")
     parser.add_argument("--crossing", default="aclk,core_clk", help="the two clocks of the timed crossing")
     parser.add_argument("--max", type=float, required=True, help="percent of the standard-cell area")
@@ -250,19 +254,23 @@ def main():
         "",
         f"{'level':<12} {'cells':>6} {'area_um2':>10} {'std_cells_um2':>14} {'share_pct':>10} {'limit_pct':>10}  verdict",
     ]
-    for level, standard, counts, _ in results:
+    for level, standard, counts, _, _ in results:
         cells_total = sum(count for count, _ in counts.values())
         area = sum(area for _, area in counts.values())
         share = 100.0 * area / standard
         verdict = "within" if share <= args.max else "over"
         lines.append(f"{level:<12} {cells_total:>6} {area:>10.1f} {standard:>14.1f} {share:>10.2f} {args.max:>10.1f}  {verdict}")
+    spared = [(level, count, area) for level, _, _, _, (count, area) in results if count]
+    if spared:
+        lines += ["", "Spare cells, not in std_cells_um2", "", f"{'level':<12} {'cells':>6} {'area_um2':>10}"]
+        lines += [f"{level:<12} {count:>6} {area:>10.1f}" for level, count, area in spared]
     lines += [
         "",
         "Groups, each buffer in the first group that its driver or loads match",
         "",
         f"{'level':<12} {'group':<28} {'cells':>6} {'area_um2':>10} {'share_pct':>10}",
     ]
-    for level, standard, counts, _ in results:
+    for level, standard, counts, _, _ in results:
         for name in GROUPS:
             count, area = counts[name]
             lines.append(f"{level:<12} {titles.get(name, name):<28} {count:>6} {area:>10.1f} {100.0 * area / standard:>10.3f}")
@@ -272,7 +280,7 @@ def main():
         "",
         f"{'level':<12} {'launch':<28} {'capture':<28} {'cells':>6}",
     ]
-    for level, _, _, pairs in results:
+    for level, _, _, pairs, _ in results:
         for (launch, capture), count in sorted(pairs.items(), key=lambda item: -item[1]):
             lines.append(f"{level:<12} {launch:<28} {capture:<28} {count:>6}")
     Path(args.output).write_text("\n".join(lines) + "\n")
