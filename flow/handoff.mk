@@ -5,20 +5,25 @@
 # The routed levels are taken as they stand and never rebuilt here, so that
 # a hand-off can't race a flow run in build/. Their full paths keep them
 # apart from the stage rules, and make flow brings them up to date.
-HANDOFF_DIR       ?= build/handoff$(SDC_GRADE)
+# A speed grade's layouts and hand-off carry its number, and a later
+# release of a grade carries its own (REL=31: build/flk_top_31)
+HANDOFF_SUFFIX    := $(if $(REL),_$(REL),$(if $(GRADE),_$(GRADE)))
+HANDOFF_DIR       ?= build/handoff$(HANDOFF_SUFFIX)
 HANDOFF_FROM      := $(CURDIR)/build
 # The hand-off is release 2.0's compact die by default, followed by each
-# speed grade's in build/handoff_GRADE. GRADE=150 hands off the 150 MHz
-# grade alone. HANDOFF_OUTLINE= (empty) hands off release 1.2: the
-# partition after its ECO, and the top's frozen layout with that partition
-# in its GDS.
+# speed grade's in build/handoff_GRADE and each later release's in
+# build/handoff_REL. GRADE=150 hands off the 150 MHz grade alone, and
+# REL=31 release 3.1 alone. HANDOFF_OUTLINE= (empty) hands off release 1.2:
+# the partition after its ECO, and the top's frozen layout with that
+# partition in its GDS.
 HANDOFF_OUTLINE ?= compact
-ifneq ($(GRADE),)
-HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(GRADE)/11_eco
-HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top_$(GRADE)/11_eco
-HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(GRADE)/flk_stream.gds
-HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(GRADE)/flk_top.gds
-HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(GRADE)/flk_stream.lef
+HANDOFF_RELEASES ?= $(RELEASES)
+ifneq ($(HANDOFF_SUFFIX),)
+HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream$(HANDOFF_SUFFIX)/11_eco
+HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top$(HANDOFF_SUFFIX)/11_eco
+HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream$(HANDOFF_SUFFIX)/flk_stream.gds
+HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top$(HANDOFF_SUFFIX)/flk_top.gds
+HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream$(HANDOFF_SUFFIX)/flk_stream.lef
 else ifneq ($(HANDOFF_OUTLINE),)
 HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/11_eco
 HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top_$(HANDOFF_OUTLINE)/11_eco
@@ -162,18 +167,20 @@ $(HANDOFF_DIR)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).lef: $(HANDOFF_BLOCK_LEF)
 # ----------------------------------------------------------------------------
 # Each level alone, with the partitions by their timing views, and the flat
 # hierarchy with the partition's netlist and parasitics below each instance
-# and its crossings in each copy. One mode and corner a session.
+# and its crossings in each copy. One mode and corner a session. The flat
+# session takes the port references of the top's session.
 HANDOFF_TIMING    = $(HANDOFF_DIR)/timing
 
-# handoff_session SCOPE MODE CORNER LIBS NETLISTS TOP SPEF BLOCK_SPEF INSTANCES SDC BLOCK_SDC
+# handoff_session SCOPE MODE CORNER LIBS NETLISTS TOP SPEF BLOCK_SPEF INSTANCES SDC BLOCK_SDC REFERENCES
 define handoff_session
-$(HANDOFF_TIMING)/$(1)_$(2)_$(3).txt: flow/common/handoff_timing.tcl $(4) $(5) $(7) $(8) $(10) $(11)
+$(HANDOFF_TIMING)/$(1)_$(2)_$(3).txt: flow/common/handoff_timing.tcl $(4) $(5) $(7) $(8) $(10) $(11) $(12)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@rm -f $$@
 	@echo "== $(1) $(2) $(3) timing"
 	@TIMING_LIBS="$(strip $(4))" TIMING_NETLISTS="$(strip $(5))" TIMING_TOP=$(strip $(6)) \
 	  TIMING_SPEF=$(strip $(7)) TIMING_BLOCK_SPEF="$(strip $(8))" TIMING_INSTANCES="$(strip $(9))" \
 	  TIMING_SDC=$(strip $(10)) TIMING_BLOCK_SDC="$(strip $(11))" \
+	  $(if $(strip $(12)),TIMING_REFERENCES=$(strip $(12))) \
 	  TIMING_OUT=$$@ TIMING_PATHS=$(HANDOFF_PATHS) \
 	  $(PNR_RUN) flow/common/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_$(1)_$(2)_$(3).log 2>&1 \
 	  || echo "== $(1) $(2) $(3) timing failed, see $(HANDOFF_LOGS)/timing_$(1)_$(2)_$(3).log"
@@ -192,7 +199,7 @@ $(foreach mode,func shift,$(foreach corner,slow fast,\
     $(sort $(call handoff_cells,$(HANDOFF_TOP),$(corner)) $(call handoff_cells,$(HANDOFF_BLOCK),$(corner))),\
     $(H_TOP).v $(H_PART).v,$(HANDOFF_TOP),$(call handoff_spef,$(HANDOFF_TOP),$(corner)),\
     $(call handoff_spef,$(HANDOFF_BLOCK),$(corner)),$(HANDOFF_INSTANCES),\
-    $(H_TOP)_$(mode).sdc,$(H_PART)_crossings.sdc))))
+    $(H_TOP)_$(mode).sdc,$(H_PART)_crossings.sdc,$(HANDOFF_TIMING)/$(HANDOFF_TOP)_$(mode)_$(corner).txt))))
 
 $(HANDOFF_DIR)/timing_summary.txt: scripts/handoff/timing_summary.py $(foreach session,$(HANDOFF_SESSIONS),$(lastword $(subst =, ,$(session))))
 	python3 scripts/handoff/timing_summary.py $(addprefix --session ,$(HANDOFF_SESSIONS)) -o $@
@@ -237,10 +244,14 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_
 	@cat $(HANDOFF_DIR)/hold_buffers.txt
 	@echo
 	@cat $(HANDOFF_DIR)/offset_schedule.txt
-ifeq ($(GRADE)$(filter-out compact,$(HANDOFF_OUTLINE)),)
+ifeq ($(GRADE)$(REL)$(filter-out compact,$(HANDOFF_OUTLINE)),)
 	@for grade in $(GRADES); do \
 	  echo; echo "== grade $$grade"; \
-	  $(MAKE) --no-print-directory handoff GRADE=$$grade || exit 1; \
+	  $(MAKE) --no-print-directory handoff GRADE=$$grade HANDOFF_DIR=$(HANDOFF_DIR)_$$grade || exit 1; \
+	done
+	@for release in $(HANDOFF_RELEASES); do \
+	  echo; echo "== release $$release"; \
+	  $(MAKE) --no-print-directory handoff REL=$$release HANDOFF_DIR=$(HANDOFF_DIR)_$$release || exit 1; \
 	done
 endif
 

@@ -22,6 +22,45 @@ foreach instance $::env(TIMING_INSTANCES) {
 # the registers' mean clock arrival on the extracted wires. In the flat
 # design each partition instance also gets its own crossings.
 set ::clock_tree_built 1
+
+# Port references of the top alone
+# The sign-off times the top with the partitions as timing views, so its
+# port budgets count from the top register nearest the mean arrival of the
+# top's own registers. Flat, the constraints' helper would take the mean
+# over the partitions' registers as well, up to 0.28 ns earlier. Each time
+# the helper is sourced here, it is replaced by a look-up of the registers
+# that the top's session of this mode and corner chose.
+if {[info exists ::env(TIMING_REFERENCES)]} {
+  set references [dict create]
+  set file [open $::env(TIMING_REFERENCES)]
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "reference"} {
+      dict set references [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $file
+
+  proc top_reference {clock} {
+    if {![dict exists $::references $clock]} {
+      error "no port reference for $clock in $::env(TIMING_REFERENCES)"
+    }
+    set name [dict get $::references $clock]
+    if {$name eq ""} {
+      return [list -clock $clock]
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "port reference $name of $clock is not one pin of the flat design"
+    }
+    list -clock $clock -reference_pin $pin
+  }
+  trace add execution source leave {apply {args {
+    if {[info procs ::at_mean_arrival] ne ""} {
+      proc ::at_mean_arrival {clock} { top_reference $clock }
+    }
+  }}}
+}
+
 read_sdc $::env(TIMING_SDC)
 foreach sdc $::env(TIMING_BLOCK_SDC) {
   foreach instance $::env(TIMING_INSTANCES) {
@@ -58,6 +97,15 @@ foreach {side delay} {setup max hold min} {
   foreach path [lrange [lsort -real -index 0 $worst] 0 [expr {$::env(TIMING_PATHS) - 1}]] {
     puts $figures [format "path %s %.3f %s %s" $side {*}$path]
   }
+}
+
+# Port references, the register that each clock's port budgets count from
+# or none for the clock's edge at the port
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set words [at_mean_arrival $name]
+  set pin [expr {[llength $words] > 2 ? [get_full_name [lindex $words end]] : ""}]
+  puts $figures [string trimright "reference $name $pin"]
 }
 close $figures
 file rename -force $::env(TIMING_OUT).part $::env(TIMING_OUT)
