@@ -38,7 +38,17 @@ met on the plan's figures, two of them only with the conditions of P7 and
 P8.
 A1 is a change of the floorplan that a trial global route called for, and
 A3 a change of the 150 MHz top's grid that its sign-off called for. They
-are listed so that the plan's review stays complete. The findings are
+are listed so that the plan's review stays complete.
+Q1 to Q11 came from the review of release 3.1 (plan, section 17), which
+worked cases by reading and arithmetic through the requirements and the
+plan's sections 6 to 8, 16 and 17 alone, with the cells' Liberty and LEF
+and the platform's wire values: a spare group in the densest region of the
+top, a read-only register bit added from spares at 6.667 ns, a spare flop
+against the timing and netlist checks, the spares in the partition's
+utilization band, a path between aclk and core_clk at the fast corner after
+the balance, and scan_in[0]'s hold at the chip's reference. The section was
+written while the first spare trials ran (run rel31_trials), and the review
+came before release 3.1's recorded layouts and its release run. The findings are
 given below, with the test or run that covers each. Later changes to the
 architecture are reviewed in the same way.
 
@@ -270,6 +280,71 @@ A3    Medium    At 150 MHz the top's VSS drop read 1.69%      The grade's top ha
                 where only a VDD TopMetal1 strap lands and    0.15%. Release 2.0 keeps its grid, within
                 the VSS rails were fed through the slices'    its share.
                 pins (0.71% in release 2.0).
+
+Q1    Low       A group in the densest part of the top's      None needed for fit or ties. The routed       Route check of flk_top_31 and the
+                column fills its 19.2 um block to 93 to 95%,  layouts carry no router violation or          sign-off's routing (release run).
+                and the cover puts groups where the most      overflow, which the route check reads.
+                cells are. Ties stay within 8 loads, and the
+                top's utilization rises from 52.6% to 53.1%.
+
+Q2    High      The plan's 300 um reach took 0.52 + 0.52 -    Section 17.2 gives the corrected sums: 300    Own spare check (reach) on the
+                0.28 = 0.76 ns against the register file's    um serves a path with 1.25 ns of slack, and   routed layouts. The distances are
+                0.96 ns. With the slew carried into the       a tighter path takes a nearer group or the    read from release 3.1's routed
+                second gate, wire delay, setup at the slower  group's buf_4. The read-data registers lie    top.
+                slew and 5% variation, the detour adds 1.09   26 to 192 um from a group (200 um adds 0.81
+                ns (nand2_1) or 1.23 ns (nor2_1, the slower   ns). A smaller reach would double the
+                spare), so the read ECO failed by 0.13 to     spares' area, over 1%. A group's decode
+                0.27 ns.                                      limit is stated.
+
+Q3    None      A spare flop with every input tied low and    None needed. Trial S1 first left the clock    Sign-off structure, constrained
+                its output open has no clock, no timing       pins unconnected, which the sign-off's        and slack of flk_stream_31 and
+                endpoint and no undriven or constant net, so  structure check failed, and tying them        flk_top_31 (release run).
+                no exception is needed.                       passed it.
+
+Q4    Low       The top's spare area read 6,521.1 um2 for     Section 17.3 gives both utilizations and      Own utilization and hold_buffers
+                6,520.9, the partition's utilization without  cites the requirements' 66% and the own       checks of release 3.1.
+                spares is 64.85%, not release 3.0's 64.93%,   check's band.
+                and section 7.5 was cited for a 66% band
+                that it does not define.
+
+Q5    Medium    The aim of 0.20 +- 0.06 ns was called the     Section 17.6 corrects both and states that    Sign-off slack in shift at the
+                window's middle (0.225 ns). In shift,         no aim fits both modes. The shift paths are   fast corner, and the own flat
+                scan_clk reaches aclk's mux 0.21 ns first,    repaired by the routed ECO, whose             timing check in shift (release
+                so the shift lead is about 0.03 ns and its    constraints leave scan_en free.               run).
+                core_clk to aclk hold about 0.07 ns before
+                repair, against the plan's claim that no
+                path between the clocks is under 0.11 ns.
+
+Q6    Medium    scan_in[0]'s +0.084 ns at the chip's          Section 17.7 says that release 3.1 is         Release 3.1's hand-off timing
+                reference was release 3.0's, below the 0.11   measured by its own hand-off and states the   summary (integration notes).
+                ns margin, and the port-edge rule for a       port-edge rule, which the sign-off also
+                clock with no top register was not stated.    applies.
+
+Q7    Medium    A cell 260 um from a group that moves 68 um,  Section 17.3 states that the margin is        Own spare check (reach): 280.6 um
+                as the port buffer of trial S3 did, ends      empirical and that the own check measures     in the partition and 259.3 um at
+                beyond 300 um. No spare flop lies within      the routed reach, and that a strip ECO has    the top in trial S4.
+                reach of the east strip's port buffers.       no spare flop within reach.
+
+Q8    Medium    The checks know a spare by its name, so an    Section 17.4 says that an ECO renames the     Reading only, until the first ECO
+                ECO that takes one would fail the spare       spares it takes and lists a spare flop that   that takes a spare.
+                check and the scan rule, and the plan said    it takes as unscanned, with the chains
+                nothing of an ECO flop's scan chain.          unchanged.
+
+Q9    Medium    The offsets' ECO hangs four buf_16 inputs on  Not fixed in release 3.1: driving them from   Listed open in the README and the
+                core_clk's mux output (0.016 to 0.091 pF),    one buffer below the mux moves every early    integration notes.
+                which makes core_clk late. Balancing aclk     group's offset and needs a trial of its own.
+                treats the symptom.                           Section 17.6 says so, and the top's later
+                                                              core_clk stays listed open.
+
+Q10   Medium    The layer table let a metal-only ECO change   Section 17.5 limits the ECO to each level's   Reading only.
+                either level's supply layers, and the ECO     signal layers and no new cell or fill, and
+                flow of section 7.7 places cells and fill,    names the flow of section 7.7 a full-mask
+                which changes base layers.                    flow. The base-layer comparison comes with
+                                                              the first metal-only ECO.
+
+Q11   Low       The reason given for leaving the spare flops  Section 17.4 gives the tree builder's stop    Own spare check (kept by repair).
+                free of dont_touch did not apply, since no    on any dont_touch flop, and the own check's
+                tree reaches them.                            item that holds the flops unchanged.
 ====  ========  ============================================  ============================================  ==================================
 
 2 Runs that cover the layout findings

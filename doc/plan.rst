@@ -1569,3 +1569,324 @@ Clock pins                                            Clock      Level      Slow
 ``u_xfifo.gen_slice*.u_macro/B_CLK``                  core_clk   top             -1.0  B_DOUT into the distributor's
                                                                                        capture and read address hold
 ====================================================  =========  =========  =========  ===================================
+
+17 Release 3.1
+==============
+
+Release 3.1 is the 150 MHz grade of section 16 laid out again with spare
+cells at both levels, with the top's aclk tree balanced on the routed
+layout and the top's hold repaired to release 2.0's margin of 0.11 ns. Its
+RTL, model and testbench are release 3.0's, and it keeps release 3.0's die,
+partition outline and every pin, so it is a drop-in for release 3.0. Its
+configurations are flk_stream_31 and flk_top_31, built into
+build/flk_stream_31 and build/flk_top_31 with the grade's sources,
+constraints and floorplan scripts and the settings of flow/LEVEL/rel31.mk.
+Every target of section 16 stands.
+
+17.1 Spare cell mix
+-------------------
+
+A spare group holds what a later ECO of this design is expected to need.
+The ECOs considered and the cells that each takes are listed below.
+
+==============================================  =========================================
+ECO                                             Cells
+==============================================  =========================================
+Read-only register bit with its address decode  A flop to capture the status, two-input
+                                                gates for the decode, a mux into the
+                                                read data
+Gate in a control path                          A two-input AND or OR, or NAND and NOR
+Bypass of a stage                               A two-input mux
+Inverted enable                                 An inverter
+State flop                                      A flop with reset
+Parity or toggle                                An XOR
+Long or heavily loaded new net                  A buffer of a drive strength in use
+==============================================  =========================================
+
+The design's logic is mostly of drive strength 1, its repair buffers of
+strengths 2 and 4, and its flops are sg13g2_sdfrbpq_1 with an asynchronous
+reset. A group is therefore made of the cells below. A group at a control
+unit gets a second flop, because register ECOs land there. A group in rows
+too narrow for the flop (section 17.3) leaves it out.
+
+==================  =======  ========  =======  ==========================================
+Cell                   Base   Control   Narrow  Reason
+==================  =======  ========  =======  ==========================================
+sg13g2_inv_1              2         2        2  Inverted enable, a polarity fix
+sg13g2_buf_2              1         1        1  Drive of a new net
+sg13g2_buf_4              1         1        1  Drive of a long new net
+sg13g2_nand2_1            2         2        2  Decode
+sg13g2_nor2_1             2         2        2  Decode
+sg13g2_and2_1             1         1        1  Gate in a control path
+sg13g2_or2_1              1         1        1  Gate in a control path
+sg13g2_mux2_1             1         1        1  Bypass, read-data select
+sg13g2_xor2_1             1         1        1  Parity, toggle
+sg13g2_sdfrbpq_1          1         2        0  State or status flop, the design's kind
+sg13g2_tielo              4         4        3  Ties, at most 8 inputs each
+Width (um)            54.72     71.52    36.00
+Area (um2)           206.84    270.35   136.08
+==================  =======  ========  =======  ==========================================
+
+Every input of a spare (the flops' D, SCD, SCE, CLK and RESET_B included) is
+tied low, so that a spare flop is held in reset with no clock. A tie cell
+drives at most 8 inputs, the fanout limit of the cells' Liberty, so that no
+repair buffers a tie net. Outputs are left open. The tie cells are spares
+too, since an ECO that needs a constant takes one.
+
+17.2 Reach
+----------
+
+An ECO path leaves its logic for the nearest group and comes back, so it
+adds up to twice the distance to that group, in two legs each driven by a
+spare of strength 1 or by the cell that the ECO cuts into. At the slow
+corner a sg13g2_nand2_1 drives a leg as listed below (the cells' slow
+Liberty, an input slew of 0.2 ns and the platform's signal wire of 0.173
+fF/um). A sg13g2_nor2_1 is slower, 0.64 ns with a slew of 0.73 ns into 300
+um.
+
+===========  ===========  ===========  ===========
+Leg (um)     Load (pF)    Delay (ns)   Slew (ns)
+===========  ===========  ===========  ===========
+100          0.021        0.28         0.23
+200          0.039        0.40         0.38
+300          0.056        0.52         0.53
+400          0.073        0.64         0.68
+===========  ===========  ===========  ===========
+
+A detour of two 300 um legs, with the slew carried from the first leg into
+the second gate, the wire's own delay, the capture flop's setup at the
+slower slew and 5% on-chip variation, adds 1.09 ns to a path with a
+sg13g2_nand2_1 cutting in and 1.23 ns with a sg13g2_nor2_1. The reach is
+therefore 300 um of Manhattan distance from any standard cell to the
+centre of a group, which a path with 1.25 ns of routed slack takes with
+any spare. A path with less slack takes a nearer group, or drives its long
+leg with the group's sg13g2_buf_4. A leg's slew stays far below the
+Liberty limit of 2.5 ns. At 200 um the detour adds 0.81 ns, but the groups
+would then take about twice the area, over the 1% that the spares may
+take. A new status flop's own path starts at a register and has the whole
+period less the uncertainty and the aclk lead, 6.667 - 0.200 - 0.20 =
+6.27 ns.
+
+The register file's read path, the ECO that section 17.1 expects most,
+keeps about 0.96 ns at placement (section 16.5), less than the 300 um
+detour takes. Its read-data registers lie 26 to 192 um from the nearest
+group in release 3.1 (median 101 um), within the 200 um that the path
+affords. A group holds a decode of up to six address bits when their
+polarities need no more than two inverters (for example 101100), so an
+eight-bit decode, or one with more inverted bits, takes gates from a second
+group.
+
+17.3 Grid and placement of the groups
+-------------------------------------
+
+A control group sits at the centroid of the registers of each control
+unit: u_clock_recovery (the loops), u_regenerator (framelock) and
+u_output_stage in the partition, u_regs (the register file), u_framer and
+u_dist (the distributor) at the top. The other groups stand on points of a
+grid of 57.6 um (120 placement sites) through the placed logic, each point
+moved onto the placed cell nearest to it so that a group legalizes among
+the logic and not against a macro. The points are taken one at a time,
+each time the one that brings the most cells and pins not yet served
+within the reach less 40 um, until every placed cell, every port and every
+pin of a macro or partition is served. The pitch of the groups that
+results follows from the reach: each serves a diamond of 260 um radius.
+
+The 40 um are the room that later stages take. Legalization moves a group
+by under 10 um, but the tree stage's repair moved a port buffer of the
+partition by 68 um, and with 20 um that buffer ended 50 um beyond the
+reach (trial S3 of run rel31_trials). The margin does not cover every
+such move by construction, so the own spare check measures the reach on
+the routed layout (section 17.8).
+
+A group's cells stand in a block of rows at most 19.2 um wide, centred on
+its point. The top's east strip, which holds the pixel and Mvid port
+buffers beside the partitions, has rows of only 11.04 um, in which the
+16.8 um flop does not fit, and the legalizer then carried the flops 2 mm
+along the row (trial S2). A group whose row segment is narrower than 19.2
+um therefore takes the narrow mix, one segment wide. An ECO of a port
+buffer in the strip has no spare flop within reach, since the nearest
+flop stands in the column about 2 mm west.
+
+The groups of each level are listed below (run rel31_trials, trial S4).
+
+==========  =======  ====  ======  ======  ===========  ===========
+Level       Control  Base  Narrow  Groups  Area (um2)   Share of
+                                                        cells
+==========  =======  ====  ======  ======  ===========  ===========
+Partition         3    10       0      13      2,879.5        0.83%
+Top               3    23       7      33      6,521.1        0.92%
+==========  =======  ====  ======  ======  ===========  ===========
+
+The share is taken against each level's standard-cell area without the
+spares (348,474 um2 in the partition and 707,972 um2 at the top), within
+the 1% that the spares may take. The partition's utilization, spares
+counted, is 65.39% after routing, 64.85% without them (release 3.0: 64.93%,
+whose repairs took 450 um2 more), within the 66% of the requirements and
+the band of the own utilization check (section 15.3). The own spare check
+holds the numbers of groups above.
+
+17.4 Insertion and protection
+-----------------------------
+
+The spares are put into the rows after the timing-driven placement and its
+repair, at the end of the placement stage, by flow/common/spares.tcl. The
+points are found by query from the core area and the placed cells, so the
+script needs no coordinates. Each group's cells are created at the group's
+point, legalized by the detailed placer with the rest, and then fixed.
+Placing them after the chains are stitched keeps them out of every scan
+chain, and placing them after setup repair keeps them out of the placer's
+density and timing decisions.
+
+The gates, buffers, tie cells and tie nets are dont_touch, so that no
+repair resizes, buffers or removes them. The spare flops are not, because
+the tree builder stops on a dont_touch flop (ODB-0370), whatever its clock
+pin, and the own spare check's item "kept by repair" holds them instead.
+Their clock pins are on a tie net, so no tree reaches them, and no later
+stage moves a fixed cell.
+
+Each check that counts cells, flops or endpoints names the spares (every
+instance whose name starts with spare_g):
+
+- The scan checks require every scan flop on a chain except the spares,
+  which must be on none.
+- The partition's utilization counts the spares, as placed cells.
+- The hold-buffer share is taken against the standard-cell area without
+  the spares, whose own area is given beside it.
+- The spare flops have a constant clock, so timing sees no clock on them
+  and no endpoint. Their open outputs start no path.
+
+An ECO that takes a spare renames it, so that the checks no longer count it
+as a spare, and lists it. A spare flop that an ECO takes stays off the scan
+chains, and the ECO's record lists it as unscanned together with the
+chains' lengths, which do not change.
+
+The sign-off accepted the spares as they are (run rel31_trials, trial S1):
+its structure, equivalence, RTL and timing checks need no entry for them,
+so no kind of spare is left out and the final netlists, spares included,
+are proved equal to the grade's RTL.
+
+17.5 Metal-only ECO
+-------------------
+
+A metal-only ECO reconnects spares by changing only the signal routing of
+its level: Metal1 to Metal5 in the partition, Metal1 to TopMetal1 at the
+top, and no supply strap (TopMetal1 is the partition's grid and TopMetal2
+the top's, section 9). It adds no cell and places no fill cell again,
+because fill cells carry base layers, so the ECO flow of section 7.7, which
+places new cells and the fill, serves only a full-mask ECO. The layers of
+the IHP SG13G2 stack, with their GDS numbers in the kit's layer map, are
+listed below.
+
+====================================================  ==============================  =========
+Layers                                                GDS layer                       ECO
+====================================================  ==============================  =========
+Metal1 to Metal5, TopMetal1, TopMetal2                8, 10, 30, 50, 67, 126, 134     May change
+                                                      (drawing 0, pin 2, fill 22)
+Via1 to Via4, TopVia1, TopVia2                        19, 29, 49, 66, 125, 133        May change
+Activ, GatPoly, NWell, PWell, nSD, pSD, nBuLay,       1, 5, 31, 46, 7, 14, 32, 44,    Must not
+ThickGateOx, SalBlock, Cont and their fill            28, 6                           change
+====================================================  ==============================  =========
+
+Metal1 may change only in routing, since the cells' own Metal1 is part of
+their layout. Two GDS files are compared on the base layers by a flat XOR
+of each base layer and datatype, which must be empty, with the cells'
+layouts and the SRAMs flattened in. That comparison is written with the
+first metal-only ECO, not with this release.
+
+17.6 Balance of aclk on the routed layout
+-----------------------------------------
+
+The tree stage and the global routes balance the aclk registers against
+the mean core_clk arrival at the register file's registers (section 8.1),
+and on release 3.0's routed layout, before its routed ECO, aclk led them by
+only 0.15 ns. The ECO of the clock offsets then moves four early buffers to
+the middle of their pins and drives them through sg13g2_buf_16 repeaters,
+which load the core_clk trunk (the mux output from 0.016 to 0.091 pF), so
+every top core_clk register arrives 0.535 ns later. Nothing retuned aclk,
+and the lead became 0.717 ns. Release 3.1's routed ECO therefore measures
+the balance again on the extracted wires after the offsets, adds or removes
+delay buffers behind aclk's clock mux, routes and extracts again
+(flow/common/eco_balance.tcl, setting ECO_BALANCE). The mux also passes
+scan_clk, so shift is delayed alike.
+
+The paths between the two clocks bound the lead L (aclk ahead of the
+register file's core_clk registers). Hold from aclk to core_clk loses about
+1 ns of slack for each ns of L, and hold from core_clk to aclk gains as
+much, with a derate of 5% on both trees. Measured on release 3.0's layout
+before hold repair (trial B of run rel31_trials), the fast-corner lead is
+about 0.42 L - 0.022 ns, and the bounds that each check sets are listed
+below.
+
+====================================================  =====================
+Check                                                 Lead L, slow (ns)
+====================================================  =====================
+Setup, both directions, slow corner                   -0.54 to 2.7
+Hold of 0.11 ns, both directions, slow corner         -0.18 to 0.48
+Hold of 0.11 ns, both directions, fast corner          0.13 to 0.32
+====================================================  =====================
+
+The routed ECO aims at 0.20 ns within 0.06 ns, inside the tightest window,
+whose middle is 0.225 ns. At the low end of the tolerance (0.14 ns) the
+tight direction, core_clk to aclk at the fast corner, keeps about 0.114 ns
+before repair. Shift passes scan_clk through the same muxes, with scan_clk
+reaching aclk's mux 0.21 ns before core_clk's, so its lead is about 0.03
+ns at the slow corner and its hold from core_clk to aclk about 0.07 ns
+before repair, which the routed ECO's hold repair covers (the flow's
+constraints leave scan_en free, so shift paths are repaired too). No aim
+fits both modes without moving scan_clk's branch point, which is left as
+it is. In func no path between the clocks is under 0.11 ns before repair,
+and the hold buffers that remain serve the link inputs, the pixel and
+status ports, the AXI inputs and the shift paths between the clocks. The
+routed ECO repairs hold to 0.11 ns again.
+
+The cause of the late core_clk is the four sg13g2_buf_16 repeaters that
+the offsets' ECO hangs on the trunk below core_clk's mux. Driving them from
+one buffer below the mux would keep the trunk's load, but would move every
+early group's offset and needs a trial of its own, so release 3.1 balances
+aclk to the later core_clk instead, and the top's core_clk arrival stays
+release 3.0's.
+
+17.7 Port reference of the hand-off's flat timing
+-------------------------------------------------
+
+The port budgets count from the mean clock arrival at the registers of the
+design that is loaded (section 6). The sign-off times the top with the
+partitions as views, so its reference is the top's own registers. The
+hand-off's flat session loaded the whole hierarchy, took the mean over the
+partitions' registers too, and read hold -0.031 ns (func) and -0.038 ns
+(shift) at scan_in[0]. The flat session now takes each clock's reference
+register from the hand-off's top session, which is the sign-off's kind of
+timing of the top, and a clock with no register at the top counts from
+its edge at the port, as the sign-off does.
+
+The chip's reference, given in the integration notes, is the top's mean
+arrival. At that reference scan_in[0] keeps +0.216 ns of hold at the slow
+corner and +0.084 ns at the fast one in release 3.0 (shift), so no delay
+is added on that path and the layouts do not change. Release 3.1 is
+measured again by its own hand-off (Bansko-FLK integration notes). The
+0.11 ns margin is the routed ECO's aim on the flow's own timing, and the
+hand-off reports the port's hold against the chip's reference as it is. A
+clock with no register at the top (tx_ls_clk) has no mean arrival there,
+so its budgets count from its edge at the port, in the sign-off's timing
+of the top as in the hand-off.
+
+17.8 Checks
+-----------
+
+The own checks of section 15.3 run for release 3.1 with the spare rules of
+section 17.4, and one more, the spare check, holds both levels against
+this section. Its items are listed below.
+
+====================================  ==================================================
+Item                                  Rule
+====================================  ==================================================
+Groups                                The numbers of section 17.3, by kind
+Mix                                   Each group exactly its kind's mix and ties
+Fixed                                 Every spare FIXED in the routed layout
+Inputs tied                           Every input on its own group's tie net, of at most
+                                      8 loads that are all its group's inputs
+Outputs open                          No output of a gate or flop on a net
+Other nets                            No spare pin on a clock, reset, scan or logic net
+Kept by repair                        Masters, places and orientations as placed
+Reach                                 Every standard cell within 300 um of a group
+====================================  ==================================================
