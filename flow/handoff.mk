@@ -237,13 +237,23 @@ $(HANDOFF_DIR)/offset_schedule.txt: $(H_TOP).v $(H_PART).v $(H_TOP)_max.spef $(H
 # ----------------------------------------------------------------------------
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_buffers.txt \
+# The spare groups of a release that has them, by position and kind, for a
+# chip team's ECO
+HANDOFF_SPARES := $(if $(REL),$(HANDOFF_DIR)/spare_groups.txt)
+
+$(HANDOFF_DIR)/spare_groups.txt: scripts/handoff/spare_groups.py \
+    $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).def)
+	python3 scripts/handoff/spare_groups.py \
+	  $(foreach level,$(HANDOFF_LEVELS),--design $(level)=$(HANDOFF_DIR)/$(level)/$(level).def) -o $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_buffers.txt $(HANDOFF_SPARES) \
     $(HANDOFF_DIR)/offset_schedule.txt
 	@cat $(HANDOFF_DIR)/timing_summary.txt
 	@echo
 	@cat $(HANDOFF_DIR)/hold_buffers.txt
 	@echo
 	@cat $(HANDOFF_DIR)/offset_schedule.txt
+	@$(if $(HANDOFF_SPARES),echo; cat $(HANDOFF_SPARES))
 ifeq ($(GRADE)$(REL)$(filter-out compact,$(HANDOFF_OUTLINE)),)
 	@for grade in $(GRADES); do \
 	  echo; echo "== grade $$grade"; \
