@@ -27,6 +27,20 @@ flk_stream_150,setup_slack_ns,0.265796
 flk_stream_150,synth_cells,14230
 flk_stream_150,timed_endpoints,20363
 flk_stream_150,wire_length_um,1.00491e+06
+flk_stream_31,bench_pixel_rate_mpx_s,300.03
+flk_stream_31,cell_area_um2,351353
+flk_stream_31,core_area_um2,838659
+flk_stream_31,die_area_um2,857979
+flk_stream_31,excepted_endpoints,160
+flk_stream_31,exceptions,11
+flk_stream_31,hold_slack_ns,0.058586
+flk_stream_31,max_delays_ns,6.6665
+flk_stream_31,period_ns,6.6665
+flk_stream_31,power_mw,39.9001
+flk_stream_31,setup_slack_ns,0.297445
+flk_stream_31,synth_cells,14230
+flk_stream_31,timed_endpoints,20364
+flk_stream_31,wire_length_um,992627
 flk_stream_compact,bench_pixel_rate_mpx_s,260
 flk_stream_compact,cell_area_um2,352291
 flk_stream_compact,core_area_um2,838659
@@ -97,6 +111,20 @@ flk_top_150,setup_slack_ns,0.458996
 flk_top_150,synth_cells,26638
 flk_top_150,timed_endpoints,36428
 flk_top_150,wire_length_um,3.4273e+06
+flk_top_31,bench_pixel_rate_mpx_s,300.03
+flk_top_31,cell_area_um2,714493
+flk_top_31,core_area_um2,5.5234e+06
+flk_top_31,die_area_um2,5.55663e+06
+flk_top_31,excepted_endpoints,954
+flk_top_31,exceptions,23
+flk_top_31,hold_slack_ns,0.06909
+flk_top_31,max_delays_ns,6.6665
+flk_top_31,period_ns,6.6665
+flk_top_31,power_mw,188.988
+flk_top_31,setup_slack_ns,0.619299
+flk_top_31,synth_cells,26638
+flk_top_31,timed_endpoints,36428
+flk_top_31,wire_length_um,3.33465e+06
 flk_top_compact,bench_pixel_rate_mpx_s,260
 flk_top_compact,cell_area_um2,700580
 flk_top_compact,core_area_um2,5.5234e+06
