@@ -753,6 +753,19 @@ R9    Release 3.0: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a clean
       the ten configurations, every figure equal to R8's
       (runs/release_3_0.rst)
 C7    The project's own checks of the five releases in run R9, equal to C6
+H7    make handoff on the build of commit e2da953, whose flat sessions take
+      the top session's port references: release 2.0's and the grade's
+      timing summaries, with every level session equal to H5's and H6's
+T1    Trials S1 to S4 and B of release 3.1 (runs/rel31_trials.rst)
+H8    make handoff REL=31 on the build of commit 218aa5f: release 3.1's
+      views, timing summary, hold-buffer report, offset schedule and spare
+      groups
+R10   Release 3.1: make signoff THREADS=8 SIGNOFF_FLAGS=--release in a clean
+      checkout of commit 7bdc2e5 beside the locked limits, SIGNOFF PASS in
+      the twelve configurations (runs/release_3_1.rst)
+C8    The project's own checks of the six releases in run R10
+M4    make schedule-margins REL=31 on the sign-off results of release 3.1's
+      record runs, on the same layouts
 ====  ============================================================================
 
 Runs R1 to A1 time release 1.0's layouts. Releases 1.1 and 1.2 change only
@@ -764,10 +777,10 @@ releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 14 Open items
 =============
 
-Both levels of all five releases are signed off: SIGNOFF PASS in the ten
-configurations with the release bars in run R9, with every own check of
-the five releases passing (C7). The items below remain open or are limits
-of what was measured.
+Both levels of all six releases are signed off: SIGNOFF PASS in the
+twelve configurations with the release bars in run R10, with every own
+check of the six releases passing (C8). The items below remain open or are
+limits of what was measured.
 
 - The static drop was measured with ideal supplies over the whole of every
   TopMetal2 strap. The drop with the block fed only at its strap ends is not
@@ -775,9 +788,10 @@ of what was measured.
 - Capture in scan mode is not constrained, and no test patterns are
   produced.
 - The aclk registers lead the register file's core_clk registers by 0.524
-  ns at the slow corner on the routed layout, since the balance is not
-  tuned again after routing. With the chip's 0.10 ns budget of section 5.2,
-  aclk arriving early leaves 0.112 ns of hold margin at the fast corner.
+  ns at the slow corner on release 1.2's routed layout, since the balance
+  is not tuned again after routing there. With the chip's 0.10 ns budget of
+  section 5.2, aclk arriving early leaves 0.112 ns of hold margin at the
+  fast corner. Release 3.1 tunes it on the routed layout (section 18.3).
 - The partitions' insertion that the top's tree aims at comes from the
   abstract with the constraints' driving cell and reads up to 0.19 ns above
   flat timing's, so the partitions' registers lie about 0.11 ns before the
@@ -796,8 +810,12 @@ of what was measured.
 - Release 3.0's core_clk reaches the top's registers 0.67 ns later than
   release 2.0's, its aclk registers lead the register file's core_clk
   registers by 0.717 ns, and its top's hold buffers take 1.66% of the
-  cell area (section 17). The hand-off's flat session reads a hold miss
-  at the scan_in[0] port that the sign-off does not (section 17.3).
+  cell area (section 17). Release 3.1 balances aclk on the routed layout
+  and takes 1.25% at a margin of 0.11 ns, but keeps the cause of the late
+  core_clk, the offsets' repeaters on the trunk below core_clk's mux.
+- Release 3.1's spares serve an ECO path with about 1.25 ns of routed
+  slack within their 300 um reach, and the top's east strip has no spare
+  flop within reach (section 18.2).
 
 15 Releases
 ===========
@@ -832,15 +850,21 @@ Release  Built from  Run   Change
                            Mpx/s a stream, on release 2.0's die and pins
                            (section 17). Run R8 on c71c44f gave the same
                            layouts and figures, with the grade's top by hand
+3.1      7bdc2e5     R10   Release 3.0's design laid out again with spare cells
+                           at both levels, aclk balanced on the routed top and
+                           hold repaired to 0.11 ns, on release 3.0's die and
+                           pins (section 18)
 =======  ==========  ====  ======================================================
 
 Each run's records were committed after it: those of 1.0 in e799038, of
 1.0.1 in ea1dcbc, of 1.1 in eda5c70, of 1.1.1 in 0b291fa, of 1.2 in the
 commit that adds runs/release_1_2.rst, and of 2.0 in the commit that adds
 runs/release_2_0.rst, and of 3.0 in the commit that adds
-runs/release_3_0.rst and in the one that adds run R9 to it. The recorded figures of releases 2.0 and 3.0 were
-written before their release runs, by signoff run --record on the same
-layouts (commits 6761f54 and c71c44f).
+runs/release_3_0.rst and in the one that adds run R9 to it, and of 3.1 in
+the commit that adds run R10 to runs/release_3_1.rst. The recorded figures
+of releases 2.0, 3.0 and 3.1 were written before their release runs, by
+signoff run --record on the same layouts (commits 6761f54, c71c44f and
+7bdc2e5).
 
 Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
 lost at a full input queue shifted every later output line by one (design
@@ -990,7 +1014,9 @@ East    dptx_mvid, dptx_nvid                        y 30.24 to 188.16
 make handoff builds release 2.0's views, the same set as section 11, with
 the offset schedule beside them (H5). Its timing summary is given below,
 from the hand-off netlists with their SPEF at maximum RC (slow) and
-minimum RC (fast).
+minimum RC (fast). The flat rows come from H7, whose flat session counts
+the port budgets from the top's own reference registers (section 18.4),
+and every other row is equal in H5 and H7.
 
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
@@ -1003,10 +1029,10 @@ flk_top     func   slow          0.947        0.202     0.000           0  H5
 flk_top     func   fast          3.158        0.107     0.000           0  H5
 flk_top     shift  slow          4.273        0.238     0.000           0  H5
 flk_top     shift  fast          6.463        0.099     0.000           0  H5
-Flat        func   slow          0.591        0.068     0.000           0  H5
-Flat        func   fast          3.156        0.053     0.000           0  H5
-Flat        shift  slow          4.273        0.066     0.000           0  H5
-Flat        shift  fast          6.463        0.051     0.000           0  H5
+Flat        func   slow          0.591        0.202     0.000           0  H7
+Flat        func   fast          3.144        0.061     0.000           0  H7
+Flat        shift  slow          4.273        0.210     0.000           0  H7
+Flat        shift  fast          6.463        0.061     0.000           0  H7
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 
 The sign-off's own timing of release 2.0 (R7) reads setup +0.686 ns and
@@ -1098,7 +1124,8 @@ closed and framelock on (run grade_150_bench).
 make handoff builds the grade's views, the same set as section 11 with the
 offset schedule, in build/handoff_150 after release 2.0's (H6). Each
 mode's constraints are handed off as one file, with the grade's settings
-ahead of release 2.0's constraints. The timing summary is given below.
+ahead of release 2.0's constraints. The timing summary is given below. The
+flat rows come from H7, and every other row is equal in H6 and H7.
 
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
@@ -1111,22 +1138,26 @@ flk_top     func   slow          0.530        0.132     0.000           0  H6
 flk_top     func   fast          2.177        0.076     0.000           0  H6
 flk_top     shift  slow          2.923        0.191     0.000           0  H6
 flk_top     shift  fast          5.355        0.072     0.000           0  H6
-Flat        func   slow          0.261       -0.031    -0.031           1  H6
-Flat        func   fast          2.147        0.012     0.000           0  H6
-Flat        shift  slow          2.923       -0.038    -0.038           1  H6
-Flat        shift  fast          5.355        0.010     0.000           0  H6
+Flat        func   slow          0.261        0.132     0.000           0  H7
+Flat        func   fast          2.163        0.055     0.000           0  H7
+Flat        shift  slow          2.923        0.164     0.000           0  H7
+Flat        shift  fast          5.355        0.060     0.000           0  H7
 ==========  =====  ======  ===========  ===========  ========  ==========  ====
 
-The one flat hold miss is the path from the scan_in[0] port into the scan
-data pin of u_xfifo.rd_data[100], the first flop of the top's core_clk
-chain. The hand-off's flat session takes the port's delay from the mean
-core_clk arrival over the whole hierarchy, which the partitions' registers
-pull 0.16 to 0.23 ns earlier than the top's own mean (M3), so the port's
-window moves by that much. The sign-off's timing of the top, which takes
-the top's registers alone, reads hold +0.075 ns, and the own flat-timing
-check +0.085 ns on this path at the slow corner and +0.057 ns worst at the
-fast corner (C6). The chip must time scan_in[0] against the top's own mean
-arrival, as the port budget of section 6 states.
+In H6 the flat session read hold -0.031 ns (func) and -0.038 ns (shift) at
+the slow corner from the scan_in[0] port into the scan data pin of
+u_xfifo.rd_data[100], the first flop of the top's core_clk chain. It had
+counted the port's delay from the mean core_clk arrival over the whole
+hierarchy, which the partitions' registers pull up to 0.28 ns earlier than
+the top's own. The own flat-timing check loads the hierarchy in the same
+way and picks a partition register too, but on the sign-off's extraction
+the path kept +0.085 ns at the slow corner (C6). Since H7 the flat session
+takes the reference registers of the top's session, which times the top
+with the partitions' views as the sign-off does (section 18.4), and
+scan_in[0] keeps +0.229 ns (func) and +0.221 ns (shift) at the slow corner
+and +0.089 and +0.086 ns at the fast one. Against exactly the top's mean
+arrival, the chip's reference of section 6, it keeps +0.216 ns and +0.084
+ns in shift, so no delay is needed on that path.
 
 The sign-off's own timing of release 3.0 (R8, R9) reads setup +0.266 ns and
 hold +0.057 ns for the partition and setup +0.459 ns and hold +0.075 ns for
@@ -1166,3 +1197,184 @@ measures a workload power of 39.9 mW a partition and 189.2 mW in the top at
 the typical corner, and a static drop of 0.06% in the partition and
 0.15% in the top (R8), against 0.71% in release 2.0's top without the
 pair.
+
+18 Release 3.1
+==============
+
+18.1 Changes from release 3.0
+-----------------------------
+
+Release 3.1 is release 3.0's design laid out again with spare cells at both
+levels, with the top's aclk tree balanced on the routed layout and its hold
+repaired to 0.11 ns (Bansko-FLK plan, section 17). The RTL, the registers,
+the clocks, the die, the partition's outline and every pin of both levels
+are release 3.0's, so release 3.1 drops into release 3.0's place, and
+sections 17.1, 17.2 and 17.5 hold for it. What differs is given below
+(H8 and the flow's reports of the same layouts).
+
+====================================================  ===========  ===========
+Figure                                                Release 3.1  Release 3.0
+====================================================  ===========  ===========
+Spare groups, partition                                        13            0
+Spare groups, top                                              33            0
+Spare cell area, partition (um2)                          2,879.5            0
+Spare cell area, top (um2)                                6,521.0            0
+Partition utilization, routed, spares counted              65.39%       64.93%
+Hold repair margin of the top's routed ECO (ns)              0.11         0.08
+Hold buffers, partition, share of the cells                 0.43%        0.26%
+Hold buffers, top, share of the cells                       1.25%        1.66%
+Hold buffers between aclk and core_clk, top                     9          157
+====================================================  ===========  ===========
+
+The hold-buffer shares are taken against each level's cells without the
+spares.
+
+18.2 Spare cells
+----------------
+
+Each group holds two sg13g2_inv_1, one sg13g2_buf_2, one sg13g2_buf_4, two
+sg13g2_nand2_1, two sg13g2_nor2_1, one each of sg13g2_and2_1,
+sg13g2_or2_1, sg13g2_mux2_1 and sg13g2_xor2_1, and one sg13g2_sdfrbpq_1.
+A control group has a second sg13g2_sdfrbpq_1, and a narrow group, in the
+top's east strip, has no flop. Every input (the flops' clock and reset
+included) is tied low by the group's own sg13g2_tielo cells, at most 8
+inputs each, and every output is open. The cells are named
+spare_gNNN_KIND_K and the ties spare_gNNN_tie_T, on nets spare_gNNN_lo_T.
+No spare is in a scan chain, and the spare flops are held in reset.
+
+The groups are listed below by the centre of their cells, in each level's
+own coordinates, from the hand-off's spare report (H8). The partition's
+groups stand in each of u_stream0 to u_stream3, whose origins lie at x =
+976.32 um and y = 1,422.54, 951.72, 480.90 and 10.08 um in the top, all
+unturned. Every standard cell lies within 300 um of a group's centre
+(Manhattan) in both levels.
+
+==========  =====  =========  =========  =======
+Level       Group     x (um)     y (um)  Kind
+==========  =====  =========  =========  =======
+Partition       0      260.3      276.8  Control
+Partition       1      765.4       93.9  Control
+Partition       2     1622.9      117.4  Control
+Partition       3     1209.7      116.7  Base
+Partition       4       59.3      176.8  Base
+Partition       5      459.0      173.7  Base
+Partition       6     1957.6      173.2  Base
+Partition       7      917.9      116.5  Base
+Partition       8     1381.5       14.5  Base
+Partition       9      353.3       22.5  Base
+Partition      10      290.0      406.5  Base
+Partition      11      345.5      346.9  Base
+Partition      12     1624.5       25.6  Base
+Top             0      688.8     1331.0  Control
+Top             1      488.9     1120.1  Control
+Top             2      913.4     1025.6  Control
+Top             3      406.1     1557.1  Base
+Top             4      580.7      804.5  Base
+Top             5      575.6      346.6  Base
+Top             6      804.3     1670.8  Base
+Top             7      801.3      290.8  Base
+Top             8      343.4      633.9  Base
+Top             9      175.8     1556.7  Base
+Top            10      344.3      116.7  Base
+Top            11      867.5      596.6  Base
+Top            12      347.4     1096.0  Base
+Top            13      460.3     1780.4  Base
+Top            14      923.5     1383.0  Base
+Top            15      165.7     1027.0  Base
+Top            16     2973.0     1554.1  Narrow
+Top            17     2972.7      348.5  Narrow
+Top            18     2972.9      982.8  Narrow
+Top            19      166.2      403.6  Base
+Top            20      805.7      113.0  Base
+Top            21      807.3      983.5  Base
+Top            22     2972.9      517.6  Narrow
+Top            23      953.6      639.5  Base
+Top            24      170.0     1326.1  Base
+Top            25      517.2      460.3  Base
+Top            26     2972.7     1095.9  Narrow
+Top            27     2973.0       60.5  Narrow
+Top            28      341.9      750.7  Base
+Top            29      747.2     1782.4  Base
+Top            30       18.1     1500.7  Base
+Top            31      249.9        5.1  Base
+Top            32     2972.9     1613.8  Narrow
+==========  =====  =========  =========  =======
+
+An ECO that takes a spare disconnects its inputs from the tie net, renames
+the cell so that it is no longer counted as a spare, and lists it. A
+metal-only ECO changes only signal routing: Metal1 to Metal5 in the
+partition and Metal1 to TopMetal1 at the top, with no supply strap, no new
+cell and no fill placed again. The base layers (Activ, GatPoly, NWell,
+PWell, nSD, pSD, nBuLay, ThickGateOx, SalBlock and Cont) stay as handed
+off.
+
+18.3 Clocks and hold
+--------------------
+
+Release 3.0's routed ECO hung the offsets' repeaters on the core_clk trunk,
+which made the top's core_clk registers 0.535 ns later than the global
+routes had them, while aclk stayed, so aclk led the register file's
+core_clk registers by 0.717 ns at the slow corner. Release 3.1's routed ECO
+balances aclk again on the extracted wires to a lead of 0.20 ns, within
+the window in which the paths between the two clocks keep 0.11 ns of hold
+at both corners. On the sign-off's extraction the lead is 0.171 ns at the
+slow corner, and at the fast corner aclk arrives 0.001 ns after the
+register file's core_clk registers (M4). The insertion delays at the slow
+corner are given below (C8).
+
+===============================================  ===========  ===========
+Figure (ns)                                      Release 3.1  Release 3.0
+===============================================  ===========  ===========
+core_clk from the block port, latest register          3.567        3.812
+core_clk from a partition pin, latest register         1.712        1.747
+aclk from the block port                               3.300        3.004
+Skew through the hierarchy, core_clk                   0.400        0.398
+Skew within a partition, core_clk                      0.100        0.091
+===============================================  ===========  ===========
+
+The latest core_clk register is reached 0.245 ns earlier than in release
+3.0, a result of the new placement rather than a change of the tree's
+design, and the aclk registers 0.296 ns later, from the balance. A chip balanced to release 3.0
+must take the new figures from release 3.1's timing views. The scheduled
+offsets read 1.213 to 1.217 ns against 1.2 ns at the line-buffer macros and
+1.005 to 1.045 ns against 1.0 ns at the FIFO macros (C8).
+
+18.4 Views and timing
+---------------------
+
+make handoff builds release 3.1's views, the same set as section 11 with
+the offset schedule and the spare report, in build/handoff_31 after the
+grade's (H8). Its timing summary is given below. No session of releases
+2.0, 3.0 or 3.1 shows negative slack in either mode at either corner.
+
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+Level       Mode   Corner  Setup (ns)   Hold (ns)    TNS (ns)  Failing     Run
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+flk_stream  func   slow          0.197        0.225     0.000           0  H8
+flk_stream  func   fast          1.533        0.060     0.000           0  H8
+flk_stream  shift  slow          5.833        0.225     0.000           0  H8
+flk_stream  shift  fast          6.343        0.060     0.000           0  H8
+flk_top     func   slow          0.533        0.246     0.000           0  H8
+flk_top     func   fast          2.208        0.073     0.000           0  H8
+flk_top     shift  slow          3.314        0.246     0.000           0  H8
+flk_top     shift  fast          5.483        0.087     0.000           0  H8
+Flat        func   slow          0.197        0.221     0.000           0  H8
+Flat        func   fast          2.195        0.024     0.000           0  H8
+Flat        shift  slow          3.314        0.221     0.000           0  H8
+Flat        shift  fast          5.483        0.062     0.000           0  H8
+==========  =====  ======  ===========  ===========  ========  ==========  ====
+
+Each flat session counts the port budgets from the registers that the
+top's session of its mode and corner takes, which times the top with the
+partitions' views as the sign-off does. A clock with no register at the
+top (tx_ls_clk) counts from its edge at the port. The worst flat hold,
++0.024 ns at the fast corner in func, runs from scan_in[6] into the first
+flop of u_stream1's tx_ls_clk chain, counted from that edge.
+
+The sign-off's own timing of release 3.1 (R10) reads setup +0.297 ns and
+hold +0.059 ns for the partition and setup +0.619 ns and hold +0.069 ns for
+the top, at every corner and in both modes. The own flat-timing check (C8)
+gives setup +0.297 ns (func, slow) and hold +0.051 ns (fast, func and
+shift). The sign-off measures a workload power of 39.9 mW a partition and
+189.0 mW in the top at the typical corner, and a static drop of 0.06% in
+the partition and 0.11% in the top (R10).

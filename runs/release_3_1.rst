@@ -61,3 +61,115 @@ runs/signoff.csv. The partition's gave SIGNOFF PASS with 28 checks passed.
 A first run of the top beside the partition's stopped in the IR check,
 which reads the partition's finished report, so the top was run again
 after it.
+
+4 Runs
+======
+
+R10 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit 7bdc2e5 placed beside the locked limits, with an empty
+HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in the environment.
+make flow built the layouts of all six releases in 6 min, and the
+configurations then ran in three lanes. It ran every part itself and
+exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS flk_stream: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS flk_stream_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS flk_stream_150: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS flk_stream_31: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS flk_stream_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS flk_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS flk_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS flk_top_31: 31 passed; not applicable: frozen, rebuilt, faults
+   == own checks of grade 150: 28, 54 and 9 passed, 0 failed
+   == own checks of release 31: 29, 55 and 10 passed, 0 failed
+   SIGNOFF PASS flk_stream_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS flk_top_eco1: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS flk_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   == own checks of release 2.0: 28, 54 and 9 passed, 0 failed
+   SIGNOFF PASS flk_top_eco2: 31 passed; not applicable: frozen, rebuilt, faults
+   == own checks of release 1.0: 28, 54 and 9 passed, 0 failed
+   == own checks of eco1: 28, 54 and 10 passed, 0 failed
+   == own checks of eco2: 28, 54 and 10 passed, 0 failed
+
+The own-check lines are shortened here: each release gives its two
+floorplan checks and then its own list, which for release 3.1 holds the
+spare check as its tenth. Every configuration compared every recorded
+figure (16 of 16) and the lock. The parts ended at the times below.
+
+=====================  ====================  ========
+Lane                   Part                  Ended
+=====================  ====================  ========
+Grades and 2.0         flk_stream_150        03:35:38
+Grades and 2.0         flk_top_150           04:25:14
+Grades and 2.0         checks_150            04:26:28
+Grades and 2.0         flk_stream_compact    04:38:24
+Grades and 2.0         flk_top_compact       04:56:29
+Grades and 2.0         checks_compact        04:57:45
+Release 3.1            flk_stream_31         03:35:41
+Release 3.1            flk_top_31            04:25:31
+Release 3.1            checks_31             04:26:57
+Releases 1.0 to 1.2    flk_top_eco2          05:00:40
+Releases 1.0 to 1.2    checks_eco2           05:05:35
+=====================  ====================  ========
+
+R10 took 2 h 14 min (8,024 s) from 02:51:50 to 05:05:35, against R9's 1 h
+51 min for ten configurations in two lanes. The three tops ran together
+from about 03:50 to 04:25, with 17 GB of memory in use when
+sampled at 03:53. The rows of
+the ten earlier configurations in runs/runs.csv equal R9's. The routed DEFs
+of the checkout equal those of the work tree:
+
+==============================  ========  ===================================
+DEF                             MD5       Equal to
+==============================  ========  ===================================
+flk_stream 11_eco.def           8beef3ad  Release 1.0 (R3 to R10)
+flk_top 11_eco.def              482fea51  Release 1.0 (R3 to R10)
+flk_stream_eco1 12_fix.def      ec89dd95  Release 1.1 (R4 to R10)
+flk_stream_eco2 12_fix.def      add5f1cb  Release 1.2 (R6 to R10)
+flk_top_eco1 12_fix.def         482fea51  Release 1.0's top DEF
+flk_top_eco2 12_fix.def         482fea51  Release 1.0's top DEF
+flk_stream_compact 11_eco.def   a62f1d79  Release 2.0 (R7 to R10)
+flk_top_compact 11_eco.def      af5a733e  Release 2.0 (R7 to R10)
+flk_stream_150 11_eco.def       6f7b4465  Release 3.0 (G3 to G5, R8 to R10)
+flk_top_150 11_eco.def          610a8c3d  Release 3.0 (G5, R8 to R10)
+flk_stream_31 11_eco.def        6109f408  Release 3.1 (trial S4, record runs)
+flk_top_31 11_eco.def           19cb66f8  Release 3.1 (trial S4, record runs)
+==============================  ========  ===================================
+
+5 Figures
+=========
+
+Release 3.1's figures from R10 are given below beside release 3.0's in the
+same run. The spare, utilization, hold-buffer, insertion and flat figures
+are those of the own checks of R10, and the aclk figure that of make
+schedule-margins on the record runs' results of the same layouts (M4 of
+the integration notes).
+
+==================================  ====================  ====================
+Figure                              Release 3.1           Release 3.0
+==================================  ====================  ====================
+Setup, partition / top (ns)         +0.297 / +0.619       +0.266 / +0.459
+Hold, partition / top (ns)          +0.059 / +0.069       +0.057 / +0.075
+Cell area, partition (um2)          351,353               348,924
+Cell area, top (um2)                714,493               712,466
+Spare groups, partition / top       13 / 33               none
+Spare reach, worst (um)             280.6 / 259.3         none
+Partition utilization, routed       65.39%                64.93%
+Hold buffers, partition / top       0.43% / 1.25%         0.26% / 1.66%
+aclk ahead of u_regs core_clk       0.171 ns (slow)       0.717 ns (slow)
+core_clk insertion from the port    3.567 ns              3.812 ns
+Flat timing, setup / hold (ns)      +0.297 / +0.051       +0.235 / +0.057
+Static IR, partition / top          0.06% / 0.11%         0.06% / 0.15%
+Power, partition / top (typical)    39.9 / 189.0 mW       39.9 / 189.2 mW
+==================================  ====================  ====================
+
+6 Not run
+=========
+
+CI was run on a clean clone after R10 (section 7). The hand-off of
+release 3.1 (H8) was made on the work tree's build of commit 218aa5f,
+whose layouts R10 rebuilds with the same MD5s, not inside R10's checkout.
+No metal-only ECO was made, so the spares' reconnection and the
+comparison of base layers stay untried.

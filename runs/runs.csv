@@ -90,3 +90,15 @@ release-3.0-r9,612513b,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-3.0-r9,612513b,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,26708
 release-3.0-r9,612513b,flk_top_compact signoff,0.948,0.000,0.096,0,0,700579.8,26708
 release-3.0-r9,612513b,flk_top_150 signoff,0.459,0.000,0.075,0,0,712465.9,26638
+release-3.1-r10,7bdc2e5,flk_stream signoff,0.697,0.000,0.055,0,0,353621.1,15059
+release-3.1-r10,7bdc2e5,flk_stream_eco1 signoff,0.697,0.000,0.056,0,0,353918.7,15113
+release-3.1-r10,7bdc2e5,flk_stream_eco2 signoff,0.697,0.000,0.056,0,0,354022.1,15165
+release-3.1-r10,7bdc2e5,flk_stream_compact signoff,0.686,0.000,0.058,0,0,352291.2,15165
+release-3.1-r10,7bdc2e5,flk_stream_150 signoff,0.266,0.000,0.057,0,0,348923.6,14230
+release-3.1-r10,7bdc2e5,flk_stream_31 signoff,0.297,0.000,0.059,0,0,351353.1,14230
+release-3.1-r10,7bdc2e5,flk_top signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-3.1-r10,7bdc2e5,flk_top_eco1 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-3.1-r10,7bdc2e5,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,26708
+release-3.1-r10,7bdc2e5,flk_top_compact signoff,0.948,0.000,0.096,0,0,700579.8,26708
+release-3.1-r10,7bdc2e5,flk_top_150 signoff,0.459,0.000,0.075,0,0,712465.9,26638
+release-3.1-r10,7bdc2e5,flk_top_31 signoff,0.619,0.000,0.069,0,0,714492.6,26638
