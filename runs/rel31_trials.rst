@@ -69,7 +69,9 @@ cover keeps 40 um of room for later moves.
 **S4, 40 um of room.** The partition got 13 groups and the top 33, 7 of them
 narrow in the strip, and every item of the spare check passed, with the
 worst reach 280.6 um in the partition and 259.3 um at the top. The figures
-are listed below.
+are listed below, the aclk lead (aclk ahead of the register file's core_clk
+registers) on the flow's extraction, and the hold ends those under the
+routed ECO's margin before its repair.
 
 =============================  ===========  ===========  ===========  ===========
 Figure                          3.0 part.    3.1 part.    3.0 top      3.1 top
@@ -79,6 +81,9 @@ Spare area (um2)                        --      2,879.5           --      6,521.
 Spare share of the cells                --        0.83%           --        0.92%
 Utilization, routed                 64.93%       65.39%           --           --
 Hold buffers                         0.26%        0.43%        1.66%        1.25%
+Routed hold margin (ns)               0.06         0.06         0.08         0.11
+Hold ends under it, routed             71          131          279          242
+aclk lead, slow (ns)                    --           --        0.688        0.168
 Worst setup, flow (ns)               0.267        0.287        0.647        0.651
 =============================  ===========  ===========  ===========  ===========
 
