@@ -168,8 +168,19 @@ Power, partition / top (typical)    39.9 / 189.0 mW       39.9 / 189.2 mW
 6 Not run
 =========
 
-CI was run on a clean clone after R10 (section 7). The hand-off of
+The hand-off of
 release 3.1 (H8) was made on the work tree's build of commit 218aa5f,
 whose layouts R10 rebuilds with the same MD5s, not inside R10's checkout.
 No metal-only ECO was made, so the spares' reconnection and the
 comparison of base layers stay untried.
+
+7 CI
+====
+
+.ci/run on a clean clone of commit 8b68558, with an empty HOME and only
+PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in the environment, started as
+R10's last own checks ran and passed 55 of 55 steps in 28 min 13 s (1,693
+s). The flow of all six releases took 725 s and the longest bench chains
+1,395 s. An earlier CI run on a clean clone of 218aa5f, beside the record
+sign-off runs of release 3.1, had passed the same 55 steps in 40 min 31 s.
+
