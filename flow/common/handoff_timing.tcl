@@ -26,10 +26,11 @@ set ::clock_tree_built 1
 # Port references of the top alone
 # The sign-off times the top with the partitions as timing views, so its
 # port budgets count from the top register nearest the mean arrival of the
-# top's own registers. Flat, the constraints' helper would take the mean
-# over the partitions' registers as well, up to 0.28 ns earlier. Each time
-# the helper is sourced here, it is replaced by a look-up of the registers
-# that the top's session of this mode and corner chose.
+# top's own registers. Flat, the constraints' mean-arrival procedure would
+# take the mean over the partitions' registers as well, up to 0.28 ns
+# earlier. Each time that procedure is sourced here, it is replaced by a
+# look-up of the registers that the top's session of this mode and corner
+# chose.
 if {[info exists ::env(TIMING_REFERENCES)]} {
   set references [dict create]
   set file [open $::env(TIMING_REFERENCES)]
