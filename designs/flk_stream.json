@@ -1,6 +1,7 @@
 {
   "top": "flk_stream",
   "files": [
+    "rtl/grade_130/flk_grade_pkg.sv",
     "rtl/flk_pkg.sv",
     "rtl/flk_sync.sv",
     "rtl/flk_reset_sync.sv",

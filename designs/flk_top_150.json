@@ -1,25 +1,26 @@
 {
   "top": "flk_top",
   "files": [
-    "build/grade_150/rtl/flk_pkg.sv",
-    "build/grade_150/rtl/flk_sync.sv",
-    "build/grade_150/rtl/flk_reset_sync.sv",
-    "build/grade_150/rtl/flk_clock_gate.sv",
-    "build/grade_150/rtl/flk_clock_mux.sv",
-    "build/grade_150/rtl/flk_sram_2p_256x32.sv",
-    "build/grade_150/rtl/flk_sram_2p_512x32.sv",
-    "build/grade_150/rtl/flk_unpacker.sv",
-    "build/grade_150/rtl/flk_line_buffer.sv",
-    "build/grade_150/rtl/flk_clock_recovery.sv",
-    "build/grade_150/rtl/flk_regenerator.sv",
-    "build/grade_150/rtl/flk_output_stage.sv",
-    "build/grade_150/rtl/flk_stream.sv",
-    "build/grade_150/rtl/flk_mtp_framer.sv",
-    "build/grade_150/rtl/flk_xfifo.sv",
-    "build/grade_150/rtl/flk_stream_dist.sv",
-    "build/grade_150/rtl/flk_ref_timer.sv",
-    "build/grade_150/rtl/flk_axi_regs.sv",
-    "build/grade_150/rtl/flk_top.sv"
+    "rtl/grade_150/flk_grade_pkg.sv",
+    "rtl/flk_pkg.sv",
+    "rtl/flk_sync.sv",
+    "rtl/flk_reset_sync.sv",
+    "rtl/flk_clock_gate.sv",
+    "rtl/flk_clock_mux.sv",
+    "rtl/flk_sram_2p_256x32.sv",
+    "rtl/flk_sram_2p_512x32.sv",
+    "rtl/flk_unpacker.sv",
+    "rtl/flk_line_buffer.sv",
+    "rtl/flk_clock_recovery.sv",
+    "rtl/flk_regenerator.sv",
+    "rtl/flk_output_stage.sv",
+    "rtl/flk_stream.sv",
+    "rtl/flk_mtp_framer.sv",
+    "rtl/flk_xfifo.sv",
+    "rtl/flk_stream_dist.sv",
+    "rtl/flk_ref_timer.sv",
+    "rtl/flk_axi_regs.sv",
+    "rtl/flk_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,12 +39,12 @@
   "bench": {
     "top": "flk_tb",
     "files": [
-      "build/grade_150/tb/flk_tb_pkg.sv",
-      "build/grade_150/tb/flk_axi_master.sv",
-      "build/grade_150/tb/flk_link_source.sv",
-      "build/grade_150/tb/flk_mvid_monitor.sv",
-      "build/grade_150/tb/flk_pixel_checker.sv",
-      "build/grade_150/tb/flk_tb.sv"
+      "tb/flk_tb_pkg.sv",
+      "tb/flk_axi_master.sv",
+      "tb/flk_link_source.sv",
+      "tb/flk_mvid_monitor.sv",
+      "tb/flk_pixel_checker.sv",
+      "tb/flk_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,7 +64,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/grade_150/model/flk_model.py",
+  "model": "model/flk_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "flk_stream"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/flk_top/config.mk", "sdc": ["constraints/flk_top_150_flow.sdc"]},

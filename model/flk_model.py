@@ -4,6 +4,7 @@
 
 import argparse
 import math
+import os
 from collections import deque
 from dataclasses import dataclass
 from fractions import Fraction
@@ -15,7 +16,9 @@ from functools import lru_cache
 
 PIXELS_PER_CYCLE = 2
 STREAMS          = 4
-CORE_MHZ         = 130
+# The core clock: the 150 MHz grade, or FLK_CORE_MHZ (130 for the 130 MHz
+# grade, whose own figures the tests do not hold)
+CORE_MHZ         = int(os.environ.get("FLK_CORE_MHZ", "150"))
 LINK_SYMBOL_MHZ  = 270
 LS_CLK_MHZ       = Fraction(135, 2)
 SLOTS_PER_MTP    = 64
@@ -24,6 +27,11 @@ WORD_BYTES       = 16
 NCO_BITS         = 40
 NCO_FULL_SCALE   = (1 << NCO_BITS) - 1
 
+# Full-scale increment and the clock recovery's rate constant
+FULL_SCALE_MHZ   = CORE_MHZ * PIXELS_PER_CYCLE
+FULL_SCALE_RATIO = Fraction(FULL_SCALE_MHZ, LINK_SYMBOL_MHZ)
+NCO_RATE         = Fraction(LINK_SYMBOL_MHZ, FULL_SCALE_MHZ)
+
 MVID_WINDOW_TX   = 8192
 MVID_WINDOWS     = 4
 MVID_NVID        = 32768
@@ -31,6 +39,9 @@ MVID_BITS        = 24
 MVID_SYNC_TX     = 2
 
 REF_LEAD         = 4
+REF_COUNT_BITS   = 24
+
+LB_PAIRS         = 512
 
 DEPTH_MIN        = 128
 DEPTH_MAX        = 896
@@ -637,6 +648,105 @@ class Unpacker:
 
 
 # ----------------------------------------------------------------------------
+# Line buffer
+# ----------------------------------------------------------------------------
+
+class LineBuffer:
+    """Stored pairs with their line-start flags, and the output's line checks.
+
+    Writes and reads are events in the order of the calls, so the fill and
+    any overflow follow that order. The output starts from the frame-start
+    pair once the fill reaches the depth target, and reads the active lines
+    of each frame. A pair read realigns when it is not where the output line
+    expects it: an unflagged first pair, or a line start, flagged or not,
+    anywhere else.
+    """
+
+    def __init__(self, hwidth, vheight, depth_target=DEPTH_DEFAULT, capacity=LB_PAIRS):
+        self.line_pairs = hwidth // 2
+        self.vheight = vheight
+        self.depth_target = depth_target
+        self.capacity = capacity
+        self.pairs = deque()
+        self.waiting = True
+        self.anchored = False
+        self.dropping = False
+        self.realigned = False
+        self.output_line = 0
+        self.overflows = 0
+        self.underflows = 0
+        self.realignments = 0
+
+    @property
+    def fill(self):
+        return 2 * len(self.pairs)
+
+    def write(self, line):
+        """Writes the whole pairs of an unpacker line."""
+        for index in range(len(line.pixels) // 2):
+            first = index == 0
+            self._write_pair(tuple(line.pixels[2 * index:2 * index + 2]), first,
+                             first and line.frame_start, first and not line.flagged)
+
+    def _write_pair(self, pair, line_start, frame_start, lost):
+        if self.dropping and not line_start:
+            return
+
+        # Waiting output
+        if self.waiting and frame_start:
+            self.pairs = deque([(True, True, pair)])
+            self.anchored = True
+            self.dropping = False
+            return
+        if self.waiting and not self.anchored:
+            self.dropping = False
+            return
+
+        # Overflow
+        if len(self.pairs) == self.capacity:
+            self.dropping = True
+            self.overflows += 1
+            return
+
+        flag = line_start and not self.dropping and not lost
+        if line_start:
+            self.dropping = False
+        self.pairs.append((flag, line_start, pair))
+
+    def read_line(self):
+        """Pixels of the next output line, 0 for each empty read, or None
+        while the output waits."""
+        if self.waiting:
+            if not self.anchored or self.fill < self.depth_target:
+                return None
+            self.waiting = False
+            self.output_line = 0
+
+        pixels = []
+        for index in range(self.line_pairs):
+            if not self.pairs:
+                self.underflows += 1
+                pixels.extend((0, 0))
+                continue
+            flag, line_start, pair = self.pairs.popleft()
+            if (index == 0 and not flag) or (index > 0 and line_start):
+                self.realignments += 1
+                self.realigned = True
+            pixels.extend(pair)
+
+        # Restart at the end of a frame that realigned
+        self.output_line += 1
+        if self.output_line == self.vheight:
+            self.output_line = 0
+            if self.realigned:
+                self.realigned = False
+                self.waiting = True
+                self.anchored = False
+                self.pairs.clear()
+        return pixels
+
+
+# ----------------------------------------------------------------------------
 # Clock recovery
 # ----------------------------------------------------------------------------
 
@@ -670,6 +780,16 @@ def nco_enables(increment, cycles, phase=0):
 # ----------------------------------------------------------------------------
 # Framelock
 # ----------------------------------------------------------------------------
+
+def ref_period_cycles(frame_hz):
+    """REF_PERIOD of a steady reference at frame_hz, in core cycles."""
+    return round(Fraction(CORE_MHZ * 10**6) / Fraction(frame_hz))
+
+
+def lowest_frame_hz():
+    """Lowest frame rate whose period REF_PERIOD can hold."""
+    return Fraction(CORE_MHZ * 10**6, (1 << REF_COUNT_BITS) - 1)
+
 
 def phase_error(lag, period):
     """Signed frame-start error in core cycles, positive for a lag."""
@@ -970,7 +1090,7 @@ def input_queue_bound(bpc, pixels_per_cycle=PIXELS_PER_CYCLE):
 
 def fluid_queue_excess(bpc, pixels_per_cycle=PIXELS_PER_CYCLE):
     """Words left over at the end of the densest slot run, without quantization."""
-    rate = Fraction(CORE_MHZ * pixels_per_cycle, LINK_SYMBOL_MHZ)
+    rate = max_pixel_rate(SLOTS_PER_MTP - 1, bpc, pixels_per_cycle)
     slots = math.ceil(rate * 6 * bpc)
     words = rate * 6 * bpc / 4
     word_drain = Fraction(128, 3 * bpc * pixels_per_cycle)
@@ -984,8 +1104,8 @@ def fluid_queue_excess(bpc, pixels_per_cycle=PIXELS_PER_CYCLE):
 
 WORKLOAD_BPC    = 6
 WORKLOAD_SLOTS  = 40
-WORKLOAD_MVID   = 26
-WORKLOAD_NVID   = 27
+WORKLOAD_MVID   = FULL_SCALE_RATIO.numerator
+WORKLOAD_NVID   = FULL_SCALE_RATIO.denominator
 WORKLOAD_HWIDTH = 2560
 WORKLOAD_HTOTAL = 2720
 
@@ -996,7 +1116,7 @@ def slots_needed(mvid, nvid, bpc):
 
 def pixel_rate_figure(increment, hwidth, htotal, lines, hstart=0,
                       pixels_per_cycle=PIXELS_PER_CYCLE):
-    """FIGURE pixel_rate_mpx_s: 130 x pixels over the cycles of each line, inclusive."""
+    """FIGURE pixel_rate_mpx_s: CORE_MHZ x pixels over the cycles of each line, inclusive."""
     enables = Fraction(lines * htotal, pixels_per_cycle)
     cycles = math.ceil(enables * (1 << NCO_BITS) / increment) + 1
     first = {}
@@ -1031,14 +1151,20 @@ def print_figures():
         print(f"  At {bpc} bpc the input queue must hold {input_queue_bound(bpc)[0]} words.")
 
     # Nominal increment
-    print(f"\nNominal NCO increment at PIXELS_PER_CYCLE = {PIXELS_PER_CYCLE}")
-    for mvid, nvid, note in ((26, 27, "260 MHz"), (29309, 32768, "241.5 MHz, Nvid 32,768"),
+    full = f"{FULL_SCALE_RATIO.numerator}/{FULL_SCALE_RATIO.denominator}"
+    print(f"\nNominal NCO increment at {CORE_MHZ} MHz and PIXELS_PER_CYCLE = {PIXELS_PER_CYCLE}, "
+          f"rate constant {NCO_RATE.numerator}/{NCO_RATE.denominator}")
+    for mvid, nvid, note in ((FULL_SCALE_RATIO.numerator, FULL_SCALE_RATIO.denominator,
+                              f"{FULL_SCALE_MHZ} MHz, full scale"),
+                             (32586, 32768, "268.5 MHz, Nvid 32,768"),
+                             (179, 180, "268.5 MHz exactly"),
+                             (29309, 32768, "241.5 MHz, Nvid 32,768"),
                              (161, 180, "241.5 MHz exactly")):
         value = inc_nominal(mvid, nvid)
         rate = float(pixel_rate_of(value))
         ratio = f"{mvid}/{nvid}"
         print(f"  {ratio:12s} {value:13d}  0x{value:010X}  {rate:10.6f} MHz  {note}")
-    print("  26/27 gives exactly 2^40, which saturates at 2^40 - 1.")
+    print(f"  {full} gives exactly 2^40, which saturates at 2^40 - 1.")
 
     # Workload
     rate = Fraction(WORKLOAD_MVID, WORKLOAD_NVID) * LINK_SYMBOL_MHZ
@@ -1055,7 +1181,7 @@ def print_figures():
 
     # Mvid
     print("\nMvid against Nvid 32,768, averaged over four windows of 8,192 tx_ls_clk cycles")
-    for pixel_mhz in (Fraction(483, 2), Fraction(260)):
+    for pixel_mhz in (Fraction(483, 2), Fraction(537, 2), Fraction(FULL_SCALE_MHZ)):
         increment = increment_for_rate(pixel_mhz)
         expected = float(expected_mvid(pixel_rate_of(increment)))
         measured = set()
@@ -1067,6 +1193,19 @@ def print_figures():
               f"  measured {min(measured)} to {max(measured)}")
     print(f"  Both ports read 0 after a reset until the fifth sample, "
           f"{(MVID_WINDOWS + 1) * MVID_WINDOW_TX} tx_ls_clk cycles after a tx reset.")
+
+    # Reference timer
+    longest = (1 << REF_COUNT_BITS) - 1
+    step_ns = Fraction(1000, CORE_MHZ)
+    limit = (1 << (PHASE_ERROR_BITS - 1)) - 1
+    print(f"\nReference timer and phase error in {CORE_MHZ} MHz core cycles")
+    for frame_hz, note in ((60, "60 Hz"), (Fraction(60000, 1001), "59.94 Hz"), (30, "30 Hz"),
+                           (24, "24 Hz")):
+        print(f"  REF_PERIOD at {note:9s}   {ref_period_cycles(frame_hz):10d}")
+    print(f"  longest period          {longest:10d}  {float(longest * step_ns) / 1e6:7.2f} ms, "
+          f"{float(lowest_frame_hz()):5.2f} Hz")
+    print(f"  sts_phase_error step    {float(step_ns):10.3f} ns, "
+          f"limit {float(limit * step_ns) / 1000:6.1f} us")
 
 
 def main():

@@ -34,9 +34,15 @@ package flk_pkg;
   localparam int LOCK_TOLERANCE   = 4;
   localparam int LOCK_HOLD        = 8;
 
-  // Clock recovery, 270 MHz link symbols over 130 MHz core cycles
-  localparam int NCO_RATE_NUM     = 27;
-  localparam int NCO_RATE_DEN     = 13 * PIXELS_PER_CYCLE;
+  // Core clock of the grade, from flk_grade_pkg
+  localparam int CORE_CLK_MHZ     = flk_grade_pkg::CORE_CLK_MHZ;
+
+  // Clock recovery, 270 MHz link symbols over core cycles, as a reduced
+  // fraction (27/26 at 130 MHz, 9/10 at 150 MHz)
+  localparam int LINK_SYMBOL_MHZ  = 270;
+  localparam int NCO_RATE_GCD     = flk_grade_pkg::NCO_RATE_GCD;
+  localparam int NCO_RATE_NUM     = LINK_SYMBOL_MHZ / NCO_RATE_GCD;
+  localparam int NCO_RATE_DEN     = CORE_CLK_MHZ / NCO_RATE_GCD * PIXELS_PER_CYCLE;
 
   // Mvid measurement
   localparam int MVID_WINDOW_TX   = 8192;

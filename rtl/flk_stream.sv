@@ -131,6 +131,7 @@ module flk_stream
   logic [2*PIXEL_W-1:0]   wr_pixels;
   logic                   wr_line_start;
   logic                   wr_frame_start;
+  logic                   wr_line_lost;
   logic                   queue_overflow;
 
   // Captured MSA
@@ -188,6 +189,7 @@ module flk_stream
     .wr_pixels      (wr_pixels),
     .wr_line_start  (wr_line_start),
     .wr_frame_start (wr_frame_start),
+    .wr_line_lost   (wr_line_lost),
     .msa_valid      (msa_valid),
     .msa_mvid       (msa_mvid),
     .msa_nvid       (msa_nvid),
@@ -229,6 +231,7 @@ module flk_stream
     .wr_pixels      (wr_pixels),
     .wr_line_start  (wr_line_start),
     .wr_frame_start (wr_frame_start),
+    .wr_line_lost   (wr_line_lost),
     .rd_enable      (rd_enable),
     .rd_line_first  (rd_line_first),
     .rd_pixels      (rd_pixels),

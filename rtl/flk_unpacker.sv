@@ -19,6 +19,7 @@ module flk_unpacker
   output logic [2*PIXEL_W-1:0] wr_pixels,
   output logic                 wr_line_start,
   output logic                 wr_frame_start,
+  output logic                 wr_line_lost,
 
   output logic                 msa_valid,
   output logic [MVID_W-1:0]    msa_mvid,
@@ -38,8 +39,8 @@ module flk_unpacker
   output logic                 queue_overflow
 );
 
-  // The data run of one MTP at 6 bpc and 260 MHz outruns the write rate of
-  // two pixels a cycle by about four words. The queue adds the word being
+  // The data run of one MTP at 6 bpc and 300 MHz outruns the write rate of
+  // two pixels a cycle by up to five words. The queue adds the word being
   // expanded and one word of arrival jitter.
   localparam int QUEUE_WORDS = 7;
   localparam int ENTRY_W     = WORD_W + IN_TAG_W;
@@ -59,6 +60,7 @@ module flk_unpacker
   logic [QUEUE_WORDS-1:0][ENTRY_W-1:0] queue_q;
   logic [QUEUE_WORDS-1:0]              queue_valid_q;
   logic                                dropping_q;
+  logic                                lost_q;
 
   logic [QUEUE_WORDS-1:0]              valid_shifted;
   logic [QUEUE_WORDS-1:0]              write_here;
@@ -68,10 +70,17 @@ module flk_unpacker
   logic                                accept;
   logic                                overflow;
   logic                                pop;
+  logic [IN_TAG_W-1:0]                 entry_tag;
 
   assign in_kind       = in_tag[4:3];
   assign in_line_start = (in_kind == KIND_LINE) || (in_kind == KIND_FRAME);
   assign in_drop       = dropping_q && (in_kind == KIND_DATA);
+
+  // A LINE or FRAME word dropped at a full queue loses its line whole. The
+  // next line-start word that the queue takes carries the loss in its
+  // msa_first bit, which only MSA words use, so that its first pair is
+  // stored without the line-start flag (specification, section 3.5).
+  assign entry_tag = in_line_start ? {in_tag[IN_TAG_W-1:3], lost_q, in_tag[1:0]} : in_tag;
 
   // A word may enter a full queue in the cycle that the head leaves it.
   assign valid_shifted = pop ? {1'b0, queue_valid_q[QUEUE_WORDS-1:1]} : queue_valid_q;
@@ -93,22 +102,28 @@ module flk_unpacker
       queue_q       <= '0;
       queue_valid_q <= '0;
       dropping_q    <= 1'b0;
+      lost_q        <= 1'b0;
     end else begin
       for (int i = 0; i < QUEUE_WORDS - 1; i++) begin
         if (write_here[i]) begin
-          queue_q[i] <= {in_tag, in_data};
+          queue_q[i] <= {entry_tag, in_data};
         end else if (pop) begin
           queue_q[i] <= queue_q[i+1];
         end
       end
       if (write_here[QUEUE_WORDS-1]) begin
-        queue_q[QUEUE_WORDS-1] <= {in_tag, in_data};
+        queue_q[QUEUE_WORDS-1] <= {entry_tag, in_data};
       end
       queue_valid_q <= valid_shifted | write_here;
       if (overflow) begin
         dropping_q <= 1'b1;
       end else if (accept && in_line_start) begin
         dropping_q <= 1'b0;
+      end
+      if (overflow && in_line_start) begin
+        lost_q <= 1'b1;
+      end else if (accept && in_line_start) begin
+        lost_q <= 1'b0;
       end
     end
   end
@@ -317,12 +332,14 @@ module flk_unpacker
       wr_pixels      <= '0;
       wr_line_start  <= 1'b0;
       wr_frame_start <= 1'b0;
+      wr_line_lost   <= 1'b0;
       queue_overflow <= 1'b0;
     end else begin
       wr_valid       <= emit;
       wr_pixels      <= {odd_pixel, even_pixel};
       wr_line_start  <= emit && first_pair_q;
       wr_frame_start <= emit && first_pair_q && frame_line_q;
+      wr_line_lost   <= emit && first_pair_q && head_msa_first;
       queue_overflow <= overflow;
     end
   end

@@ -20,11 +20,15 @@ def children(text, modules):
 
 
 def main(argv):
-    # --rtl DIR: the RTL of a patched copy in place of rtl/
+    # --grade MHZ: the grade whose package of rtl/grade_MHZ comes first
     rtl = RTL
-    if argv[:1] == ["--rtl"]:
-        rtl = Path(argv[1])
+    grade = "130"
+    if argv[:1] == ["--grade"]:
+        grade = argv[1]
         argv = argv[2:]
+    grade_package = rtl / f"grade_{grade}" / "flk_grade_pkg.sv"
+    if not grade_package.is_file():
+        sys.exit(f"rtl_files.py: no {grade_package}")
     package = rtl / "flk_pkg.sv"
     top = argv[0]
     boxes = set(argv[1:])
@@ -44,7 +48,7 @@ def main(argv):
         text = modules[name].read_text()
         pending += [child for child in children(text, modules) if child != name]
 
-    files = [package] + sorted(modules[name] for name in found)
+    files = [grade_package, package] + sorted(modules[name] for name in found)
     print(" ".join(str(path) for path in files))
 
 
