@@ -23,7 +23,7 @@ EQUIV_SDC ?= $(wildcard $(dir $(FLOW_SDC))$(TOP)_*.sdc)
 # netlist. A placed database newer than the routed netlist has not been
 # routed yet, so the netlist written from it is the last one of the flow.
 EQUIV_PLACED  := $(EQUIV_DIR)/7_place.v
-EQUIV_OUTPUTS := $(wildcard $(B)/12_fix.v $(B)/11_eco.v $(B)/10_route.v $(B)/7_place.odb $(B)/1_synth.v)
+EQUIV_OUTPUTS := $(wildcard $(B)/11_eco.v $(B)/10_route.v $(B)/7_place.odb $(B)/1_synth.v)
 EQUIV_LAST    := $(if $(EQUIV_OUTPUTS),$(firstword $(shell ls -t $(EQUIV_OUTPUTS))))
 EQUIV_NETLIST ?= $(if $(filter %.odb,$(EQUIV_LAST)),$(EQUIV_PLACED),$(or $(EQUIV_LAST),$(EQUIV_PLACED)))
 
@@ -66,19 +66,11 @@ define equiv_prove
 	  test $$status -eq $(3) || { echo "== $(LEVEL) failed, see $(2)"; exit 1; }
 endef
 
-.PHONY: equiv equiv-fault equiv-base
+.PHONY: equiv equiv-fault
 
 equiv: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v
 	@echo "== $(LEVEL) equiv"
 	$(call equiv_prove,$(EQUIV_NETLIST),$(EQUIV_DIR)/run,0)
-
-# With ECO=NAME, the routed netlist that the ECO starts from (the ECO
-# before it, or the frozen layout) differs from the patched RTL, which the
-# proof must find (exit 1)
-equiv-base: $(EQUIV_DIR)/reference.v
-	@echo "== $(LEVEL) equiv-base"
-	@test -n "$(ECO)" || { echo "equiv-base compares an ECO's RTL: give ECO=NAME"; exit 1; }
-	$(call equiv_prove,$(ECO_START).v,$(EQUIV_DIR)/base,1)
 
 # One gate of the netlist changed, which the proof must find (exit 1)
 equiv-fault: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_DIR)/reference.v

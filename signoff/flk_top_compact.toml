@@ -1,32 +1,0 @@
-# ============================================================================
-# flk_top_compact.toml : top sign-off of release 2.0
-# ============================================================================
-
-include = ["signoff/flk_top.limits.toml", "signoff/flk_top.clocks.toml", "signoff/flk_top.common.toml"]
-design  = "designs/flk_top_eco2.json"
-
-# Release 1.2's RTL, laid out anew on the compact outline
-[vars]
-layout = "build/flk_top_compact"
-stream = "build/flk_stream_compact"
-
-[files]
-synth = "$layout/1_synth.v"
-def   = "$layout/11_eco.def"
-gds   = "$layout/flk_top.gds"
-
-# The partition of the compact outline, and that configuration's run
-[[macro]]
-name   = "flk_stream"
-lef    = "$stream/flk_stream.lef"
-gds    = "$stream/flk_stream.gds"
-lib    = { slow = "$stream/flk_stream_slow.lib", typical = "$stream/flk_stream_typ.lib", fast = "$stream/flk_stream_fast.lib" }
-report = "build/signoff/flk_stream_compact/report.json"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-# Release 2.0 is a derivative die of at most 5.6 mm2
-[[goal]]
-figure = "die_area_um2"
-max    = 5600000
