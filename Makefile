@@ -5,36 +5,67 @@
 LEVEL   ?= flk_stream
 THREADS ?= 4
 
-# ECO=NAME builds the level's ECO in build/LEVEL_NAME, on the routed layout
-# of the ECO that it follows (release 1.0's in build/LEVEL for the first)
-# and the patched copy of the sources in build/NAME
-ECO     ?=
-
-# OUTLINE=compact lays out the RTL of the last ECO anew on release 2.0's
-# compact outline, in build/LEVEL_compact (scripts/outline.py)
-# GRADE=150 lays out the 150 MHz speed grade's RTL (release 3.0) on the
-# compact outline, in build/LEVEL_150
-# REL=31 lays out release 3.1: the 150 MHz grade's sources, constraints,
-# outline and settings, with the spare cells and clock settings of
-# flow/LEVEL/rel31.mk, in build/LEVEL_31
-REL     ?=
-RELEASES     := 31
-REL_GRADE_31 := 150
-GRADE   ?= $(REL_GRADE_$(REL))
-OUTLINE ?= $(if $(GRADE),compact)
-SUFFIX  := $(if $(ECO),_$(ECO))$(if $(REL),_$(REL),$(if $(GRADE),_$(GRADE),$(if $(OUTLINE),_$(OUTLINE))))
+# REL=21 lays out release 2.1, the 130 MHz grade on the compact outline,
+# and REL=32 release 3.2, the 150 MHz grade with the spare cells and clock
+# settings of flow/LEVEL/rel32.mk, in build/LEVEL_REL. Both come from the
+# same sources, and the grade's package sets the core clock.
+REL          ?= 21
+RELEASES     := 21 32
+REL_GRADE_32 := 150
+ifeq ($(filter $(REL),$(RELEASES)),)
+$(error REL=$(REL) is none of the releases $(RELEASES))
+endif
+GRADE     := $(REL_GRADE_$(REL))
+OUTLINE   := compact
+SUFFIX    := _$(REL)
 SDC_GRADE := $(if $(GRADE),_$(GRADE))
-FROZEN  := build/$(LEVEL)
-B       := $(FROZEN)$(SUFFIX)
+B         := build/$(LEVEL)$(SUFFIX)
+
+# The core clock of each grade, for the simulations of the own checks
+CORE_PERIOD_150 := 6.6665
+CORE_HALF_150   := 3.33325
+ACLK_PERIOD_150 := 13.333
+CORE_PERIOD     := $(if $(GRADE),$(CORE_PERIOD_$(GRADE)),7.692)
+CORE_HALF       := $(if $(GRADE),$(CORE_HALF_$(GRADE)),3.846)
+ACLK_PERIOD     := $(if $(GRADE),$(ACLK_PERIOD_$(GRADE)),15.384)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
--include $(if $(OUTLINE),flow/$(LEVEL)/$(OUTLINE).mk)
+include flow/$(LEVEL)/$(OUTLINE).mk
 -include $(if $(GRADE),flow/$(LEVEL)/grade$(GRADE).mk)
--include $(if $(REL),flow/$(LEVEL)/rel$(REL).mk)
+-include flow/$(LEVEL)/rel$(REL).mk
 include scripts/checks/checks.mk
-include eco/eco.mk
 include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+# tb/ holds release 1.0's testbench. Both releases are tested by that bench
+# with the bench patches of releases 1.1, 1.2 and 3.0 and of mend/ applied in
+# turn, in build/bench/tb, which the design files name. A patch must apply
+# exactly: no fuzz, no offset and no reversed hunk.
+BENCH_PATCHES := eco/eco1/2_bench.patch eco/eco2/2_bench.patch grade/150/2_bench.patch \
+                 $(sort $(wildcard mend/*_bench.patch))
+BENCH_COPY    := build/bench
+
+.PHONY: bench-copy
+bench-copy: $(BENCH_COPY)/patched
+
+$(BENCH_COPY).sig: FORCE
+	@mkdir -p build
+	@python3 scripts/stamp.py $@ $(shell find tb -type f | sort) $(BENCH_PATCHES)
+
+$(BENCH_COPY)/patched: $(BENCH_COPY).sig
+	@echo "== testbench copy"
+	@rm -rf $(BENCH_COPY)
+	@mkdir -p $(BENCH_COPY)
+	@cp -r tb $(BENCH_COPY)/
+	@for patch in $(BENCH_PATCHES); do \
+	  patch -d $(BENCH_COPY) -p1 -F0 --forward --batch --no-backup-if-mismatch < $$patch > $(BENCH_COPY).log 2>&1 \
+	    && ! grep -q 'with fuzz\|(offset' $(BENCH_COPY).log \
+	    || { cat $(BENCH_COPY).log; echo "== $$patch does not apply cleanly"; rm -rf $(BENCH_COPY); exit 1; }; \
+	done
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -77,16 +108,11 @@ FLK_ENV += OUTLINE GRADE REL PLATFORM_DIR TECH_LEF STD_LEF PLACE_SITE STD_LIB_SL
 STAMP           := python3 scripts/stamp.py
 PYTHON_EXE      ?= python3
 FLOW_SDC := $(or $($(TOP)_SDC),constraints/$(TOP)$(SDC_GRADE)_flow.sdc)
-SOURCE_COPY     := $(if $(ECO),build/$(ECO),$(if $(GRADE),build/grade_$(GRADE),$(if $(OUTLINE),build/$(ECO_NAME))))
-RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py $(if $(SOURCE_COPY),--rtl $(SOURCE_COPY)/rtl) \
+RTL_FILES       := $(or $($(TOP)_RTL),$(shell python3 scripts/rtl_files.py --grade $(or $(GRADE),130) \
                      $(TOP) $(SYNTH_BLACKBOX)))
 
-# The last routed stage: the frozen layout's, or an ECO's. An ECO starts
-# from the routed layout of the ECO before it, or from the frozen one.
-ECO_SCRIPT      := $(if $(ECO),$(ECO_SCRIPT_$(LEVEL)_$(ECO)))
-ECO_BASE        := $(if $(ECO),$(ECO_BASE_$(ECO)))
-ECO_START       := $(if $(ECO_BASE),build/$(LEVEL)_$(ECO_BASE)/12_fix,$(FROZEN)/11_eco)
-FINAL           := $(B)/$(if $(ECO),12_fix,11_eco)
+# The last routed stage
+FINAL           := $(B)/11_eco
 
 # pnr_stage STAGE SCRIPT INPUT_DB [SETTINGS]
 define pnr_stage
@@ -100,7 +126,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE trial signoff route-check synth floorplan macros pins scan pdn place cts grt route gds image route-trial abstract abstract-corner \
-        flow flow-stream synth-top flow-top flow-stream-eco fix early check bench clean
+        flow $(addprefix flow-,$(RELEASES)) early check bench bench-runs clean route-check
 
 $(B)/%.sig: FORCE
 	@$(STAMP) $@ $(INPUTS_$*) -- "$(SETTINGS_$*)"
@@ -132,9 +158,6 @@ synth: $(B)/1_synth.v
 # ----------------------------------------------------------------------------
 # Floorplan, macros and pins
 # ----------------------------------------------------------------------------
-# The stages up to the routed ECO build the frozen layout, and an ECO only
-# reads it
-ifeq ($(ECO),)
 INPUTS_2_floorplan   = $(B)/1_synth.v flow/common/floorplan.tcl $(LOAD)
 SETTINGS_2_floorplan = $(DIE_AREA) $(CORE_AREA)
 $(B)/2_floorplan.sig: $(INPUTS_2_floorplan)
@@ -275,45 +298,6 @@ $(B)/7_place.png: $(B)/7_place.odb flow/common/image.tcl
 
 image: $(B)/7_place.png
 
-else
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-# The layout that the ECO starts from is kept up to date by its own make
-$(foreach view,odb def v spef,$(ECO_START).$(view)) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) ECO=$(ECO_BASE) $(if $(ECO_BASE),fix,eco)
-
-# The ECO script edits the routed netlist and routes the nets that it
-# touched, with every other cell held. Hold is then checked at the fast
-# corner, and the reports are written at the slow corner.
-ifneq ($(ECO_SCRIPT),)
-ECO_SCRIPTS     = flow/common/eco_hold.tcl flow/common/eco_final.tcl flow/common/eco_route.tcl \
-                  flow/common/clock_procs.tcl flow/common/report.tcl flow/common/unrouted.tcl
-INPUTS_12_fix   = $(ECO_START).odb $(ECO_SCRIPT) $(ECO_SCRIPTS) $(LOAD) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
-SETTINGS_12_fix = $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) \
-                  $(ECO_HOLD_ROUNDS)
-$(B)/12_fix.sig: $(INPUTS_12_fix)
-
-$(B)/12_fix.odb: $(B)/12_fix.sig
-	@rm -f $(B)/12_fix*.spef $(B)/reports/12_fix*_drc.rpt
-	$(call pnr_stage,12_fix_patch,$(ECO_SCRIPT),$(ECO_START).odb)
-	$(call pnr_stage,12_fix_hold,flow/common/eco_hold.tcl,$(B)/12_fix_patch.odb,\
-	  HOLD_PREFIX=$(ECO_HOLD_PREFIX_$(ECO)) FLK_LIBS="$(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(BLOCK_LIBS_FAST)")
-	$(call pnr_stage,12_fix,flow/common/eco_final.tcl,$(B)/12_fix_hold.odb)
-
-else
-# A level that the ECO leaves alone keeps its layout as it is
-INPUTS_12_fix = $(foreach view,odb def v spef,$(ECO_START).$(view))
-$(B)/12_fix.sig: $(INPUTS_12_fix)
-
-$(B)/12_fix.odb: $(B)/12_fix.sig
-	@echo "== $(LEVEL) 12_fix, the layout of $(ECO_START) unchanged"
-	@mkdir -p $(B)
-	@for view in def v spef odb; do cp $(ECO_START).$$view $(B)/12_fix.$$view; done
-endif
-
-fix: $(B)/12_fix.odb
-endif
 
 # GDS of the routed level, with the cells', macros' and partitions' layouts
 GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
@@ -363,54 +347,28 @@ $(B)/$(TOP).lef $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typ.lib $(B)/$(TOP)_fast.lib $(
 abstract-corner:
 	$(call pnr_stage,13_abstract_$(CORNER),flow/common/abstract.tcl,$(FINAL).odb)
 
-# An ECO's views come with the netlist of its patched RTL, which sign-off
-# proves the layout equal to
-abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(if $(ECO)$(OUTLINE),$(B)/1_synth.v)
+# The views come with the synthesized netlist, which sign-off proves the
+# layout equal to
+abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(B)/1_synth.v
 
 # Partition views for the top, kept up to date by the partition's own make
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) ECO=$(ECO) OUTLINE=$(OUTLINE) GRADE=$(GRADE) REL=$(REL) abstract
+	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) REL=$(REL) abstract
 endif
 
 # ----------------------------------------------------------------------------
 # Both levels, sign-off and checks
 # ----------------------------------------------------------------------------
 # The top's synthesis needs only the partition's ports, so it runs beside
-# the partition's layout under make -j2, and the ECOs of the partition beside
-# the top's layout. The ECOs' top GDS come next, and the layouts of release
-# 2.0 and of the speed grades beside them.
-flow: flow-top flow-stream-eco flow-compact flow-grade flow-release
-	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_top ECO=$$eco gds || exit 1; done
+# the partition's layout, and under make -j2 the two releases run side by
+# side.
+flow: $(addprefix flow-,$(RELEASES))
 
-flow-stream:
-	@$(MAKE) --no-print-directory LEVEL=flk_stream abstract
-
-synth-top:
-	@$(MAKE) --no-print-directory LEVEL=flk_top synth
-
-flow-top: flow-stream synth-top
-	@$(MAKE) --no-print-directory LEVEL=flk_top gds
-
-flow-stream-eco: flow-stream eco-copy
-	@for eco in $(ECOS); do $(MAKE) --no-print-directory LEVEL=flk_stream ECO=$$eco abstract || exit 1; done
-
-flow-compact: eco-copy
-	@$(MAKE) --no-print-directory LEVEL=flk_stream OUTLINE=compact abstract
-	@$(MAKE) --no-print-directory LEVEL=flk_top OUTLINE=compact gds
-
-flow-grade: grade-copy
-	@for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory LEVEL=flk_stream GRADE=$$grade abstract || exit 1; \
-	  $(MAKE) --no-print-directory LEVEL=flk_top GRADE=$$grade gds || exit 1; \
-	done
-
-# Release 3.1 and later lay out a grade's sources again, after that grade
-flow-release: flow-grade
-	@for rel in $(RELEASES); do \
-	  $(MAKE) --no-print-directory LEVEL=flk_stream REL=$$rel abstract || exit 1; \
-	  $(MAKE) --no-print-directory LEVEL=flk_top REL=$$rel gds || exit 1; \
-	done
+$(addprefix flow-,$(RELEASES)): flow-%:
+	@$(MAKE) --no-print-directory LEVEL=flk_top REL=$* synth
+	@$(MAKE) --no-print-directory LEVEL=flk_stream REL=$* abstract
+	@$(MAKE) --no-print-directory LEVEL=flk_top REL=$* gds
 
 # SIGNOFF_FLAGS passes --record or --release to every configuration. The
 # sign-off runs without this make's own flags and variables, which a make
@@ -419,12 +377,10 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Each early run has a folder of its own, since a run empties its folder
-EARLY_LEVELS := flk_stream flk_top flk_stream_compact flk_top_compact \
-                $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade)) \
-                $(foreach rel,$(RELEASES),flk_stream_$(rel) flk_top_$(rel))
+LEVELS := $(foreach rel,$(RELEASES),flk_stream_$(rel) flk_top_$(rel))
 early:
 	@status=0; \
-	for level in $(EARLY_LEVELS); do \
+	for level in $(LEVELS); do \
 	  echo "$(SIGNOFF_RUN) signoff/$$level.toml --early build/$$level/7_place.def"; \
 	  $(SIGNOFF_RUN) signoff/$$level.toml --early build/$$level/7_place.def --out build/signoff/early/$$level \
 	    || status=1; \
@@ -432,36 +388,22 @@ early:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Sign-off of every release
+# Sign-off of both releases
 # ----------------------------------------------------------------------------
-# Release 1.0's configurations sign off the frozen layout, and each ECO's
-# those of its release. The runs go two at a time: the partitions, then the
-# tops, each after its partition, whose run it reads (two tops together took
-# 25 GB at most). Each release's own checks follow its top. Every part runs
-# whatever the others gave, and the target fails if any of them failed or
-# left no status.
-# The parts run in three lanes, each in its own order, so that three run at
-# a time. The first takes the speed grades' chain, whose gate-level runs of
-# whole 2560 x 1600 frames make it the longest, and then release 2.0's; the
-# second takes releases 1.0 to 1.2, and the third the later releases of the
-# grade, which run the same frames. make -j2 over one list had started the
-# grade's top only after every other part (run R8).
-SIGNOFF_LOGS     := build/signoff/logs
-SIGNOFF_RELEASES := $(addprefix _,$(ECOS) compact $(GRADES) $(RELEASES))
-SIGNOFF_LANE_1   := $(foreach grade,$(GRADES),flk_stream_$(grade) flk_top_$(grade) checks_$(grade)) \
-                    flk_stream_compact flk_top_compact checks_compact
-SIGNOFF_LANE_2   := flk_stream $(addprefix flk_stream_,$(ECOS)) flk_top $(addprefix flk_top_,$(ECOS)) \
-                    checks $(addprefix checks_,$(ECOS))
-SIGNOFF_LANE_3   := $(foreach rel,$(RELEASES),flk_stream_$(rel) flk_top_$(rel) checks_$(rel))
-SIGNOFF_PARTS    := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3)
+# Each release runs in a lane of its own: the partition, then the top,
+# which reads the partition's run, then the release's own checks, so that
+# two sign-off runs go at a time (two tops together took 25 GB at most).
+# Every part runs whatever the others gave, and the target fails if any of
+# them failed or left no status.
+SIGNOFF_LOGS  := build/signoff/logs
+SIGNOFF_LANE   = flk_stream_$(1) flk_top_$(1) checks_$(1)
+SIGNOFF_PARTS := $(foreach rel,$(RELEASES),$(call SIGNOFF_LANE,$(rel)))
 
-signoff:
+signoff: bench-copy
 	@$(MAKE) --no-print-directory -j2 flow
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_1)) & \
-	  $(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_3)) & \
-	  $(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_LANE_2)); \
+	@$(foreach rel,$(RELEASES),$(MAKE) --no-print-directory $(addprefix signoff-run-,$(call SIGNOFF_LANE,$(rel))) & ) \
 	  wait
 	@failed=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -471,86 +413,53 @@ signoff:
 	done; \
 	exit $$failed
 
-signoff-run-flk_top: signoff-run-flk_stream
-signoff-run-checks: signoff-run-flk_top
-$(foreach release,$(SIGNOFF_RELEASES),$(eval signoff-run-flk_top$(release): signoff-run-flk_stream$(release)))
-$(foreach release,$(SIGNOFF_RELEASES),$(eval signoff-run-checks$(release): signoff-run-flk_top$(release)))
+$(foreach rel,$(RELEASES),$(eval signoff-run-flk_top_$(rel): signoff-run-flk_stream_$(rel)))
+$(foreach rel,$(RELEASES),$(eval signoff-run-checks_$(rel): signoff-run-flk_top_$(rel)))
 
-$(addprefix signoff-run-,$(filter flk_%,$(SIGNOFF_PARTS))): signoff-run-%:
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 	@$(SIGNOFF_RUN) signoff/$*.toml > $(SIGNOFF_LOGS)/$*.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status
 	@cat $(SIGNOFF_LOGS)/$*.log
-
-signoff-run-checks:
-	@$(MAKE) --no-print-directory signoff-checks > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status
-	@echo "== own checks of release 1.0"; cat $(SIGNOFF_LOGS)/checks.log
-
-signoff-run-checks_compact:
-	@$(MAKE) --no-print-directory signoff-checks OUTLINE=compact > $(SIGNOFF_LOGS)/checks_compact.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/checks_compact.status
-	@echo "== own checks of release 2.0"; cat $(SIGNOFF_LOGS)/checks_compact.log
-
-$(addprefix signoff-run-checks_,$(GRADES)): signoff-run-checks_%:
-	@$(MAKE) --no-print-directory signoff-checks GRADE=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
-	@echo "== own checks of grade $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
 
 $(addprefix signoff-run-checks_,$(RELEASES)): signoff-run-checks_%:
 	@$(MAKE) --no-print-directory signoff-checks REL=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
 	@echo "== own checks of release $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
 
-$(addprefix signoff-run-checks_,$(ECOS)): signoff-run-checks_%:
-	@$(MAKE) --no-print-directory signoff-checks ECO=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/checks_$*.status
-	@echo "== own checks of $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
-
-# Router violations, unrouted nets and routed slack of both levels and of
-# each ECO, against the pending list of its release
+# Router violations, unrouted nets and routed slack of both levels of both
+# releases, against the pending list
 route-check:
-	python3 scripts/check_route.py flk_stream --reports build/flk_stream/reports --pending tb/pending
-	python3 scripts/check_route.py flk_top --reports build/flk_top/reports --pending tb/pending
-	@for eco in $(ECOS); do \
-	  echo "python3 scripts/check_route.py flk_stream_$$eco --stage 12_fix ..."; \
-	  python3 scripts/check_route.py flk_stream_$$eco --stage 12_fix \
-	    --reports build/flk_stream_$$eco/reports --pending build/$$eco/tb/pending || exit 1; \
+	@for level in $(LEVELS); do \
+	  echo "python3 scripts/check_route.py $$level ..."; \
+	  python3 scripts/check_route.py $$level --reports build/$$level/reports --pending tb/pending || exit 1; \
 	done
-	python3 scripts/check_route.py flk_stream_compact --reports build/flk_stream_compact/reports \
-	  --pending build/$(ECO_NAME)/tb/pending
-	python3 scripts/check_route.py flk_top_compact --reports build/flk_top_compact/reports \
-	  --pending build/$(ECO_NAME)/tb/pending
-	@for grade in $(GRADES); do for level in flk_stream flk_top; do \
-	  echo "python3 scripts/check_route.py $${level}_$$grade ..."; \
-	  python3 scripts/check_route.py $${level}_$$grade --reports build/$${level}_$$grade/reports \
-	    --pending build/grade_$$grade/tb/pending || exit 1; \
-	done; done
-	@$(foreach rel,$(RELEASES),for level in flk_stream flk_top; do \
-	  echo "python3 scripts/check_route.py $${level}_$(rel) ..."; \
-	  python3 scripts/check_route.py $${level}_$(rel) --reports build/$${level}_$(rel)/reports \
-	    --pending build/grade_$(REL_GRADE_$(rel))/tb/pending || exit 1; \
-	done;)
 
 check:
-	FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_stream
-	FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_top
+	python3 scripts/check_floorplan.py flk_stream
+	python3 scripts/check_floorplan.py flk_top
 
-# The benches of both levels, or of BENCH_LEVELS, with the sign-off's
-# checks in BENCH_CHECKS. An ECO's configurations name their level with the
-# ECO's suffix (flk_stream_eco2).
-BENCH_LEVELS ?= flk_stream flk_top $(addprefix flk_stream_,$(ECOS) compact $(GRADES) $(RELEASES)) \
-                $(addprefix flk_top_,$(ECOS) compact $(GRADES) $(RELEASES))
+# The benches of both levels of both releases, or of BENCH_LEVELS, with the
+# sign-off's checks in BENCH_CHECKS
+BENCH_LEVELS ?= $(LEVELS)
 BENCH_CHECKS ?= lock,design,bench
-bench: eco-copy grade-copy
+bench: bench-copy
 	@status=0; \
 	for level in $(BENCH_LEVELS); do \
 	  $(SIGNOFF_RUN) signoff/$$level.toml --only $(BENCH_CHECKS) --out build/signoff/bench/$$level || status=1; \
 	done; \
 	exit $$status
 
+# Runs of the port-level bench outside the sign-off's twelve, and the unit
+# bench of the register file's reset skew, at both grades in the simulator
+BENCH_RUNS  ?= queue_line_drop queue_double_cut line_slip_mtp_lock line_slip_rx_reset line_delay \
+               table_take_reset master_early master_step lock_spread_1080 axi_reset_ready
+BENCH_UNITS ?= flk_axi_regs_skew_tb=$(BENCH_COPY)/tb/flk_axi_regs_skew_tb.sv
+bench-runs: bench-copy
+	python3 scripts/bench_runs.py --design designs/flk_top.json --design designs/flk_top_150.json \
+	  --models $(CHECK_MODELS) --work build/bench_runs --jobs $(THREADS) \
+	  $(addprefix --run ,$(BENCH_RUNS)) $(addprefix --unit ,$(BENCH_UNITS))
+
 clean:
-	rm -rf build/flk_stream build/flk_top $(foreach eco,$(ECOS),build/flk_stream_$(eco) build/flk_top_$(eco) build/$(eco)) \
-	  build/flk_stream_compact build/flk_top_compact \
-	  $(foreach grade,$(GRADES),build/flk_stream_$(grade) build/flk_top_$(grade) build/grade_$(grade)) \
-	  $(foreach rel,$(RELEASES),build/flk_stream_$(rel) build/flk_top_$(rel))
+	rm -rf $(addprefix build/,$(LEVELS))
 
 # Equivalence of the last netlist to the RTL
 include tools/equiv.mk

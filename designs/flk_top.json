@@ -39,12 +39,12 @@
   "bench": {
     "top": "flk_tb",
     "files": [
-      "tb/flk_tb_pkg.sv",
-      "tb/flk_axi_master.sv",
-      "tb/flk_link_source.sv",
-      "tb/flk_mvid_monitor.sv",
-      "tb/flk_pixel_checker.sv",
-      "tb/flk_tb.sv"
+      "build/bench/tb/flk_tb_pkg.sv",
+      "build/bench/tb/flk_axi_master.sv",
+      "build/bench/tb/flk_link_source.sv",
+      "build/bench/tb/flk_mvid_monitor.sv",
+      "build/bench/tb/flk_pixel_checker.sv",
+      "build/bench/tb/flk_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -5,38 +5,17 @@
 # The routed levels are taken as they stand and never rebuilt here, so that
 # a hand-off can't race a flow run in build/. Their full paths keep them
 # apart from the stage rules, and make flow brings them up to date.
-# A speed grade's layouts and hand-off carry its number, and a later
-# release of a grade carries its own (REL=31: build/flk_top_31)
-HANDOFF_SUFFIX    := $(if $(REL),_$(REL),$(if $(GRADE),_$(GRADE)))
-HANDOFF_DIR       ?= build/handoff$(HANDOFF_SUFFIX)
-HANDOFF_FROM      := $(CURDIR)/build
-# The hand-off is release 2.0's compact die by default, followed by each
-# speed grade's in build/handoff_GRADE and each later release's in
-# build/handoff_REL. GRADE=150 hands off the 150 MHz grade alone, and
-# REL=31 release 3.1 alone. HANDOFF_OUTLINE= (empty) hands off release 1.2:
-# the partition after its ECO, and the top's frozen layout with that
-# partition in its GDS.
-HANDOFF_OUTLINE ?= compact
-HANDOFF_RELEASES ?= $(RELEASES)
-ifneq ($(HANDOFF_SUFFIX),)
+# Each release's layouts and hand-off carry its number (build/flk_top_32,
+# build/handoff_32). make handoff hands off both releases, and REL=N on the
+# command line one of them.
+HANDOFF_SUFFIX            := _$(REL)
+HANDOFF_DIR               ?= build/handoff$(HANDOFF_SUFFIX)
+HANDOFF_FROM              := $(CURDIR)/build
 HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream$(HANDOFF_SUFFIX)/11_eco
 HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top$(HANDOFF_SUFFIX)/11_eco
 HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream$(HANDOFF_SUFFIX)/flk_stream.gds
 HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top$(HANDOFF_SUFFIX)/flk_top.gds
 HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream$(HANDOFF_SUFFIX)/flk_stream.lef
-else ifneq ($(HANDOFF_OUTLINE),)
-HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/11_eco
-HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top_$(HANDOFF_OUTLINE)/11_eco
-HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/flk_stream.gds
-HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(HANDOFF_OUTLINE)/flk_top.gds
-HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(HANDOFF_OUTLINE)/flk_stream.lef
-else
-HANDOFF_LAYOUT_flk_stream := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/12_fix
-HANDOFF_LAYOUT_flk_top    := $(HANDOFF_FROM)/flk_top/11_eco
-HANDOFF_GDS_flk_stream    := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/flk_stream.gds
-HANDOFF_GDS_flk_top       := $(HANDOFF_FROM)/flk_top_$(ECO_NAME)/flk_top.gds
-HANDOFF_BLOCK_LEF         := $(HANDOFF_FROM)/flk_stream_$(ECO_NAME)/flk_stream.lef
-endif
 HANDOFF_LEVELS    := flk_stream flk_top
 HANDOFF_TOP       := flk_top
 HANDOFF_BLOCK     := flk_stream
@@ -226,7 +205,7 @@ $(HANDOFF_DIR)/offset_schedule.txt: $(H_TOP).v $(H_PART).v $(H_TOP)_max.spef $(H
     $(H_PART)_max.spef $(H_PART)_min.spef scripts/checks/flat.py
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== offset schedule"
-	@$(MAKE) --no-print-directory check-clock_offsets GRADE=$(GRADE) CHECKS=$(HANDOFF_DIR)/checks \
+	@$(MAKE) --no-print-directory check-clock_offsets REL=$(REL) CHECKS=$(HANDOFF_DIR)/checks \
 	  CHECK_TOP_NETLIST=$(H_TOP).v CHECK_STREAM_NETLIST=$(H_PART).v \
 	  CHECK_TOP_SPEF_SLOW=$(H_TOP)_max.spef CHECK_TOP_SPEF_FAST=$(H_TOP)_min.spef \
 	  CHECK_STREAM_SPEF_SLOW=$(H_PART)_max.spef CHECK_STREAM_SPEF_FAST=$(H_PART)_min.spef > $@ 2>&1 \
@@ -239,7 +218,7 @@ $(HANDOFF_DIR)/offset_schedule.txt: $(H_TOP).v $(H_PART).v $(H_TOP)_max.spef $(H
 
 # The spare groups of a release that has them, by position and kind, for a
 # chip team's ECO
-HANDOFF_SPARES := $(if $(REL),$(HANDOFF_DIR)/spare_groups.txt)
+HANDOFF_SPARES := $(if $(SPARE_MIX),$(HANDOFF_DIR)/spare_groups.txt)
 
 $(HANDOFF_DIR)/spare_groups.txt: scripts/handoff/spare_groups.py \
     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).def)
@@ -254,14 +233,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/timing_summary.txt $(HANDOFF_DIR)/hold_
 	@echo
 	@cat $(HANDOFF_DIR)/offset_schedule.txt
 	@$(if $(HANDOFF_SPARES),echo; cat $(HANDOFF_SPARES))
-ifeq ($(GRADE)$(REL)$(filter-out compact,$(HANDOFF_OUTLINE)),)
-	@for grade in $(GRADES); do \
-	  echo; echo "== grade $$grade"; \
-	  $(MAKE) --no-print-directory handoff GRADE=$$grade HANDOFF_DIR=$(HANDOFF_DIR)_$$grade || exit 1; \
-	done
-	@for release in $(HANDOFF_RELEASES); do \
+ifneq ($(origin REL),command line)
+	@for release in $(filter-out $(REL),$(RELEASES)); do \
 	  echo; echo "== release $$release"; \
-	  $(MAKE) --no-print-directory handoff REL=$$release HANDOFF_DIR=$(HANDOFF_DIR)_$$release || exit 1; \
+	  $(MAKE) --no-print-directory handoff REL=$$release || exit 1; \
 	done
 endif
 

@@ -9,10 +9,9 @@ FLK_ENV += CHECK_PNR CHECK_SIM
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The final netlists, parasitics and DEFs of the sign-off runs by default,
-# those of an ECO's configurations with ECO=NAME; any of them may be given
-# on make's command line. OUTLINE=compact takes those of release 2.0, and
-# GRADE=150 those of the speed grade, with its constraints.
+# The final netlists, parasitics and DEFs of the release's sign-off runs
+# (REL=21 or REL=32, with the grade's constraints); any of them may be given
+# on make's command line.
 CHECK_SUFFIX   := $(SUFFIX)
 CHECKS         := build/checks$(CHECK_SUFFIX)
 SIGNOFF_OUT    := build/signoff
@@ -129,19 +128,8 @@ CHECK_spares = ( $(call SPARES,$(CHECK_STREAM_DEF),$(CHECK_STREAM_PLACED),flk_st
   $(call SPARES,$(CHECK_TOP_DEF),$(CHECK_TOP_PLACED),flk_top,$(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef $(CHECK_STREAM_LEF)) \
   && [ $$stream -eq 0 ] )
 
-# An ECO that has no script at the top keeps release 1.0's top layout
-# byte for byte, which its sign-off can't judge by a frozen table
-CHECK_FROZEN_TOP_DEF ?= build/flk_top/11_eco.def
-CHECK_ECO_TOP_DEF    ?= build/flk_top$(CHECK_SUFFIX)/12_fix.def
-CHECK_frozen_top = if cmp -s $(CHECK_FROZEN_TOP_DEF) $(CHECK_ECO_TOP_DEF); then \
-    echo "PASS  top layout unchanged  $(CHECK_ECO_TOP_DEF) equals $(CHECK_FROZEN_TOP_DEF)"; \
-  else \
-    echo "FAIL  top layout unchanged  $(CHECK_ECO_TOP_DEF) differs from $(CHECK_FROZEN_TOP_DEF) or is missing"; false; \
-  fi
-
 # The placed layouts against the floorplan and scan targets of the plan
-CHECK_floorplan = FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_stream \
-  && FLK_OUTLINE=$(OUTLINE) FLK_GRADE=$(GRADE) python3 scripts/check_floorplan.py flk_top
+CHECK_floorplan = python3 scripts/check_floorplan.py flk_stream && python3 scripts/check_floorplan.py flk_top
 
 # Figures of the offset schedule for the integration notes, not a check
 SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc
@@ -152,8 +140,7 @@ schedule-margins:
 	@$(SCHEDULE_MARGINS) | tee $(CHECKS)/schedule_margins.txt
 
 CHECK_NAMES := floorplan flat_timing scan_shift reset_sim utilization clock_tree clock_offsets hold_buffers clock_slew
-CHECK_NAMES += $(if $(ECO),frozen_top)
-CHECK_NAMES += $(if $(REL),spares)
+CHECK_NAMES += $(if $(SPARE_MIX),spares)
 
 # Every check is run to its end, whatever the others gave
 RUN_CHECKS = mkdir -p $(CHECKS); passed=0; failed=0; \
@@ -161,9 +148,9 @@ RUN_CHECKS = mkdir -p $(CHECKS); passed=0; failed=0; \
     if $(CHECK_$(check)); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
   echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: signoff-checks check-scripts checks-placed checks-placed-views $(addprefix check-,$(sort $(CHECK_NAMES) frozen_top))
+.PHONY: signoff-checks check-scripts checks-placed checks-placed-views $(addprefix check-,$(sort $(CHECK_NAMES)))
 
-$(addprefix check-,$(sort $(CHECK_NAMES) frozen_top)): check-%:
+$(addprefix check-,$(sort $(CHECK_NAMES))): check-%:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_$*)
 
@@ -176,12 +163,12 @@ PLACED := $(CHECKS)/placed
 
 checks-placed-views:
 	@mkdir -p $(PLACED)
-	@EXPORT_DEF=build/flk_stream/7_place.def EXPORT_LEFS="$(KIT_REF)/sg13g2_sram/lef/$(SRAM_LINE).lef" \
+	@EXPORT_DEF=build/flk_stream$(SUFFIX)/7_place.def EXPORT_LEFS="$(KIT_REF)/sg13g2_sram/lef/$(SRAM_LINE).lef" \
 	  EXPORT_LIBS="$(CHECK_LIBS_SLOW)" EXPORT_NETLIST=$(PLACED)/flk_stream.v EXPORT_SPEF=$(PLACED)/flk_stream.spef \
 	  $(PNR_RUN) scripts/checks/export_placed.tcl > $(PLACED)/flk_stream_export.log 2>&1
-	@EXPORT_DEF=build/flk_top/7_place.def \
-	  EXPORT_LEFS="$(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef build/flk_stream/flk_stream.lef" \
-	  EXPORT_LIBS="$(CHECK_LIBS_SLOW) build/flk_stream/flk_stream_slow.lib" \
+	@EXPORT_DEF=build/flk_top$(SUFFIX)/7_place.def \
+	  EXPORT_LEFS="$(KIT_REF)/sg13g2_sram/lef/$(SRAM_FIFO).lef build/flk_stream$(SUFFIX)/flk_stream.lef" \
+	  EXPORT_LIBS="$(CHECK_LIBS_SLOW) build/flk_stream$(SUFFIX)/flk_stream_slow.lib" \
 	  EXPORT_NETLIST=$(PLACED)/flk_top.v EXPORT_SPEF=$(PLACED)/flk_top.spef \
 	  $(PNR_RUN) scripts/checks/export_placed.tcl > $(PLACED)/flk_top_export.log 2>&1
 
@@ -191,8 +178,8 @@ checks-placed: CHECK_TOP_SPEF_SLOW    = $(PLACED)/flk_top.spef
 checks-placed: CHECK_TOP_SPEF_FAST    = $(PLACED)/flk_top.spef
 checks-placed: CHECK_STREAM_SPEF_SLOW = $(PLACED)/flk_stream.spef
 checks-placed: CHECK_STREAM_SPEF_FAST = $(PLACED)/flk_stream.spef
-checks-placed: CHECK_TOP_DEF          = build/flk_top/7_place.def
-checks-placed: CHECK_STREAM_DEF       = build/flk_stream/7_place.def
+checks-placed: CHECK_TOP_DEF          = build/flk_top$(SUFFIX)/7_place.def
+checks-placed: CHECK_STREAM_DEF       = build/flk_stream$(SUFFIX)/7_place.def
 checks-placed: CHECKS                 = $(PLACED)
 checks-placed: checks-placed-views
 	@$(RUN_CHECKS)
