@@ -245,12 +245,13 @@ that the framer interprets as follows:
   sent at SE.
 - SF slots are discarded in every state.
 
-A control code also ends the word that is being filled. Each of BS, BE, BF,
-SS and SE first sends a partly filled word with its slot count, with the
-kind of the state in which it was filled, and then takes effect. SE outside
-an MSA ends the stream's data as BS does. An MSA is not limited to six
-slots: its data slots form words of four, and only the first of them has
-the first-word flag. Bytes past the slot count of a word are 0.
+BS, BE, BF, SS and SE also end the word that is being filled. Each of them
+first sends a partly filled word with its slot count, with the kind of the
+state in which it was filled, and then takes effect. Other control codes, SF
+among them, are discarded and leave the word open. SE outside an MSA ends
+the stream's data as BS does. An MSA is not limited to six slots: its data
+slots form words of four, and only the first of them has the first-word
+flag. Bytes past the slot count of a word are 0.
 
 The tag of a word has the fields below. The stream number travels only in
 the top, and the partition receives the remaining five bits as in_tag.
@@ -420,10 +421,11 @@ plus or minus 1/64 of it. With cfg_loop_open set, the increment is
 cfg_nco_inc, and an increment of 2^40 - 1 gives an enable in every cycle.
 
 inc_nominal comes from a sequential divider, which starts whenever a valid
-MSA carries an Mvid or Nvid that differs from the pair last divided. The
-new value is in use within 50 core cycles, and the previous one stays in
-use meanwhile. A quotient of 2^40 or more, Nvid = 0 included, gives 2^40 - 1.
-The loop follows these rules:
+MSA carries an Mvid or Nvid that differs from the pair last divided. The new
+value is in use within 50 core cycles, and the previous one stays in use
+meanwhile. A quotient of 2^40 or more, Nvid = 0 included, gives 2^40 - 1.
+inc_nominal is 0 from a core reset until the first valid MSA has been
+divided. The loop follows these rules:
 
 - With the reset gains (cfg_kp 8, cfg_ki 12) a fill error of one pixel
   changes the increment by 2^24, about 1.5e-5 of a full-scale increment,
@@ -488,8 +490,11 @@ and inc the increment in use at the frame start:
 - Outside the window the target returns to cfg_depth_target and follows it
   until a measured frame start lies inside the window again.
 - A frame counts towards sts_locked when it lies inside the window with
-  error_px between -4 and 4. Any other measured frame, a restart of the
-  output and a cleared cfg_lock_enable clear sts_locked.
+  error_px between -4 and 4. Before sts_locked is set, any other measured
+  frame starts the count of three again. Once it is set, a measured frame
+  clears it when error_px lies outside -8 to 8 or the frame lies outside the
+  window. A restart of the output and a cleared cfg_lock_enable also clear
+  sts_locked.
 - Counted from the cycle in which ref_count is sampled, sts_phase_error
   changes 3 core cycles later and the target and the status bits 20 cycles
   later, each ahead of the partition's output registers.
@@ -600,13 +605,14 @@ sample. For a constant pixel rate dptx_mvid is within 1 of Nvid x f_pixel /
 270 MHz (29,309 at 241.5 MHz). dptx_nvid is 32,768.
 
 Both ports read 0 from a reset of either core_clk or tx_ls_clk until five
-samples have been taken after it. A core reset is seen in the tx_ls_clk
-domain through a synchronized valid flag that travels with the counters. A
-sample counts only if the flag stays high for the two cycles after it, so no
-sample spans the reset. The sample timer restarts with a tx_ls_clk reset and
-runs on through a core reset, so the first measurement follows about 40,960
-tx_ls_clk cycles after a tx_ls_clk reset and 32,768 to 40,960 cycles after a
-core reset.
+samples have been taken after it. At a core reset they fall within 4
+tx_ls_clk cycles of the assertion of core_rst_n. A core reset is seen in the
+tx_ls_clk domain through a synchronized valid flag that travels with the
+counters. A sample counts only if the flag stays high for the two cycles
+after it, so no sample spans the reset. The sample timer restarts with a
+tx_ls_clk reset and runs on through a core reset, so the first measurement
+follows about 40,960 tx_ls_clk cycles after a tx_ls_clk reset and 32,768 to
+40,960 cycles after a core reset.
 
 4 Top behaviour
 ===============
@@ -616,30 +622,31 @@ core reset.
 
 The table exists in three copies. The pending copy and the active copy are
 registers on core_clk, and the live copy is the framer's, on rx_ls_clk.
-Software writes the pending copy and sets VCPT_CTRL.ARM. The framer takes the
-pending copy as its live copy at the MTP that follows the next complete ACT
-sequence, and the core domain then copies pending to active, clears ARM and
-toggles VCPT_CTRL.LIVE. While ARM is set, a write to the pending copy
-returns SLVERR and changes nothing.
+Software writes the pending copy and sets VCPT_CTRL.ARM. The framer takes
+the pending copy as its live copy at the MTP that follows the next complete
+ACT sequence, and the core domain then copies pending to active, clears ARM
+and toggles VCPT_CTRL.LIVE. While ARM or LOAD is set, every write to
+VCPT_PEND returns SLVERR and changes nothing, VCPT_PEND[0] and writes
+without a byte strobe included.
 
 ACT headers are counted only while the framer holds an armed table, so the
-sequence must start after ARM is set. The framer holds the table by the
-time the write that sets ARM is answered. The new table applies to every
-slot of the MTP that follows the fourth ACT header, and a fifth ACT header
-starts a new count.
+sequence must start after ARM is set. The framer holds the table by the time
+the write that sets ARM is answered or, while rx_ls_clk is in reset, once
+the framer leaves it. The new table applies to every slot of the MTP that
+follows the fourth ACT header, and a fifth ACT header starts a new count.
 
 VCPT_CTRL.LOAD copies the pending copy into the live and active copies at
 the next MTP without an ACT sequence, for a source that is already sending.
 While the framer is not locked, the load takes effect at once. LOAD works
-apart from ARM and leaves ARM and LIVE unchanged. While LOAD is pending, a
-write to the pending copy also returns SLVERR. Writing 0 to ARM or LOAD has
-no effect, so only a take or a core reset clears them.
+apart from ARM and leaves ARM and LIVE unchanged. Writing 0 to ARM or LOAD
+has no effect, so only a take or a core reset clears them.
 
 After a reset of rx_ls_clk alone, the framer reloads its live copy from the
 active copy as soon as it is out of reset and the core domain is running,
 and an armed table stays armed. A LOAD that the core domain had not yet seen
 completed is taken again. A reset of core_clk clears the pending and active
-copies, ARM and LOAD, and leaves the framer's live copy unchanged.
+copies, ARM and LOAD, and leaves the framer's live copy unchanged. It also
+disarms the framer, so an ACT sequence after it takes nothing.
 
 4.2 Reference frame timer
 -------------------------
@@ -683,9 +690,10 @@ Following        With the frame      0                            P
 ===============  ==================  ===========================  ==========
 
 The timer measures the period between reference frame starts. When no frame
-start has come for 1.5 periods, it sets STATUS.VSYNC_LOST, goes on sending
-ref_strobe at the mean period, and clears VSYNC_LOST at the next frame
-start.
+start has come for one mean period and then half of REF_PERIOD after the
+last frame start (with MASTER_SEL = 1, 1.5 times REF_PERIOD), it sets
+STATUS.VSYNC_LOST, goes on sending ref_strobe at the mean period, and clears
+VSYNC_LOST at the next frame start.
 
 The period is counted between two frame starts of the selected source, and
 the first frame start after VSYNC_LOST gives no period. REF_PERIOD holds the
@@ -700,7 +708,8 @@ With MASTER_SEL = 0, ref_strobe follows each frame start. Once a period is
 measured, the timer also sends ref_strobe one mean period after the last
 strobe whenever no frame start has come first, so a missing edge costs no
 strobe. The strobes that follow one frame start fall at whole multiples of
-the mean period after it, each rounded to the nearest core cycle.
+the mean period after it, each rounded to the nearest core cycle with halves
+upward.
 
 A frame start that comes in the first half period after such a strobe sends
 no second strobe, because two strobes that close would give every partition
@@ -718,11 +727,13 @@ period counted in whole cycles can be off by more than one cycle, and with
 MASTER_SEL = 0 that error adds up over every frame of a loss. Periods are
 summed in blocks of up to REF_AVERAGE = 16. The mean is replaced when a
 block reaches 1, 2, 4, 8 or 16 periods and holds at least as many periods as
-the mean in use, and a new block starts after 16. A period that differs from
+the mean in use, and a new block starts after 16. A period is compared with
+the mean's whole cycles, its fraction dropped. A period that differs from
 the mean by more than REF_STEP core cycles is left out, and a second such
 period in a row replaces the mean and starts a new block with it. A core
 reset or a change of MASTER_SEL clears the mean, and the next period is
-taken as the mean. With MASTER_SEL = 1 the mean is not used.
+taken as the mean and starts the first block. With MASTER_SEL = 1 the mean
+is not used.
 
 4.3 Resets
 ----------
@@ -746,12 +757,14 @@ s_axi_arready low. Every access that the slave has accepted completes on
 aclk: when core_clk enters reset before the core side has answered it, the
 slave answers with SLVERR, and a write answered so has not been performed.
 
-The ready signals fall as soon as core_rst_n is asserted, and an access
-that waits is accepted at most 6 aclk cycles after the reset is released.
-Because the reset can come at any moment, the slave also answers SLVERR
-when the core reset comes within 3 aclk cycles after the core side's
-answer. A write then performed is cleared by the reset. Words that the framer sends while the FIFO is held in reset
-are dropped without an event.
+The ready signals fall as soon as core_rst_n is asserted, and an access that
+waits is accepted at most 6 aclk cycles after the reset is released. Because
+the reset can come at any moment, the slave also answers SLVERR when
+core_rst_n is asserted before the third aclk edge after the edge at which
+the access was accepted, 1.5 aclk cycles after the core side's answer, and
+OKAY when it is asserted later. A write then performed is cleared by the
+reset. Words that the framer sends while the FIFO is held in reset are
+dropped without an event.
 
 4.4 Register access order
 -------------------------
