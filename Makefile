@@ -40,12 +40,12 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
-# tb/ holds release 1.0's testbench. Both releases are tested by that bench
-# with the bench patches of releases 1.1, 1.2 and 3.0 and of mend/ applied in
-# turn, in build/bench/tb, which the design files name. A patch must apply
-# exactly: no fuzz, no offset and no reversed hunk.
-BENCH_PATCHES := eco/eco1/2_bench.patch eco/eco2/2_bench.patch grade/150/2_bench.patch \
-                 $(sort $(wildcard mend/*_bench.patch))
+# tb/ holds release 1.0's testbench and pending list. Both releases are
+# tested by that bench with the bench and pending-list patches of releases
+# 1.1, 1.2 and 3.0 and of mend/ applied in turn, in build/bench/tb, which
+# the design files name. A patch must apply exactly: no fuzz, no offset and
+# no reversed hunk.
+BENCH_PATCHES := $(foreach dir,eco/eco1 eco/eco2 grade/150 mend,$(sort $(wildcard $(dir)/*_bench.patch $(dir)/*_pending.patch)))
 BENCH_COPY    := build/bench
 
 .PHONY: bench-copy
@@ -351,10 +351,13 @@ abstract-corner:
 # layout equal to
 abstract: $(B)/$(TOP).lef $(B)/$(TOP).gds $(B)/1_synth.v
 
-# Partition views for the top, kept up to date by the partition's own make
+# Partition views for the top, kept up to date by the partition's own make.
+# That make runs without the top's settings in its environment, since a
+# setting that only the top has (ECO_BALANCE) would reach the partition's
+# scripts.
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_INSERTIONS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(BLOCKS) REL=$(REL) abstract
+	@env $(foreach v,$(FLK_ENV),-u FLK_$(v)) $(MAKE) --no-print-directory LEVEL=$(BLOCKS) REL=$(REL) abstract
 endif
 
 # ----------------------------------------------------------------------------
@@ -426,11 +429,12 @@ $(addprefix signoff-run-checks_,$(RELEASES)): signoff-run-checks_%:
 	@echo "== own checks of release $*"; cat $(SIGNOFF_LOGS)/checks_$*.log
 
 # Router violations, unrouted nets and routed slack of both levels of both
-# releases, against the pending list
-route-check:
+# releases, against the releases' pending list
+route-check: bench-copy
 	@for level in $(LEVELS); do \
 	  echo "python3 scripts/check_route.py $$level ..."; \
-	  python3 scripts/check_route.py $$level --reports build/$$level/reports --pending tb/pending || exit 1; \
+	  python3 scripts/check_route.py $$level --reports build/$$level/reports \
+	    --pending $(BENCH_COPY)/tb/pending || exit 1; \
 	done
 
 check:
