@@ -221,9 +221,11 @@ therefore never stalls another.
 
 With CTRL.MASTER_SEL set, stream 0's frame start reaches the timer and the
 strobe reaches the partitions through registers. The timer free-runs on the
-frame period it measures from stream 0 and sends its strobe REF_LEAD cycles
-early, so that all four vsync edges leave the ports together (review
-finding R2, Bansko-FLK ports and registers, section 4.2).
+mean frame period it measures from stream 0 and sends its strobe REF_LEAD
+cycles early, so that all four vsync edges leave the ports together. A
+frame start of stream 0 that this strobe does not meet gets a strobe of its
+own, which carries the mean period and the count from that frame start
+(review finding R2, Bansko-FLK ports and registers, section 4.2).
 
 4 Partition units
 =================

@@ -163,12 +163,12 @@ module flk_ref_timer
     end
   end
 
-  // The lead point is used a whole period after the period changes
+  // The lead point is used a whole period after the end point changes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_point_q <= '0;
     end else begin
-      lead_point_q <= period_q - REF_COUNT_W'(REF_LEAD);
+      lead_point_q <= end_point_q - REF_COUNT_W'(REF_LEAD);
     end
   end
 
@@ -279,8 +279,7 @@ module flk_ref_timer
   // ==========================================================================
   // The fraction of the mean is carried from one strobe to the next,
   // starting from one half at each frame start, so that strobe k falls k
-  // mean periods after the frame start, rounded to the nearest cycle. With
-  // stream 0 as the source the phase wraps at the last period.
+  // mean periods after the frame start, rounded to the nearest cycle.
   localparam logic [REF_FRACTION_W-1:0] FRACTION_HALF = 1 << (REF_FRACTION_W - 1);
 
   logic [REF_FRACTION_W-1:0] residue_q;
@@ -299,18 +298,30 @@ module flk_ref_timer
         residue_q <= residue_sum[REF_FRACTION_W-1:0];
         extra_q   <= residue_sum[REF_FRACTION_W];
       end
-      end_point_q <= select_q ? period_q : average_whole + REF_COUNT_W'(extra_q);
+      end_point_q <= average_whole + REF_COUNT_W'(extra_q);
     end
   end
 
   // ==========================================================================
   // Strobe and count
   // ==========================================================================
-  // With stream 0 as the source the strobe is sent REF_LEAD cycles before
-  // stream 0's next frame start as seen here. REF_LEAD counts the stages
-  // of the round trip: stream 0's sts_frame_start register, frame_start_q,
-  // the ref_strobe register below and the partition's input register.
+  // With stream 0 as the source the strobe is due REF_LEAD cycles before
+  // the end point, so that it reaches the partitions with stream 0's next
+  // frame start. REF_LEAD counts the register stages of that path: stream
+  // 0's sts_frame_start, frame_start_q, ref_strobe and the partition's input
+  // register. Any other frame start, one that comes before the strobe is
+  // due or after the end point, loads the count with the end point, and its
+  // strobe follows a cycle later with REF_LEAD + 1, which puts the count's
+  // zero on that frame start. The partitions take the reference period from
+  // the count in the cycle before the strobe, so this strobe must also
+  // carry the mean period.
+  localparam logic [REF_COUNT_W-1:0] CATCH_COUNT = REF_COUNT_W'(REF_LEAD + 1);
+
   logic         strobe;
+  logic         due;
+  logic         catch_up;
+  logic         catch_q;
+  logic         sent_q;
   logic         flywheel;
   logic         late;
   logic         guard_q;
@@ -327,6 +338,8 @@ module flk_ref_timer
   // REF_STEP cycles late, so that the streams read the drift of the mean at
   // once. A later edge is taken as a new phase only when the next strobe
   // confirms it.
+  assign due      = measured && (phase_value == lead_point_q);
+  assign catch_up = select_q && !select_change && measured && frame_event && !sent_q && !due;
   assign flywheel = !select_q && measured && phase_end && !frame_event;
   assign late     = !select_q && !select_change && frame_event && guard_q && lost_q
                  && (phase_value <= REF_COUNT_W'(REF_STEP));
@@ -335,7 +348,7 @@ module flk_ref_timer
     if (select_change) begin
       strobe = 1'b0;
     end else if (select_q) begin
-      strobe = measured && (phase_value == lead_point_q);
+      strobe = due || catch_q;
     end else begin
       strobe = (frame_event && !guard_q) || flywheel;
     end
@@ -351,14 +364,37 @@ module flk_ref_timer
     end
   end
 
-  assign count_next = (strobe || late) ? count_load('0) : count_up(count_q);
+  // Strobe sent for the end point ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+    end else if (frame_event || phase_end || select_change) begin
+      sent_q <= 1'b0;
+    end else if (select_q && due) begin
+      sent_q <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (catch_up) begin
+      count_next = count_load(end_point_q);
+    end else if (catch_q && select_q) begin
+      count_next = count_load(CATCH_COUNT);
+    end else if (strobe || late) begin
+      count_next = count_load('0);
+    end else begin
+      count_next = count_up(count_q);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      catch_q    <= 1'b0;
       count_q    <= '0;
       ref_strobe <= '0;
       ref_count  <= '0;
     end else begin
+      catch_q <= catch_up;
       count_q <= count_next;
       for (int n = 0; n < STREAMS; n++) begin
         ref_strobe[n] <= strobe;
