@@ -48,7 +48,7 @@ set_false_path -hold -from $tag_entries -to $tag_capture
 # ----------------------------------------------------------------------------
 
 set core_copies  [get_cells {u_regs.pending_q* u_regs.active_q*}]
-set live_copy    [get_cells {u_framer.live_q*}]
+set staged_copy  [get_cells {u_framer.stage_q*}]
 set regs         [get_cells {u_regs.*}]
 set framer_syncs [get_cells {u_framer.u_sync_*}]
 
@@ -57,11 +57,15 @@ set framer_syncs [get_cells {u_framer.u_sync_*}]
 set_max_delay $core_period -ignore_clock_latency -from $regs -to $framer_syncs
 set_false_path -hold -from $regs -to $framer_syncs
 
-# The live copy loads the pending or active copy only on a synchronized
-# request, and the core copies are held still until the take is
-# acknowledged, so their paths are bounded like the requests.
-set_max_delay $core_period -ignore_clock_latency -from $core_copies -to $live_copy
-set_false_path -hold -from $core_copies -to $live_copy
+# The framer stages the pending or active copy on a synchronized request
+# or core ready level, and loads its live copy from the staged copy only
+# while that level, sampled after the staging edge, is still high. A core
+# reset clears the copies together with the requests and the ready level,
+# so a staged copy that the clear reached is never loaded. The copies'
+# paths are bounded like the requests, well inside the rx_ls_clk cycle
+# between the staging edge and that sample.
+set_max_delay $core_period -ignore_clock_latency -from $core_copies -to $staged_copy
+set_false_path -hold -from $core_copies -to $staged_copy
 
 # ----------------------------------------------------------------------------
 # Framer status and events

@@ -127,7 +127,8 @@ in_tag             in   5      Word kind [4:3], MSA first-word flag [2], slot co
                                minus one [1:0] (section 2.3)
 in_data            in   128    Word data, first byte in bits 127:120
 ref_strobe         in   1      Reference frame start, one cycle
-ref_count          in   24     Core cycles since the last reference frame start
+ref_count          in   24     Core cycles since the last reference frame start, or the
+                               reference period in the cycle before ref_strobe (section 4.2)
 cfg_enable         in   1      Stream enable
 cfg_lock_enable    in   1      Framelock controller enable
 cfg_loop_open      in   1      Clock recovery loop open, increment from cfg_nco_inc
@@ -635,74 +636,122 @@ the write that sets ARM is answered or, while rx_ls_clk is in reset, once
 the framer leaves it. The new table applies to every slot of the MTP that
 follows the fourth ACT header, and a fifth ACT header starts a new count.
 
-VCPT_CTRL.LOAD copies the pending copy into the live and active copies at
-the next MTP without an ACT sequence, for a source that is already sending.
-While the framer is not locked, the load takes effect at once. LOAD works
+VCPT_CTRL.LOAD copies the pending copy into the live and active copies
+without an ACT sequence, for a source that is already sending. The framer
+takes it at the first MTP boundary that comes at least three rx_ls_clk
+cycles after LOAD has passed its two-flop synchronizer. While the framer is
+not locked, the load takes effect three rx_ls_clk cycles after that. LOAD works
 apart from ARM and leaves ARM and LIVE unchanged. Writing 0 to ARM or LOAD
 has no effect, so only a take or a core reset clears them.
 
 After a reset of rx_ls_clk alone, the framer reloads its live copy from the
-active copy as soon as it is out of reset and the core domain is running,
-and an armed table stays armed. A LOAD that the core domain had not yet seen
-completed is taken again. A reset of core_clk clears the pending and active
-copies, ARM and LOAD, and leaves the framer's live copy unchanged. It also
-disarms the framer, so an ACT sequence after it takes nothing.
+active copy three rx_ls_clk cycles after it is out of reset and sees the
+core domain running, and an armed table stays armed. A LOAD that the core
+domain had not yet seen completed is taken again.
+
+A reset of core_clk clears the pending and active copies, ARM and LOAD. It
+also disarms the framer, so an ACT sequence after it takes nothing. The
+framer copies the pending copy, or the active copy for a reload, into a
+staging register when it sees the request, and loads its live copy from
+that register only if the request is still high in a sample that its
+synchronizer takes after the staging. For a reload the request is the core
+domain's ready level. The live copy therefore never holds a table that the
+reset has cleared, in whole or in part. A core reset leaves the live copy
+unchanged, except when it is asserted in the last two rx_ls_clk cycles
+before a take of an armed table, a LOAD or a reload. The framer then loads
+the complete pending copy (the active copy, for a reload) as it stood before
+the reset. The core domain does not see that take, so VCPT_ACT and LIVE
+read as the reset left them. A reload that a core reset meets earlier is
+made once the core domain is running again, from the active copy that the
+reset cleared.
 
 4.2 Reference frame timer
 -------------------------
 
 CTRL.MASTER_SEL selects the reference. With 0, the reference frame start is
 the rising edge of master_vsync after a two-flop synchronizer. With 1, it is
-the frame start of stream 0, whose framelock controller is then disabled;
-the timer measures stream 0's frame period and sends ref_strobe that many
-core cycles after stream 0's last frame start, less the fixed round trip of
-REF_LEAD = 4 core cycles, so that the strobe reaches the partitions with
-stream 0's own frame start.
+the frame start of stream 0, whose framelock controller is then disabled.
+The timer then places an end point one mean period after each frame start
+of stream 0 and sends ref_strobe REF_LEAD = 4 core cycles before it, so that
+the strobe reaches the partitions with stream 0's next frame start when
+that comes one mean period after the last.
 
 The round trip consists of four register stages: stream 0's sts_frame_start
 register, the top's register on its arrival, the top's ref_strobe register
 and the partition's input register. A stream that locks with no phase error
 therefore starts its frames in the same core cycle as stream 0.
 
-With MASTER_SEL = 1 a strobe is due when the count from stream 0's last
-frame start reaches the last period less REF_LEAD. A frame start of stream
-0 whose period is more than REF_LEAD core cycles shorter than the last one
-reaches the timer before the strobe is due. It restarts the count, no
-strobe is sent for the period that it ends, and the next strobe reaches
-the partitions one new period after it. A frame start exactly REF_LEAD
-cycles early reaches the timer in the cycle in which the strobe is due,
-and that strobe is sent. While a strobe is missing, ref_count runs on from the strobe
-before, and every partition reads its frame start against that strobe as
-section 3.4 states.
+A frame start of stream 0 that reaches the timer at most REF_LEAD core
+cycles before the end point, or in its cycle, has its strobe already sent.
+Every other frame start gets a strobe of its own, such as one that comes
+more than REF_LEAD cycles early, one that comes after the end point, or the
+first after a pause. The timer loads ref_count with the end point in the
+cycle in which that frame start arrives and sends ref_strobe one cycle later
+with ref_count at REF_LEAD + 1 = 5. The partitions take the end point as the
+reference period (section 3.4) and count from stream 0's own frame start.
+The table below gives what a partition then sees, counted in core cycles
+from stream 0's frame start.
+
+==========  ==========  ==================================================
+Cycle       ref_strobe  ref_count
+==========  ==========  ==================================================
+0 to 3      0           Count from the strobe before, running on
+4           0           End point
+5           1           5
+6 and on    0           6, 7 and so on
+==========  ==========  ==================================================
+
+A partition whose frame start comes before that strobe reads it against the
+strobe before, as section 3.4 states, and one whose frame start comes 5 or
+more cycles after stream 0's reads its own lag. Either strobe restarts the
+period count, so the next end point is one mean period after stream 0's
+frame start.
 
 The readings that follow a frame start of stream 0 that comes E core cycles
-early, with E greater than REF_LEAD and a steady period P before and after
-it, are given below. A stream that keeps the old phase reads a lag of 1 at
-the early frame, because its ref_count then stands at P against a reference
-period of P - 1.
+early, with E of 5 or more and a steady period P before and after it, are
+given below. The mean stays P, which holds when E is more than REF_STEP,
+because that period is then left out of the mean. A stream that keeps the
+old phase lags stream 0 by E from the early frame on and reads that lag.
 
-===============  ==================  ===========================  ==========
-Frame start      Strobe              Stream 0's sts_phase_error   REF_PERIOD
-===============  ==================  ===========================  ==========
-E cycles early   None                -(E - 1)                     P - E
-Next             E cycles early      E                            P
-Following        With the frame      0                            P
-===============  ==================  ===========================  ==========
+===============  ======================  ===================  =================  ==========
+Frame start      Strobe                  Stream 0's           Stream in the old  REF_PERIOD
+                                         sts_phase_error      phase
+===============  ======================  ===================  =================  ==========
+E cycles early   5 cycles after it       -(E - 1)             E                  P - E
+Next             With the frame start    0                    E                  P
+===============  ======================  ===================  =================  ==========
+
+When stream 0's frame start comes L core cycles after the end point, stream
+0 reads L, and a stream that keeps the old phase reads 0 at that frame and
+-L from the next on. Stream 0's next frame start is met by its strobe
+again. When stream 0's period alternates by more than REF_STEP from frame
+to frame, the mean keeps one of the two periods and leaves the other out,
+so every other frame start reads the whole difference.
 
 The timer measures the period between reference frame starts. When no frame
 start has come for one mean period and then half of REF_PERIOD after the
-last frame start (with MASTER_SEL = 1, 1.5 times REF_PERIOD), it sets
-STATUS.VSYNC_LOST, goes on sending ref_strobe at the mean period, and clears
-VSYNC_LOST at the next frame start.
+last frame start, it sets STATUS.VSYNC_LOST, goes on sending ref_strobe at
+the mean period, and clears VSYNC_LOST at the next frame start.
+
+With MASTER_SEL = 1, while stream 0 gives no frame start (when its output is
+stopped, for example), an end point follows each end point at the mean
+period, each rounded to the nearest core cycle with halves upward, and each
+strobe is sent REF_LEAD cycles before its end point. The strobes therefore
+fall at whole multiples of the mean period after stream 0's last frame
+start, and the other streams keep its phase and its mean frame rate. The
+mean is used rather than the last period, because a period counted in whole
+cycles, and a single period of a stream whose period changes from frame to
+frame, would move the streams by its error at every frame of the pause.
 
 The period is counted between two frame starts of the selected source, and
 the first frame start after VSYNC_LOST gives no period. REF_PERIOD holds the
 last period counted, so it reads 0 after a core reset or a change of
 MASTER_SEL until two frame starts have come. A gap of more than 2^24 - 1
-cycles gives no period. Until a period is measured, VSYNC_LOST stays 0, and
-with MASTER_SEL = 1 no strobe is sent. ref_count is 0 in the cycle of
-ref_strobe, counts core cycles from there and wraps at 2^24, except as
-stated below.
+cycles gives no period. Until a period is measured, VSYNC_LOST stays 0, and with MASTER_SEL = 1 no
+strobe is sent, so the first strobe comes with stream 0's third frame start
+or after it. ref_count is 0 in the cycle of ref_strobe, counts core cycles
+from there and wraps at 2^24, except for the strobe that follows a frame
+start of stream 0, as stated above, and as stated below.
 
 With MASTER_SEL = 0, ref_strobe follows each frame start. Once a period is
 measured, the timer also sends ref_strobe one mean period after the last
@@ -723,8 +772,8 @@ single displaced edge is ignored when the edge after it comes back in
 phase.
 
 The mean period has REF_FRACTION_W = 4 fraction bits, because a single
-period counted in whole cycles can be off by more than one cycle, and with
-MASTER_SEL = 0 that error adds up over every frame of a loss. Periods are
+period counted in whole cycles can be off by more than one cycle, and that
+error would add up over every frame of a loss. Periods are
 summed in blocks of up to REF_AVERAGE = 16. The mean is replaced when a
 block reaches 1, 2, 4, 8 or 16 periods and holds at least as many periods as
 the mean in use, and a new block starts after 16. A period is compared with
@@ -732,8 +781,7 @@ the mean's whole cycles, its fraction dropped. A period that differs from
 the mean by more than REF_STEP core cycles is left out, and a second such
 period in a row replaces the mean and starts a new block with it. A core
 reset or a change of MASTER_SEL clears the mean, and the next period is
-taken as the mean and starts the first block. With MASTER_SEL = 1 the mean
-is not used.
+taken as the mean and starts the first block. 
 
 4.3 Resets
 ----------
@@ -752,19 +800,33 @@ rx_rst_n    Framer and FIFO write side; the FIFO is flushed on both sides
 tx_rst_n    Mvid measurement of every partition
 ==========  ============================================================
 
-While core_clk is in reset the slave holds s_axi_awready, s_axi_wready and
-s_axi_arready low. Every access that the slave has accepted completes on
+s_axi_awready, s_axi_wready and s_axi_arready change only at rising edges
+of aclk. The one exception is aresetn, which clears them at once, as
+AXI4-Lite also resets the master with it. A core reset reaches them through
+a two-flop synchronizer on aclk. The slave can therefore still accept a
+transfer at the first three aclk rising edges after core_rst_n is asserted,
+or at the first four when the assertion falls within the setup and hold
+window of the first edge, and it answers such a transfer with SLVERR
+without performing it. From the fourth edge until the reset is released the
+ready signals are low. Every access that the slave has accepted completes on
 aclk: when core_clk enters reset before the core side has answered it, the
 slave answers with SLVERR, and a write answered so has not been performed.
 
-The ready signals fall as soon as core_rst_n is asserted, and an access that
-waits is accepted at most 6 aclk cycles after the reset is released. Because
+An access that waits is accepted at most 6 aclk cycles after core_rst_n or
+aresetn is released. Because
 the reset can come at any moment, the slave also answers SLVERR when
 core_rst_n is asserted before the third aclk edge after the edge at which
 the access was accepted, 1.5 aclk cycles after the core side's answer, and
 OKAY when it is asserted later. A write then performed is cleared by the
-reset. Words that the framer sends while the FIFO is held in reset are
-dropped without an event.
+reset. Words that the framer sends while the FIFO is held in reset
+are dropped without an event.
+
+The core side of the slave is reset only while aresetn and core_rst_n are
+both asserted, so the two must be asserted together at power-up. With
+either reset alone, the core side finishes the access that it has started.
+When aresetn drops a write, the write is therefore performed in full, with
+the address, strobes and data that were accepted, or not at all, and no
+other register is written.
 
 4.4 Register access order
 -------------------------
@@ -778,7 +840,10 @@ in the same cycle as the clearing write leaves the bit set.
 
 A write is accepted only with its address and data together.
 s_axi_awready and s_axi_wready rise together for one cycle, one cycle after
-s_axi_awvalid and s_axi_wvalid are both high. A write changes only the
+s_axi_awvalid and s_axi_wvalid are both high. After a release of aresetn or
+core_rst_n this holds for a write whose valid signals rise after the fourth
+aclk rising edge that follows the release. A write offered earlier is
+accepted at the sixth edge at the latest (section 4.3). A write changes only the
 bytes whose strobe is set, and the bits of VCPT_CTRL and of the event
 registers are written with byte 0.
 

@@ -7,7 +7,6 @@ module flk_axi_regs
 (
   input  logic                              aclk,
   input  logic                              axi_rst_n,
-  input  logic                              axi_ready_rst_n,
 
   // Addresses are word aligned, bits 1:0 are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -93,7 +92,7 @@ module flk_axi_regs
 
   axi_state_t              axi_state_q;
   logic                    core_up_sync;
-  logic                    core_ack_q;
+  logic                    core_ack;
   logic                    core_error_q;
   logic [31:0]             core_rdata_q;
   logic                    request_q;
@@ -105,6 +104,8 @@ module flk_axi_regs
   logic                    error_q;
   logic                    write_start;
   logic                    read_start;
+  logic                    write_accept;
+  logic                    read_accept;
 
   flk_sync u_sync_core_ready (
     .clk   (aclk),
@@ -115,14 +116,18 @@ module flk_axi_regs
 
   // A write needs address and data together, and goes before a read
   // offered in the same cycle
-  assign write_start = (axi_state_q == A_IDLE) && core_up_sync && !core_ack_q &&
-                       s_axi_awvalid && s_axi_wvalid;
-  assign read_start  = (axi_state_q == A_IDLE) && core_up_sync && !core_ack_q &&
-                       s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
+  assign write_start  = (axi_state_q == A_IDLE) && core_up_sync && !core_ack &&
+                        s_axi_awvalid && s_axi_wvalid;
+  assign read_start   = (axi_state_q == A_IDLE) && core_up_sync && !core_ack &&
+                        s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
+  assign write_accept = (axi_state_q == A_WRITE_ACCEPT) && s_axi_awready &&
+                        s_axi_awvalid && s_axi_wvalid;
+  assign read_accept  = (axi_state_q == A_READ_ACCEPT) && s_axi_arready && s_axi_arvalid;
 
-  // The ready flops are also cleared at once by a core reset
-  always_ff @(posedge aclk or negedge axi_ready_rst_n) begin
-    if (!axi_ready_rst_n) begin
+  // A core reset lowers the readies only through core_up_sync, so that they
+  // change at aclk edges and the master sees the handshake that the slave takes.
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
@@ -137,10 +142,6 @@ module flk_axi_regs
     if (!axi_rst_n) begin
       axi_state_q    <= A_IDLE;
       request_q      <= 1'b0;
-      access_write_q <= 1'b0;
-      access_addr_q  <= '0;
-      access_wdata_q <= '0;
-      access_wstrb_q <= '0;
       confirm_q      <= '0;
       error_q        <= 1'b0;
       s_axi_bvalid   <= 1'b0;
@@ -158,23 +159,17 @@ module flk_axi_regs
           end
         end
         A_WRITE_ACCEPT: begin
-          if (s_axi_awready && s_axi_awvalid && s_axi_wvalid) begin
-            access_write_q <= 1'b1;
-            access_addr_q  <= s_axi_awaddr[AXI_ADDR_W-1:2];
-            access_wdata_q <= s_axi_wdata;
-            access_wstrb_q <= s_axi_wstrb;
-            request_q      <= 1'b1;
-            axi_state_q    <= A_REQUEST;
+          if (write_accept) begin
+            request_q   <= 1'b1;
+            axi_state_q <= A_REQUEST;
           end else begin
             axi_state_q <= A_IDLE;
           end
         end
         A_READ_ACCEPT: begin
-          if (s_axi_arready && s_axi_arvalid) begin
-            access_write_q <= 1'b0;
-            access_addr_q  <= s_axi_araddr[AXI_ADDR_W-1:2];
-            request_q      <= 1'b1;
-            axi_state_q    <= A_REQUEST;
+          if (read_accept) begin
+            request_q   <= 1'b1;
+            axi_state_q <= A_REQUEST;
           end else begin
             axi_state_q <= A_IDLE;
           end
@@ -186,7 +181,7 @@ module flk_axi_regs
             s_axi_rdata <= '0;
             confirm_q   <= 2'(CONFIRM_CYCLES - 1);
             axi_state_q <= A_CONFIRM;
-          end else if (core_ack_q) begin
+          end else if (core_ack) begin
             request_q   <= 1'b0;
             error_q     <= core_error_q;
             s_axi_rdata <= core_rdata_q;
@@ -228,16 +223,32 @@ module flk_axi_regs
     end
   end
 
+  // The access registers are loaded before every use and have no reset, so
+  // that aresetn cannot change them under an access that the core side executes.
+  always_ff @(posedge aclk) begin
+    if (write_accept) begin
+      access_write_q <= 1'b1;
+      access_addr_q  <= s_axi_awaddr[AXI_ADDR_W-1:2];
+      access_wdata_q <= s_axi_wdata;
+      access_wstrb_q <= s_axi_wstrb;
+    end else if (read_accept) begin
+      access_write_q <= 1'b0;
+      access_addr_q  <= s_axi_araddr[AXI_ADDR_W-1:2];
+    end
+  end
+
   // ==========================================================================
   // Access on core_clk
   // ==========================================================================
   // aclk is core_clk divided by 2 and timed against it, so the request and
-  // the captured access are read here without synchronizers.
+  // the captured access are read here without synchronizers. aresetn clears
+  // request_q at any moment, so the states are a Gray-coded ring and each
+  // step that reads request_q changes one bit.
   typedef enum logic [1:0] {
-    C_IDLE,
-    C_EXECUTE,
-    C_ANSWER,
-    C_WAIT
+    C_IDLE    = 2'b00,
+    C_EXECUTE = 2'b01,
+    C_ANSWER  = 2'b11,
+    C_WAIT    = 2'b10
   } core_state_t;
 
   core_state_t core_state_q;
@@ -246,6 +257,7 @@ module flk_axi_regs
 
   assign execute   = (core_state_q == C_EXECUTE);
   assign write_now = execute && access_write_q;
+  assign core_ack  = (core_state_q == C_WAIT);
 
   // Address decode
   logic [3:0] addr_region;
@@ -655,10 +667,12 @@ module flk_axi_regs
   // ==========================================================================
   // Core handshake
   // ==========================================================================
+  // access_rst_n is asserted only while aresetn and core_rst_n are both
+  // asserted. With one of them alone the access in progress runs to C_WAIT,
+  // and the aclk side never sees its answer change between clock edges.
   always_ff @(posedge core_clk or negedge access_rst_n) begin
     if (!access_rst_n) begin
       core_state_q    <= C_IDLE;
-      core_ack_q      <= 1'b0;
       core_error_q    <= 1'b0;
       core_rdata_q    <= '0;
       group_global_q  <= '0;
@@ -682,12 +696,10 @@ module flk_axi_regs
         end
         C_ANSWER: begin
           core_rdata_q <= access_write_q ? 32'h0 : read_value;
-          core_ack_q   <= 1'b1;
           core_state_q <= C_WAIT;
         end
         C_WAIT: begin
           if (!request_q) begin
-            core_ack_q   <= 1'b0;
             core_state_q <= C_IDLE;
           end
         end

@@ -159,18 +159,26 @@ module flk_mtp_framer
   // ==========================================================================
   // Live VC payload table
   // ==========================================================================
-  logic  arm_sync;
-  logic  load_sync;
-  logic  core_up_sync;
-  logic  arm_ack_q;
-  logic  load_ack_q;
-  logic  reload_q;
-  logic  reload_now;
-  logic  take_arm;
-  logic  take_load;
-  logic  live_load;
-  logic  live_clk;
-  vcpt_t live_q;
+  logic       arm_sync;
+  logic       load_sync;
+  logic       core_up_sync;
+  logic       arm_ack_q;
+  logic       load_ack_q;
+  logic       reload_q;
+  logic       load_wait;
+  logic       copy_wanted;
+  logic       stage_valid_q;
+  logic [1:0] stage_age_q;
+  logic       stage_ready;
+  logic       stage_load;
+  logic       stage_clk;
+  vcpt_t      stage_q;
+  logic       reload_now;
+  logic       take_arm;
+  logic       take_load;
+  logic       live_load;
+  logic       live_clk;
+  vcpt_t      live_q;
 
   flk_sync u_sync_arm (
     .clk   (clk),
@@ -194,11 +202,15 @@ module flk_mtp_framer
   );
 
   // A LOAD waits for an MTP boundary only while words are being passed
-  assign armed      = !reload_q && arm_sync && !arm_ack_q;
-  assign reload_now = reload_q && core_up_sync;
-  assign take_arm   = armed && act_done_q && mtp_end;
-  assign take_load  = !reload_q && load_sync && !load_ack_q && (mtp_end || !word_pass);
-  assign live_load  = reload_now || take_arm || take_load;
+  assign armed       = !reload_q && arm_sync && !arm_ack_q;
+  assign load_wait   = !reload_q && load_sync && !load_ack_q;
+  assign copy_wanted = (reload_q && core_up_sync) || armed || load_wait;
+  assign stage_load  = copy_wanted && !stage_valid_q;
+  assign stage_ready = stage_valid_q && (stage_age_q == 2'd2);
+  assign reload_now  = reload_q && core_up_sync && stage_ready;
+  assign take_arm    = armed && act_done_q && mtp_end && stage_ready;
+  assign take_load   = load_wait && (mtp_end || !word_pass) && stage_ready;
+  assign live_load   = reload_now || take_arm || take_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,6 +237,45 @@ module flk_mtp_framer
   assign vcpt_arm_ack  = arm_ack_q;
   assign vcpt_load_ack = load_ack_q;
 
+  // The live copy loads the staged copy only while the request or
+  // core_up_sync is still high two cycles after the staging edge, so that
+  // the level was sampled after that edge. A core reset clears the core
+  // copies at any moment together with the requests and core_ready, so a
+  // staging edge that met the clear is never loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+      stage_age_q   <= 2'd0;
+    end else begin
+      if (!copy_wanted || reload_now) begin
+        stage_valid_q <= 1'b0;
+      end else if (stage_load) begin
+        stage_valid_q <= 1'b1;
+      end
+      if (stage_load) begin
+        stage_age_q <= 2'd0;
+      end else if (stage_age_q != 2'd2) begin
+        stage_age_q <= stage_age_q + 2'd1;
+      end
+    end
+  end
+
+  flk_clock_gate u_cg_stage (
+    .clk       (clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  // Loaded before every use, so it has no reset
+  always_ff @(posedge stage_clk) begin
+    if (reload_q) begin
+      stage_q <= vcpt_active;
+    end else begin
+      stage_q <= vcpt_pending;
+    end
+  end
+
   // Each clock gate is held open during reset, so that a two-state
   // simulation also clears the registers behind it.
   flk_clock_gate u_cg_live (
@@ -234,14 +285,11 @@ module flk_mtp_framer
     .gated_clk (live_clk)
   );
 
-  // The core copies are held still while a take or reload is requested
   always_ff @(posedge live_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_q <= '0;
-    end else if (reload_q) begin
-      live_q <= vcpt_active;
     end else begin
-      live_q <= vcpt_pending;
+      live_q <= stage_q;
     end
   end
 

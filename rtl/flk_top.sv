@@ -113,14 +113,15 @@ module flk_top
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // The FIFO and the AXI handshake span two domains, so each side is also
-  // held while the other domain's reset port is low.
+  // The FIFO spans two domains, so each side is also held while the other
+  // domain's reset port is low. The core side of the register handshake is
+  // held only while aresetn and core_rst_n are both low, because with either
+  // alone it must finish its access without a change between aclk edges.
   logic core_reset_n;
   logic axi_reset_n;
   logic rx_reset_n;
   logic fifo_rx_reset_n;
   logic fifo_core_reset_n;
-  logic axi_ready_reset_n;
   logic axi_core_reset_n;
 
   flk_reset_sync u_rst_sync_core (
@@ -158,16 +159,9 @@ module flk_top
     .rst_sync_n (fifo_core_reset_n)
   );
 
-  flk_reset_sync u_rst_sync_axi_aclk (
-    .clk        (clk_axi),
-    .rst_n      (aresetn && core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (axi_ready_reset_n)
-  );
-
   flk_reset_sync u_rst_sync_axi_core (
     .clk        (clk_core),
-    .rst_n      (aresetn && core_rst_n),
+    .rst_n      (aresetn || core_rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (axi_core_reset_n)
   );
@@ -304,7 +298,6 @@ module flk_top
   flk_axi_regs u_regs (
     .aclk                   (clk_axi),
     .axi_rst_n              (axi_reset_n),
-    .axi_ready_rst_n        (axi_ready_reset_n),
     .s_axi_awaddr           (s_axi_awaddr),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),

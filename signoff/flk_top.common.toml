@@ -121,7 +121,7 @@ reason = "VC payload table ARM and LOAD requests and the core's ready level, hel
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.pending_q", "u_regs.active_q"]
-reason = "VC payload table copies, held still while a synchronized take or reload loads the framer's live copy"
+reason = "VC payload table copies, staged by the framer on a synchronized request or core ready level and loaded into its live copy only if that level is still high in a sample taken after the staging edge, which a core reset that clears the copies has already cleared"
 
 [[crossing]]
 scheme = "synchroniser"
