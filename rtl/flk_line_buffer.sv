@@ -16,6 +16,7 @@ module flk_line_buffer
 
   input  logic                 rd_enable,
   input  logic                 rd_line_first,
+  input  logic                 rd_frame_first,
   output logic [2*PIXEL_W-1:0] rd_pixels,
 
   input  logic [DEPTH_W-1:0]   depth_target,
@@ -68,6 +69,7 @@ module flk_line_buffer
   logic                 anchored_q;
   logic                 dropping_q;
   logic                 parity_q;
+  logic                 out_parity_q;
 
   logic full;
   logic empty;
@@ -82,6 +84,7 @@ module flk_line_buffer
   logic line_mark;
   logic rd_accept;
   logic rd_underflow;
+  logic rd_parity;
 
   assign full  = count_q[COUNT_W-1];
   assign empty = (count_q == '0);
@@ -108,6 +111,11 @@ module flk_line_buffer
   // Read accept
   assign rd_accept    = rd_enable && !empty;
   assign rd_underflow = rd_enable && empty;
+
+  // The output's frame parity starts from the frame-start pair that it
+  // anchors on and turns at the first pair of each output frame, also when
+  // that pair finds the buffer empty.
+  assign rd_parity = out_parity_q ^ rd_frame_first;
 
   // ==========================================================================
   // Read-pointer loop
@@ -149,19 +157,20 @@ module flk_line_buffer
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      wr_ptr_q   <= '0;
-      rd_ptr_q   <= '0;
-      count_q    <= '0;
-      reading_q  <= 1'b0;
-      anchored_q <= 1'b0;
-      dropping_q <= 1'b0;
-      parity_q   <= 1'b0;
+      wr_ptr_q     <= '0;
+      rd_ptr_q     <= '0;
+      count_q      <= '0;
+      reading_q    <= 1'b0;
+      anchored_q   <= 1'b0;
+      dropping_q   <= 1'b0;
+      parity_q     <= 1'b0;
+      out_parity_q <= 1'b0;
     end else begin
-      wr_ptr_q   <= wr_ptr_next;
-      rd_ptr_q   <= rd_ptr_next;
-      count_q    <= count_next;
-      reading_q  <= !restart && (reading_q || rd_accept);
-      anchored_q <= anchor || (anchored_q && !restart);
+      wr_ptr_q     <= wr_ptr_next;
+      rd_ptr_q     <= rd_ptr_next;
+      count_q      <= count_next;
+      reading_q    <= !restart && (reading_q || rd_accept);
+      anchored_q   <= anchor || (anchored_q && !restart);
       if (wr_overflow) begin
         dropping_q <= 1'b1;
       end else if (wr_accept && wr_line_start_q) begin
@@ -169,6 +178,11 @@ module flk_line_buffer
       end
       if (wr_valid_q && wr_frame_start_q) begin
         parity_q <= !parity_q;
+      end
+      if (anchor) begin
+        out_parity_q <= parity_q;
+      end else if (rd_enable) begin
+        out_parity_q <= rd_parity;
       end
     end
   end
@@ -193,7 +207,8 @@ module flk_line_buffer
 
   // The odd bank keeps the line starts stored without their flag, so that
   // one read off the first place of an output line also realigns. The
-  // parity bits mark the frame of each stored word and are not read.
+  // parity bit marks the frame of each stored word, and only the even
+  // bank's copy is read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] even_dout;
   logic [31:0] odd_dout;
@@ -229,39 +244,49 @@ module flk_line_buffer
   // straight into capture flops placed along each macro's pin edge.
   logic               read_ok_q1;
   logic               read_first_q1;
+  logic               read_parity_q1;
   logic               read_ok_q2;
   logic               read_first_q2;
+  logic               read_parity_q2;
   logic               even_start_q;
+  logic               even_parity_q;
   logic               odd_mark_q;
   logic [PIXEL_W-1:0] even_pixel_q;
   logic [PIXEL_W-1:0] odd_pixel_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_ok_q1    <= 1'b0;
-      read_first_q1 <= 1'b0;
-      read_ok_q2    <= 1'b0;
-      read_first_q2 <= 1'b0;
-      even_start_q  <= 1'b0;
-      odd_mark_q    <= 1'b0;
-      even_pixel_q  <= '0;
-      odd_pixel_q   <= '0;
+      read_ok_q1     <= 1'b0;
+      read_first_q1  <= 1'b0;
+      read_parity_q1 <= 1'b0;
+      read_ok_q2     <= 1'b0;
+      read_first_q2  <= 1'b0;
+      read_parity_q2 <= 1'b0;
+      even_start_q   <= 1'b0;
+      even_parity_q  <= 1'b0;
+      odd_mark_q     <= 1'b0;
+      even_pixel_q   <= '0;
+      odd_pixel_q    <= '0;
     end else begin
-      read_ok_q1    <= rd_accept;
-      read_first_q1 <= rd_line_first;
-      read_ok_q2    <= read_ok_q1;
-      read_first_q2 <= read_first_q1;
-      even_start_q  <= even_dout[31];
-      odd_mark_q    <= odd_dout[31];
-      even_pixel_q  <= even_dout[PIXEL_W-1:0];
-      odd_pixel_q   <= odd_dout[PIXEL_W-1:0];
+      read_ok_q1     <= rd_accept;
+      read_first_q1  <= rd_line_first;
+      read_parity_q1 <= rd_parity;
+      read_ok_q2     <= read_ok_q1;
+      read_first_q2  <= read_first_q1;
+      read_parity_q2 <= read_parity_q1;
+      even_start_q   <= even_dout[31];
+      even_parity_q  <= even_dout[30];
+      odd_mark_q     <= odd_dout[31];
+      even_pixel_q   <= even_dout[PIXEL_W-1:0];
+      odd_pixel_q    <= odd_dout[PIXEL_W-1:0];
     end
   end
 
   // Merge and events. A pair read realigns when it is not where the output
-  // line expects it: the first pair of an output line without the flag, or
-  // a line start, flagged or not, anywhere else. Any drift of the line
-  // boundaries is then seen, also one that ends on a line start.
+  // line expects it: the first pair of an output line without the flag or
+  // with another frame's parity, or a line start, flagged or not, anywhere
+  // else. A line lost or delayed whole before the buffer leaves every flag
+  // in place and is seen by the parity at the next output frame boundary.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_pixels <= '0;
@@ -270,7 +295,9 @@ module flk_line_buffer
       underflow <= 1'b0;
     end else begin
       rd_pixels <= read_ok_q2 ? {odd_pixel_q, even_pixel_q} : '0;
-      realign   <= read_ok_q2 && ((read_first_q2 != even_start_q) || odd_mark_q);
+      realign   <= read_ok_q2 && ((read_first_q2 != even_start_q)
+                                   || (read_first_q2 && (read_parity_q2 != even_parity_q))
+                                   || odd_mark_q);
       overflow  <= wr_overflow;
       underflow <= rd_underflow;
     end

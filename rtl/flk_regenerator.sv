@@ -42,6 +42,7 @@ module flk_regenerator
 
   output logic                   rd_enable,
   output logic                   rd_line_first,
+  output logic                   rd_frame_first,
   output logic                   restart,
   output logic                   fill_sample,
   output logic [DEPTH_W-1:0]     depth_target,
@@ -168,6 +169,7 @@ module flk_regenerator
   logic h_de_q;
   logic v_de_q;
   logic h_first_q;
+  logic v_first_q;
   logic h_sync_q;
   logic v_sync_q;
 
@@ -259,27 +261,31 @@ module flk_regenerator
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      v_line_q <= '0;
-      v_last_q <= 1'b0;
-      v_zero_q <= 1'b0;
-      v_de_q   <= 1'b0;
-      v_sync_q <= 1'b0;
+      v_line_q  <= '0;
+      v_last_q  <= 1'b0;
+      v_zero_q  <= 1'b0;
+      v_de_q    <= 1'b0;
+      v_first_q <= 1'b0;
+      v_sync_q  <= 1'b0;
     end else if (!running_q && !start) begin
-      v_line_q <= v_start_q;
-      v_last_q <= v_start_last_q;
-      v_zero_q <= v_start_zero_q;
-      v_de_q   <= 1'b1;
-      v_sync_q <= v_start_sync_q;
+      v_line_q  <= v_start_q;
+      v_last_q  <= v_start_last_q;
+      v_zero_q  <= v_start_zero_q;
+      v_de_q    <= 1'b1;
+      v_first_q <= 1'b1;
+      v_sync_q  <= v_start_sync_q;
     end else if (line_wrap && v_last_q) begin
-      v_line_q <= '0;
-      v_last_q <= v_zero_last_q;
-      v_zero_q <= 1'b1;
-      v_de_q   <= v_zero_de_q;
-      v_sync_q <= v_zero_sync_q;
+      v_line_q  <= '0;
+      v_last_q  <= v_zero_last_q;
+      v_zero_q  <= 1'b1;
+      v_de_q    <= v_zero_de_q;
+      v_first_q <= v_start_zero_q && v_zero_de_q;
+      v_sync_q  <= v_zero_sync_q;
     end else if (line_wrap) begin
-      v_line_q <= v_line_q + V_W'(1);
-      v_last_q <= (v_line_q == v_last_m1_q);
-      v_zero_q <= 1'b0;
+      v_line_q  <= v_line_q + V_W'(1);
+      v_last_q  <= (v_line_q == v_last_m1_q);
+      v_zero_q  <= 1'b0;
+      v_first_q <= (v_line_q == v_start_m1_q);
       if (v_line_q == v_end_m1_q) begin
         v_de_q <= 1'b0;
       end else if (v_line_q == v_start_m1_q) begin
@@ -295,14 +301,15 @@ module flk_regenerator
   // Pair outputs
   // ==========================================================================
 
-  assign out_valid     = step;
-  assign out_de        = h_de_q && v_de_q;
-  assign out_hsync     = !(h_sync_q ^ msa_hpol);
-  assign out_vsync     = !(v_sync_q ^ msa_vpol);
-  assign rd_enable     = step && h_de_q && v_de_q;
-  assign rd_line_first = h_first_q && v_de_q;
-  assign fill_sample   = rd_enable && h_first_q;
-  assign frame_start   = step && h_zero_q && v_zero_q;
+  assign out_valid      = step;
+  assign out_de         = h_de_q && v_de_q;
+  assign out_hsync      = !(h_sync_q ^ msa_hpol);
+  assign out_vsync      = !(v_sync_q ^ msa_vpol);
+  assign rd_enable      = step && h_de_q && v_de_q;
+  assign rd_line_first  = h_first_q && v_de_q;
+  assign rd_frame_first = h_first_q && v_de_q && v_first_q;
+  assign fill_sample    = rd_enable && h_first_q;
+  assign frame_start    = step && h_zero_q && v_zero_q;
 
   // ==========================================================================
   // Reference period

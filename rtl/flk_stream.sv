@@ -165,6 +165,7 @@ module flk_stream
   // Regenerator
   logic                   rd_enable;
   logic                   rd_line_first;
+  logic                   rd_frame_first;
   logic                   restart;
   logic                   fill_sample;
   logic [DEPTH_W-1:0]     depth_target;
@@ -234,6 +235,7 @@ module flk_stream
     .wr_line_lost   (wr_line_lost),
     .rd_enable      (rd_enable),
     .rd_line_first  (rd_line_first),
+    .rd_frame_first (rd_frame_first),
     .rd_pixels      (rd_pixels),
     .depth_target   (depth_target),
     .restart        (restart),
@@ -271,6 +273,7 @@ module flk_stream
     .ref_count        (ref_count_q),
     .rd_enable        (rd_enable),
     .rd_line_first    (rd_line_first),
+    .rd_frame_first   (rd_frame_first),
     .restart          (restart),
     .fill_sample      (fill_sample),
     .depth_target     (depth_target),
