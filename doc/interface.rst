@@ -225,7 +225,14 @@ Every header of the last 16 words counts in the search, so a header that no
 other follows does not delay the lock. The MTP whose header completes the
 lock is the first one passed. While the framer is locked, an MTP whose
 header is missing is passed as usual. The third missing header ends the
-lock, that MTP is not passed, and every partly filled word is dropped.
+lock, and that MTP is not passed. Every stream then returns to blanking. Its
+partly filled word is dropped, and its data slots are discarded until its
+next BE, BF or SS in an MTP that is passed. Words completed before the loss
+are passed on as usual. The line in flight at the loss therefore ends with
+its last word sent, and a line whose BE or BF falls in an MTP that is not
+passed is lost whole. An MSA whose SS falls there is lost in the same way,
+and the last valid MSA stays in use. The line buffer reports the cut and
+lost lines as section 3.5 states.
 
 2.3 Stream format and the VC payload table
 ------------------------------------------
@@ -384,8 +391,8 @@ port signal is 0 until the first pair, and while the output is stopped the
 port holds the last pair.
 
 An output line start is the first active pair of a line (h = hstart in a
-line with vstart <= v < vstart + vheight). The line-buffer fill is sampled
-there for sts_fill and for the clock recovery loop.
+line with vstart <= v < vstart + vheight). The line-buffer fill is sampled there for sts_fill, and the clock
+recovery loop measures the fill from there (section 3.3).
 
 3.2 Start of output
 -------------------
@@ -414,10 +421,22 @@ correction:
 
   inc_nominal = floor(Mvid / Nvid x 270 / (130 x PIXELS_PER_CYCLE) x 2^40)
 
-The correction is computed at each output line start from the fill error
-(sts_fill minus the depth target, in pixels): the proportional term is the
-error shifted left by 32 - cfg_kp, and the integral term accumulates the
-error shifted left by 24 - cfg_ki. The increment is clamped to inc_nominal
+The correction is computed at each output line start from the fill error,
+in pixels with 7 fraction bits: the proportional term is the error shifted
+left by 32 - cfg_kp, and the integral term accumulates the error shifted
+left by 24 - cfg_ki. The error is the mean line-buffer fill over the 128
+core cycles that begin at the line start, less the depth target. These
+cycles span 3.6 MTPs at 150 MHz and 4.2 MTPs at 130 MHz, so the mean does
+not depend on where the line start falls in the stream's burst of data in
+each MTP, which moves sts_fill by up to the data of one MTP.
+
+The mean equals the fill at the line start only while both sides of the
+buffer stay in their lines. The fill at the line start is therefore used
+in place of the mean when the output leaves its active line within the
+128 cycles, or when the unpacker writes no pixel pair to the buffer in 63
+consecutive core cycles that end between the cycle before the line start
+and 190 cycles after it. A line start that comes 191 core cycles or less
+after the last one used is not used. The increment is clamped to inc_nominal
 plus or minus 1/64 of it. With cfg_loop_open set, the increment is
 cfg_nco_inc, and an increment of 2^40 - 1 gives an enable in every cycle.
 
@@ -430,11 +449,10 @@ divided. The loop follows these rules:
 
 - With the reset gains (cfg_kp 8, cfg_ki 12) a fill error of one pixel
   changes the increment by 2^24, about 1.5e-5 of a full-scale increment,
-  so that on a line of 2,720 pixel times the proportional term removes
-  about 4% of the error by the next line start. A stronger gain follows a
-  new depth target sooner, but it also passes on the fill's jitter from
-  the bursts of each MTP: with cfg_kp 4 the increment swings between its
-  limits and the stream never locks.
+  so that on a line of 2,720 pixel times at the full rate the
+  proportional term removes about 3.5% of the error by the next line
+  start. A stronger gain follows a new depth target sooner, but it also
+  passes more of the fill's remaining ripple to the increment.
 - The proportional term is also held within plus or minus 1/64 of
   inc_nominal.
 - 1/64 of inc_nominal is taken as inc_nominal shifted right by 6. The
@@ -442,8 +460,8 @@ divided. The loop follows these rules:
   never exceeds 2^40 - 1.
 - While cfg_loop_open is set, both terms are held at 0, so the loop closes
   again from inc_nominal.
-- A new proportional term is in use 6 core cycles after the line start, and
-  a new integral term after 8.
+- A new proportional term is in use 198 core cycles after the line start,
+  and a new integral term after 200.
 
 3.4 Framelock
 -------------
@@ -506,20 +524,39 @@ and inc the increment in use at the frame start:
 A pixel pair that arrives while the line buffer holds 1,024 pixels is
 dropped, as is every pixel up to the next line start, and an overflow event
 is reported. A pair that is read while the buffer is empty is sent as zero
-and an underflow event is reported. A pair read that is not where the
-output line expects it reports a realignment event: the first pair of an
-output line without the line-start flag, or a line-start pair, with or
-without its flag, at any other place of an output line. The buffer keeps a
-mark with each line-start pair that it stores without the flag for this.
-The output then stops at the end of its frame and restarts as in section
-3.2. The rest of that frame is shown as it was read, and the output is in
-place from the frame that it restarts at. Releases 1.0 and 1.1 check the
-first pair of an output line only, and release 1.2 adds the check of every
-other pair. The overflow event is reported once for each dropped run, at
+and an underflow event is reported. A pair read that is not where the output
+line expects it reports a realignment event. Such a pair is the first pair
+of an output line without the line-start flag or with a frame parity other
+than the output's, or a line-start pair, with or without its flag, at any
+other place of an output line. The buffer keeps a mark with each line-start
+pair that it stores without the flag for this. It also stores with every
+pair the parity of its frame, which changes at each frame-start pair
+written. The output takes its frame parity from the frame-start pair that it
+starts from, and changes it at the first pair of each later output frame,
+also when that pair is read from an empty buffer. The output then stops at
+the end of its frame and restarts as in section 3.2. The rest of that frame
+is shown as it was read, and the output is in place from the frame that it
+restarts at. The overflow event is reported once for each dropped run, at
 its first pair. A read of an empty buffer leaves the read pointer where it
 is, and only pairs actually read are checked. No overflow is reported for a
 frame-start pair written while the output waits (section 3.2), because that
 pair always replaces what the buffer held.
+
+Lines lost or delayed whole before the line buffer realign, whatever the
+cause, for example a loss of MTP lock (section 2.2), an rx_ls_clk reset
+(section 4.3), a LINE or FRAME word lost at the input queue, or a source
+that sends only SF in its slots for a line time. A line lost at the input
+queue realigns through its mark, as stated below. Every other such slip
+leaves every flag in place, and only the frame parity shows it. Until the
+next output frame boundary each output line that reads data then starts at a
+flagged first pair of another line than its own. When lines are lost, the
+output line that reads the next frame's frame-start pair realigns, and the
+output stops at the end of that same frame. A frame whose first line is lost
+keeps the parity of the frame before, so the output frame that misses that
+line realigns at its first line. When lines are delayed, the output lines in
+their place are sent as underflow, the first line of the next output frame
+reads the last line of the frame before and realigns, and that output frame
+is still shown one line late.
 
 A dropped run ends at the next line start that finds room, and that pair is
 stored without its line-start flag, unless it is the frame-start pair that
@@ -640,9 +677,9 @@ VCPT_CTRL.LOAD copies the pending copy into the live and active copies
 without an ACT sequence, for a source that is already sending. The framer
 takes it at the first MTP boundary that comes at least three rx_ls_clk
 cycles after LOAD has passed its two-flop synchronizer. While the framer is
-not locked, the load takes effect three rx_ls_clk cycles after that. LOAD works
-apart from ARM and leaves ARM and LIVE unchanged. Writing 0 to ARM or LOAD
-has no effect, so only a take or a core reset clears them.
+not locked, the load takes effect three rx_ls_clk cycles after that. LOAD
+works apart from ARM and leaves ARM and LIVE unchanged. Writing 0 to ARM or
+LOAD has no effect, so only a take or a core reset clears them.
 
 After a reset of rx_ls_clk alone, the framer reloads its live copy from the
 active copy three rx_ls_clk cycles after it is out of reset and sees the
@@ -652,18 +689,17 @@ domain had not yet seen completed is taken again.
 A reset of core_clk clears the pending and active copies, ARM and LOAD. It
 also disarms the framer, so an ACT sequence after it takes nothing. The
 framer copies the pending copy, or the active copy for a reload, into a
-staging register when it sees the request, and loads its live copy from
-that register only if the request is still high in a sample that its
-synchronizer takes after the staging. For a reload the request is the core
-domain's ready level. The live copy therefore never holds a table that the
-reset has cleared, in whole or in part. A core reset leaves the live copy
-unchanged, except when it is asserted in the last two rx_ls_clk cycles
-before a take of an armed table, a LOAD or a reload. The framer then loads
-the complete pending copy (the active copy, for a reload) as it stood before
-the reset. The core domain does not see that take, so VCPT_ACT and LIVE
-read as the reset left them. A reload that a core reset meets earlier is
-made once the core domain is running again, from the active copy that the
-reset cleared.
+staging register when it sees the request, and loads its live copy from that
+register only if the request is still high in a sample that its synchronizer
+takes after the staging. For a reload the request is the core domain's ready
+level. The live copy therefore never holds a table that the reset has
+cleared, in whole or in part. A core reset leaves the live copy unchanged,
+except when it is asserted in the last two rx_ls_clk cycles before a take of
+an armed table, a LOAD or a reload. The framer then loads the complete
+pending copy (the active copy, for a reload) as it stood before the reset.
+The core domain does not see that take, so VCPT_ACT and LIVE read as the
+reset left them. A reload that a core reset meets earlier is made once the
+core domain is running again, from the active copy that the reset cleared.
 
 4.2 Reference frame timer
 -------------------------
@@ -671,10 +707,10 @@ reset cleared.
 CTRL.MASTER_SEL selects the reference. With 0, the reference frame start is
 the rising edge of master_vsync after a two-flop synchronizer. With 1, it is
 the frame start of stream 0, whose framelock controller is then disabled.
-The timer then places an end point one mean period after each frame start
-of stream 0 and sends ref_strobe REF_LEAD = 4 core cycles before it, so that
-the strobe reaches the partitions with stream 0's next frame start when
-that comes one mean period after the last.
+The timer then places an end point one mean period after each frame start of
+stream 0 and sends ref_strobe REF_LEAD = 4 core cycles before it, so that
+the strobe reaches the partitions with stream 0's next frame start when that
+comes one mean period after the last.
 
 The round trip consists of four register stages: stream 0's sts_frame_start
 register, the top's register on its arrival, the top's ref_strobe register
@@ -723,10 +759,10 @@ Next             With the frame start    0                    E                 
 
 When stream 0's frame start comes L core cycles after the end point, stream
 0 reads L, and a stream that keeps the old phase reads 0 at that frame and
--L from the next on. Stream 0's next frame start is met by its strobe
-again. When stream 0's period alternates by more than REF_STEP from frame
-to frame, the mean keeps one of the two periods and leaves the other out,
-so every other frame start reads the whole difference.
+-L from the next on. Stream 0's next frame start is met by its strobe again.
+When stream 0's period alternates by more than REF_STEP from frame to frame,
+the mean keeps one of the two periods and leaves the other out, so every
+other frame start reads the whole difference.
 
 The timer measures the period between reference frame starts. When no frame
 start has come for one mean period and then half of REF_PERIOD after the
@@ -747,11 +783,12 @@ The period is counted between two frame starts of the selected source, and
 the first frame start after VSYNC_LOST gives no period. REF_PERIOD holds the
 last period counted, so it reads 0 after a core reset or a change of
 MASTER_SEL until two frame starts have come. A gap of more than 2^24 - 1
-cycles gives no period. Until a period is measured, VSYNC_LOST stays 0, and with MASTER_SEL = 1 no
-strobe is sent, so the first strobe comes with stream 0's third frame start
-or after it. ref_count is 0 in the cycle of ref_strobe, counts core cycles
-from there and wraps at 2^24, except for the strobe that follows a frame
-start of stream 0, as stated above, and as stated below.
+cycles gives no period. Until a period is measured, VSYNC_LOST stays 0, and
+with MASTER_SEL = 1 no strobe is sent, so the first strobe comes with stream
+0's third frame start or after it. ref_count is 0 in the cycle of
+ref_strobe, counts core cycles from there and wraps at 2^24, except for the
+strobe that follows a frame start of stream 0, as stated above, and as
+stated below.
 
 With MASTER_SEL = 0, ref_strobe follows each frame start. Once a period is
 measured, the timer also sends ref_strobe one mean period after the last
@@ -773,15 +810,15 @@ phase.
 
 The mean period has REF_FRACTION_W = 4 fraction bits, because a single
 period counted in whole cycles can be off by more than one cycle, and that
-error would add up over every frame of a loss. Periods are
-summed in blocks of up to REF_AVERAGE = 16. The mean is replaced when a
-block reaches 1, 2, 4, 8 or 16 periods and holds at least as many periods as
-the mean in use, and a new block starts after 16. A period is compared with
-the mean's whole cycles, its fraction dropped. A period that differs from
-the mean by more than REF_STEP core cycles is left out, and a second such
-period in a row replaces the mean and starts a new block with it. A core
-reset or a change of MASTER_SEL clears the mean, and the next period is
-taken as the mean and starts the first block. 
+error would add up over every frame of a loss. Periods are summed in blocks
+of up to REF_AVERAGE = 16. The mean is replaced when a block reaches 1, 2,
+4, 8 or 16 periods and holds at least as many periods as the mean in use,
+and a new block starts after 16. A period is compared with the mean's whole
+cycles, its fraction dropped. A period that differs from the mean by more
+than REF_STEP core cycles is left out, and a second such period in a row
+replaces the mean and starts a new block with it. A core reset or a change
+of MASTER_SEL clears the mean, and the next period is taken as the mean and
+starts the first block.
 
 4.3 Resets
 ----------
@@ -800,33 +837,42 @@ rx_rst_n    Framer and FIFO write side; the FIFO is flushed on both sides
 tx_rst_n    Mvid measurement of every partition
 ==========  ============================================================
 
-s_axi_awready, s_axi_wready and s_axi_arready change only at rising edges
-of aclk. The one exception is aresetn, which clears them at once, as
-AXI4-Lite also resets the master with it. A core reset reaches them through
-a two-flop synchronizer on aclk. The slave can therefore still accept a
-transfer at the first three aclk rising edges after core_rst_n is asserted,
-or at the first four when the assertion falls within the setup and hold
-window of the first edge, and it answers such a transfer with SLVERR
-without performing it. From the fourth edge until the reset is released the
-ready signals are low. Every access that the slave has accepted completes on
-aclk: when core_clk enters reset before the core side has answered it, the
-slave answers with SLVERR, and a write answered so has not been performed.
+s_axi_awready, s_axi_wready and s_axi_arready change only at rising edges of
+aclk. The one exception is aresetn, which clears them at once, as AXI4-Lite
+also resets the master with it. A core reset reaches them through a two-flop
+synchronizer on aclk. The slave can therefore still accept a transfer at the
+first three aclk rising edges after core_rst_n is asserted, or at the first
+four when the assertion falls within the setup and hold window of the first
+edge, and it answers such a transfer with SLVERR without performing it. From
+the fourth edge until the reset is released the ready signals are low. Every
+access that the slave has accepted completes on aclk: when core_clk enters
+reset before the core side has answered it, the slave answers with SLVERR,
+and a write answered so has not been performed.
 
 An access that waits is accepted at most 6 aclk cycles after core_rst_n or
-aresetn is released. Because
-the reset can come at any moment, the slave also answers SLVERR when
-core_rst_n is asserted before the third aclk edge after the edge at which
-the access was accepted, 1.5 aclk cycles after the core side's answer, and
-OKAY when it is asserted later. A write then performed is cleared by the
-reset. Words that the framer sends while the FIFO is held in reset
-are dropped without an event.
+aresetn is released. Because the reset can come at any moment, the slave
+also answers SLVERR when core_rst_n is asserted before the third aclk edge
+after the edge at which the access was accepted, 1.5 aclk cycles after the
+core side's answer, and OKAY when it is asserted later. A write then
+performed is cleared by the reset.
+
+A reset of rx_ls_clk drops the words in the framer's queue and in the
+crossing FIFO, and the words that the framer sends while the FIFO is held in
+reset, all without an event. The partitions keep running, and their line
+buffers keep what they hold. After the reset the framer searches for the MTP
+lock (section 2.2), and every stream starts in blanking, so that its first
+word is the one that its first BE, BF or SS after the lock starts. The line
+in flight at the reset ends with the last of its words that reached the
+partition, and it is lost whole when its LINE or FRAME word had not. Every
+line whose BE or BF comes before the MTP that completes the lock is lost
+whole as well. The line buffer reports these lines as section 3.5 states.
 
 The core side of the slave is reset only while aresetn and core_rst_n are
-both asserted, so the two must be asserted together at power-up. With
-either reset alone, the core side finishes the access that it has started.
-When aresetn drops a write, the write is therefore performed in full, with
-the address, strobes and data that were accepted, or not at all, and no
-other register is written.
+both asserted, so the two must be asserted together at power-up. With either
+reset alone, the core side finishes the access that it has started. When
+aresetn drops a write, the write is therefore performed in full, with the
+address, strobes and data that were accepted, or not at all, and no other
+register is written.
 
 4.4 Register access order
 -------------------------
@@ -838,14 +884,14 @@ unmapped address is ignored and answered with OKAY. A read of an unmapped
 address returns 0. Event bits are sticky and cleared by writing 1; an event
 in the same cycle as the clearing write leaves the bit set.
 
-A write is accepted only with its address and data together.
-s_axi_awready and s_axi_wready rise together for one cycle, one cycle after
-s_axi_awvalid and s_axi_wvalid are both high. After a release of aresetn or
-core_rst_n this holds for a write whose valid signals rise after the fourth
-aclk rising edge that follows the release. A write offered earlier is
-accepted at the sixth edge at the latest (section 4.3). A write changes only the
-bytes whose strobe is set, and the bits of VCPT_CTRL and of the event
-registers are written with byte 0.
+A write is accepted only with its address and data together. s_axi_awready
+and s_axi_wready rise together for one cycle, one cycle after s_axi_awvalid
+and s_axi_wvalid are both high. After a release of aresetn or core_rst_n
+this holds for a write whose valid signals rise after the fourth aclk rising
+edge that follows the release. A write offered earlier is accepted at the
+sixth edge at the latest (section 4.3). A write changes only the bytes whose
+strobe is set, and the bits of VCPT_CTRL and of the event registers are
+written with byte 0.
 
 4.5 Framer queue
 ----------------

@@ -20,6 +20,8 @@ module flk_clock_recovery
   input  logic [FILL_W-1:0]  fill,
   input  logic [DEPTH_W-1:0] depth_target,
   input  logic               fill_sample,
+  input  logic               wr_valid,
+  input  logic               rd_enable,
 
   output logic               pix_enable,
   output logic [NCO_W-1:0]   nco_inc
@@ -28,9 +30,16 @@ module flk_clock_recovery
   localparam int REMAINDER_W     = MVID_W + 7;
   localparam int DIV_STEPS       = NCO_W;
   localparam int STEP_W          = 6;
-  localparam int ERROR_W         = FILL_W + 1;
-  localparam int PROPORTIONAL_W  = ERROR_W + 32;
-  localparam int INTEGRAL_STEP_W = ERROR_W + 24;
+  localparam int WINDOW_W        = 7;
+  localparam int GAP_W           = 6;
+  localparam int SPAN_W          = WINDOW_W + 1;
+  localparam int SPAN            = (1 << WINDOW_W) + (1 << GAP_W);
+  localparam int SUM_W           = FILL_W + WINDOW_W;
+  localparam int ERROR_W         = SUM_W + 1;
+  localparam int P_SHIFT         = 32 - WINDOW_W;
+  localparam int I_SHIFT         = 24 - WINDOW_W;
+  localparam int PROPORTIONAL_W  = ERROR_W + P_SHIFT;
+  localparam int INTEGRAL_STEP_W = ERROR_W + I_SHIFT;
   localparam int INTEGRAL_W      = NCO_W - 4;
   localparam int HALF_W          = NCO_W / 2;
 
@@ -104,6 +113,72 @@ module flk_clock_recovery
   end
 
   // ==========================================================================
+  // Fill mean
+  // ==========================================================================
+
+  // The error is taken from the mean fill over the 2^WINDOW_W cycles from an
+  // output line start, because the fill at the line start moves with where
+  // it falls in the stream's burst of each MTP. The mean holds only while
+  // both sides of the buffer stay in their lines, so the line-start fill is
+  // used instead where the output leaves its line within the window or the
+  // writes pause for 2^GAP_W cycles up to that long after it.
+  logic [GAP_W-1:0]   write_gap_q;
+  logic               write_idle;
+  logic               window_open_q;
+  logic [SPAN_W-1:0]  window_count_q;
+  logic [SUM_W-1:0]   window_sum_q;
+  logic [FILL_W-1:0]  window_first_q;
+  logic               window_broken_q;
+  logic               window_done_q;
+  logic               window_summing;
+  logic               window_last;
+  logic [SUM_W-1:0]   window_mean;
+
+  assign write_idle     = (write_gap_q == '1);
+  assign window_summing = (window_count_q < SPAN_W'(1 << WINDOW_W));
+  assign window_last    = (window_count_q == SPAN_W'(SPAN - 1));
+  assign window_mean    = window_broken_q ? {window_first_q, WINDOW_W'(0)} : window_sum_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_gap_q <= '0;
+    end else if (wr_valid) begin
+      write_gap_q <= '0;
+    end else if (!write_idle) begin
+      write_gap_q <= write_gap_q + GAP_W'(1);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_open_q   <= 1'b0;
+      window_count_q  <= '0;
+      window_sum_q    <= '0;
+      window_first_q  <= '0;
+      window_broken_q <= 1'b0;
+      window_done_q   <= 1'b0;
+    end else begin
+      window_done_q <= window_open_q && window_last;
+      if (window_open_q) begin
+        window_open_q  <= !window_last;
+        window_count_q <= window_count_q + SPAN_W'(1);
+        if (window_summing) begin
+          window_sum_q <= window_sum_q + SUM_W'(fill);
+        end
+        if (write_idle || (window_summing && pix_enable && !rd_enable)) begin
+          window_broken_q <= 1'b1;
+        end
+      end else if (fill_sample) begin
+        window_open_q   <= 1'b1;
+        window_count_q  <= SPAN_W'(1);
+        window_sum_q    <= SUM_W'(fill);
+        window_first_q  <= fill;
+        window_broken_q <= write_idle;
+      end
+    end
+  end
+
+  // ==========================================================================
   // PI correction
   // ==========================================================================
 
@@ -122,10 +197,12 @@ module flk_clock_recovery
   logic signed [INTEGRAL_W-1:0]      limit;
   logic                              loop_hold;
 
-  // Error and gain shifts
-  assign error_next         = $signed({1'b0, fill}) - $signed(ERROR_W'(depth_target));
-  assign proportional_next  = PROPORTIONAL_W'(error_q) <<< (6'd32 - {2'b00, cfg_kp});
-  assign integral_step_next = INTEGRAL_STEP_W'(error_q) <<< (5'd24 - {1'b0, cfg_ki});
+  // Error and gain shifts. The error keeps the mean's WINDOW_W fraction
+  // bits, which the shifts take back.
+  assign error_next         = $signed({1'b0, window_mean})
+                            - $signed({2'b00, depth_target, WINDOW_W'(0)});
+  assign proportional_next  = PROPORTIONAL_W'(error_q) <<< (5'(P_SHIFT) - {1'b0, cfg_kp});
+  assign integral_step_next = INTEGRAL_STEP_W'(error_q) <<< (5'(I_SHIFT) - {1'b0, cfg_ki});
 
   // Limit of 1/64 of the nominal value
   assign limit     = $signed({2'b00, nominal_q[NCO_W-1:6]});
@@ -142,10 +219,10 @@ module flk_clock_recovery
       integral_sum_q  <= '0;
       integral_q      <= '0;
     end else begin
-      sample_q1 <= fill_sample;
+      sample_q1 <= window_done_q;
       sample_q2 <= sample_q1;
       sample_q3 <= sample_q2;
-      if (fill_sample) begin
+      if (window_done_q) begin
         error_q <= error_next;
       end
       if (loop_hold) begin

@@ -221,6 +221,8 @@ module flk_stream
     .fill          (fill),
     .depth_target  (depth_target),
     .fill_sample   (fill_sample),
+    .wr_valid      (wr_valid),
+    .rd_enable     (rd_enable),
     .pix_enable    (pix_enable),
     .nco_inc       (nco_inc)
   );
