@@ -486,8 +486,10 @@ rx_rst_n    rx_ls_clk   2 cycles
 tx_rst_n    tx_ls_clk   2 cycles, synchronized in each partition
 ==========  ==========  ==========================================================
 
-The resets are independent, so no order of release is required. The order
-below is recommended at power-up.
+The resets are independent, so no order of release is required. At power-up
+aresetn and core_rst_n must be held low together for at least 0.5 us,
+because the core side of the register handshake is reset only while both are
+asserted. The order below is recommended at power-up.
 
 =====  ===========================================================================
 Step   Action
@@ -500,12 +502,15 @@ Step   Action
 
 rx_rst_n should be held low, or applied again, whenever the upstream PHY
 loses its clock, because the framer and the FIFO write side run on
-rx_ls_clk. The AXI4-Lite slave holds its ready outputs low while core_clk
-is in reset, and an access that it has accepted always completes, with
-SLVERR when a core reset interrupted it. The Mvid ports read 0 until five
-samples (about 607 us) after a reset of core_clk or tx_ls_clk.
-master_vsync must stay high and low for at least two core_clk cycles (15.4
-ns) each, so that its synchronizer sees every rising edge.
+rx_ls_clk. The AXI4-Lite slave's ready outputs change only at aclk edges,
+but at aresetn. After core_rst_n is asserted they are low from the fourth
+aclk edge until the release, and a transfer accepted at one of the first
+edges is answered with SLVERR and not performed. An access that the slave
+has accepted always completes, with SLVERR when a core reset interrupted it.
+The Mvid ports read 0 until five samples (about 607 us) after a reset of
+core_clk or tx_ls_clk. master_vsync must stay high and low for at least two
+core_clk cycles (15.4 ns) each, so that its synchronizer sees every rising
+edge.
 
 9 Power
 =======

@@ -121,10 +121,12 @@ partition (review finding R3).
 -----------------------
 
 A reset of one domain leaves the others running, and no port accepts a
-transfer while the logic behind it is in reset. The effect on the registers
-and ports is specified in Bansko-FLK ports and registers, section 4.3, with
-the VC payload table in section 4.1 and the Mvid ports in section 3.6. The
-work that each reset causes in the other domains is listed below.
+transfer while the logic behind it is in reset. The AXI slave's aclk side
+stays out of a core reset, and a transfer that it accepts in the first aclk
+cycles of one is answered with SLVERR and not performed. The effect on the
+registers and ports is specified in Bansko-FLK ports and registers, section
+4.3, with the VC payload table in section 4.1 and the Mvid ports in section
+3.6. The work that each reset causes in the other domains is listed below.
 
 ==========  ==========  ===========================================================
 Reset       Far domain  Action
@@ -134,11 +136,13 @@ core_rst_n  rx_ls_clk   The FIFO write side is flushed while the synchronized co
 core_rst_n  tx_ls_clk   The count-valid flag that travels with the Gray pixel count
                         drops, so that no Mvid sample spans the reset
 core_rst_n  aclk        An access that the slave has accepted is answered with
-                        SLVERR, and the ready signals stay low until release
+                        SLVERR. The ready signals fall at an aclk edge, the
+                        fourth after the assertion at the latest, and stay low
+                        until release
 rx_rst_n    core_clk    The FIFO read side is flushed. After release the framer
                         reloads its live table from the active copy
-aresetn     core_clk    A captured transfer that has not reached the register file
-                        is dropped
+aresetn     core_clk    A transfer that the core side has started is performed in
+                        full, and one that it has not started is dropped
 tx_rst_n    None        The Mvid ports read 0 until five samples after release
 ==========  ==========  ===========================================================
 
@@ -158,17 +162,21 @@ Reset       Longest chain while held                  Cycles  Clock      Time (n
 ==========  ========================================  ======  =========  =========
 core_rst_n  FIFO write side flushed                        3  rx_ls_clk       44.4
 core_rst_n  Count-valid flag seen low                      3  tx_ls_clk       44.4
-core_rst_n  SLVERR answer decided                          2  aclk            30.8
+core_rst_n  Ready signals low, SLVERR decided              4  aclk            61.5
 rx_rst_n    FIFO read side flushed                         3  core_clk        23.1
-aresetn     Captured transfer dropped                      1  aclk            15.4
+aresetn     Transfer not yet started dropped               1  aclk            15.4
 tx_rst_n    Reset synchronizer and sample counters         2  tx_ls_clk       29.6
 ==========  ========================================  ======  =========  =========
 
-The longest chain is 44.4 ns. The specified 0.5 us is about eleven times
-that, so it also holds for a clock that runs as slowly as 6 MHz, for
+The longest chain is 61.5 ns, the four aclk edges that take a core reset to
+the ready signals. The specified 0.5 us is about eight times that, and it
+holds the three-cycle chains for a clock that runs as slowly as 6 MHz, for
 example a recovered rx_ls_clk while the upstream PHY trains. No order of
-release is required. The testbench applies each reset at this length, alone
-and together (section 15).
+release is required. At power-up aresetn and core_rst_n must be asserted
+together, because the core side of the register handshake is reset only
+while both are, so that either reset alone lets it finish its access. The
+testbench applies each reset at this length, alone and together (section
+15).
 
 3 Top units
 ===========
@@ -222,10 +230,10 @@ therefore never stalls another.
 With CTRL.MASTER_SEL set, stream 0's frame start reaches the timer and the
 strobe reaches the partitions through registers. The timer free-runs on the
 mean frame period it measures from stream 0 and sends its strobe REF_LEAD
-cycles early, so that all four vsync edges leave the ports together. A
-frame start of stream 0 that this strobe does not meet gets a strobe of its
-own, which carries the mean period and the count from that frame start
-(review finding R2, Bansko-FLK ports and registers, section 4.2).
+cycles early, so that all four vsync edges leave the ports together. A frame
+start of stream 0 that this strobe does not meet gets a strobe of its own,
+which carries the mean period and the count from that frame start (review
+finding R2, Bansko-FLK ports and registers, section 4.2).
 
 4 Partition units
 =================
