@@ -421,14 +421,14 @@ correction:
 
   inc_nominal = floor(Mvid / Nvid x 270 / (130 x PIXELS_PER_CYCLE) x 2^40)
 
-The correction is computed at each output line start from the fill error,
-in pixels with 7 fraction bits: the proportional term is the error shifted
-left by 32 - cfg_kp, and the integral term accumulates the error shifted
-left by 24 - cfg_ki. The error is the mean line-buffer fill over the 128
-core cycles that begin at the line start, less the depth target. These
-cycles span 3.6 MTPs at 150 MHz and 4.2 MTPs at 130 MHz, so the mean does
-not depend on where the line start falls in the stream's burst of data in
-each MTP, which moves sts_fill by up to the data of one MTP.
+The correction is computed at each output line start from the fill error in
+pixels: the proportional term is the error shifted left by 32 - cfg_kp, and
+the integral term accumulates the error shifted left by 24 - cfg_ki. The
+error is the mean line-buffer fill over the 128 core cycles that begin at
+the line start, rounded to whole pixels with halves upward, less the depth
+target. These cycles span 3.6 MTPs at 150 MHz and 4.2 MTPs at 130 MHz, so
+the mean does not depend on where the line start falls in the stream's burst
+of data in each MTP, which moves sts_fill by up to the data of one MTP.
 
 The mean equals the fill at the line start only while both sides of the
 buffer stay in their lines. The fill at the line start is therefore used

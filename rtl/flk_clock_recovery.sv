@@ -35,11 +35,9 @@ module flk_clock_recovery
   localparam int SPAN_W          = WINDOW_W + 1;
   localparam int SPAN            = (1 << WINDOW_W) + (1 << GAP_W);
   localparam int SUM_W           = FILL_W + WINDOW_W;
-  localparam int ERROR_W         = SUM_W + 1;
-  localparam int P_SHIFT         = 32 - WINDOW_W;
-  localparam int I_SHIFT         = 24 - WINDOW_W;
-  localparam int PROPORTIONAL_W  = ERROR_W + P_SHIFT;
-  localparam int INTEGRAL_STEP_W = ERROR_W + I_SHIFT;
+  localparam int ERROR_W         = FILL_W + 1;
+  localparam int PROPORTIONAL_W  = ERROR_W + 32;
+  localparam int INTEGRAL_STEP_W = ERROR_W + 24;
   localparam int INTEGRAL_W      = NCO_W - 4;
   localparam int HALF_W          = NCO_W / 2;
 
@@ -119,25 +117,27 @@ module flk_clock_recovery
   // The error is taken from the mean fill over the 2^WINDOW_W cycles from an
   // output line start, because the fill at the line start moves with where
   // it falls in the stream's burst of each MTP. The mean holds only while
-  // both sides of the buffer stay in their lines, so the line-start fill is
-  // used instead where the output leaves its line within the window or the
-  // writes pause for 2^GAP_W cycles up to that long after it.
+  // both sides of the buffer stay in their lines, so the error of the
+  // line-start fill stays in use where the output leaves its line within
+  // the window or the writes pause for 2^GAP_W cycles up to that long after
+  // it.
   logic [GAP_W-1:0]   write_gap_q;
   logic               write_idle;
   logic               window_open_q;
   logic [SPAN_W-1:0]  window_count_q;
   logic [SUM_W-1:0]   window_sum_q;
-  logic [FILL_W-1:0]  window_first_q;
   logic               window_broken_q;
   logic               window_done_q;
   logic               window_summing;
   logic               window_last;
-  logic [SUM_W-1:0]   window_mean;
+  logic [FILL_W-1:0]  window_mean;
 
   assign write_idle     = (write_gap_q == '1);
   assign window_summing = (window_count_q < SPAN_W'(1 << WINDOW_W));
   assign window_last    = (window_count_q == SPAN_W'(SPAN - 1));
-  assign window_mean    = window_broken_q ? {window_first_q, WINDOW_W'(0)} : window_sum_q;
+
+  // Mean in whole pixels, halves upward
+  assign window_mean    = FILL_W'((window_sum_q + SUM_W'(1 << (WINDOW_W - 1))) >> WINDOW_W);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -154,7 +154,6 @@ module flk_clock_recovery
       window_open_q   <= 1'b0;
       window_count_q  <= '0;
       window_sum_q    <= '0;
-      window_first_q  <= '0;
       window_broken_q <= 1'b0;
       window_done_q   <= 1'b0;
     end else begin
@@ -172,7 +171,6 @@ module flk_clock_recovery
         window_open_q   <= 1'b1;
         window_count_q  <= SPAN_W'(1);
         window_sum_q    <= SUM_W'(fill);
-        window_first_q  <= fill;
         window_broken_q <= write_idle;
       end
     end
@@ -197,12 +195,12 @@ module flk_clock_recovery
   logic signed [INTEGRAL_W-1:0]      limit;
   logic                              loop_hold;
 
-  // Error and gain shifts. The error keeps the mean's WINDOW_W fraction
-  // bits, which the shifts take back.
-  assign error_next         = $signed({1'b0, window_mean})
-                            - $signed({2'b00, depth_target, WINDOW_W'(0)});
-  assign proportional_next  = PROPORTIONAL_W'(error_q) <<< (5'(P_SHIFT) - {1'b0, cfg_kp});
-  assign integral_step_next = INTEGRAL_STEP_W'(error_q) <<< (5'(I_SHIFT) - {1'b0, cfg_ki});
+  // Error and gain shifts. The line-start fill's error is taken at the line
+  // start, and the mean's replaces it at the end of a window that holds.
+  assign error_next         = $signed({1'b0, window_done_q ? window_mean : fill})
+                            - $signed(ERROR_W'(depth_target));
+  assign proportional_next  = PROPORTIONAL_W'(error_q) <<< (6'd32 - {2'b00, cfg_kp});
+  assign integral_step_next = INTEGRAL_STEP_W'(error_q) <<< (5'd24 - {1'b0, cfg_ki});
 
   // Limit of 1/64 of the nominal value
   assign limit     = $signed({2'b00, nominal_q[NCO_W-1:6]});
@@ -222,7 +220,7 @@ module flk_clock_recovery
       sample_q1 <= window_done_q;
       sample_q2 <= sample_q1;
       sample_q3 <= sample_q2;
-      if (window_done_q) begin
+      if ((fill_sample && !window_open_q) || (window_done_q && !window_broken_q)) begin
         error_q <= error_next;
       end
       if (loop_hold) begin
