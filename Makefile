@@ -437,9 +437,9 @@ route-check: bench-copy
 	    --pending $(BENCH_COPY)/tb/pending || exit 1; \
 	done
 
-check:
-	python3 scripts/check_floorplan.py flk_stream
-	python3 scripts/check_floorplan.py flk_top
+check: bench-copy
+	python3 scripts/check_floorplan.py flk_stream --pending $(BENCH_COPY)/tb/pending
+	python3 scripts/check_floorplan.py flk_top --pending $(BENCH_COPY)/tb/pending
 
 # The benches of both levels of both releases, or of BENCH_LEVELS, with the
 # sign-off's checks in BENCH_CHECKS

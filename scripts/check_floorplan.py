@@ -175,16 +175,34 @@ def read_def(path):
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    def __init__(self, name="", pending=()):
         self.failed = 0
         self.passed = 0
+        self.open = 0
+        self.name = name
+        self.pending = set(pending)
 
     def check(self, ok, what, detail=""):
-        print(f"{'PASS' if ok else 'FAIL'}  {what}{': ' + detail if detail else ''}")
+        # A failed check whose row the pending list names is reported as open
+        row = f"{self.name}:floorplan:{what.replace(' ', '_')}"
+        text = f"{what}{': ' + detail if detail else ''}"
         if ok:
+            print(f"PASS  {text}")
             self.passed += 1
+        elif row in self.pending:
+            print(f"OPEN  {text}, listed as pending ({row})")
+            self.open += 1
         else:
+            print(f"FAIL  {text}")
             self.failed += 1
+
+
+def pending_rows(path):
+    rows = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            rows.add(line.split()[0])
+    return rows
 
 
 def box(component, lef):
@@ -565,6 +583,7 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", default=None)
     parser.add_argument("--spare-prefix", default="spare_g")
+    parser.add_argument("--pending", default=None, help="pending list, whose rows LEVEL_REL:floorplan:CHECK stay open")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -576,7 +595,7 @@ def main():
     if args.level == "flk_top":
         lefs += [sram / f"{FIFO['master']}.lef", Path(f"build/flk_stream{outline.SUFFIX}/flk_stream.lef")]
 
-    report = Report()
+    report = Report(f"{args.level}{outline.SUFFIX}", pending_rows(args.pending) if args.pending else ())
     for path in [Path(def_file)] + lefs:
         if not path.is_file():
             report.check(False, "input present", str(path))
@@ -605,7 +624,8 @@ def main():
     check_layers(report, design, settings, target)
     check_chains(report, design, lef, target, spare)
 
-    print(f"{report.passed} passed, {report.failed} failed")
+    opened = f", {report.open} open" if report.open else ""
+    print(f"{report.passed} passed, {report.failed} failed{opened}")
     return 1 if report.failed else 0
 
 

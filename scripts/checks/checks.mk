@@ -32,6 +32,9 @@ CHECK_STREAM_LEF       ?= build/flk_stream$(CHECK_SUFFIX)/flk_stream.lef
 CHECK_TOP_PLACED       ?= build/flk_top$(CHECK_SUFFIX)/7_place.def
 CHECK_STREAM_PLACED    ?= build/flk_stream$(CHECK_SUFFIX)/7_place.def
 
+# The releases' pending list, in the testbench copy
+CHECK_PENDING          ?= build/bench/tb/pending
+
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LEF       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_FIFO      := RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -108,7 +111,7 @@ CHECK_reset_sim = python3 scripts/checks/reset_sim.py --work $(CHECKS)/reset \
 
 CHECK_utilization = python3 scripts/checks/utilization.py $(CHECK_STREAM_DEF) --level flk_stream \
   --lef $(CELL_LEF) --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_LINE).lef \
-  --min $(UTILIZATION_MIN) --max $(UTILIZATION_MAX)
+  --min $(UTILIZATION_MIN) --max $(UTILIZATION_MAX) --pending $(CHECK_PENDING) --name flk_stream$(SUFFIX)
 
 CHECK_hold_buffers = ( python3 scripts/checks/hold_buffers.py $(CHECK_STREAM_DEF) --level flk_stream \
   --max $(HOLD_AREA_MAX) --lef $(CELL_LEF) --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_LINE).lef \
@@ -129,7 +132,8 @@ CHECK_spares = ( $(call SPARES,$(CHECK_STREAM_DEF),$(CHECK_STREAM_PLACED),flk_st
   && [ $$stream -eq 0 ] )
 
 # The placed layouts against the floorplan and scan targets of the plan
-CHECK_floorplan = python3 scripts/check_floorplan.py flk_stream && python3 scripts/check_floorplan.py flk_top
+CHECK_floorplan = python3 scripts/check_floorplan.py flk_stream --pending $(CHECK_PENDING) \
+  && python3 scripts/check_floorplan.py flk_top --pending $(CHECK_PENDING)
 
 # Figures of the offset schedule for the integration notes, not a check
 SCHEDULE_MARGINS = $(call FLAT,schedule_margins) --mode func=constraints/flk_top$(SDC_GRADE)_func.sdc

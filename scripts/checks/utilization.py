@@ -5,6 +5,7 @@
 
 import argparse
 import sys
+from pathlib import Path
 
 from layout import Layout, read_masters
 
@@ -17,6 +18,8 @@ def main():
     parser.add_argument("--max", type=float, required=True, help="percent")
     parser.add_argument("--min", type=float, required=True, help="percent")
     parser.add_argument("--spare-prefix", default="spare_g")
+    parser.add_argument("--pending", default=None, help="pending list, whose row NAME:utilization stays open")
+    parser.add_argument("--name", default=None, help="configuration name of the pending row")
     args = parser.parse_args()
 
     try:
@@ -36,8 +39,17 @@ def main():
     detail = (f"band {args.min:.1f} to {args.max:.1f}, {cells:.0f} um2 of cells in "
               f"{core - macros:.0f} um2{spared}, {state}")
     verdict = "PASS" if args.min <= percent <= args.max and layout.routed else "FAIL"
+
+    # An out-of-band figure that the pending list names stays open
+    if verdict == "FAIL" and args.pending and layout.routed:
+        row = f"{args.name or args.level}:utilization"
+        rows = {line.split()[0] for line in Path(args.pending).read_text().splitlines()
+                if line.strip() and not line.startswith("#")}
+        if row in rows:
+            verdict = "OPEN"
+            detail += f", listed as pending ({row})"
     print(f"{verdict:4s}  {args.level + ' utilization pct':44s} {percent:12.2f}  {detail}")
-    return 0 if verdict == "PASS" else 1
+    return 0 if verdict in ("PASS", "OPEN") else 1
 
 
 if __name__ == "__main__":

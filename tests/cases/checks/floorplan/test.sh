@@ -14,6 +14,18 @@ python3 scripts/check_floorplan.py flk_stream --def tests/cases/checks/floorplan
   > "$WORK/check.log" 2>&1
 expect_failure $? "$WORK/check.log" "die outline" || result=1
 
+# A pending row keeps that check open and leaves the others failing
+CASE=floorplan_pending
+echo "flk_stream_21:floorplan:die_outline  test row" > "$WORK/pending"
+FLK_REL=21 python3 scripts/check_floorplan.py flk_stream --def tests/cases/checks/floorplan/small_die.def \
+  --pending "$WORK/pending" > "$WORK/pending.log" 2>&1
+status=$?
+if ! grep -q "^OPEN  die outline: .*listed as pending (flk_stream_21:floorplan:die_outline)" "$WORK/pending.log"; then
+  echo "$CASE: the listed die outline did not stay open, see $WORK/pending.log"
+  result=1
+fi
+expect_failure $status "$WORK/pending.log" "" || result=1
+
 # The same die with a spare flop stitched from scan_in[0] to scan_out[0]
 CASE=spare_in_chain
 sed '/^COMPONENTS/,$d' tests/cases/checks/floorplan/small_die.def > "$WORK/spare.def"
