@@ -41,7 +41,7 @@ def main(argv):
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--run", action="append", default=[], help="+test name of the port-level bench")
     parser.add_argument("--unit", action="append", default=[],
-                        help="TOP=FILE: a unit bench of its own, with the design's RTL")
+                        help="TOP=FILE: a unit bench of its own, with the design's RTL and bench files")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--simulator", default=os.environ.get("FLK_CHECK_SIM", ""))
@@ -69,7 +69,8 @@ def main(argv):
             if not path:
                 print(f"FAIL  bench runs: --unit {entry} is not TOP=FILE")
                 return 1
-            jobs.append((f"{grade} {top}", args.models + rtl + [path], top,
+            # The unit bench takes the port-level bench's package and AXI master
+            jobs.append((f"{grade} {top}", args.models + rtl + bench + [path], top,
                          [f"+period_ns={period}"], Path(args.work) / grade / f"{top}.log"))
 
     missing = sorted({f for _, files, _, _, _ in jobs for f in files if not Path(f).is_file()})
