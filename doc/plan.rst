@@ -1900,3 +1900,92 @@ Other nets                            No spare pin on a clock, reset, scan or lo
 Kept by repair                        Masters, places and orientations as placed
 Reach                                 Every standard cell within 300 um of a group
 ====================================  ==================================================
+
+18 Releases 2.1 and 3.2
+=======================
+
+18.1 Sources
+------------
+
+Releases 2.1 and 3.2 are built from one source tree. The RTL is release
+1.2's with the grade's rate constant, and the core clock and the common
+divisor of the rate constant stand in a grade package (rtl/grade_130 or
+rtl/grade_150), which the file lists of each grade name before flk_pkg.
+Release 2.1 takes release 2.0's outline and settings, release 3.2 release
+3.1's with section 17's spare cells, so each keeps its predecessor's die
+and pins. The mends of the sections below are the only RTL changes.
+
+18.2 Whole-line slips
+---------------------
+
+Every word in the line buffer carries its frame's parity, which the write
+side changes at each frame-start pair written. The read side keeps the
+output's own parity, loaded from the frame-start pair that the output
+starts from and changed at the first pair of every output frame, even when
+that pair finds the buffer empty. An output line's first pair of another
+parity realigns (Bansko-FLK ports and registers, section 3.5). A lost line
+shows at the latest at the end of its output frame, and a delayed line at
+the next frame's first line. One parity bit misses a slip of exactly two
+frames, which as a delay fits only where two frames fit in 1,024 pixels.
+The check adds five flops and a few gates to each partition.
+
+18.3 Reference with MASTER_SEL = 1
+----------------------------------
+
+The timer keeps the predicted strobe, REF_LEAD cycles before an end point
+one mean period after stream 0's last frame start, so that a steady period
+reads as before. A frame start that this strobe does not meet loads the
+count with the end point and sends a strobe one cycle later with the count
+at REF_LEAD + 1, so that the partitions take the end point as the period
+and count from stream 0's own frame start. One flop records that the
+predicted strobe has gone out. With no frame start of stream 0 the timer
+runs on at the mean period, as from the pin, because one period of a
+stream 0 whose period changes would move every other stream at each frame
+of the pause.
+
+18.4 Fill mean of the clock recovery
+------------------------------------
+
+With data in MTP bursts, the fill at a line start moves by up to about 20
+pixels with where the line start falls in the MTP. The clock recovery sums
+the fill over the 128 core cycles from the line start, 3.6 MTPs at 150 MHz
+and 4.2 at 130 MHz, and takes the mean in whole pixels, halves upward, so
+the gains per pixel of section 14.2 stand. The mean stands for the line's
+fill only while both sides of the buffer stay in their lines, so the error
+of the line-start fill stays in use when the output leaves its active line
+within the window, or when the unpacker writes nothing for 63 cycles
+between the cycle before the line start and 190 cycles after it. The new
+terms are in use 198 and 200 cycles after the line start, which is small
+against the frame that section 14.2's pull-in counts in. The window and gap
+counters and the 18-bit sum add 35 flops to each partition, and the clock
+recovery synthesizes to 57,146 um2 against 53,893 before.
+
+18.5 Table take and the AXI slave
+---------------------------------
+
+The framer stages the pending copy, or the active copy for a reload, when
+it sees the request, and loads its live copy from the stage two rx_ls_clk
+cycles later only if the request, or the core's ready level, still stands
+in a sample taken after the staging edge. A core reset clears the copies
+together with the requests and the ready level, so a staged copy that the
+clear reached is never loaded. The stage of 189 flops has no reset and is
+loaded before every use.
+
+The AXI readies are reset by aresetn alone, and a core reset lowers them
+through the aclk synchronizer of the core's ready level, so they change at
+aclk edges. The core side of the handshake is reset only while aresetn and
+core_rst_n are both asserted, and with either alone it finishes the
+access it has started. Its four states form a Gray-coded ring, so the two
+steps that read request_q, which aresetn clears at any moment, change one
+bit each. The access registers have no reset and are loaded at each
+acceptance.
+
+18.6 Area
+---------
+
+The partitions' outlines are those of releases 2.0 and 3.1, so the mends'
+cells raise their utilization. Release 2.1's partition places at 64.16%,
+above section 7.5's placed band of 60.0 to 64.0%, and routes at 66.38%;
+release 3.2's places at 63.56% and routes at 66.19%. Both stand above the
+target of 66%, and the pending list of the releases names the three
+figures.
