@@ -854,7 +854,8 @@ aresetn is released. Because the reset can come at any moment, the slave
 also answers SLVERR when core_rst_n is asserted before the third aclk edge
 after the edge at which the access was accepted, 1.5 aclk cycles after the
 core side's answer, and OKAY when it is asserted later. A write then
-performed is cleared by the reset.
+performed is cleared by the reset, so a LOAD or ARM answered OKAY in that
+way may never reach the framer.
 
 A reset of rx_ls_clk drops the words in the framer's queue and in the
 crossing FIFO, and the words that the framer sends while the FIFO is held in
