@@ -30,7 +30,7 @@ SPARE_PREFIX       := spare_g
 SPARE_BLOCK_WIDTH  := 19.2
 # The groups that the placement gives (plan, section 17.3), which the own
 # spare check holds
-SPARE_GROUPS         := 33
+SPARE_GROUPS         := 36
 SPARE_CONTROL_GROUPS := 3
 SPARE_NARROW_GROUPS  := 7
 # The register file, the MTP framer and the stream distributor
