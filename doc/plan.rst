@@ -1912,8 +1912,12 @@ Releases 2.1 and 3.2 are built from one source tree. The RTL is release
 divisor of the rate constant stand in a grade package (rtl/grade_130 or
 rtl/grade_150), which the file lists of each grade name before flk_pkg.
 Release 2.1 takes release 2.0's outline and settings, release 3.2 release
-3.1's with section 17's spare cells, so each keeps its predecessor's die
-and pins. The mends of the sections below are the only RTL changes.
+3.1's with section 17's spare cells, so each keeps its predecessor's die and
+pins. The mends of the sections below are the only RTL changes. Section 17's
+spare cells are placed anew, and release 3.2's placement gives 12 groups in
+the partition and 36 at the top (3 control groups each, 7 narrow ones in the
+top's east strip), where release 3.1's gave 13 and 33, every cell within
+283.2 um (partition) and 260.7 um (top) of a group.
 
 18.2 Whole-line slips
 ---------------------
