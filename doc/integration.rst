@@ -782,10 +782,15 @@ releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 14 Open items
 =============
 
-Both levels of all six releases are signed off: SIGNOFF PASS in the
-twelve configurations with the release bars in run R10, with every own
-check of the six releases passing (C8). The items below remain open or are
-limits of what was measured.
+Both levels of releases 2.1 and 3.2 are signed off: SIGNOFF PASS in the
+four configurations in run R11 (record runs, without the release bars),
+with the own checks of both releases passing. Releases 1.0 to 3.1 were
+signed off in run R10 and stay as released. The items below remain open
+or are limits of what was measured.
+
+- The partitions' utilization stands above the target of 66% after the
+  mends of releases 2.1 and 3.2 (Bansko-FLK plan, section 18.6): release
+  2.1's partition routes at 66.38% and release 3.2's at 66.19%.
 
 - The static drop was measured with ideal supplies over the whole of every
   TopMetal2 strap. The drop with the block fed only at its strap ends is not
@@ -859,6 +864,11 @@ Release  Built from  Run   Change
                            at both levels, aclk balanced on the routed top and
                            hold repaired to 0.11 ns, on release 3.0's die and
                            pins (section 18)
+2.1      4bec18c     R11   Release 2.0's die, pins and settings with the six
+                           mends of the RTL, laid out anew (section 19)
+3.2      4bec18c     R11   Release 3.1's die, pins, settings and spare-cell
+                           plan with the six mends of the RTL, laid out anew
+                           (section 19)
 =======  ==========  ====  ======================================================
 
 Each run's records were committed after it: those of 1.0 in e799038, of
@@ -1383,3 +1393,77 @@ gives setup +0.297 ns (func, slow) and hold +0.051 ns (fast, func and
 shift). The sign-off measures a workload power of 39.9 mW a partition and
 189.0 mW in the top at the typical corner, and a static drop of 0.06% in
 the partition and 0.11% in the top (R10).
+
+19 Releases 2.1 and 3.2
+=======================
+
+19.1 Changes
+------------
+
+Release 2.1 replaces release 2.0 at 130 MHz and release 3.2 replaces
+release 3.1 at 150 MHz. Each keeps its predecessor's die, partition
+outline, pins, clocks, modes and flow settings, release 3.2 its spare-cell
+plan as well, so each drops into its predecessor's place. The RTL of both
+carries six mends, which change what software and the chip see in the
+cases below (Bansko-FLK ports and registers, at the sections named).
+
+======================================  ==================================================
+Case                                    Behaviour of releases 2.1 and 3.2
+======================================  ==================================================
+Line lost or delayed whole before the   S_EVENTS[3] (realignment) is set and the output
+line buffer, at a loss of MTP lock, an  restarts in place at a frame (section 3.5).
+rx_ls_clk reset or a source pause       Software that counts realignments as errors sees
+                                        them after such resets too
+MASTER_SEL = 1                          A frame start of stream 0 that the predicted
+                                        strobe does not meet gets a strobe of its own;
+                                        with no frame start of stream 0 the timer runs
+                                        on at the mean period (section 4.2)
+Clock recovery                          The fill error is the mean fill over 128 core
+                                        cycles from each output line start; new terms
+                                        are in use 198 and 200 cycles after the line
+                                        start (section 3.3)
+VCPT_CTRL.LOAD and the reload after an  Taken at the first MTP boundary at least three
+rx_ls_clk reset                         rx_ls_clk cycles after the request has crossed,
+                                        up to two cycles later than before (section 4.1)
+Core reset at a table take              The live copy keeps its table or takes the whole
+                                        pending copy, never a cleared one (section 4.1)
+AXI readies                             Change only at aclk edges but at aresetn; low
+                                        from the fourth aclk edge after core_rst_n is
+                                        asserted, and a transfer taken before that is
+                                        answered SLVERR and not performed (section 4.3)
+aresetn during a write                  The write is performed in full or not at all
+                                        (section 4.3)
+Power-up                                aresetn and core_rst_n must be asserted together
+                                        (section 8)
+======================================  ==================================================
+
+The one-cycle acceptance of section 4.4 holds for a write offered after
+the fourth aclk edge that follows a release of aresetn or core_rst_n; one
+offered earlier is taken by the sixth edge.
+
+19.2 Layouts and views
+----------------------
+
+Both releases are laid out anew from their RTL with their predecessors'
+settings. The figures of sections 16 and 17 that depend on the routed
+layout change as given below (run R11 and the flow's reports of the same
+layouts); the views of make handoff are written into build/handoff_21/
+and build/handoff_32/, and release 3.2's spare groups, placed anew, are
+listed by position and kind in build/handoff_32/spare_groups.txt. The
+table of section 18.2 is release 3.1's.
+
+====================================================  ===========  ===========
+Figure                                                Release 2.1  Release 3.2
+====================================================  ===========  ===========
+Partition utilization, routed                              66.38%       66.19%
+Spare groups, partition and top                              0, 0       12, 36
+Hold buffers, partition, share of the cells                 0.20%        0.48%
+Hold buffers, top, share of the cells                       1.18%        1.46%
+Flat setup slack, func, slow (ns)                          +0.614       +0.279
+Flat hold slack, func, fast (ns)                           +0.064       +0.069
+====================================================  ===========  ===========
+
+The hold-buffer shares and the flat slacks are the hand-off's (make
+handoff on the layouts of run R11, build/handoff_21 and build/handoff_32),
+with the spares left out of the shares. Release 3.2's top has 7 narrow
+groups without a flop in the east strip, as release 3.1's.

@@ -102,3 +102,16 @@ release-3.1-r10,7bdc2e5,flk_top_eco2 signoff,0.755,0.000,0.097,0,0,723218.0,2670
 release-3.1-r10,7bdc2e5,flk_top_compact signoff,0.948,0.000,0.096,0,0,700579.8,26708
 release-3.1-r10,7bdc2e5,flk_top_150 signoff,0.459,0.000,0.075,0,0,712465.9,26638
 release-3.1-r10,7bdc2e5,flk_top_31 signoff,0.619,0.000,0.069,0,0,714492.6,26638
+mends-sources,47fe5d5+,flk_stream_21 route,0.699,0.000,0.195,0,0,352291.2,14483
+mends-first,5555a8c,flk_stream_21 route,0.424,0.000,0.219,0,0,360280.0,14806
+mends-first,5555a8c,flk_top_21 route,0.884,0.000,0.260,0,0,-,23461
+mends-first,5555a8c,flk_stream_32 route,0.277,0.000,0.214,0,0,357808.8,-
+mends-first,5555a8c,flk_top_32 route,0.655,0.000,0.223,0,0,-,23375
+mends-whole-pixels,714076d,flk_stream_21 route,0.706,0.000,0.226,0,0,356678.4,14691
+mends-whole-pixels,714076d,flk_top_21 route,1.594,0.000,0.254,0,0,719012.2,23461
+mends-whole-pixels,714076d,flk_stream_32 route,0.308,0.000,0.224,0,0,355673.2,13922
+mends-whole-pixels,714076d,flk_top_32 route,0.575,0.000,0.187,0,0,737680.6,23375
+release-2.1-3.2-r11,4bec18c,flk_stream_21 signoff,0.699,0.000,0.043,0,0,356678.4,14691
+release-2.1-3.2-r11,3584acc,flk_top_21 signoff,1.308,0.000,0.106,0,0,719012.2,23461
+release-2.1-3.2-r11,4bec18c,flk_stream_32 signoff,0.304,0.000,0.052,0,0,355673.2,13922
+release-2.1-3.2-r11,3584acc,flk_top_32 signoff,0.536,0.000,0.083,0,0,737680.6,23375
