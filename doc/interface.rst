@@ -708,31 +708,37 @@ CTRL.MASTER_SEL selects the reference. With 0, the reference frame start is
 the rising edge of master_vsync after a two-flop synchronizer. With 1, it is
 the frame start of stream 0, whose framelock controller is then disabled.
 The timer then places an end point one mean period after each frame start of
-stream 0 and sends ref_strobe REF_LEAD = 4 core cycles before it, so that
-the strobe reaches the partitions with stream 0's next frame start when that
-comes one mean period after the last.
+stream 0, rounded with the fraction carried as stated below, and sends
+ref_strobe REF_LEAD = 4 core cycles before it, so that the strobe reaches
+the partitions with stream 0's next frame start when that comes one mean
+period after the last.
 
 The round trip consists of four register stages: stream 0's sts_frame_start
 register, the top's register on its arrival, the top's ref_strobe register
 and the partition's input register. A stream that locks with no phase error
-therefore starts its frames in the same core cycle as stream 0.
+therefore starts its frames in the same core cycle as stream 0 while stream
+0's period stays at the mean.
 
 A frame start of stream 0 that reaches the timer at most REF_LEAD core
 cycles before the end point, or in its cycle, has its strobe already sent.
 Every other frame start gets a strobe of its own, such as one that comes
 more than REF_LEAD cycles early, one that comes after the end point, or the
-first after a pause. The timer loads ref_count with the end point in the
-cycle in which that frame start arrives and sends ref_strobe one cycle later
-with ref_count at REF_LEAD + 1 = 5. The partitions take the end point as the
-reference period (section 3.4) and count from stream 0's own frame start.
-The table below gives what a partition then sees, counted in core cycles
-from stream 0's frame start.
+first after a pause. In the cycle in which that frame start arrives, the
+timer loads ref_count with the distance of the end point then due from the
+frame start or end point before it, or, for a frame start in the cycle after
+an end point, with that end point's own distance. The end point that follows
+the frame start is placed anew, so it can lie one cycle from the loaded
+distance. It sends ref_strobe one cycle later with ref_count at REF_LEAD + 1
+= 5. The partitions take the loaded distance as the reference period
+(section 3.4) and count from stream 0's own frame start. The table below
+gives what a partition then sees, counted in core cycles from stream 0's
+frame start.
 
 ==========  ==========  ==================================================
 Cycle       ref_strobe  ref_count
 ==========  ==========  ==================================================
 0 to 3      0           Count from the strobe before, running on
-4           0           End point
+4           0           Distance loaded
 5           1           5
 6 and on    0           6, 7 and so on
 ==========  ==========  ==================================================
@@ -762,7 +768,9 @@ When stream 0's frame start comes L core cycles after the end point, stream
 -L from the next on. Stream 0's next frame start is met by its strobe again.
 When stream 0's period alternates by more than REF_STEP from frame to frame,
 the mean keeps one of the two periods and leaves the other out, so every
-other frame start reads the whole difference.
+other frame start reads the whole difference. A lasting change of stream 0's
+period by at most REF_STEP reaches the end points only as the mean's blocks
+complete, and a stream in phase with stream 0 reads the change meanwhile.
 
 The timer measures the period between reference frame starts. When no frame
 start has come for one mean period and then half of REF_PERIOD after the
@@ -771,13 +779,18 @@ the mean period, and clears VSYNC_LOST at the next frame start.
 
 With MASTER_SEL = 1, while stream 0 gives no frame start (when its output is
 stopped, for example), an end point follows each end point at the mean
-period, each rounded to the nearest core cycle with halves upward, and each
-strobe is sent REF_LEAD cycles before its end point. The strobes therefore
-fall at whole multiples of the mean period after stream 0's last frame
-start, and the other streams keep its phase and its mean frame rate. The
-mean is used rather than the last period, because a period counted in whole
-cycles, and a single period of a stream whose period changes from frame to
-frame, would move the streams by its error at every frame of the pause.
+period, and each strobe is sent REF_LEAD cycles before its end point. The
+strobes therefore fall at whole multiples of the mean period after stream
+0's last frame start, each rounded to the nearest core cycle with halves
+upward. The fraction carried from one end point to the next starts at each
+frame start from one half plus the fraction of the mean in use before that
+frame start's period is taken in. Where that period replaces the mean, the
+end points until the next frame start can therefore fall one cycle from the
+rounded multiples of the new mean. The other streams keep its phase and its
+mean frame rate. The mean is used rather than the last period, because a
+period counted in whole cycles, and a single period of a stream whose period
+changes from frame to frame, would move the streams by its error at every
+frame of the pause.
 
 The period is counted between two frame starts of the selected source, and
 the first frame start after VSYNC_LOST gives no period. REF_PERIOD holds the
@@ -795,7 +808,8 @@ measured, the timer also sends ref_strobe one mean period after the last
 strobe whenever no frame start has come first, so a missing edge costs no
 strobe. The strobes that follow one frame start fall at whole multiples of
 the mean period after it, each rounded to the nearest core cycle with halves
-upward.
+upward, with the carried fraction and its exception stated for MASTER_SEL =
+1.
 
 A frame start that comes in the first half period after such a strobe sends
 no second strobe, because two strobes that close would give every partition

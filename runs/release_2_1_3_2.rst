@@ -117,14 +117,21 @@ flk_axi_regs_skew_tb  5, 6  77 mismatches: 21 of 84 dropped writes reached      
                             handshakes taken by one side only
 ====================  ====  ===================================================  ==================================
 
-lock_spread_1080 passes at 130 MHz before the mends too (7.0 cycles),
-where the defect report gives a spread within the bound. The unit bench
-flk_axi_regs_skew_tb gives the register file's reset inputs the skew of
-their synchronizers' paths, by delays and, for the partly cleared access
-registers, by forces on internal flops; it runs in the four-state simulator
-only. The symptom of item 5 in which request_q stays set in A_IDLE was not
-reproduced on the design before the mends; the bench's check of it was
-seen failing on a mutant of the mended module.
+lock_spread_1080 passes at 130 MHz before the mends too (7.0 cycles), where
+the defect report gives a spread within the bound. At 150 MHz it shows the
+defect only at some source positions: of the 15 tried on the design before
+the mends, 3 spread over more than 8 cycles, and the run starts its source
+at one of them, 17 pixel times late. master_early met early frame starts of
+stream 0 before the mends, where stream 0's period alternated by 23 cycles
+at 150 MHz. The fill mean removes that alternation, so on the mended design
+no frame start of stream 0 comes early there, and master_step is the run
+that meets them. The unit bench flk_axi_regs_skew_tb gives the register
+file's reset inputs the skew of their synchronizers' paths, by delays and,
+for the partly cleared access registers, by forces on internal flops; it
+runs in the four-state simulator only. The symptom of item 5 in which
+request_q stays set in A_IDLE was not reproduced on the design before the
+mends; the bench's check of it was seen failing on a mutant of the mended
+module.
 
 The twelve sign-off runs pass at both grades in the simulator on the
 mended design with the patched bench. framelock_stream0 and reset_core
