@@ -204,9 +204,9 @@ $(B)/6_pdn.odb: $(B)/6_pdn.sig
 	$(call pnr_stage,6_pdn,flow/$(LEVEL)/pdn.tcl,$(B)/5_scan.odb)
 
 # A level with spare cells (SPARE_MIX) reads their script and settings
-INPUTS_7_place   = $(B)/6_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
+INPUTS_7_place   = $(B)/6_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macro_ties.tcl \
                    flow/common/report.tcl $(LOAD)$(if $(SPARE_MIX), flow/common/spares.tcl)
-SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(PORT_BUFFERS_KEPT) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_ORDER)$(if $(SPARE_MIX), $(SPARE_SETTINGS))
+SETTINGS_7_place = $(PLACE_DENSITY) $(PLACE_KEEP_RESIZE) $(MACRO_TIE_FANOUT) $(AREA_RECOVERY) $(PORT_BUFFERS_KEPT) $(ROUTING_LAYERS) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_ORDER)$(if $(SPARE_MIX), $(SPARE_SETTINGS))
 $(B)/7_place.sig: $(INPUTS_7_place)
 
 $(B)/7_place.odb: $(B)/7_place.sig

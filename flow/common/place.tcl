@@ -7,6 +7,11 @@ source flow/common/load.tcl
 set_routing_layers -signal $::env(FLK_ROUTING_LAYERS)
 set_dont_use {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
 
+# Shared tie cells for the macros' constant pins
+if {[info exists ::env(FLK_MACRO_TIE_FANOUT)] && $::env(FLK_MACRO_TIE_FANOUT) > 0} {
+  source flow/common/macro_ties.tcl
+}
+
 # First placement, for the order of the scan chains
 global_placement -density $::env(FLK_PLACE_DENSITY) -skip_io
 source flow/common/scan_stitch.tcl

@@ -54,6 +54,12 @@ PDN_SETTINGS          := $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_TM1_OFFSET) \
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY  := 0.72
+# The macros' constant pins share tie cells, each of at most the cells'
+# fanout limit, in place of the repair's one tie cell a pin
+MACRO_TIE_FANOUT := 8
+# Placement and repair spend the slack beyond the target on area, since the
+# outline is sized for 66% after routing
+AREA_RECOVERY  := 1
 PLACE_KEEP_RESIZE := 1
 PORT_BUFFERS_KEPT := 0
 ROUTING_LAYERS := Metal2-Metal5
@@ -67,7 +73,9 @@ SETUP_MARGIN   := 0.0
 # of their own, beside the macros or beside the node. Where even the root
 # is too late, buffers at the root delay the registers' tree instead.
 CTS_MAX_SKEW       := 0.30
-CTS_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# A leaf drives at most 8 clock pins, the cells' fanout limit, which
+# sg13g2_buf_2 drives within the slew limit in less area than sg13g2_buf_4
+CTS_BUFFERS        := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 EARLY_CLOCK_OFFSET := 1.0
 EARLY_CLOCK_BUFFER := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 EARLY_CLOCK_STEP   := 0.2
@@ -127,7 +135,7 @@ ECO_HOLD_ROUNDS    := 3
 # The settings above reach the layout scripts as FLK_<name> (Makefile, Environment)
 FLK_ENV += TOP DIE_AREA CORE_AREA MACRO_HALO SRAM_GAP SRAM_EAST_GAP \
            SCAN_CHAINS SCAN_EXCLUDE SCAN_ORDER PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET \
-           PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_FIFO_CHANNEL_PAIR PLACE_DENSITY PLACE_KEEP_RESIZE PORT_BUFFERS_KEPT \
+           PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_FIFO_CHANNEL_PAIR PLACE_DENSITY MACRO_TIE_FANOUT AREA_RECOVERY PLACE_KEEP_RESIZE PORT_BUFFERS_KEPT \
            ROUTING_LAYERS SETUP_MARGIN CTS_MAX_SKEW CTS_BUFFERS EARLY_CLOCK_OFFSET \
            EARLY_CLOCK_BUFFER EARLY_CLOCK_STEP EARLY_CLOCK_TOLERANCE \
            EARLY_CLOCK_ROOT_DELAY EARLY_CLOCK_ROOT_BUFFER HOLD_MARGIN BLOCK_EARLY_PINS \

@@ -30,7 +30,7 @@ SPARE_PREFIX       := spare_g
 SPARE_BLOCK_WIDTH  := 19.2
 # The groups that the placement gives (plan, section 17.3), which the own
 # spare check holds
-SPARE_GROUPS         := 12
+SPARE_GROUPS         := 14
 SPARE_CONTROL_GROUPS := 3
 SPARE_NARROW_GROUPS  := 0
 # The recovery loops, the framelock regenerator and the output stage
