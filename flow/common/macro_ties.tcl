@@ -65,8 +65,9 @@ foreach key [lsort [array names tie_groups]] {
   for {set k 0} {$k * $tie_fanout < [llength $pins]} {incr k} {
     set group [lrange $pins [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]]
     set name "${macro_name}_tie_${kind}_$k"
+    set net_name "${macro_name}_${kind}_$k"
     set tie [odb::dbInst_create $tie_block $master $name]
-    set net [odb::dbNet_create $tie_block $name]
+    set net [odb::dbNet_create $tie_block $net_name]
     $net setSigType SIGNAL
     [$tie findITerm [$mterm getName]] connect $net
     set sum 0
@@ -83,7 +84,7 @@ foreach key [lsort [array names tie_groups]] {
     }
     $tie setPlacementStatus PLACED
     set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets $name]
+    set_dont_touch [get_nets $net_name]
     incr tie_count
     incr tie_pins [llength $group]
   }
