@@ -28,19 +28,19 @@ flk_stream_150,synth_cells,14230
 flk_stream_150,timed_endpoints,20363
 flk_stream_150,wire_length_um,1.00491e+06
 flk_stream_21,bench_pixel_rate_mpx_s,260.01
-flk_stream_21,cell_area_um2,356678
+flk_stream_21,cell_area_um2,351752
 flk_stream_21,core_area_um2,838659
 flk_stream_21,die_area_um2,857979
 flk_stream_21,excepted_endpoints,158
 flk_stream_21,exceptions,11
-flk_stream_21,hold_slack_ns,0.042881
+flk_stream_21,hold_slack_ns,0.052427
 flk_stream_21,max_delays_ns,7.692
 flk_stream_21,period_ns,7.692
-flk_stream_21,power_mw,34.0514
-flk_stream_21,setup_slack_ns,0.699242
+flk_stream_21,power_mw,33.8457
+flk_stream_21,setup_slack_ns,0.250518
 flk_stream_21,synth_cells,15342
 flk_stream_21,timed_endpoints,20597
-flk_stream_21,wire_length_um,1.02018e+06
+flk_stream_21,wire_length_um,1.02433e+06
 flk_stream_31,bench_pixel_rate_mpx_s,300.03
 flk_stream_31,cell_area_um2,351353
 flk_stream_31,core_area_um2,838659
@@ -56,19 +56,19 @@ flk_stream_31,synth_cells,14230
 flk_stream_31,timed_endpoints,20364
 flk_stream_31,wire_length_um,992627
 flk_stream_32,bench_pixel_rate_mpx_s,300.03
-flk_stream_32,cell_area_um2,355673
+flk_stream_32,cell_area_um2,351830
 flk_stream_32,core_area_um2,838659
 flk_stream_32,die_area_um2,857979
 flk_stream_32,excepted_endpoints,160
 flk_stream_32,exceptions,11
-flk_stream_32,hold_slack_ns,0.051805
+flk_stream_32,hold_slack_ns,0.04392
 flk_stream_32,max_delays_ns,6.6665
 flk_stream_32,period_ns,6.6665
-flk_stream_32,power_mw,40.1971
-flk_stream_32,setup_slack_ns,0.303832
+flk_stream_32,power_mw,40.36
+flk_stream_32,setup_slack_ns,0.14763
 flk_stream_32,synth_cells,14530
 flk_stream_32,timed_endpoints,20598
-flk_stream_32,wire_length_um,1.01179e+06
+flk_stream_32,wire_length_um,1.0109e+06
 flk_stream_compact,bench_pixel_rate_mpx_s,260
 flk_stream_compact,cell_area_um2,352291
 flk_stream_compact,core_area_um2,838659
@@ -140,19 +140,19 @@ flk_top_150,synth_cells,26638
 flk_top_150,timed_endpoints,36428
 flk_top_150,wire_length_um,3.4273e+06
 flk_top_21,bench_pixel_rate_mpx_s,260.01
-flk_top_21,cell_area_um2,719012
+flk_top_21,cell_area_um2,709690
 flk_top_21,core_area_um2,5.5234e+06
 flk_top_21,die_area_um2,5.55663e+06
 flk_top_21,excepted_endpoints,950
 flk_top_21,exceptions,23
-flk_top_21,hold_slack_ns,0.106471
+flk_top_21,hold_slack_ns,0.091155
 flk_top_21,max_delays_ns,7.692
 flk_top_21,period_ns,7.692
 flk_top_21,power_mw,161.951
-flk_top_21,setup_slack_ns,1.30764
+flk_top_21,setup_slack_ns,1.12046
 flk_top_21,synth_cells,26584
 flk_top_21,timed_endpoints,37155
-flk_top_21,wire_length_um,3.14912e+06
+flk_top_21,wire_length_um,3.18199e+06
 flk_top_31,bench_pixel_rate_mpx_s,300.03
 flk_top_31,cell_area_um2,714493
 flk_top_31,core_area_um2,5.5234e+06
@@ -168,19 +168,19 @@ flk_top_31,synth_cells,26638
 flk_top_31,timed_endpoints,36428
 flk_top_31,wire_length_um,3.33465e+06
 flk_top_32,bench_pixel_rate_mpx_s,300.03
-flk_top_32,cell_area_um2,737681
+flk_top_32,cell_area_um2,721734
 flk_top_32,core_area_um2,5.5234e+06
 flk_top_32,die_area_um2,5.55663e+06
 flk_top_32,excepted_endpoints,950
 flk_top_32,exceptions,23
-flk_top_32,hold_slack_ns,0.083272
+flk_top_32,hold_slack_ns,0.095548
 flk_top_32,max_delays_ns,6.6665
 flk_top_32,period_ns,6.6665
 flk_top_32,power_mw,191.049
-flk_top_32,setup_slack_ns,0.535974
+flk_top_32,setup_slack_ns,0.558794
 flk_top_32,synth_cells,26549
 flk_top_32,timed_endpoints,37155
-flk_top_32,wire_length_um,3.33858e+06
+flk_top_32,wire_length_um,3.27948e+06
 flk_top_compact,bench_pixel_rate_mpx_s,260
 flk_top_compact,cell_area_um2,700580
 flk_top_compact,core_area_um2,5.5234e+06
