@@ -70,9 +70,11 @@ PDN_SETTINGS          := $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_TM1_OFFSET) \
 # and made 40% of the top's cell area, most of them on wires that were long
 # only at that moment.
 PLACE_DENSITY     := 0.60
-# The macros' constant pins share tie cells, each of at most the cells'
-# fanout limit, in place of the repair's one tie cell a pin
-MACRO_TIE_FANOUT := 8
+# Each constant pin of the FIFO slices keeps a tie cell of its own. Shared
+# tie cells on their east-edge pins, turned W, left Metal2 notches of the
+# same net at the pins (M2.b) that only sign-off's deck saw, and the top
+# has no utilization target.
+MACRO_TIE_FANOUT := 0
 # The top has no utilization target, so repair keeps its slack
 AREA_RECOVERY  := 0
 PLACE_KEEP_RESIZE := 0

@@ -30,9 +30,9 @@ SPARE_PREFIX       := spare_g
 SPARE_BLOCK_WIDTH  := 19.2
 # The groups that the placement gives (plan, section 17.3), which the own
 # spare check holds
-SPARE_GROUPS         := 33
+SPARE_GROUPS         := 35
 SPARE_CONTROL_GROUPS := 3
-SPARE_NARROW_GROUPS  := 6
+SPARE_NARROW_GROUPS  := 7
 # The register file, the MTP framer and the stream distributor
 SPARE_ANCHORS      := u_regs u_framer u_dist
 SPARE_SETTINGS     := $(SPARE_MIX) / $(SPARE_CONTROL_MIX) / $(SPARE_NARROW_ROW) $(SPARE_NARROW_MIX) / $(SPARE_TIE) $(SPARE_TIE_FANOUT) \
