@@ -140,19 +140,19 @@ flk_top_150,synth_cells,26638
 flk_top_150,timed_endpoints,36428
 flk_top_150,wire_length_um,3.4273e+06
 flk_top_21,bench_pixel_rate_mpx_s,260.01
-flk_top_21,cell_area_um2,709690
+flk_top_21,cell_area_um2,717225
 flk_top_21,core_area_um2,5.5234e+06
 flk_top_21,die_area_um2,5.55663e+06
 flk_top_21,excepted_endpoints,950
 flk_top_21,exceptions,23
-flk_top_21,hold_slack_ns,0.091155
+flk_top_21,hold_slack_ns,0.092427
 flk_top_21,max_delays_ns,7.692
 flk_top_21,period_ns,7.692
-flk_top_21,power_mw,161.951
-flk_top_21,setup_slack_ns,1.12046
+flk_top_21,power_mw,160.981
+flk_top_21,setup_slack_ns,1.14975
 flk_top_21,synth_cells,26584
 flk_top_21,timed_endpoints,37155
-flk_top_21,wire_length_um,3.18199e+06
+flk_top_21,wire_length_um,3.18473e+06
 flk_top_31,bench_pixel_rate_mpx_s,300.03
 flk_top_31,cell_area_um2,714493
 flk_top_31,core_area_um2,5.5234e+06
@@ -168,19 +168,19 @@ flk_top_31,synth_cells,26638
 flk_top_31,timed_endpoints,36428
 flk_top_31,wire_length_um,3.33465e+06
 flk_top_32,bench_pixel_rate_mpx_s,300.03
-flk_top_32,cell_area_um2,721734
+flk_top_32,cell_area_um2,738054
 flk_top_32,core_area_um2,5.5234e+06
 flk_top_32,die_area_um2,5.55663e+06
 flk_top_32,excepted_endpoints,950
 flk_top_32,exceptions,23
-flk_top_32,hold_slack_ns,0.095548
+flk_top_32,hold_slack_ns,0.076963
 flk_top_32,max_delays_ns,6.6665
 flk_top_32,period_ns,6.6665
-flk_top_32,power_mw,191.049
-flk_top_32,setup_slack_ns,0.558794
+flk_top_32,power_mw,191.354
+flk_top_32,setup_slack_ns,0.404919
 flk_top_32,synth_cells,26549
 flk_top_32,timed_endpoints,37155
-flk_top_32,wire_length_um,3.27948e+06
+flk_top_32,wire_length_um,3.28752e+06
 flk_top_compact,bench_pixel_rate_mpx_s,260
 flk_top_compact,cell_area_um2,700580
 flk_top_compact,core_area_um2,5.5234e+06
