@@ -782,15 +782,13 @@ releases, whose routed DEFs for 1.0 and 1.1 equal those of R3, R4 and R5.
 14 Open items
 =============
 
-Both levels of releases 2.1 and 3.2 are signed off: SIGNOFF PASS in the
-four configurations in run R11 (record runs, without the release bars),
-with the own checks of both releases passing. Releases 1.0 to 3.1 were
-signed off in run R10 and stay as released. The items below remain open
-or are limits of what was measured.
+Both levels of releases 2.1 and 3.2 are signed off: SIGNOFF PASS in the four
+configurations in release run R12, with the release bars, and the own checks
+of both releases passing. Releases 1.0 to 3.1 were signed off in run R10 and
+stay as released. The items below remain open or are limits of what was
+measured.
 
-- The partitions' utilization stands above the target of 66% after the
-  mends of releases 2.1 and 3.2 (Bansko-FLK plan, section 18.6): release
-  2.1's partition routes at 66.38% and release 3.2's at 66.19%.
+
 
 - The static drop was measured with ideal supplies over the whole of every
   TopMetal2 strap. The drop with the block fed only at its strap ends is not
@@ -864,9 +862,9 @@ Release  Built from  Run   Change
                            at both levels, aclk balanced on the routed top and
                            hold repaired to 0.11 ns, on release 3.0's die and
                            pins (section 18)
-2.1      4bec18c     R11   Release 2.0's die, pins and settings with the six
+2.1      569935e     R12   Release 2.0's die, pins and settings with the six
                            mends of the RTL, laid out anew (section 19)
-3.2      4bec18c     R11   Release 3.1's die, pins, settings and spare-cell
+3.2      569935e     R12   Release 3.1's die, pins, settings and spare-cell
                            plan with the six mends of the RTL, laid out anew
                            (section 19)
 =======  ==========  ====  ======================================================
@@ -876,10 +874,15 @@ Each run's records were committed after it: those of 1.0 in e799038, of
 commit that adds runs/release_1_2.rst, and of 2.0 in the commit that adds
 runs/release_2_0.rst, and of 3.0 in the commit that adds
 runs/release_3_0.rst and in the one that adds run R9 to it, and of 3.1 in
-the commit that adds run R10 to runs/release_3_1.rst. The recorded figures
-of releases 2.0, 3.0 and 3.1 were written before their release runs, by
-signoff run --record on the same layouts (commits 6761f54, c71c44f and
-7bdc2e5).
+the commit that adds run R10 to runs/release_3_1.rst. The records of 2.1 and
+3.2 are in the commit that adds run R12 to runs/partition_area.rst. The
+recorded figures of releases 2.0, 3.0 and 3.1 were written before their
+release runs, by signoff run --record on the same layouts (commits 6761f54,
+c71c44f and 7bdc2e5), and those of 2.1 and 3.2 by signoff run --record
+--only on the checks whose figures the layouts moved (commits 9145880 and
+569935e). Run R12 was made in the work tree, on the build and sources of
+commit 569935e (the partitions' runs at 9145880, whose partition is the
+same), not in a clean checkout.
 
 Release 1.1 closes the erratum of release 1.0 in which a LINE or FRAME word
 lost at a full input queue shifted every later output line by one (design
@@ -1445,25 +1448,30 @@ offered earlier is taken by the sixth edge.
 ----------------------
 
 Both releases are laid out anew from their RTL with their predecessors'
-settings. The figures of sections 16 and 17 that depend on the routed
-layout change as given below (run R11 and the flow's reports of the same
-layouts); the views of make handoff are written into build/handoff_21/
-and build/handoff_32/, and release 3.2's spare groups, placed anew, are
-listed by position and kind in build/handoff_32/spare_groups.txt. The
-table of section 18.2 is release 3.1's.
+settings. The figures of sections 16 and 17 that depend on the routed layout
+change as given below (run R12 and the flow's reports of the same layouts);
+the views of make handoff are written into build/handoff_21/ and
+build/handoff_32/, and release 3.2's spare groups, placed anew, are listed
+by position and kind in build/handoff_32/spare_groups.txt. The table of
+section 18.2 is release 3.1's.
 
 ====================================================  ===========  ===========
 Figure                                                Release 2.1  Release 3.2
 ====================================================  ===========  ===========
-Partition utilization, routed                              66.38%       66.19%
-Spare groups, partition and top                              0, 0       12, 36
-Hold buffers, partition, share of the cells                 0.20%        0.48%
-Hold buffers, top, share of the cells                       1.18%        1.46%
-Flat setup slack, func, slow (ns)                          +0.614       +0.279
-Flat hold slack, func, fast (ns)                           +0.064       +0.069
+Partition utilization, routed                              65.46%       65.47%
+Spare groups, partition and top                              0, 0       14, 35
+Hold buffers, partition, share of the cells                 0.23%        0.27%
+Hold buffers, top, share of the cells                       1.24%        1.60%
+Flat setup slack, func, slow (ns)                          +0.130       +0.051
+Flat hold slack, func, fast (ns)                           +0.074       +0.054
 ====================================================  ===========  ===========
 
-The hold-buffer shares and the flat slacks are the hand-off's (make
-handoff on the layouts of run R11, build/handoff_21 and build/handoff_32),
-with the spares left out of the shares. Release 3.2's top has 7 narrow
-groups without a flop in the east strip, as release 3.1's.
+The hold-buffer shares and the flat slacks are the hand-off's (make handoff
+on the layouts of run R12, build/handoff_21 and build/handoff_32), with the
+spares left out of the shares. Release 3.2's top has 7 narrow groups without
+a flop in the east strip, as release 3.1's. The hand-off times with the
+router's parasitics scaled to each corner, and reads the partition's worst
+setup path 0.10 to 0.12 ns below sign-off's own extraction (+0.051 against
++0.148 ns at 150 MHz). The partition's flow spends the slack beyond the
+target on area (Bansko-FLK plan, section 18.6), so little more than that
+difference is left.

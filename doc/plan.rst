@@ -1914,10 +1914,10 @@ rtl/grade_150), which the file lists of each grade name before flk_pkg.
 Release 2.1 takes release 2.0's outline and settings, release 3.2 release
 3.1's with section 17's spare cells, so each keeps its predecessor's die and
 pins. The mends of the sections below are the only RTL changes. Section 17's
-spare cells are placed anew, and release 3.2's placement gives 12 groups in
-the partition and 36 at the top (3 control groups each, 7 narrow ones in the
+spare cells are placed anew, and release 3.2's placement gives 14 groups in
+the partition and 35 at the top (3 control groups each, 7 narrow ones in the
 top's east strip), where release 3.1's gave 13 and 33, every cell within
-283.2 um (partition) and 260.7 um (top) of a group.
+258.7 um (partition) and 259.0 um (top) of a group.
 
 18.2 Whole-line slips
 ---------------------
@@ -1987,9 +1987,20 @@ acceptance.
 18.6 Area
 ---------
 
-The partitions' outlines are those of releases 2.0 and 3.1, so the mends'
-cells raise their utilization. Release 2.1's partition places at 64.16%,
-above section 7.5's placed band of 60.0 to 64.0%, and routes at 66.38%;
-release 3.2's places at 63.56% and routes at 66.19%. Both stand above the
-target of 66%, and the pending list of the releases names the three
-figures.
+The partitions' outlines are those of releases 2.0 and 3.1, and the mends
+add about 3,300 um2 of cells to each partition. Three flow settings keep
+both partitions within section 7.5's bands. Release 2.1's partition places
+at 63.35% and routes at 65.46%, and release 3.2's places at 62.89% and
+routes at 65.47%.
+
+- The constant pins of each line-buffer SRAM share tie cells, each driving
+  up to 8 neighbouring pins from outside the pin edge. The top's FIFO slices
+  keep a tie cell for each pin, because shared ones at their pins, on the
+  east edge of slices turned W, leave Metal2 notches of one net (M2.b).
+- Placement and setup repair in the partition spend the slack beyond the
+  target on area (AREA_RECOVERY), which leaves the partition about 0.25 ns
+  of setup slack at 130 MHz and 0.15 ns at 150 MHz. The top keeps its slack.
+- The partition's clock tree may use sg13g2_buf_2, which drives a leaf of 8
+  clock pins within the slew limit.
+
+The tie cells and their nets are dont_touch, as the spares' are.

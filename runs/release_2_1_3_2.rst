@@ -221,3 +221,8 @@ spot, the mean-based prediction of the reference timer, the fill mean's
 fallback cases, the tests that rest on forces or on chosen source
 positions, the survivor 96, the model without the mends and the items
 carried from release 3.1.
+
+The partitions' utilization and the release bars were taken up after this
+run: trials A1 to A4 and release run R12 (runs/partition_area.rst) lay
+both releases out again with the partitions within the target, on the
+same RTL and bench, and sign them off with the release bars.

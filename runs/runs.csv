@@ -115,3 +115,21 @@ release-2.1-3.2-r11,4bec18c,flk_stream_21 signoff,0.699,0.000,0.043,0,0,356678.4
 release-2.1-3.2-r11,3584acc,flk_top_21 signoff,1.308,0.000,0.106,0,0,719012.2,23461
 release-2.1-3.2-r11,4bec18c,flk_stream_32 signoff,0.304,0.000,0.052,0,0,355673.2,13922
 release-2.1-3.2-r11,3584acc,flk_top_32 signoff,0.536,0.000,0.083,0,0,737680.6,23375
+area-a1,e735e48+,flk_stream_21 grt,0.425,0.000,0.151,0,-,357237,14691
+area-a1,e735e48+,flk_stream_32 grt,0.324,0.000,0.132,0,-,356054,13922
+area-a2,e735e48+,flk_stream_21 grt,0.504,0.000,0.124,0,-,354595.4,14691
+area-a2,e735e48+,flk_stream_32 grt,0.301,0.000,0.128,0,-,351525.5,13922
+area-a3,e735e48+,flk_stream_21 route,0.341,0.000,0.201,0,0,354404.9,14691
+area-a3,e735e48+,flk_stream_32 route,0.212,0.000,0.209,0,0,350819.7,13922
+area-a4,e735e48+,flk_stream_21 route,0.232,0.000,0.223,0,0,351752.3,14691
+area-a4,e735e48+,flk_stream_32 route,0.207,0.000,0.184,0,0,351830.3,13922
+area-flow,681acca,flk_stream_21 route,0.232,0.000,0.223,0,0,351752.3,14691
+area-flow,681acca,flk_top_21 route,1.138,0.000,0.219,0,0,709689.9,23461
+area-flow,681acca,flk_stream_32 route,0.207,0.000,0.184,0,0,351830.3,13922
+area-flow,681acca,flk_top_32 route,0.702,0.000,0.237,0,0,721733.8,23375
+area-flow,c817c9a,flk_top_21 route,1.179,0.000,0.212,0,0,717225.1,23461
+area-flow,c817c9a,flk_top_32 route,0.398,0.000,0.264,0,0,738054.4,23375
+release-2.1-3.2-r12,9145880,flk_stream_21 signoff,0.251,0.000,0.052,0,0,351752.3,14691
+release-2.1-3.2-r12,569935e,flk_top_21 signoff,1.150,0.000,0.092,0,0,717225.1,23461
+release-2.1-3.2-r12,9145880,flk_stream_32 signoff,0.148,0.000,0.044,0,0,351830.3,13922
+release-2.1-3.2-r12,569935e,flk_top_32 signoff,0.405,0.000,0.077,0,0,738054.4,23375
