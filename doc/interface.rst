@@ -728,11 +728,11 @@ timer loads ref_count with the distance of the end point then due from the
 frame start or end point before it, or, for a frame start in the cycle after
 an end point, with that end point's own distance. The end point that follows
 the frame start is placed anew, so it can lie one cycle from the loaded
-distance. It sends ref_strobe one cycle later with ref_count at REF_LEAD + 1
-= 5. The partitions take the loaded distance as the reference period
-(section 3.4) and count from stream 0's own frame start. The table below
-gives what a partition then sees, counted in core cycles from stream 0's
-frame start.
+distance. It sends ref_strobe one cycle later with ref_count at
+REF_LEAD + 1 = 5. The partitions take the loaded distance as the reference
+period (section 3.4) and count from stream 0's own frame start. The table
+below gives what a partition then sees, counted in core cycles from stream
+0's frame start.
 
 ==========  ==========  ==================================================
 Cycle       ref_strobe  ref_count
@@ -808,8 +808,8 @@ measured, the timer also sends ref_strobe one mean period after the last
 strobe whenever no frame start has come first, so a missing edge costs no
 strobe. The strobes that follow one frame start fall at whole multiples of
 the mean period after it, each rounded to the nearest core cycle with halves
-upward, with the carried fraction and its exception stated for MASTER_SEL =
-1.
+upward, with the carried fraction and its exception stated for
+MASTER_SEL = 1.
 
 A frame start that comes in the first half period after such a strobe sends
 no second strobe, because two strobes that close would give every partition
