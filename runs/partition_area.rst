@@ -174,6 +174,9 @@ timing, on the router's parasitics scaled to each corner, reads the
 partition's worst setup 0.10 to 0.12 ns below sign-off's (+0.130 and
 +0.051 ns), with no negative slack in any session.
 
+A CI run (.ci/run, THREADS=6) on a clean clone of commit 569935e passed 24
+of 24 steps in 81 min.
+
 5 Unmet and open
 ================
 
